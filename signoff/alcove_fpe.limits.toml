@@ -1,0 +1,112 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+[timing]
+max_delay_ns = 10
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 10
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40
+
+[[timing.clock]]
+name = "adc_dco"
+modes = ["func", "bist"]
+period_ns = 10
+
+[[timing.clock]]
+name = "spi_sclk"
+modes = ["func", "bist"]
+period_ns = 100
+
+[[timing.clock]]
+name = "res_clk"
+modes = ["func", "bist"]
+period_ns = 10
+
+[[timing.port]]
+name = "*"
+load_ff = 8000
+
+[[timing.port]]
+name = ["adc_data*", "adc_frame"]
+modes = ["func", "bist"]
+input_ns = [1.0, 4.5]
+against = "pin"
+
+[[timing.port]]
+name = "adc_data*"
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+against = "pin"
+
+[[timing.port]]
+name = ["res_data*", "res_valid"]
+modes = ["func", "bist"]
+output_ns = [1.0, -1.0]
+against = "pin"
+
+[[timing.port]]
+name = ["res_data*", "res_valid"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+against = "pin"
+
+[[timing.port]]
+name = ["spi_mosi", "spi_cs_n"]
+modes = ["func", "bist"]
+input_pct = [40, 40]
+against = "pin"
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "bist"]
+output_pct = [40, 40]
+against = "pin"
+
+[[goal]]
+figure = "bench_result_latency_cycles"
+max = 8000
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 24000
+
+[[goal]]
+figure = "bench_results_per_sweep"
+min = 72
