@@ -1,0 +1,601 @@
+alcove-fpe specification
+========================
+
+alcove-fpe is the peak engine of a six-fiber swept-laser FBG interrogator, built as a standalone
+IHP SG13G2 chip with a 64-pad ring. It takes the board's time-multiplexed ADC stream, finds the
+grating peaks of every laser sweep, converts each peak position to a wavelength with a map
+calibrated on an etalon and a gas cell, and streams one result per grating to the host FPGA over
+an 8-bit source-synchronous bus. The host configures the chip and reads its status over SPI.
+The core runs at 100 MHz and holds about 31,000 standard cells and seven single-port SRAM macros
+with built-in BIST ports.
+
+What is seen at the pads and registers is specified in the interface document. This document
+describes how the chip works, the number formats and algorithms that the reference model and the
+testbench follow bit for bit, and the physical plan.
+
+Data path
+---------
+
+Eight slots arrive in a fixed order, one 14-bit sample per ``clk`` cycle after the input FIFO.
+Slots 0 to 5 are fibers, slot 6 is the etalon and slot 7 the gas cell. A sweep is nominally
+6,250 samples per slot, 50,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 16 34
+
+   * - Unit
+     - Module
+     - Clock
+     - Memories
+   * - ADC capture and input FIFO
+     - ``adc_capture``, ``cdc_fifo``
+     - ``adc_dco``, ``clk``
+     - none
+   * - Front end
+     - ``front_end``
+     - ``clk``
+     - writes the sweep buffer
+   * - Fringe timestamper
+     - ``fringe_timestamper``
+     - ``clk``
+     - writes the fringe table
+   * - Sweep control
+     - ``sweep_ctrl``
+     - ``clk``
+     - none
+   * - Map builder
+     - ``map_builder``
+     - ``clk``
+     - reads the fringe table, writes the map
+   * - Fit dispatcher
+     - ``fit_dispatch``
+     - ``clk``
+     - reads segment headers
+   * - Fit lanes, ``FIT_LANES`` copies
+     - ``fit_lane``
+     - ``clk``
+     - read and write back the sweep buffer, read the map
+   * - Result FIFO and framer
+     - ``result_fifo``, ``output_framer``
+     - ``clk``
+     - result RAM
+   * - SPI and register file
+     - ``spi_slave``, ``reg_file``
+     - ``spi_sclk``, ``clk``
+     - none
+   * - BIST
+     - ``bist_controller``, ``bist_collar``
+     - ``clk``
+     - all seven
+   * - Clocks and resets
+     - ``clock_reset``
+     - all
+     - none
+
+While sweep ``k+1`` is captured into one bank of the sweep buffer and the fringe table, sweep
+``k`` is processed from the other bank. The front end cuts each fiber's peaks and the gas cell's
+dips into segments. The timestamper records the etalon's zero crossings. When the sweep ends, the
+lanes fit the gas dips first, the map builder anchors the crossing count to the matched gas lines
+and writes one map word per etalon interval, and the lanes fit the fiber peaks and evaluate their
+wavelengths from the map. The framer sends the results as one frame per sweep.
+
+Time base
+---------
+
+Sample ``n`` of slot ``s`` is taken at ``8n + s`` ADC cycles after the first slot 0 of the
+sweep. Every position in the chip is kept on this common time base, in samples, as an unsigned
+Q13.10 number (23 bits, the value times 1024). A position computed in slot ``s``'s own sample
+numbers gets ``s * 128`` added. Without this offset a fiber peak and an etalon crossing at the
+same instant would differ by 0.75 sample, about 5% of an etalon interval.
+
+Optical frequency is kept in MHz, wavelength in fm. The etalon's crossings are evenly spaced in
+optical frequency, so the crossing count is linear in frequency and the map converts to
+wavelength only when each interval's cubic is formed.
+
+Front end
+---------
+
+The front end keeps a baseline for every slot, as a 24-bit state ``B`` with 10 fraction bits.
+After a chip or datapath reset each slot is unprimed. The first sample ``x`` of a slot primes it
+with ``B = x * 1024``. Every later sample that is not inside an open segment updates it:
+
+.. code-block:: none
+
+   B = B + ((x * 1024 - B) >> BASE_SHIFT[3:0])      (arithmetic shift, rounds down)
+   b = B >> 10                                       (integer baseline)
+
+The baseline persists across sweeps. The level of a sample is ``d = x - b`` for fibers and
+``d = b - x`` for the gas cell.
+
+A segment opens on a sample of an idle slot with ``d > THRESH[s]``. It stores the slot's two
+previous samples as lead-in (fewer at the sweep start), then this sample, and records the
+starting sample number ``n0``, the baseline ``b`` used for the test and its index, the number of
+segments the slot has opened in this sweep. Each sample is then stored. The segment closes after
+the second consecutive sample with ``d <= THRESH[s]`` (both are stored), when it holds 40 samples
+(clipped), or at the sweep end (cut). The slot is then idle and can open again.
+
+A sweep holds at most 12 segments per fiber, 16 for the gas cell and 88 in all. A segment that
+finds no room is not opened, and ``DROP_COUNT`` and ``segment_drop`` count it. Segment ``j``
+takes words ``11j`` to ``11j+10`` of the bank: a header and ten words of four samples.
+
+.. list-table:: Segment header (word ``11j``)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 2:0
+     - Slot (0 to 5, or 7)
+   * - 6:3
+     - Index within the slot (0 to 15)
+   * - 19:7
+     - ``n0``, sample number of the first stored sample
+   * - 25:20
+     - Length, 1 to 40 stored samples
+   * - 26
+     - Clipped at 40 samples
+   * - 27
+     - Cut by the sweep end
+   * - 41:28
+     - Baseline ``b`` at the opening
+   * - 63:42
+     - 0
+
+Sample ``i`` of the segment is in word ``11j + 1 + i/4``, bits ``16(i mod 4) + 13`` down to
+``16(i mod 4)``, with the two bits above each sample at 0 and unused samples at 0.
+
+Fringe timestamper
+------------------
+
+The etalon slot has its own baseline, by the same rule with ``BASE_SHIFT[7:4]``, updated on
+every etalon sample. With ``d = x - b``, the timestamper runs a hysteresis detector. In state low,
+a sign change from ``d < 0`` to ``d >= 0`` between samples ``m`` and ``m+1`` becomes the
+candidate. When ``d`` then exceeds ``ETALON_HYST`` with a candidate present, a rising crossing is
+recorded at the candidate and the state becomes high. State high works the same way for falling
+crossings with ``d < -ETALON_HYST``. State and candidate are cleared at every sweep start. The
+crossing time between the samples with levels ``d0`` and ``d1`` is
+
+.. code-block:: none
+
+   frac = floor(|d0| * 1024 / (|d0| + |d1|))
+   t    = m * 1024 + frac + 6 * 128
+
+Each crossing takes a 32-bit entry: [22:0] the time, [23] 1 for a rising crossing, [31:24] 0.
+A bank holds 512 entries. Further crossings are dropped and set ``fringe_overflow``.
+
+Gas dips and peaks: the fit
+---------------------------
+
+A lane forms ``y_i = max(1, x_i - b)`` for a fiber segment, or ``y_i = max(1, b - x_i)`` for a
+gas segment, for ``i = 0`` to ``L - 1``. The amplitude ``A`` is the largest ``y_i``, and ``m``
+the first index where it occurs.
+
+The Gaussian fit is a least-squares parabola through the base-2 logarithm of seven samples. The
+logarithm uses a 17-entry table ``LT[k] = round(4096 * log2(1 + k/16))``, that is 0, 358, 696,
+1016, 1319, 1607, 1882, 2145, 2396, 2637, 2869, 3092, 3307, 3514, 3715, 3908 and 4096, with
+linear interpolation:
+
+.. code-block:: none
+
+   e = position of the leading one of y (0 to 13)
+   f = ((y << 13) >> e) & 0x1FFF
+   k = f >> 9,  r = f & 0x1FF
+   LOG2(y) = (e << 12) + LT[k] + (((LT[k+1] - LT[k]) * r) >> 9)
+
+The window is centred at ``c = min(max(m, 3), L - 4)``. With ``Lw_j = LOG2(y_(c+j))`` for
+``j = -3`` to ``3``, ``T0 = sum Lw_j``, ``T1 = sum j Lw_j`` and ``T2 = sum j^2 Lw_j``, the vertex
+of the least-squares parabola lies at ``-3 T1 / (2 (T2 - 4 T0))`` samples from ``c``:
+
+.. code-block:: none
+
+   den   = 2 * (T2 - 4 * T0)
+   delta = floor(-3 * T1 * 1024 / den),  limited to +-3584 (3.5 samples)
+   position = (n0 + c) * 1024 + delta + s * 128
+
+A segment shorter than seven samples, or one with ``den >= 0`` (no peak curvature), takes the
+centroid instead and sets the fallback flag. So does a limited ``delta``. The centroid, also
+selected per slot by ``FIT_MODE``, is
+
+.. code-block:: none
+
+   position = n0 * 1024 + floor(1024 * sum(i * y_i) / sum(y_i)) + s * 128
+
+Map builder
+-----------
+
+The builder works on the sweep's ``K`` crossing times ``t_0`` to ``t_(K-1)`` and the positions
+``g`` of the fitted gas dips.
+
+1. The expected count of each valid gas line ``L`` is
+   ``E_L = floor((NU_START - nu_L) * 1024 / NU_STEP)``, in crossings with 10 fraction bits.
+2. A dip at ``g`` with ``t_k <= g < t_(k+1)`` has the count
+   ``C = k * 1024 + floor((g - t_k) * 1024 / (t_(k+1) - t_k))``. Dips outside the crossings have
+   no count.
+3. Each valid line, in ascending order, takes the dip nearest to ``E_L`` within
+   ``MATCH_WINDOW`` (the smaller count on a tie). Unlisted dips and unmatched lines are ignored.
+   This makes an extra dip or a missing line harmless.
+4. With ``M >= 2`` matched lines, pairs ``x_j = C`` and ``y_j = NU_START - nu_L`` give the
+   anchor as an exact least-squares line of the residual against the nominal registers:
+
+   .. code-block:: none
+
+      r_j  = y_j * 1024 - NU_STEP * x_j
+      den  = M * sum(x_j^2) - (sum x_j)^2
+      e_q8 = floor((M * sum(x_j r_j) - sum(x_j) * sum(r_j)) * 256 / den)
+      a_q8 = floor((sum(r_j) * 256 - e_q8 * sum(x_j)) / (M * 1024))
+
+   ``e_q8`` corrects the step and ``a_q8`` the offset, both in MHz with 8 fraction bits. With
+   ``M < 2`` or ``den <= 0`` both are 0 and the sweep is unanchored.
+5. Crossing ``k`` has the frequency and wavelength
+
+   .. code-block:: none
+
+      nu_k     = NU_START - floor((a_q8 + (NU_STEP * 256 + e_q8) * k) / 256)       (MHz)
+      lambda_k = floor(299792458000000000 / nu_k)                                (fm)
+
+6. Interval ``k`` (``k = 0`` to ``K - 2``) gets a Catmull-Rom cubic through ``P0`` to ``P3`` =
+   ``lambda_(k-1)`` to ``lambda_(k+2)``, with ``2 lambda_0 - lambda_1`` and
+   ``2 lambda_(K-1) - lambda_(K-2)`` beyond the ends:
+
+   .. code-block:: none
+
+      c0 = P1
+      c1 = (P2 - P0) >> 1
+      c2 = (2 P0 - 5 P1 + 4 P2 - P3) >> 1
+      c3 = (3 P1 - P0 - 3 P2 + P3) >> 1
+
+   ``c1`` is limited to 24 signed bits, ``c2`` and ``c3`` to 16.
+
+Because the count is linear in frequency, the cubic follows ``lambda = c / nu`` across the
+interval, and a wrong linear reading in wavelength (260 pm at the middle of a 1530 to 1570 nm
+sweep) cannot arise.
+
+.. list-table:: Map word, interval ``k`` at address ``k``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 22:0
+     - ``t_k``
+   * - 39:23
+     - ``T_k = t_(k+1) - t_k`` (limited to 17 bits)
+   * - 71:40
+     - ``c0``
+   * - 95:72
+     - ``c1``
+   * - 111:96
+     - ``c2``
+   * - 127:112
+     - ``c3``
+
+Bits 63:0 are in ``u_map_lo`` and bits 127:64 in ``u_map_hi``, at the same address.
+
+Evaluation
+----------
+
+A lane finds the interval of a position ``tau`` by a binary search over the map: ``k`` is the
+largest interval with ``t_k <= tau``. It then computes
+
+.. code-block:: none
+
+   u      = floor((tau - t_k) * 65536 / T_k),  limited to 0 .. 65535
+   h3     = (u * c3) >> 16
+   h2     = (u * (c2 + h3)) >> 16
+   h1     = (u * (c1 + h2)) >> 16
+   lambda = c0 + h1,  limited to 0 .. 2^32 - 1
+
+A position before ``t_0`` uses interval 0 with ``u = 0``, one after the last crossing uses the
+last interval with ``u = 65535``. Both set the out-of-map flag. A sweep with fewer than two
+crossings has no map: its results carry wavelength 0 and the flag.
+
+Dispatch and processing order
+-----------------------------
+
+When a sweep is handed over, the dispatcher reads the headers of its ``N`` segments. It gives the
+gas segments to free lanes first. Their positions go to the map builder, which starts once all
+have arrived. It then gives the fiber segments to free lanes in segment order. A lane that
+finishes a fiber fit before the map is complete writes the position, amplitude and flags over
+the segment's header and takes the next segment. Once the map is complete, the waiting positions
+are read back and evaluated by free lanes, and later fits are evaluated at once. A lane fits a
+segment in at most 100 cycles and evaluates one in about 45.
+
+.. list-table:: Write-back word, over the header of segment ``j``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 22:0
+     - Position
+   * - 36:23
+     - Amplitude
+   * - 40:37
+     - Fit flags: [0] fallback, [1] clipped or cut
+   * - 44:41
+     - Index
+   * - 47:45
+     - Slot
+   * - 62:48
+     - 0
+   * - 63
+     - 1
+
+Every fiber segment gives exactly one result, written to the result FIFO in the order of
+completion. The grating index is the segment's order within its fiber. A fiber whose segment
+count differs from its ``EXPECT`` field has the count-mismatch flag on every result, so the host
+can rematch its gratings by wavelength.
+
+Sweep control
+-------------
+
+A sweep ends at the next trigger marker. If the processing side is idle, the sweep buffer and
+fringe table banks swap and the finished sweep is processed. Otherwise the finished sweep is
+dropped, ``overrun`` is set, the banks stay, and capture restarts in the same banks. After any
+reset, after ``CTRL.enable`` rises and after BIST, the first marker only starts a sweep. The
+processing side is idle again once the framer has sent the frame's last byte.
+
+The sweep number counts processed sweeps from 0 after a chip or datapath reset.
+
+Sweep timeline and latency
+--------------------------
+
+Latency is counted from the ``sweep_trig`` rising edge at the pad that ends sweep ``k`` to the
+last ``res_clk`` rising edge with ``res_valid`` high in sweep ``k``'s frame. The bound is 8,000
+cycles. The worst case has 72 fiber peaks, 16 gas lines and 512 crossings, with two lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles after the trigger
+   * - Trigger synchronized, marker reaches the front end, tail writes, hand-over
+     - 0 to 100
+   * - Dispatcher reads 88 headers at one read every 2 cycles
+     - 100 to 300
+   * - Gas fits, 16 segments on two lanes at up to 100 cycles
+     - 300 to 1,100
+   * - Map, 511 intervals at about 5 cycles, with the dip counts and anchor fit
+     - 1,100 to 4,000
+   * - Fiber fits during the map build, 36 per lane at up to 100 cycles
+     - 1,100 to 4,700
+   * - Evaluations, 36 per lane at about 45 cycles, after the map is complete
+     - 4,000 to 6,300
+   * - Framing, 8 bytes a result, overlapped with evaluation, then the trailer
+     - to about 6,400
+
+This leaves about 1,600 cycles of margin with two lanes. The testbench measures the figure on
+the worst-case workload.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 18 14 14
+
+   * - Instances
+     - Macro
+     - Role
+     - Written by
+     - Read by
+   * - ``u_sweep0``, ``u_sweep1``
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - sweep buffer banks
+     - front end, lanes
+     - dispatcher, lanes
+   * - ``u_fringe0``, ``u_fringe1``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - fringe table banks
+     - timestamper
+     - map builder
+   * - ``u_map_lo``, ``u_map_hi``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - map bits 63:0 and 127:64
+     - map builder
+     - lanes
+   * - ``u_result_ram``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - result FIFO
+     - lanes
+     - framer
+
+Each macro sits in a wrapper with a clock gate and a bare capture register. The macro's read data
+goes straight into the capture register, with no enable, scan or BIST logic in front of it. The
+capture register is clock-gated in the cycle after a read and left out of the scan chains. Bank
+selection and every other use of the data come after it, so a read requested in cycle ``c`` is
+used in cycle ``c + 2``.
+
+The 1,024-word macro gives its data 7.29 ns after the clock at the slow corner, the 512-word
+macros 6.42 ns and 6.38 ns, and the 256-word macro 5.15 ns. With 0.3 ns setup uncertainty, 5%
+derate and the capture flop's setup, the 1,024-word read leaves about 1.5 ns for the clock skew
+and wire, which the clock plan gives by clocking the macros about 0.3 ns early.
+
+``A_BM`` and ``A_BIST_BM`` are tied high and ``A_DLY`` is tied high, as the datasheet asks.
+``A_CLK`` and ``A_BIST_CLK`` share the gated clock, because the Liberty times ``A_DOUT`` from
+``A_CLK`` only.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - ``clk``
+     - pad ``clk``
+     - 10 ns (40 ns in scan shift)
+     - core logic and macros
+   * - ``adc_dco``
+     - pad ``adc_dco``
+     - 10 ns
+     - ADC input registers, trigger synchronizer, FIFO write side
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 100 ns
+     - SPI shift register, bit counter, write and read hand-over flops
+   * - ``res_clk``
+     - generated on pad ``res_clk`` from ``clk``
+     - 10 ns
+     - forwarded clock, no sinks
+
+The input FIFO is 32 words of 16 bits (sample, frame bit and sweep marker) with Gray pointers,
+each pointer bit through a two-flop synchronizer. The read side takes a word whenever one is
+present. When the write side's occupancy is more than 16 words at the first frame of a new
+sweep, it drops whole frames there until it holds 8 or fewer. At 200 ppm the FIFO gains 10 words
+a sweep, and pointer synchronization adds about 4 words of apparent occupancy. The worst sweep
+starts just under the drop level, at 16 words, and ends at 26, so 32 words cover the offset with
+a margin of 6. A 16-word FIFO would overflow during the sweep. An overflow that still happens
+sets a sticky flag, and the sweep is dropped.
+
+A completed SPI write copies its address and data into ``spi_sclk`` hold flops and toggles a
+request flop. Only the chip reset clears them, so ``spi_cs_n`` rising right after the last bit
+cannot erase a write that is still crossing. The toggle crosses into ``clk`` through two flops,
+and the register file takes the held address and data on the toggle's change. A read toggles a
+read request after its command byte. The core loads the read-hold register within four
+``clk`` cycles, and the ``spi_sclk`` domain takes it at the falling edge that starts the data
+phase, 800 ns later. Because SCLK stops between frames, that hand-back is qualified by the frame
+protocol, not by a synchronizer.
+
+Every crossing and asynchronous input is bounded in the constraints by a maximum delay of at most
+10 ns with its hold check cut, with the reason beside it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Reset
+     - Source
+     - Clears
+     - Minimum length
+   * - Chip reset
+     - ``rst_n`` low
+     - every domain, the register file and the SPI hand-over flops
+     - 16 cycles of both ``clk`` and ``adc_dco``, running
+   * - Datapath reset
+     - ``CTRL.dp_reset``
+     - the ``clk`` datapath from front end to framer
+     - held 16 ``clk`` cycles inside
+   * - ADC-side reset
+     - ``CTRL.adc_reset``
+     - the ``adc_dco`` domain and both sides of the input FIFO
+     - 16 cycles of both clocks
+   * - SPI frame reset
+     - ``spi_cs_n`` high
+     - the SPI shift register and bit counter
+     - 100 ns between frames
+
+Each reset but the SPI frame reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain. Sixteen cycles cover the synchronizers (two cycles), the FIFO
+pointer synchronizers on the other side (three cycles) and the deepest pipeline that must empty.
+
+A reset of one domain alone has these effects. A chip reset returns everything to its reset
+values, so the host must write the configuration again. A datapath reset discards the sweep in
+capture and the sweep in processing, empties the result FIFO, stops a frame in progress (the
+host discards a frame without its trailer), primes the baselines again and restarts the sweep
+number. The registers and the SPI keep their state. An ADC-side reset empties the input FIFO and
+clears the trigger synchronizer. The datapath sees no samples meanwhile, and the next marker only
+starts a sweep. An SPI frame reset aborts the frame in progress.
+
+No port accepts a transfer while the logic behind it is in reset. SPI frames during a chip reset
+are ignored. Samples during an ADC-side reset are discarded. No frame byte leaves during a
+datapath reset. The first access after a reset ends, an SPI frame or a sample in the first cycle,
+is taken normally.
+
+Modes, BIST and scan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 14 48
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk`` period
+     - What runs
+   * - ``func``
+     - 0
+     - 0
+     - 10 ns
+     - normal operation
+   * - ``bist``
+     - 0
+     - 0
+     - 10 ns
+     - the BIST controller owns all seven macros
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns
+     - the eight scan chains shift
+
+BIST is started by ``CTRL.bist_start`` and accepted only while the datapath is idle. The
+controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with a solid
+and a checkerboard background on all seven macros in parallel, one operation per cycle, over the
+1,024 addresses of the largest macro. Each collar skips addresses beyond its macro's depth,
+drives the macro's ``A_BIST_*`` pins, expands the background and compares the capture register
+with the expected word two cycles later. A run takes 2 x 10 x 1,024 = 20,480 operation cycles
+plus the enable changes, against the bound of 24,000. The collar holds the macro clock gate open
+with ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before, of and after each ``A_BIST_EN``
+change, so the macro sees idle edges there. Pass and fail per macro and a done flag are read in
+``BIST_RESULT``.
+
+In ``test_mode`` the ``adc_dco`` and ``spi_sclk`` roots are replaced by ``clk`` through clock
+multiplexers, every clock gate is opened by ``scan_en``, and each domain's reset follows
+``rst_n``. Chain ``i`` (0 to 7) enters on ``adc_data[i]`` and leaves on ``res_data[i]``. Chains
+are stitched by placement and balanced to within one flop, falling-edge flops (the SPI output
+stage) go at the head of a chain, capture registers are left out and no chain ends on the first
+stage of a synchronizer. To shift, hold ``test_mode`` and ``scan_en`` at 1 and clock ``clk`` at
+up to 25 MHz.
+
+Floorplan
+---------
+
+The macros lie along the core's north and south edges with their pin edges facing one west-to-east
+logic channel, so the channel runs with the data flow. The south row holds ``u_fringe0``,
+``u_fringe1``, ``u_sweep0`` and ``u_sweep1``, mirrored (MX) so that their pins face north. The
+north row holds ``u_map_lo`` and ``u_map_hi``, a gap where the north pads' signals and the clock
+trunk enter, and ``u_result_ram``, unrotated (R0) with their pins facing south.
+
+The south row is 416.64 + 416.64 + 784.48 + 784.48 = 2,402 um of macros plus three 40 um gaps,
+2,522 um. The channel is set by the cells: about 31,000 cells of about 12 um2 on average are
+0.37 mm2, and at 52% utilization with the macros the core is first estimated at about 2,650 by
+1,350 um. The west side's 20 pads of 80 um, with two 180 um corner cells, need at least 1,960 um
+of die height. The first die is about 3,370 by 2,300 um, pad-limited on the west side. The
+outline is fixed at RTL freeze from 52% core utilization (standard-cell and macro area over core
+area, on the placed design) and the pad ring.
+
+Power grid
+----------
+
+The core ring is on TopMetal1 and TopMetal2 and connects to the 14 supply pads. Metal1
+follow-pins feed the rows, TopMetal1 stripes run vertically and TopMetal2 stripes horizontally.
+Over each macro, Metal5 straps cross its vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) and connect up through TopMetal1 to TopMetal2. Signals use Metal1 to Metal5 and
+TopMetal1, and cross the macros on Metal5 and TopMetal1 between the straps. Static IR drop must
+stay within 3% per rail with the pads as the only sources, and DC current density within the
+technology LEF limits. TopMetal2 lines wider than 5 um keep 5 um from a neighbour that runs
+beside them for over 50 um, in the ring too.
+
+Clock structure
+---------------
+
+The ``clk`` root enters at the north gap and is built with at most eight sinks per buffer, the
+Liberty's fanout limit. The macros' clock pins are planned about 0.3 ns ahead of their capture
+registers, which the read path needs and the address paths can give. ``res_clk`` is a branch of
+the ``clk`` tree through clock buffers only, from the same parent buffer as the output
+registers' leaves, with a delay matched to the output flops' clock-to-output (0.64 ns at the slow
+corner). Into 8 pF, 5% derate on the pads costs 0.40 ns and the setup uncertainty 0.30 ns, so
+the remaining mismatch of about 0.06 ns leaves the window at about 0.76 ns of the 1.0 ns.
+The ``adc_dco`` and ``spi_sclk`` trees stay local to the west and north pads. The ADC window's
+hold side leaves about 1 ns for the ``adc_dco`` pad and tree, so that tree is kept short.
