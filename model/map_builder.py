@@ -1,6 +1,6 @@
 # Gas-line anchor and wavelength map
 
-from model.fixed import floor_div, sat_signed
+from model.fixed import clamp, floor_div, sat_signed
 from model.fit import pack_map_word
 from model.regs import complete, line_valid, line_mhz
 
@@ -77,8 +77,8 @@ def crossing_wavelengths(k_total, a_q8, e_q8, regs):
     wavelengths = []
     for k in range(k_total):
         d_q8 = a_q8 + (regs["nu_step"] * 256 + e_q8) * k
-        # Keep the frequency positive so that the division is defined; only broken registers get here
-        nu = max(1, regs["nu_start"] - floor_div(d_q8, 256))
+        # Keep the frequency within the divider's range; only broken registers get here
+        nu = clamp(regs["nu_start"] - floor_div(d_q8, 256), 1, (1 << 29) - 1)
         wavelengths.append(min(C_LAMBDA // nu, 0xFFFFFFFF))
     return wavelengths
 
