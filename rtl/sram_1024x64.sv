@@ -1,0 +1,138 @@
+// SRAM 1024x64 wrapper
+
+module sram_1024x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        men,
+  input  logic        wen,
+  input  logic [9:0]  addr,
+  input  logic [63:0] din,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic [9:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  input  logic        clock_open
+);
+
+  logic        macro_clk;
+  logic        capture_clk;
+  logic        macro_men;
+  logic        macro_wen;
+  logic        macro_ren;
+  logic        macro_bist_men;
+  logic        macro_bist_wen;
+  logic        macro_bist_ren;
+  logic        macro_enable;
+  logic [63:0] macro_dout;
+  logic        read_pending_q;
+  logic [63:0] rdata_q;
+
+  // functional port idle while BIST owns the macro
+  assign macro_men = men & !bist_en;
+  assign macro_wen = wen & !bist_en;
+  assign macro_ren = men & !wen & !bist_en;
+
+  // BIST port idle outside BIST
+  assign macro_bist_men = bist_men & bist_en;
+  assign macro_bist_wen = bist_wen & bist_en;
+  assign macro_bist_ren = bist_men & !bist_wen & bist_en;
+
+  // gate the macro clock
+  assign macro_enable = macro_men | macro_bist_men | clock_open;
+
+  clock_gate u_macro_gate (
+    .clk_in     (clk),
+    .enable     (macro_enable),
+    .test_enable(scan_en),
+    .clk_out    (macro_clk)
+  );
+
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+    .A_CLK      (macro_clk),
+    .A_MEN      (macro_men),
+    .A_WEN      (macro_wen),
+    .A_REN      (macro_ren),
+    .A_ADDR     (addr),
+    .A_DIN      (din),
+    .A_DLY      (1'b1),
+    .A_DOUT     (macro_dout),
+    .A_BM       ({64{1'b1}}),
+    .A_BIST_CLK (macro_clk),
+    .A_BIST_EN  (bist_en),
+    .A_BIST_MEN (macro_bist_men),
+    .A_BIST_WEN (macro_bist_wen),
+    .A_BIST_REN (macro_bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN (bist_din),
+    .A_BIST_BM  ({64{1'b1}})
+  );
+
+  // open the capture clock in the cycle after a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending_q <= 1'b0;
+    end else begin
+      read_pending_q <= macro_ren | macro_bist_ren;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk_in     (clk),
+    .enable     (read_pending_q),
+    .test_enable(scan_en),
+    .clk_out    (capture_clk)
+  );
+
+  // bare capture register
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else begin
+      rdata_q <= macro_dout;
+    end
+  end
+
+  assign rdata = rdata_q;
+
+  // Check that every A_BIST_EN change is framed by idle macro edges in the cycle before,
+  // the cycle of and the cycle after it. A toggle on the macro clock records each edge the
+  // macro really saw, so a closed gate fails the check.
+  logic       macro_edge_toggle_q;
+  logic       edge_toggle_seen_q;
+  logic       pins_idle_q;
+  logic       bist_en_sample_q;
+  logic [1:0] idle_history_q;
+  logic [1:0] bist_en_history_q;
+  logic       idle_edge;
+
+  always_ff @(posedge macro_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_edge_toggle_q <= 1'b0;
+    end else begin
+      macro_edge_toggle_q <= !macro_edge_toggle_q;
+    end
+  end
+
+  assign idle_edge = (macro_edge_toggle_q ^ edge_toggle_seen_q) & pins_idle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_toggle_seen_q <= 1'b0;
+      pins_idle_q <= 1'b0;
+      bist_en_sample_q <= 1'b0;
+      idle_history_q <= 2'b00;
+      bist_en_history_q <= 2'b00;
+    end else begin
+      edge_toggle_seen_q <= macro_edge_toggle_q;
+      pins_idle_q <= !macro_men & !macro_bist_men;
+      bist_en_sample_q <= bist_en;
+      idle_history_q <= {idle_history_q[0], idle_edge};
+      bist_en_history_q <= {bist_en_history_q[0], bist_en_sample_q};
+      bist_en_idle_edges: assert ((bist_en_history_q[1] == bist_en_history_q[0]) || (idle_history_q[1] && idle_history_q[0] && idle_edge));
+    end
+  end
+
+endmodule
