@@ -343,7 +343,9 @@ module fpe_core #(
   );
 
   // segmentation and fringe timing
-  assign fe_enable = enable && !bist_busy;
+  // An ADC-side reset drops the front end's enable, so the sweep in capture is
+  // abandoned and the next marker only starts a sweep.
+  assign fe_enable = enable && !bist_busy && rst_fifo_rd_n;
 
   front_end u_front_end (
     .clk          (clk_core),
