@@ -136,12 +136,18 @@ module map_anchor (
 
   // add each chunk with the carry held from the chunk below
   for (genvar i = 0; i < 4; i++) begin : g_chunk
+    localparam bit FIRST = (i == 0);
+    localparam int BELOW = FIRST ? 0 : i - 1;
+
     logic [CHUNK:0] chunk_sum;
+    logic           chunk_carry;
+
+    assign chunk_carry = FIRST ? carry_in_q : carry_q[BELOW];
 
     map_add #(.WIDTH(CHUNK + 1)) u_add (
       .a        ({1'b0, acc_q[i*CHUNK +: CHUNK]}),
       .b        ({1'b0, operand_b[i*CHUNK +: CHUNK]}),
-      .carry_in ((i == 0) ? carry_in_q : carry_q[(i == 0) ? 0 : i-1]),
+      .carry_in (chunk_carry),
       .sum      (chunk_sum)
     );
 
@@ -261,7 +267,7 @@ module map_anchor (
         end
       end
       CHECK_LOW, STEP_LOW: begin
-        state_d = (state_q == CHECK_LOW) ? CHECK_HIGH : STEP_HIGH;
+        state_d = state_t'((state_q == CHECK_LOW) ? CHECK_HIGH : STEP_HIGH);
       end
       CHECK_HIGH: begin
         r_d = {r_q[39:0], 1'b0};
@@ -270,7 +276,7 @@ module map_anchor (
       end
       CHECK_DONE: begin
         if (overflow_q) begin
-          state_d = offset_pass_q ? NU_INIT : SLOPE_SETUP;
+          state_d = state_t'(offset_pass_q ? NU_INIT : SLOPE_SETUP);
         end else begin
           state_d = STEP_LOW;
         end
@@ -280,7 +286,7 @@ module map_anchor (
         subtract_d = !sum[2*CHUNK-1];
         state_d = STEP_LOW;
         if (count_q == 6'd1) begin
-          state_d = offset_pass_q ? NU_INIT : SLOPE_SETUP;
+          state_d = state_t'(offset_pass_q ? NU_INIT : SLOPE_SETUP);
         end
       end
       SLOPE_SETUP: state_d = SLOPE_SUB;

@@ -228,14 +228,27 @@ module map_builder #(
 
   // dividers, the first one shared with the dip and line steps
   for (genvar i = 0; i < DIVIDERS; i++) begin : g_divider
+    // divider 0 also serves the dip and line divisions
+    localparam bit FIRST = (i == 0);
+
+    logic [28:0] load_rem;
+    logic [31:0] load_quo;
+    logic [28:0] load_div;
+    logic [5:0]  load_steps;
+
+    assign load_rem = FIRST ? first_rem : LAMBDA_HIGH;
+    assign load_quo = FIRST ? first_quo : LAMBDA_LOW;
+    assign load_div = FIRST ? first_div : nu_value;
+    assign load_steps = FIRST ? first_steps : 6'd32;
+
     map_divider u_divider (
       .clk        (clk),
       .rst_n      (rst_n),
       .load       (div_load[i]),
-      .load_rem   ((i == 0) ? first_rem : LAMBDA_HIGH),
-      .load_quo   ((i == 0) ? first_quo : LAMBDA_LOW),
-      .load_div   ((i == 0) ? first_div : nu_value),
-      .load_steps ((i == 0) ? first_steps : 6'd32),
+      .load_rem   (load_rem),
+      .load_quo   (load_quo),
+      .load_div   (load_div),
+      .load_steps (load_steps),
       .busy       (div_busy[i]),
       .quotient   (div_quotient[i*32 +: 32])
     );
@@ -351,7 +364,7 @@ module map_builder #(
         end
         FREQ: begin
           if (nu_valid) begin
-            phase_q <= enough ? MAP : DONE;
+            phase_q <= phase_t'(enough ? MAP : DONE);
             map_done_q <= !enough;
           end
         end
@@ -384,7 +397,7 @@ module map_builder #(
           if (dip_ready && dip_valid) begin
             position_q <= dip_pos;
             probe_q <= PROBE_FIRST;
-            search_q <= enough ? SEARCH_REQ : SEARCH_IDLE;
+            search_q <= search_t'(enough ? SEARCH_REQ : SEARCH_IDLE);
           end
         end
         SEARCH_REQ: begin
@@ -406,11 +419,11 @@ module map_builder #(
             PROBE_FIRST: begin
               low_q <= '0;
               probe_q <= PROBE_LAST;
-              search_q <= at_most ? SEARCH_REQ : SEARCH_IDLE;
+              search_q <= search_t'(at_most ? SEARCH_REQ : SEARCH_IDLE);
             end
             PROBE_LAST: begin
               high_q <= total_q[8:0] - 9'd1;
-              search_q <= at_most ? SEARCH_IDLE : SEARCH_NEXT;
+              search_q <= search_t'(at_most ? SEARCH_IDLE : SEARCH_NEXT);
             end
             default: begin
               if (at_most) begin
@@ -423,7 +436,7 @@ module map_builder #(
         end
         SEARCH_NEXT: begin
           probe_q <= PROBE_MID;
-          search_q <= (high_q == low_q + 9'd1) ? SEARCH_DIVIDE : SEARCH_REQ;
+          search_q <= search_t'((high_q == low_q + 9'd1) ? SEARCH_DIVIDE : SEARCH_REQ);
         end
         SEARCH_DIVIDE: begin
           search_q <= SEARCH_COUNT;
@@ -555,7 +568,7 @@ module map_builder #(
       if (expect_q == EXPECT_PREP) begin
         expect_sign_q <= expect_offset_q[28];
         expect_far_q <= line_far;
-        expect_q <= line_valid_q ? EXPECT_BUSY : EXPECT_IDLE;
+        expect_q <= expect_t'(line_valid_q ? EXPECT_BUSY : EXPECT_IDLE);
       end
       if (expect_q == EXPECT_BUSY && !div_busy[0]) begin
         expect_q <= EXPECT_READY;
@@ -568,7 +581,7 @@ module map_builder #(
         match_q <= MATCH_SCAN;
       end
       if (match_q == MATCH_SCAN && scan_done) begin
-        match_q <= found ? MATCH_HOLD : MATCH_IDLE;
+        match_q <= match_t'(found ? MATCH_HOLD : MATCH_IDLE);
       end
       // hand the nearest dip to the sums so that the next line can be scanned
       if (match_q == MATCH_HOLD && !sums_valid_q) begin

@@ -139,7 +139,7 @@ module output_framer (
           header_byte_q <= header_byte_q + 2'd1;
           if (header_byte_q == 2'd3) begin
             result_byte_q <= 3'd0;
-            state_q <= (remaining_q == 7'd0) ? TRAILER : RESULTS;
+            state_q <= state_t'((remaining_q == 7'd0) ? TRAILER : RESULTS);
           end
         end
 

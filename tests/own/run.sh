@@ -1,0 +1,152 @@
+#!/usr/bin/env bash
+# Own sign-off script tests
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+build="${OWN_BUILD_DIR:-/var/cache/alcove-fpe/own/tests}"
+python_exe="${PYTHON_EXE:-python3}"
+export TMPDIR=/tmp
+rm -rf "$build"
+mkdir -p "$build/inputs"
+passed=0
+failed=0
+
+pass() {
+  echo "own: PASS $1"
+  passed=$((passed + 1))
+}
+
+fail() {
+  echo "own: FAIL $1"
+  failed=$((failed + 1))
+}
+
+# A good input must pass
+expect_pass() {
+  local name=$1
+  shift
+  echo "own: running $name"
+  if "$@" > "$build/$name.log" 2>&1; then
+    grep -E ': (PASS|FAIL) ' "$build/$name.log" | tail -3
+    pass "$name passes"
+  else
+    grep -E ': FAIL ' "$build/$name.log" | head -5 || tail -5 "$build/$name.log"
+    fail "$name should pass, see $build/$name.log"
+  fi
+}
+
+# A bad input must fail, and for the planted reason
+expect_fail() {
+  local name=$1 reason=$2
+  shift 2
+  echo "own: running $name"
+  if "$@" > "$build/$name.log" 2>&1; then
+    fail "$name was accepted, see $build/$name.log"
+  elif grep -qE "$reason" "$build/$name.log"; then
+    grep -E "$reason" "$build/$name.log" | head -2
+    pass "$name rejected"
+  else
+    grep -E ': FAIL ' "$build/$name.log" | head -3 || tail -5 "$build/$name.log"
+    fail "$name failed for another reason than '$reason', see $build/$name.log"
+  fi
+}
+
+# Copy the newest layout of the flow, so that a running flow cannot change it under the tests
+layout() {
+  local stage
+  for folder in build/flow/results/ihp-sg13g2/alcove_fpe/base /var/cache/alcove-fpe/flow/real/work/results/ihp-sg13g2/alcove_fpe/base; do
+    for stage in "$@"; do
+      if [ -s "$folder/$stage" ]; then
+        cp "$folder/$stage" "$build/inputs/$stage"
+        echo "$build/inputs/$stage"
+        return 0
+      fi
+    done
+  done
+  return 1
+}
+
+# reset_xcheck
+expect_pass reset_xcheck_good python3 scripts/reset_xcheck.py --build "$build/reset_xcheck_good"
+
+echo "own: making an RTL copy without the res_valid output register's reset"
+bad_rtl="$build/reset_xcheck_bad"
+mkdir -p "$bad_rtl"
+cp -r design.json rtl "$bad_rtl/"
+sed -i "/^ *res_valid_q <= 1'b0;$/d" "$bad_rtl/rtl/fpe_core.sv"
+if [ "$(diff rtl/fpe_core.sv "$bad_rtl/rtl/fpe_core.sv" | grep -c '^<')" -eq 1 ]; then
+  expect_fail reset_xcheck_bad 'FAIL held/res_valid' \
+    python3 scripts/reset_xcheck.py --design "$bad_rtl/design.json" --build "$bad_rtl/run"
+else
+  fail "reset_xcheck_bad: the reset of res_valid_q was not found in rtl/fpe_core.sv"
+fi
+
+sed 's/^Resets$/Reset sequence/' doc/specification.rst > "$build/spec_without_resets.rst"
+expect_fail reset_xcheck_no_spec_section 'FAIL inputs/minimum_length' \
+  python3 scripts/reset_xcheck.py --spec "$build/spec_without_resets.rst" --build "$build/reset_xcheck_no_spec"
+expect_fail reset_xcheck_no_design 'FAIL inputs' \
+  python3 scripts/reset_xcheck.py --design "$build/missing/design.json" --build "$build/reset_xcheck_no_design"
+
+# tm2_spacing
+"$python_exe" tests/own/make_tm2_gds.py "$build/tm2_gds"
+for case in bad_wide_3um bad_one_wide; do
+  expect_fail "tm2_spacing_$case" 'FAIL TM2.bR' \
+    "$python_exe" scripts/tm2_spacing.py "$build/tm2_gds/$case.gds" --build "$build/tm2_$case"
+done
+for case in good_wide_6um good_narrow_3um good_short_run; do
+  expect_pass "tm2_spacing_$case" "$python_exe" scripts/tm2_spacing.py "$build/tm2_gds/$case.gds" --build "$build/tm2_$case"
+done
+if grid=$(layout 3_place.odb 2_4_floorplan_pdn.odb); then
+  expect_pass tm2_spacing_layout "$python_exe" scripts/tm2_spacing.py "$grid" --build "$build/tm2_layout"
+  echo "own: adding a strap 3 um beside a wide TopMetal2 stripe"
+  if openroad -python -no_init -no_splash -threads 1 -exit tests/own/tm2_close_strap.py "$grid" "$build/inputs/tm2_close.odb" \
+      > "$build/tm2_close_strap.log" 2>&1; then
+    grep '^tm2_close_strap' "$build/tm2_close_strap.log"
+    expect_fail tm2_spacing_close_strap 'FAIL TM2.bR' \
+      "$python_exe" scripts/tm2_spacing.py "$build/inputs/tm2_close.odb" --build "$build/tm2_close"
+  else
+    fail "tm2_spacing_close_strap: the strap could not be added, see $build/tm2_close_strap.log"
+  fi
+else
+  fail "tm2_spacing_layout: no placed or floorplan database found"
+fi
+expect_fail tm2_spacing_no_layout 'FAIL inputs' \
+  "$python_exe" scripts/tm2_spacing.py "$build/missing.odb" --build "$build/tm2_missing"
+
+# macro_read_paths
+if placed=$(layout 3_place.odb); then
+  expect_pass macro_read_paths_placed python3 scripts/macro_read_paths.py --odb "$placed" --build "$build/read_paths_placed"
+  echo "own: inserting a buffer on one A_DOUT net"
+  printf 'print-slow-libs:\n\t@echo $(SLOW_LIB_FILES)\n' > "$build/print.mk"
+  if BUFFER_LIBS="$(make -s -f flow/config.mk -f "$build/print.mk" print-slow-libs)" BUFFER_IN="$placed" \
+      BUFFER_OUT="$build/inputs/buffered_dout.odb" \
+      openroad -no_init -no_splash -threads 2 -exit tests/own/buffer_dout.tcl > "$build/buffer_dout.log" 2>&1 \
+      && [ -s "$build/inputs/buffered_dout.odb" ]; then
+    grep '^buffer_dout' "$build/buffer_dout.log"
+    expect_fail macro_read_paths_buffered 'FAIL u_sweep0/capture: .*drives test_dout_buffer' \
+      python3 scripts/macro_read_paths.py --odb "$build/inputs/buffered_dout.odb" --build "$build/read_paths_buffered"
+  else
+    fail "macro_read_paths_buffered: the buffer could not be inserted, see $build/buffer_dout.log"
+  fi
+else
+  fail "macro_read_paths_placed: no placed database found"
+fi
+expect_fail macro_read_paths_no_sdc 'FAIL inputs' \
+  python3 scripts/macro_read_paths.py --odb "$build/missing.odb" --sdc "$build/missing.sdc" --build "$build/read_paths_missing"
+
+# current_density
+cases=tests/cases/current_density
+expect_pass current_density_good python3 scripts/current_density.py --shapes "$cases/shapes.txt" "$cases/good/VDD.current.csv"
+expect_fail current_density_bad_wire 'FAIL VDD/Metal1' \
+  python3 scripts/current_density.py --shapes "$cases/shapes.txt" "$cases/bad_wire/VDD.current.csv"
+expect_fail current_density_bad_via 'FAIL VDD/Via1' \
+  python3 scripts/current_density.py --shapes "$cases/shapes.txt" "$cases/bad_via/VDD.current.csv"
+mkdir -p "$build/current_columns"
+sed '1s/,Current$/,Current density/' "$cases/good/VDD.current.csv" > "$build/current_columns/VDD.current.csv"
+expect_fail current_density_columns 'FAIL VDD/columns' \
+  python3 scripts/current_density.py --shapes "$cases/shapes.txt" --ir "$build/current_columns"
+expect_fail current_density_no_lef 'FAIL inputs' \
+  python3 scripts/current_density.py --shapes "$cases/shapes.txt" --lef "$build/missing.lef" "$cases/good/VDD.current.csv"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
