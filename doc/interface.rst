@@ -299,7 +299,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
    * - 0x06
      - ``DROP_COUNT``
      - RO
-     - [15:0] dropped segments, [31:16] dropped sweeps (overrun and FIFO overflow), saturating
+     - [15:0] dropped segments, [31:16] dropped sweeps (overrun and FIFO overflow), each wrapping at its width
    * - 0x07
      - ``FIT_MODE``
      - RW

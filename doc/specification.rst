@@ -599,3 +599,12 @@ corner). Into 8 pF, 5% derate on the pads costs 0.40 ns and the setup uncertaint
 the remaining mismatch of about 0.06 ns leaves the window at about 0.76 ns of the 1.0 ns.
 The ``adc_dco`` and ``spi_sclk`` trees stay local to the west and north pads. The ADC window's
 hold side leaves about 1 ns for the ``adc_dco`` pad and tree, so that tree is kept short.
+
+The result outputs are timed against the ``res_clk`` edge forwarded from the same ``clk`` edge
+that launched them, with a multicycle of 0 for setup and -1 for hold. This is the interface's
+window and not a relaxation. Output register ``k`` is launched by ``clk`` edge ``k``, and
+``res_clk`` edge ``k`` is that same ``clk`` edge through the forwarding branch. The host captures
+the byte with edge ``k+1``, so it needs the data settled within 1.0 ns after edge ``k`` and held
+until 1.0 ns before it. A default single-cycle check would compare the data with edge ``k+1``,
+10 ns later, which the window forbids. Both paths start at the ``clk`` root, so the arrivals
+differ only by the branch delays that the check measures.

@@ -12,6 +12,18 @@ proc scan_driver {net} {
   return [$net getFirstOutput]
 }
 
+# Follow a net back through plain buffers, which placement adds on the test-mode select
+proc scan_root {net} {
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 proc scan_pad_net {pad pin} {
   set inst [[ord::get_db_block] findInst $pad]
   if {$inst eq "NULL"} {
@@ -279,7 +291,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set driver [scan_driver $start]
   if {$driver ne "NULL"} {
     set cell [$driver getInst]
-    if {[string match sg13g2_mux2_* [[$cell getMaster] getName]] && [[$cell findITerm S] getNet] eq $test_mode} {
+    if {[string match sg13g2_mux2_* [[$cell getMaster] getName]] && [scan_root [[$cell findITerm S] getNet]] eq $test_mode} {
       set start [[$cell findITerm A0] getNet]
     }
   }
@@ -421,7 +433,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$driver ne "NULL"} {
     set mux [$driver getInst]
     if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]
-        || [[$mux findITerm S] getNet] ne $test_mode} {
+        || [scan_root [[$mux findITerm S] getNet]] ne $test_mode} {
       set mux NULL
     }
   }

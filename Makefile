@@ -1,0 +1,89 @@
+# alcove-fpe build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+BUILD := $(CURDIR)/build/flow
+RESULTS := $(BUILD)/results/ihp-sg13g2/alcove_fpe/base
+REPORTS := $(BUILD)/reports/ihp-sg13g2/alcove_fpe/base
+CHECKS := $(BUILD)/checks
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+
+export TMPDIR := /tmp
+
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: ci synth floorplan place cts route finish ci-flow check-floorplan check-floorplan-bad \
+        layout-image clean-flow
+
+# Test command: model, bench with mutants, own checks, flow through global placement and its checks
+ci:
+	bash scripts/ci.sh
+
+# Flow stages, each restarted from the database that the stage before it saved
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# Flow through global placement, held to constraints, macros and supplies
+ci-flow:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_grid.tcl RUN_LOG_NAME_STEM=ci_grid CI_ODB=$(RESULTS)/2_floorplan.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check CI_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# Floorplan and scan targets on the placed design
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk
+
+# The same check on a placed design with a swapped pad, a turned macro and a routing layer too high
+check-floorplan-bad:
+	@mkdir -p $(CHECKS)
+	CASE_IN=$(PLACED_ODB) CASE_OUT=$(CHECKS)/floorplan_bad.odb \
+	  openroad -no_splash -no_init -exit tests/cases/floorplan_bad/break.tcl
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(CHECKS)/floorplan_bad.odb \
+	  --config tests/cases/floorplan_bad/config.mk > $(CHECKS)/floorplan_bad.log; \
+	  status=$$?; cat $(CHECKS)/floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
+	@while read -r item; do \
+	  grep -q "^FAIL $$item:" $(CHECKS)/floorplan_bad.log || { echo "$$item was not caught"; exit 1; }; \
+	  echo "caught $$item"; \
+	done < tests/cases/floorplan_bad/expected.txt
+
+# Small picture of the placed design
+IHP_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+IMAGE_LEFS := $(IHP_LEF)/sg13g2_tech.lef $(IHP_LEF)/sg13g2_stdcell.lef $(IHP_LEF)/sg13g2_io.lef \
+              $(IHP_LEF)/bondpad_70x70.lef \
+              $(foreach size,1024x64 512x32 512x64 256x64,$(SRAM_LEF)/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+layout-image:
+	@mkdir -p $(CHECKS)
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(CHECKS)/alcove_fpe_place.def" > $(CHECKS)/write_def.tcl
+	openroad -no_splash -no_init -exit $(CHECKS)/write_def.tcl
+	klayout -zz -rd design=$(CHECKS)/alcove_fpe_place.def -rd png=$(BUILD)/alcove_fpe_place.png -rd width=800 \
+	  -rd lefs="$(IMAGE_LEFS)" \
+	  -r flow/layout_image.py
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Any other flow target, such as orfs-clean_floorplan
+orfs-%:
+	$(ORFS) $*

@@ -1,0 +1,83 @@
+# alcove-fpe flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = alcove_fpe
+export DESIGN_NICKNAME = alcove_fpe
+export NUM_CORES ?= 8
+
+# Design sources
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_DIR)/constraints/alcove_fpe_flow.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# Memories and pads
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IHP_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+         RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(IHP_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(IHP_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(IHP_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(IHP_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(IHP_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(IHP_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                       $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Map against the slow corner, where the design must close
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS += sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+
+# Floorplan and pad ring
+export DIE_AREA = 0 0 3370 2300
+# Core for 52% utilization of standard cells and macros on the placed design (3_place)
+export CORE_AREA = 360 427.14 3010.08 1871.1
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+
+# Macros, rows and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/connect.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export FLOW_DIR_PROJECT = $(FLOW_DIR)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl

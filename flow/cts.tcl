@@ -1,0 +1,14 @@
+# Timing repair after the tree
+
+# Keep the forwarded clock's buffer out of repair again
+set_dont_touch [get_cells -hierarchical *u_res_clk_buf.u_buf]
+
+# Read the constraints again so that the forwarded clock and the ports follow the built tree
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_DIR)/alcove_fpe_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
