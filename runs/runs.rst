@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is a run that decided something; its record has the details. Timing is at the slow
+corner in the ``func`` mode unless stated. Figures before the clock tree use ideal clocks and
+placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - place-1
+     - detailed placement
+     - +0.44 ns
+     - 0
+     - -2.31 ns (result outputs, no tree)
+     - not routed
+     - not run
+     - 55.5% of a 2,650 x 1,349.5 um core
+     - place-1.rst
+   * - cts-trial
+     - clock tree
+     - -1.83 ns (result window)
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - as place-1
+     - cts-trial.rst
+   * - place-2
+     - detailed placement
+     - +0.42 ns
+     - 0
+     - -2.30 ns (result outputs, no tree)
+     - not routed
+     - not run
+     - 52.2% of a 2,650 x 1,444 um core
+     - place-2.rst
