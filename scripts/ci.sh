@@ -29,9 +29,9 @@ placed=build/flow/results/ihp-sg13g2/alcove_fpe/base/3_3_place_gp.odb
 
 step model python3 model/test_model.py
 step function signoff run signoff/alcove_fpe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
-step own_checks bash tests/own/run.sh
 step scan_tests bash tests/scan/run.sh
 step flow make ci-flow
+step own_checks bash tests/own/run.sh
 step early signoff run signoff/alcove_fpe.toml --early "$placed" --out build/signoff/ci_early
 step floorplan make check-floorplan PLACED_ODB="$placed"
 step floorplan_bad make check-floorplan-bad PLACED_ODB="$placed"

@@ -260,8 +260,10 @@ parser.add_argument("--ir", help="the IR-drop run's folder: every *.current.csv 
 parser.add_argument("--odb", help="the database that the IR-drop run analysed")
 parser.add_argument("--shapes", help="a shape table instead of a database")
 parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
-parser.add_argument("--build", default="/var/cache/alcove-fpe/own/current_density")
+parser.add_argument("--build", default="build/own/current_density")
 args = parser.parse_args()
+# tools run inside the build folder, so name it absolutely
+args.build = os.path.abspath(args.build)
 
 # Inputs
 tables = [Path(table) for table in args.tables]

@@ -128,9 +128,11 @@ parser.add_argument("--odb", required=True, help="a placed or routed database")
 parser.add_argument("--spef", default="", help="parasitics of that database; estimated from placement without one")
 parser.add_argument("--sdc", default=str(ROOT / "constraints" / "alcove_fpe_func.sdc"))
 parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"))
-parser.add_argument("--build", default="/var/cache/alcove-fpe/own/macro_read_paths")
+parser.add_argument("--build", default="build/own/macro_read_paths")
 parser.add_argument("--timeout", type=int, default=1800)
 args = parser.parse_args()
+# tools run inside the build folder, so name it absolutely
+args.build = os.path.abspath(args.build)
 
 for tool in ("openroad", "make"):
     if shutil.which(tool) is None:

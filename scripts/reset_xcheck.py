@@ -180,11 +180,13 @@ def judge(samples, phase, expected_count):
 parser = argparse.ArgumentParser(description="Four-state simulation of the chip reset: no control output stays unknown")
 parser.add_argument("--design", default=str(ROOT / "design.json"), help="design.json; its files are relative to its folder")
 parser.add_argument("--spec", default=str(ROOT / "doc" / "specification.rst"))
-parser.add_argument("--build", default="/var/cache/alcove-fpe/own/reset_xcheck")
+parser.add_argument("--build", default="build/own/reset_xcheck")
 parser.add_argument("--settle", type=int, default=8, help="clk cycles after the release before sampling")
 parser.add_argument("--window", type=int, default=32, help="clk cycles sampled after the release")
 parser.add_argument("--timeout", type=int, default=600, help="seconds for compilation and for simulation")
 args = parser.parse_args()
+# tools run inside the build folder, so name it absolutely
+args.build = os.path.abspath(args.build)
 
 design_path, spec_path, build = Path(args.design), Path(args.spec), Path(args.build)
 for tool in ("iverilog", "vvp"):

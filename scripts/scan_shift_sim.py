@@ -388,12 +388,14 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the stitching step")
     parser.add_argument("--netlist", required=True, help="Verilog netlist of the stitched design")
     parser.add_argument("--top", default="alcove_fpe")
-    parser.add_argument("--build", default="/var/cache/alcove-fpe/dft/sim")
+    parser.add_argument("--build", default="build/dft/sim")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--reset", default="rst_n", help="active-low reset port, pulsed before shifting")
     parser.add_argument("--hold", default="test_mode=1,scan_en=1,spi_cs_n=0", help="ports held during shift")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
+    # tools run inside the build folder, so name it absolutely
+    args.build = os.path.abspath(args.build)
 
     try:
         kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2"

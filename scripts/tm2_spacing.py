@@ -126,9 +126,11 @@ if "--dump" in sys.argv:
 parser = argparse.ArgumentParser(description="TopMetal2 lines wider than 5 um keep 5 um from neighbours over runs above 50 um")
 parser.add_argument("layout", help="an OpenROAD database (.odb) or a GDS")
 parser.add_argument("--top", help="top cell of a GDS")
-parser.add_argument("--build", default="/var/cache/alcove-fpe/own/tm2_spacing")
+parser.add_argument("--build", default="build/own/tm2_spacing")
 parser.add_argument("--show", type=int, default=5, help="violations to list")
 args = parser.parse_args()
+# tools run inside the build folder, so name it absolutely
+args.build = os.path.abspath(args.build)
 
 try:
     import klayout.db as kdb

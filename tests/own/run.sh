@@ -3,7 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build="${OWN_BUILD_DIR:-/var/cache/alcove-fpe/own/tests}"
+build="${OWN_BUILD_DIR:-build/own/tests}"
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
 python_exe="${PYTHON_EXE:-python3}"
 export TMPDIR=/tmp
 rm -rf "$build"
@@ -54,7 +56,7 @@ expect_fail() {
 # Copy the newest layout of the flow, so that a running flow cannot change it under the tests
 layout() {
   local stage
-  for folder in build/flow/results/ihp-sg13g2/alcove_fpe/base /var/cache/alcove-fpe/flow/real/work/results/ihp-sg13g2/alcove_fpe/base; do
+  for folder in build/flow/results/ihp-sg13g2/alcove_fpe/base; do
     for stage in "$@"; do
       if [ -s "$folder/$stage" ]; then
         cp "$folder/$stage" "$build/inputs/$stage"
@@ -96,7 +98,7 @@ done
 for case in good_wide_6um good_narrow_3um good_short_run; do
   expect_pass "tm2_spacing_$case" "$python_exe" scripts/tm2_spacing.py "$build/tm2_gds/$case.gds" --build "$build/tm2_$case"
 done
-if grid=$(layout 3_place.odb 2_4_floorplan_pdn.odb); then
+if grid=$(layout 3_place.odb 3_3_place_gp.odb 2_4_floorplan_pdn.odb); then
   expect_pass tm2_spacing_layout "$python_exe" scripts/tm2_spacing.py "$grid" --build "$build/tm2_layout"
   echo "own: adding a strap 3 um beside a wide TopMetal2 stripe"
   if openroad -python -no_init -no_splash -threads 1 -exit tests/own/tm2_close_strap.py "$grid" "$build/inputs/tm2_close.odb" \
@@ -114,7 +116,7 @@ expect_fail tm2_spacing_no_layout 'FAIL inputs' \
   "$python_exe" scripts/tm2_spacing.py "$build/missing.odb" --build "$build/tm2_missing"
 
 # macro_read_paths
-if placed=$(layout 3_place.odb); then
+if placed=$(layout 3_place.odb 3_3_place_gp.odb); then
   expect_pass macro_read_paths_placed python3 scripts/macro_read_paths.py --odb "$placed" --build "$build/read_paths_placed"
   echo "own: inserting a buffer on one A_DOUT net"
   printf 'print-slow-libs:\n\t@echo $(SLOW_LIB_FILES)\n' > "$build/print.mk"

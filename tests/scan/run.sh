@@ -3,7 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build="${SCAN_BUILD_DIR:-/var/cache/alcove-fpe/dft/tests}"
+build="${SCAN_BUILD_DIR:-build/dft/tests}"
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
 platform="${FLOW_HOME:?FLOW_HOME not set}/platforms/ihp-sg13g2"
 liberty="$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 export TMPDIR=/tmp

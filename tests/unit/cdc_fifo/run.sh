@@ -3,7 +3,9 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${1:-/var/cache/alcove-fpe/fe/unit_cdc_fifo}
+build=${1:-build/fe/unit_cdc_fifo}
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
 seed=${2:-1}
 mkdir -p "$build"
 

@@ -3,7 +3,9 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/alcove-fpe/lane/unit}
+build=${BUILD_DIR:-build/lane/unit}
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
 scenarios=${SCENARIOS:-40}
 seed=${SEED:-1}
 simulator=${SIM:-verilator}

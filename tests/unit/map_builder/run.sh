@@ -3,7 +3,9 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/alcove-fpe/map/unit}
+build=${BUILD_DIR:-build/map/unit}
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
 random=${RANDOM_CASES:-24}
 seed=${SEED:-1}
 mkdir -p "$build"
