@@ -299,7 +299,7 @@ have arrived. It then gives the fiber segments to free lanes in segment order. A
 finishes a fiber fit before the map is complete writes the position, amplitude and flags over
 the segment's header and takes the next segment. Once the map is complete, the waiting positions
 are read back and evaluated by free lanes, and later fits are evaluated at once. A lane fits a
-segment in at most 100 cycles and evaluates one in about 45.
+segment in at most 100 cycles and evaluates one in about 61.
 
 .. list-table:: Write-back word, over the header of segment ``j``
    :header-rows: 1
@@ -343,7 +343,8 @@ Sweep timeline and latency
 
 Latency is counted from the ``sweep_trig`` rising edge at the pad that ends sweep ``k`` to the
 last ``res_clk`` rising edge with ``res_valid`` high in sweep ``k``'s frame. The bound is 8,000
-cycles. The worst case has 72 fiber peaks, 16 gas lines and 512 crossings, with two lanes.
+cycles. The worst case has 72 fiber peaks, 16 gas lines and 512 crossings, with two lanes. The
+times below were read from a whole-chip simulation of the workload case with two lanes.
 
 .. list-table::
    :header-rows: 1
@@ -351,23 +352,26 @@ cycles. The worst case has 72 fiber peaks, 16 gas lines and 512 crossings, with 
 
    * - Step
      - Cycles after the trigger
-   * - Trigger synchronized, marker reaches the front end, tail writes, hand-over
-     - 0 to 100
-   * - Dispatcher reads 88 headers at one read every 2 cycles
-     - 100 to 300
-   * - Gas fits, 16 segments on two lanes at up to 100 cycles
-     - 300 to 1,100
-   * - Map, 511 intervals at about 5 cycles, with the dip counts and anchor fit
-     - 1,100 to 4,000
-   * - Fiber fits during the map build, 36 per lane at up to 100 cycles
-     - 1,100 to 4,700
-   * - Evaluations, 36 per lane at about 45 cycles, after the map is complete
-     - 4,000 to 6,300
-   * - Framing, 8 bytes a result, overlapped with evaluation, then the trailer
-     - to about 6,400
+   * - Trigger synchronized, marker at the front end, tail writes, hand-over
+     - 22
+   * - Dispatcher and map builder started
+     - 39
+   * - All 16 gas fits done (the builder has computed the dip counts meanwhile)
+     - 1,063
+   * - Map complete: line matching, anchor fit, 511 intervals at about 5 cycles
+     - 4,477
+   * - First result
+     - 4,546
+   * - Last result, after the waiting and later fiber fits are evaluated at about 61 cycles
+       each on two lanes
+     - 6,829
+   * - Trailer sent
+     - about 6,845
 
-This leaves about 1,600 cycles of margin with two lanes. The testbench measures the figure on
-the worst-case workload.
+This leaves about 1,150 cycles of margin. The bench's ``workload`` run measures the figure:
+6,847 cycles at the current RTL. The map is the longest step. Its 511 intervals are limited by
+the wavelength divisions, seven dividers of 34 cycles each working in turn. Three lanes would
+bring the figure to about 6,070 cycles and four to about 5,750.
 
 Memories
 --------
@@ -552,7 +556,8 @@ change, so the macro sees idle edges there. Pass and fail per macro and a done f
 
 In ``test_mode`` the ``adc_dco`` and ``spi_sclk`` roots are replaced by ``clk`` through clock
 multiplexers, every clock gate is opened by ``scan_en``, and each domain's reset follows
-``rst_n``. Chain ``i`` (0 to 7) enters on ``adc_data[i]`` and leaves on ``res_data[i]``. Chains
+``rst_n``. The SPI shift register and bit counter keep ``spi_cs_n`` as their reset, so hold
+``spi_cs_n`` low while you shift. Chain ``i`` (0 to 7) enters on ``adc_data[i]`` and leaves on ``res_data[i]``. Chains
 are stitched by placement and balanced to within one flop, falling-edge flops (the SPI output
 stage) go at the head of a chain, capture registers are left out and no chain ends on the first
 stage of a synchronizer. To shift, hold ``test_mode`` and ``scan_en`` at 1 and clock ``clk`` at
