@@ -44,3 +44,12 @@ placement parasitics.
      - not run
      - 52.2% of a 2,650 x 1,444 um core
      - place-2.rst
+   * - grt-1
+     - global route
+     - -4.86 ns (result window, both corners loaded)
+     - -41.68 ns
+     - not judged
+     - 0 (12.05% usage)
+     - not run
+     - as place-2
+     - grt-1.rst
