@@ -25,12 +25,14 @@ step() {
   fi
 }
 
-placed=build/flow/results/ihp-sg13g2/alcove_fpe/base/3_3_place_gp.odb
+placed=build/flow/results/ihp-sg13g2/alcove_fpe/base/3_place.odb
 
 step model python3 model/test_model.py
 step function signoff run signoff/alcove_fpe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
 step scan_tests bash tests/scan/run.sh
 step flow make ci-flow
+# legalize, so that the floorplan check sees cells clear of the macro keep-outs
+step place make place
 step own_checks bash tests/own/run.sh
 step early signoff run signoff/alcove_fpe.toml --early "$placed" --out build/signoff/ci_early
 step floorplan make check-floorplan PLACED_ODB="$placed"
