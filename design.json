@@ -87,7 +87,8 @@
       "+test=bist_busy",
       "+test=resets +seed=7",
       "+test=limits",
-      "+test=faded"
+      "+test=faded",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,9 +69,30 @@
   task automatic run_case(input string name, input bit tolerant);
     start_case(name);
     watchdog_ns = $realtime + case_time_ns(40000);
-    wait_case_frames(frame_total, 30000);
+    fork
+      wait_case_frames(frame_total, 30000);
+      if (trig_count - 1 == frame_total) watch_last_flags();
+    join
     void'(check_frames(0, frame_total, play_rx_first, tolerant, 0, name));
     expect_frame_total(play_rx_first, frame_total, name);
+  endtask
+
+  // Read STATUS while each sweep of the play is processed. Its last-sweep flags must still
+  // be those of the frame before.
+  task automatic watch_last_flags();
+    logic [31:0] status;
+    logic [7:0]  flags;
+    for (int k = 1; k < trig_count; k++) begin
+      wait (adc_trig_seen > k);
+      wait (clk_cycle >= trig_cycle[k] + 300);
+      read_status(status);
+      flags = (k >= 2) ? case_expect[frame_word[k - 2]][7:0] : 8'h00;
+      if (!status[ST_SWEEP_BUSY]) fail($sformatf("STATUS 0x%08h: sweep_busy not set while sweep %0d is processed", status, k - 1));
+      if (status[ST_UNANCHORED] != flags[FF_UNANCHORED] || status[ST_COUNT_MISMATCH] != flags[FF_COUNT_MISMATCH])
+        fail($sformatf("STATUS 0x%08h while sweep %0d is processed: unanchored %0d, count_mismatch %0d, expected %0d and %0d",
+                       status, k - 1, status[ST_UNANCHORED], status[ST_COUNT_MISMATCH],
+                       flags[FF_UNANCHORED], flags[FF_COUNT_MISMATCH]));
+    end
   endtask
 
   // Play the case from index 0 after the held frames and check its first frame
@@ -103,6 +124,18 @@
     expect_frame_total(play_rx_first, 1, what);
   endtask
 
+  // Latency bound of every frame of the play, when every sweep after the first trigger is processed
+  localparam longint LATENCY_BOUND = 8000;
+
+  function automatic void check_latency(input string what);
+    longint latency;
+    for (int k = 0; k < frame_total && k + 1 < trig_count && play_rx_first + k < rx_frames; k++) begin
+      latency = frame_latency(k);
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("%s: frame %0d latency %0d cycles, bound %0d", what, k, latency, LATENCY_BOUND));
+    end
+  endfunction
+
   // Sustained workload
   task automatic run_workload();
     longint latency;
@@ -119,6 +152,7 @@
       if (latency > worst) worst = latency;
       if (int'(rx_header[play_rx_first + k][15:8]) < fewest) fewest = int'(rx_header[play_rx_first + k][15:8]);
     end
+    check_latency("workload");
     if (rx_frames > play_rx_first) begin
       $display("FIGURE result_latency_cycles %0d", worst);
       $display("FIGURE results_per_sweep %0d", fewest);
@@ -381,6 +415,50 @@
     spi_read(REG_DROP_COUNT, value);
     if (value[31:16] != 0) fail($sformatf("%0d sweeps dropped at 200 ppm", value[31:16]));
     if (fast) ppm_offsets();
+    else fifo_overflow_drop();
+  endtask
+
+  // Overflow the input FIFO with a fast ADC clock while frame 0 is held. The sweep in capture
+  // is dropped, and the next frame reports the overflow but no overrun. Frame 0 gives no
+  // segment and no crossing, so that frame is empty and has no map.
+  task automatic fifo_overflow_drop();
+    localparam logic [7:0] EMPTY_FLAGS = 8'h65;
+    real normal_ns;
+    longint start_cycle;
+    int first;
+    int number;
+    logic [31:0] status;
+    logic [31:0] value;
+    adc_hold(0);
+    normal_ns = dco_period_ns;
+    first = rx_frames;
+    number = next_sweep();
+    watchdog_ns = $realtime + 1.0e6;
+
+    dco_period_ns = 9.0;
+    wait_frames_of_adc(100);
+    dco_period_ns = normal_ns;
+    wait_frames_of_adc(100);
+    read_status(status);
+    if (!status[ST_FIFO_OVERFLOW]) fail($sformatf("STATUS 0x%08h: no FIFO overflow with the ADC clock at 9 ns", status));
+    hold_trigger();
+    wait_frames_of_adc(1600);
+    hold_trigger();
+    start_cycle = clk_cycle;
+    wait (rx_frames > first || clk_cycle > start_cycle + 20000);
+    repeat (1000) @(posedge clk);
+
+    expect_frame_total(first, 1, "after a FIFO overflow");
+    if (rx_frames > first && rx_header[first] != {8'(number), 8'h00, EMPTY_FLAGS})
+      fail($sformatf("frame after a FIFO overflow: sweep %0d, %0d results, flags 0x%02h, expected sweep %0d, 0 results, flags 0x%02h",
+                     rx_header[first][23:16], rx_header[first][15:8], rx_header[first][7:0], number, EMPTY_FLAGS));
+    read_status(status);
+    if (!status[ST_FIFO_OVERFLOW] || status[ST_OVERRUN])
+      fail($sformatf("STATUS 0x%08h after a FIFO overflow: fifo_overflow %0d, overrun %0d, expected 1 and 0",
+                     status, status[ST_FIFO_OVERFLOW], status[ST_OVERRUN]));
+    spi_read(REG_DROP_COUNT, value);
+    if (value[31:16] != 16'd1) fail($sformatf("DROP_COUNT dropped sweeps %0d after a FIFO overflow, expected 1", value[31:16]));
+    note("sweep dropped on a FIFO overflow");
   endtask
 
   // Sweep the delay from reset release to the first trigger over a whole sweep period, scaled in
@@ -480,6 +558,66 @@
     expect_reg(REG_BIST_RESULT, 32'h0001_7F7F, 32'h0001_007F, "BIST after processing");
     note($sformatf("BIST taken once the datapath was idle, done after %0d polls", polls));
     if (rx_frames != play_rx_first + 1) fail("frames sent while disabled");
+  endtask
+
+  // Sweeps at the edges of fitting, mapping and evaluation
+  task automatic run_edges();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint trailer_cycle;
+    longint landing;
+
+    // Saturated map coefficients and wavelengths
+    run_case("steep", 0);
+    check_case_status(0);
+
+    // Leave primed zero baselines behind with a dark ADC, which the chip reset must clear
+    adc_dark = 1;
+    chip_reset(20);
+    write_ctrl(32'h1);
+    wait_frames_of_adc(16);
+    adc_dark = 0;
+    start_case("edges");
+    watchdog_ns = $realtime + case_time_ns(80000);
+    if (trig_count - 1 != frame_total) fail("edges: every sweep after the first trigger must be processed");
+
+    watch_last_flags();
+
+    // Disable once the last sweep is handed over, hold a BIST start before its last SCLK edge
+    // and give that edge on the last byte of the last frame. Processing is over with that byte,
+    // so the start must be taken.
+    wait (rx_frames >= play_rx_first + frame_total - 1);
+    write_ctrl(32'h0);
+    if (rx_frames != play_rx_first + frame_total - 1) fail("edges: last frame sent before the BIST start was ready");
+    spi_hold_last = 1;
+    fork
+      spi_write(REG_CTRL, 32'h1 << CTRL_BIST_START);
+      begin
+        wait (rx_frames >= play_rx_first + frame_total);
+        trailer_cycle = clk_cycle;
+        spi_hold_last = 0;
+      end
+    join
+    landing = spi_last_edge_cycle - trailer_cycle;
+    note($sformatf("BIST start %0d cycles after the last byte of the last frame", landing));
+    read_status(status);
+    if (status[ST_BIST_REFUSED] || !status[ST_BIST_BUSY])
+      fail($sformatf("STATUS 0x%08h: BIST start right after the last frame not taken", status));
+
+    repeat (2000) @(posedge clk);
+    void'(check_frames(0, frame_total, play_rx_first, 0, 0, "edges"));
+    expect_frame_total(play_rx_first, frame_total, "edges");
+    check_latency("edges");
+
+    // Counters and sticky flags of the case while BIST runs
+    spi_read(REG_SWEEP_COUNT, value);
+    if (value != frame_total) fail($sformatf("SWEEP_COUNT %0d, expected %0d", value, frame_total));
+    expect_reg(REG_DROP_COUNT, '1, 32'h0, "DROP_COUNT after the edges case");
+    read_status(status);
+    if ((status & 32'h0F0) != (expected_sticky() & 32'h0F0))
+      fail($sformatf("STATUS 0x%08h: sticky flags 0x%03h, expected 0x%03h", status, status & 32'h0F0, expected_sticky() & 32'h0F0));
+    if (!status[ST_FRAME_SENT] || status[ST_SWEEP_BUSY] || !status[ST_BIST_BUSY])
+      fail($sformatf("STATUS 0x%08h after the last frame with BIST running", status));
   endtask
 
   // Fault cases

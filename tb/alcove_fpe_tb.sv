@@ -238,6 +238,7 @@ module alcove_fpe_tb;
   int     adc_markers;
   realtime adc_raise_time;
   int      adc_raises;
+  bit      adc_dark;
 
   initial begin
     adc_state = ADC_HOLD;
@@ -256,6 +257,7 @@ module alcove_fpe_tb;
     adc_markers = 0;
     adc_raise_time = 0;
     adc_raises = 0;
+    adc_dark = 0;
     adc_data = '0;
     adc_frame = 1'b0;
     sweep_trig = 1'b0;
@@ -322,7 +324,7 @@ module alcove_fpe_tb;
       end
     end
 
-    adc_data = sample[13:0];
+    adc_data = adc_dark ? 14'd0 : sample[13:0];
     adc_frame = (adc_slot == 0);
     adc_slot = (adc_slot + 1) % 8;
   end
@@ -591,6 +593,7 @@ module alcove_fpe_tb;
   longint  spi_last_edge_cycle;
   event    spi_last_edge;
   bit      spi_busy;
+  bit      spi_hold_last;
 
   initial begin
     spi_sclk = 1'b0;
@@ -604,6 +607,7 @@ module alcove_fpe_tb;
     spi_release_time = 0;
     spi_last_edge_cycle = 0;
     spi_busy = 0;
+    spi_hold_last = 0;
   end
 
   // Send one frame of the given number of clocks. The bits of tx go out from bit 63 down, and
@@ -625,6 +629,8 @@ module alcove_fpe_tb;
       spi_release_time = $realtime;
     end
     for (int i = 0; i < clocks; i++) begin
+      // SCLK may stay low as long as the host likes, which places the last edge exactly
+      if (i == clocks - 1) wait (!spi_hold_last);
       rx = {rx[62:0], spi_miso};
       spi_sclk = 1'b1;
       spi_last_edge_cycle = clk_cycle;
@@ -766,6 +772,7 @@ module alcove_fpe_tb;
       "resets":    run_resets();
       "limits":    run_limits();
       "faded":     run_faded();
+      "edges":     run_edges();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
