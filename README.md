@@ -15,29 +15,32 @@ south core edges with their pins facing the channel, and the logic in the channe
 
 ## Targets and results
 
-Figures come from commit @FIGCOMMIT@ unless a row names another run. "Estimate" marks a
-figure from placement parasitics and ideal clocks.
+Function figures come from commit 61bf097. Layout figures come from the run named in the row
+(place-2 and grt-1 ran on commit 5b90b7a, with the same RTL). "Estimate" marks a figure from
+placement parasitics and ideal clocks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | bench `workload` (signoff bench check) |
 | Results per sweep | at least 72 | 72 | bench `workload` |
 | BIST cycles, all seven macros | at most 24,000 | 20,496 | bench `bist` |
-| Bench runs | all pass | 11 of 11 | `signoff run --only design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | @MUTANTS@ | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% each | not yet measured in CI | joins CI at RTL freeze |
+| Bench runs | all pass | 12 of 12 | `signoff run --only design,bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control (default draw); 21 of 30 on the draw of `--seed 3` | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% each | 98.6% lines, 97.0% branches | `signoff run --only coverage` (not in CI until RTL freeze) |
 | Wavelength error of the model | (model check) | 0.14 pm worst on the workload | `python3 model/test_model.py` |
-| Setup WNS at placement, slow corner, func | no worse than -0.5 ns | @WNS@ (estimate) | place-2 |
-| Core utilization | 52% | @UTIL@ | place-2, `make check-floorplan` |
-| Scan chains | 8, balanced within one flop | @CHAINS@ | place-2 |
+| Setup WNS at placement, slow corner, func | no worse than -0.5 ns | +0.42 ns (estimate) | place-2 |
+| Core utilization | 52% | 52.2% | place-2, `make check-floorplan` |
+| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 flops | place-2 |
 | Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.8 ns (estimate) | place-2, `make check-floorplan` |
 | Standard cells | about 31,000 | 38,413 (flat synthesis), 2 fit lanes | unit counts below |
-| Timing at every corner and mode, routing, DRC, LVS, IR, GDS | sign-off | not run yet | open |
+| Routing congestion | no overflow | 0 overflow, 12% usage at global route | grt-1 |
+| Result window after the clock tree | within 1.0 ns | missed by 1.83 ns at the slow corner | cts-trial |
+| Timing at every corner and mode, detailed routing, DRC, LVS, IR, GDS | sign-off | not run yet | open |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the full RTL of
-every unit at full size; the self-checking bench with all eleven runs passing on the RTL; the
+every unit at full size; the self-checking bench with all twelve runs passing on the RTL; the
 constraints for the `func`, `shift` and `bist` modes; the flow through placement on the
 designed floorplan (pad ring, macro rows, power grid, scan replacement and placement-based chain
 stitching); the floorplan, scan and own-check scripts, each seen to fail on a bad input.
@@ -48,9 +51,30 @@ Open:
   branch of the clock plan still has to be built.
 - The design is 38,413 cells against the estimate of 31,000. The map builder is 13,200 cells
   against 5,300, mostly its seven lambda dividers and the wide anchor arithmetic.
-- @MUTANT_STATE@
-- Coverage has not been measured against its 90% target.
+- The mutant check passes on the default draw, which CI runs, and on the draws of `--seed 1`
+  and `--seed 2`, but fails on the draw of `--seed 3` (21 of 30). Most of its survivors change
+  only idle RAM pins, BIST behaviour against a fault-free RAM, or the free order of results.
+- Global routing of run grt-1 has no overflow, but setup misses on the result outputs after the
+  tree, and the pad-driven `test_mode`, `rst_n` and `scan_en` nets exceed the fanout limit.
 - The design is not signed off: only SIGNOFF PASS counts, and no whole `signoff` run has been made.
+
+## Own checks
+
+The `signoff` command judges most of the design. These scripts cover what it does not measure,
+and each is run on a bad input in CI to show that it fails there.
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan.py` | utilization, macro keep-outs, orientation and pin edges, pad order and supply pairs, capture registers, scan chains, routing layers |
+| `scripts/scan_shift_sim.py` | a shift through every chain on the netlist |
+| `scripts/reset_xcheck.py` | a four-state Icarus simulation: no control output is unknown after reset |
+| `scripts/tm2_spacing.py` | TopMetal2 spacing of wide lines (the kit's TM2.bR) in the ring and straps |
+| `scripts/macro_read_paths.py` | each macro's read path into its bare capture register |
+| `scripts/current_density.py` | DC current density against the technology LEF, from the IR run's current files (no IR run yet) |
+
+The design is flat, one level, so flat timing across a hierarchy has nothing to cover. The
+review finding R4 is checked by an assertion in every SRAM wrapper, which the `bist` run
+exercises, because the bench may not look inside the design.
 
 ## Cell count per unit
 
