@@ -53,3 +53,12 @@ placement parasitics.
      - not run
      - as place-2
      - grt-1.rst
+   * - r6-trial
+     - clock tree, edited in a scratch session
+     - -0.12 ns (result window, slow corner alone)
+     - not recorded
+     - +0.06 ns (result outputs)
+     - not routed
+     - not run
+     - as place-2
+     - r6-trial.rst
