@@ -48,7 +48,9 @@ stitching); the floorplan, scan and own-check scripts, each seen to fail on a ba
 Open:
 - The clock tree, routing, GDS and the full sign-off run have not been done. A trial tree
   missed the forwarded-clock window by 1.83 ns at the slow corner (runs/cts-trial.rst); the
-  branch of the clock plan still has to be built.
+  branch of the clock plan still has to be built. A trial on the tree database that moved
+  `res_clk` onto the output registers' leaf with a matched delay cell reached -0.12 ns setup and
+  +0.06 ns hold at the slow corner (runs/r6-trial.rst).
 - The design is 38,413 cells against the estimate of 31,000. The map builder is 13,200 cells
   against 5,300, mostly its seven lambda dividers and the wide anchor arithmetic.
 - The mutant check passes on the default draw, which CI runs, and on the draws of `--seed 1`
