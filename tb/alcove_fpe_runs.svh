@@ -435,12 +435,15 @@
     number = next_sweep();
     watchdog_ns = $realtime + 1.0e6;
 
+    // Overflow for 100 frames, then let the FIFO drain
     dco_period_ns = 9.0;
     wait_frames_of_adc(100);
     dco_period_ns = normal_ns;
     wait_frames_of_adc(100);
     read_status(status);
     if (!status[ST_FIFO_OVERFLOW]) fail($sformatf("STATUS 0x%08h: no FIFO overflow with the ADC clock at 9 ns", status));
+
+    // End the overflowed sweep, then a clean one
     hold_trigger();
     wait_frames_of_adc(1600);
     hold_trigger();
@@ -448,6 +451,7 @@
     wait (rx_frames > first || clk_cycle > start_cycle + 20000);
     repeat (1000) @(posedge clk);
 
+    // Check the frame of the clean sweep, the sticky flags and the drop count
     expect_frame_total(first, 1, "after a FIFO overflow");
     if (rx_frames > first && rx_header[first] != {8'(number), 8'h00, EMPTY_FLAGS})
       fail($sformatf("frame after a FIFO overflow: sweep %0d, %0d results, flags 0x%02h, expected sweep %0d, 0 results, flags 0x%02h",
