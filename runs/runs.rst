@@ -62,3 +62,12 @@ placement parasitics.
      - not run
      - as place-2
      - r6-trial.rst
+   * - cts-1
+     - clock tree
+     - -0.12 ns slow, +0.40 ns fast (one corner at a time)
+     - -0.17 ns
+     - +0.05 ns
+     - not routed
+     - not run
+     - as place-2
+     - cts-1.rst

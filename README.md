@@ -34,7 +34,7 @@ placement parasitics and ideal clocks.
 | Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.8 ns (estimate) | place-2, `make check-floorplan` |
 | Standard cells | about 31,000 | 38,413 (flat synthesis), 2 fit lanes | unit counts below |
 | Routing congestion | no overflow | 0 overflow, 12% usage at global route | grt-1 |
-| Result window after the clock tree | within 1.0 ns | missed by 1.83 ns at the slow corner | cts-trial |
+| Setup WNS after the clock tree, slow corner, func | met | -0.12 ns (two result outputs), +0.40 ns at the fast corner, hold +0.05 ns (estimate) | cts-1 |
 | Timing at every corner and mode, detailed routing, DRC, LVS, IR, GDS | sign-off | not run yet | open |
 
 ## What is closed and what is open
@@ -46,11 +46,10 @@ designed floorplan (pad ring, macro rows, power grid, scan replacement and place
 stitching); the floorplan, scan and own-check scripts, each seen to fail on a bad input.
 
 Open:
-- The clock tree, routing, GDS and the full sign-off run have not been done. A trial tree
-  missed the forwarded-clock window by 1.83 ns at the slow corner (runs/cts-trial.rst); the
-  branch of the clock plan still has to be built. A trial on the tree database that moved
-  `res_clk` onto the output registers' leaf with a matched delay cell reached -0.12 ns setup and
-  +0.06 ns hold at the slow corner (runs/r6-trial.rst).
+- Detailed routing, the GDS and the full sign-off run have not been done. With the planned
+  `res_clk` branch (flow/res_clk_branch.tcl) the clock tree leaves -0.12 ns of setup on two
+  result outputs at the slow corner (runs/cts-1.rst); the stock branch missed by 1.83 ns
+  (runs/cts-trial.rst). The nine output registers still sit on five clock leaves.
 - The design is 38,413 cells against the estimate of 31,000. The map builder is 13,200 cells
   against 5,300, mostly its seven lambda dividers and the wide anchor arithmetic.
 - The mutant check passes on the default draw, which CI runs, and on the draws of `--seed 1`
