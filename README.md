@@ -55,8 +55,8 @@ Open:
 - The mutant check passes on the default draw, which CI runs, and on the draws of `--seed 1`
   and `--seed 2`, but fails on the draw of `--seed 3` (21 of 30). Most of its survivors change
   only idle RAM pins, BIST behaviour against a fault-free RAM, or the free order of results.
-- Global routing of run grt-1 has no overflow, but setup misses on the result outputs after the
-  tree, and the pad-driven `test_mode`, `rst_n` and `scan_en` nets exceed the fanout limit.
+- Global routing (run grt-1, before the branch fix) has no overflow, but the pad-driven
+  `test_mode`, `rst_n` and `scan_en` nets and the `spi_sclk` tree exceed the fanout limit of 8.
 - The design is not signed off: only SIGNOFF PASS counts, and no whole `signoff` run has been made.
 
 ## Own checks
