@@ -81,3 +81,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# Routing, fill and antennas
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_antenna.tcl
+# Fill without decap cells, which break the Metal1 spacing rule M1.b beside some cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -2,6 +2,15 @@ include = "signoff/alcove_fpe.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/alcove_fpe/base"
+stage = "6_final"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "build/flow/handoff/alcove_fpe.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -48,3 +57,47 @@ reason = "8 pF board load on every output pad, above the pad's 2.1 pF Liberty li
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan replacement and chain stitching are added by the flow after synthesis"
+
+# Clock domain crossings, as the specification's section on clocks and crossings describes them
+[[crossing]]
+scheme = "synchroniser"
+from = ["sweep_trig"]
+reason = "outside pin, two flops in adc_dco"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_reg_file.adc_reset_req"]
+reason = "chip reset pin and the ADC-side reset request, each released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cdc_fifo.wr_gray_q", "u_core.u_cdc_fifo.wr_bin_q[5]", "u_core.u_cdc_fifo.rd_gray_q", "u_core.u_cdc_fifo.overflow_q"]
+reason = "input FIFO Gray pointers (synthesis shares the pointer's top bit with the binary count) and the sticky overflow flag, each bit through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.wr_toggle", "u_core.u_spi_slave.rd_toggle"]
+reason = "SPI write and read request toggles, two flops in clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cdc_fifo.mem_q"]
+to = ["u_core.u_cdc_fifo.rd_word"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.wr_data", "u_core.u_spi_slave.wr_addr", "u_core.u_spi_slave.rd_addr"]
+reason = "SPI hold flops, taken by the register file on the synchronized request toggle's change"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reg_file.rd_data"]
+to = ["u_core.u_spi_slave.miso_shift_q"]
+reason = "read-hold register, loaded within four clk cycles of the read request and taken by spi_sclk 800 ns later at the falling edge that starts the data phase; SCLK stops between frames, so the frame protocol qualifies it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_chip_reset_sync.stage2_q"]
+to = ["u_core.u_spi_slave.wr_data", "u_core.u_spi_slave.wr_addr", "u_core.u_spi_slave.rd_addr", "u_core.u_spi_slave.wr_toggle", "u_core.u_spi_slave.rd_toggle"]
+reason = "chip reset of the SPI hold flops; SCLK does not run during a chip reset, since the host starts no frame then"
