@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci synth floorplan place cts route finish ci-flow check-floorplan check-floorplan-bad \
-        layout-image clean-flow
+        layout-image clean-flow signoff final-checks
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -41,6 +41,21 @@ route:
 
 finish:
 	$(ORFS) finish
+
+# Sign-off: the flow to GDS, the hand-off set, the signoff command and the own checks on the layout
+SIGNOFF_OUT ?= build/signoff/alcove_fpe
+
+signoff:
+	$(ORFS) finish
+	$(MAKE) handoff
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/alcove_fpe.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	  status=$$?; tail -n 60 $(SIGNOFF_OUT).log; \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/final_checks.sh; own=$$?; \
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+final-checks:
+	SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/final_checks.sh
 
 # Flow through global placement, held to constraints, macros and supplies
 ci-flow:

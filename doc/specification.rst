@@ -576,9 +576,32 @@ The south row is 416.64 + 416.64 + 784.48 + 784.48 = 2,402 um of macros plus thr
 2,522 um. The channel is set by the cells: about 31,000 cells of about 12 um2 on average are
 0.37 mm2, and at 52% utilization with the macros the core is first estimated at about 2,650 by
 1,350 um. The west side's 20 pads of 80 um, with two 180 um corner cells, need at least 1,960 um
-of die height. The first die is about 3,370 by 2,300 um, pad-limited on the west side. The
-outline is fixed at RTL freeze from 52% core utilization (standard-cell and macro area over core
-area, on the placed design) and the pad ring.
+of die height. The die is 3,370 by 2,300 um, pad-limited on the west side.
+
+The outline was fixed at RTL freeze from 52% core utilization, counted as standard-cell and
+macro area over core area on the placed design. The core is 2,650.08 um wide, the south macro
+row with its gaps and margins. Run place-1 placed 1,986,520 um2 of cells and macros on a
+1,349.5 um tall core (55.5%), so 52% needs 1,441.6 um, and the core was rounded up to 382 rows
+of 3.78 um, 1,443.96 um. On that core the frozen RTL places at 52.2% (run place-2: 917,978 um2
+of standard cells and 1,080,717 um2 of macros in 3,826,610 um2), since scan replacement and
+repair grew the cells by 12,000 um2. The pad ring then sets the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+     - Area
+   * - Core, from (360, 427.14) to (3,010.08, 1,871.10) um
+     - 2,650.08 by 1,443.96 um
+     - 3,826,610 um2
+   * - Die
+     - 3,370 by 2,300 um
+     - 7,751,000 um2
+
+Each side of the die holds a 70 um seal-ring band, the 180 um deep pads and the core ring in
+the space that is left (110 um to the west and east core edges, 177 um and 179 um to the south
+and north ones).
 
 Power grid
 ----------

@@ -28,13 +28,14 @@ step() {
 placed=build/flow/results/ihp-sg13g2/alcove_fpe/base/3_place.odb
 
 step model python3 model/test_model.py
-step function signoff run signoff/alcove_fpe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function signoff run signoff/alcove_fpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step scan_tests bash tests/scan/run.sh
 step flow make ci-flow
 # legalize, so that the floorplan check sees cells clear of the macro keep-outs
 step place make place
 step own_checks bash tests/own/run.sh
 step early signoff run signoff/alcove_fpe.toml --early "$placed" --out build/signoff/ci_early
+step crossings signoff run signoff/alcove_fpe.toml -D stage=3_place --only crossings --out build/signoff/ci_crossings
 step floorplan make check-floorplan PLACED_ODB="$placed"
 step floorplan_bad make check-floorplan-bad PLACED_ODB="$placed"
 

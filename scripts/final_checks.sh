@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Own checks on the final layout
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/ihp-sg13g2/alcove_fpe/base
+handoff=build/flow/handoff
+signoff_out=${SIGNOFF_OUT:-build/signoff/alcove_fpe}
+out=build/own/final
+python_exe=${PYTHON_EXE:-python3}
+export TMPDIR=/tmp
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one check, keep its log, and go on whatever happens
+check() {
+  local name=$1
+  shift
+  echo "final: $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "final: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "final: $name FAILED, last lines of $out/$name.log:"
+  fi
+  grep -E ': (PASS|FAIL) ' "$out/$name.log" | tail -n 12
+}
+
+# Floorplan, utilization, pads, macros and chains on the routed database
+check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py \
+  --odb "$results/6_final.odb" --config flow/config.mk --chains
+
+# Scan shift through every chain of the final netlist
+check scan_shift python3 scripts/scan_shift_sim.py --chains "$results/scan_chains.txt" \
+  --netlist "$results/6_final.v" --build "$out/scan_shift"
+
+# Four-state reset
+check reset_xcheck python3 scripts/reset_xcheck.py --build "$out/reset_xcheck"
+
+# TopMetal2 spacing in the streamed layout
+check tm2_spacing "$python_exe" scripts/tm2_spacing.py "$handoff/alcove_fpe.gds" --top alcove_fpe \
+  --build "$out/tm2_spacing"
+
+# Supply current density from the sign-off IR run
+check current_density python3 scripts/current_density.py --ir "$signoff_out/ir" \
+  --odb "$results/6_final.odb" --build "$out/current_density"
+
+# Macro read paths with extracted parasitics
+check macro_read_paths python3 scripts/macro_read_paths.py --odb "$results/6_final.odb" \
+  --spef "$results/6_final.spef" --build "$out/macro_read_paths"
+
+if [ "$failed" -ne 0 ]; then
+  echo "final: failed checks: ${failures[*]}"
+fi
+echo "final: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
