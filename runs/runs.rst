@@ -71,3 +71,12 @@ placement parasitics.
      - not run
      - as place-2
      - cts-1.rst
+   * - cts-2
+     - clock tree
+     - +0.22 ns slow, +0.48 ns fast (one corner at a time)
+     - 0
+     - +0.11 ns slow, -0.01 ns fast
+     - not routed
+     - not run
+     - as place-2
+     - cts-2.rst
