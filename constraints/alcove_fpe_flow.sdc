@@ -34,8 +34,13 @@ set_false_path -hold -from $test_inputs
 # Until the tree is built res_clk is ideal and lacks its buffer and pad delay, which the data
 # carry. Give it the slow-corner estimate of that delay, 4.8 ns into 8 pF, so that placement
 # sees the result window as it will be. Sign-off measures the latency instead.
+# After the tree, the flow loads both corners at once and times the window with slow data
+# against a fast res_clk latency (about -4 ns either way), so its repair would pad the result
+# paths for nothing. Leave the window out of the flow's repair there; the res_clk branch is
+# balanced by flow/res_clk_branch.tcl and the window is judged one corner at a time at sign-off.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   unset_clock_latency -source [get_clocks res_clk]
+  set_false_path -to [get_ports {res_data[*] res_valid}]
 } else {
   set_clock_latency -source 4.8 [get_clocks res_clk]
 }

@@ -6,7 +6,7 @@
 # tree's first level drove 16 sinks in run grt-1). Both are split here by location: a pad net
 # gets one buffer for each cluster of at most eight loads, a clock buffer gets a clone beside
 # each extra cluster, fed from its own input net, so that the tree keeps its depth. The pad nets
-# of the static control inputs and their first buffers are then kept out of later repair.
+# of the static control inputs keep their first buffers through later repair.
 
 set ::fanout_limit 8
 
@@ -142,15 +142,15 @@ proc ::fanout_fix {} {
 
   # Hold the buffers under the static and asynchronous control inputs
   # Timing repair at global route removed them in run grt-1 and left test_mode driving 30 loads.
+  # The nets stay free, since antenna repair must be able to add diodes to them.
   foreach pad {u_pad_test_mode u_pad_scan_en u_pad_rst_n} {
     set net [[[$block findInst $pad] findITerm p2c] getNet]
-    $net setDoNotTouch 1
     foreach term [::fanout_loads $net] {
       if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
         [$term getInst] setDoNotTouch 1
       }
     }
-    puts "fanout: [$net getName] and its buffers kept"
+    puts "fanout: buffers under [$net getName] kept"
   }
   foreach net $clock_nets {
     ::fanout_clone_clock_buffer $net
