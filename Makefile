@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci synth floorplan place cts route finish ci-flow check-floorplan check-floorplan-bad \
-        layout-image clean-flow signoff final-checks
+        layout-image layout-image-final clean-flow eco signoff final-checks
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -42,11 +42,22 @@ route:
 finish:
 	$(ORFS) finish
 
-# Sign-off: the flow to GDS, the hand-off set, the signoff command and the own checks on the layout
+# Timing ECO on the routed design, as a flow variant with its own final report and GDS
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/alcove_fpe/eco
+
+eco:
+	$(ORFS) finish
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Sign-off: the flow to GDS, the ECO, the hand-off set, the signoff command and the own checks
 SIGNOFF_OUT ?= build/signoff/alcove_fpe
 
 signoff:
-	$(ORFS) finish
+	$(MAKE) eco
 	$(MAKE) handoff
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/alcove_fpe.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
@@ -88,13 +99,22 @@ IMAGE_LEFS := $(IHP_LEF)/sg13g2_tech.lef $(IHP_LEF)/sg13g2_stdcell.lef $(IHP_LEF
               $(IHP_LEF)/bondpad_70x70.lef \
               $(foreach size,1024x64 512x32 512x64 256x64,$(SRAM_LEF)/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 
+IMAGE_STAGE ?= place
+IMAGE_ODB ?= $(RESULTS)/3_place.odb
+IMAGE_LAYERS ?= TopMetal Metal5 OUTLINE PLACEMENT
+
 layout-image:
 	@mkdir -p $(CHECKS)
-	echo "read_db $(RESULTS)/3_place.odb; write_def $(CHECKS)/alcove_fpe_place.def" > $(CHECKS)/write_def.tcl
+	echo "read_db $(IMAGE_ODB); write_def $(CHECKS)/alcove_fpe_$(IMAGE_STAGE).def" > $(CHECKS)/write_def.tcl
 	openroad -no_splash -no_init -exit $(CHECKS)/write_def.tcl
-	klayout -zz -rd design=$(CHECKS)/alcove_fpe_place.def -rd png=$(BUILD)/alcove_fpe_place.png -rd width=800 \
-	  -rd lefs="$(IMAGE_LEFS)" \
+	klayout -zz -rd design=$(CHECKS)/alcove_fpe_$(IMAGE_STAGE).def -rd png=$(BUILD)/alcove_fpe_$(IMAGE_STAGE).png \
+	  -rd width=800 -rd lefs="$(IMAGE_LEFS)" -rd layers="$(IMAGE_LAYERS)" \
 	  -r flow/layout_image.py
+
+# Small picture of the final layout
+layout-image-final:
+	$(MAKE) layout-image IMAGE_STAGE=final IMAGE_ODB=$(ECO_RESULTS)/6_final.odb \
+	  IMAGE_LAYERS="TopMetal Metal4 Metal3"
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -102,3 +122,7 @@ clean-flow:
 # Any other flow target, such as orfs-clean_floorplan
 orfs-%:
 	$(ORFS) $*
+
+# Hand-off set from the ECO's final database
+FINAL_RESULTS := $(ECO_RESULTS)
+include flow/finish.mk

@@ -5,8 +5,7 @@
 # passes over, and the small clock trees whose sink clustering stops above the limit (the SCLK
 # tree's first level drove 16 sinks in run grt-1). Both are split here by location: a pad net
 # gets one buffer for each cluster of at most eight loads, a clock buffer gets a clone beside
-# each extra cluster, fed from its own input net, so that the tree keeps its depth. The pad nets
-# of the static control inputs keep their first buffers through later repair.
+# each extra cluster, fed from its own input net, so that the tree keeps its depth.
 
 set ::fanout_limit 8
 
@@ -35,8 +34,11 @@ proc ::fanout_driver {net} {
 }
 
 # Split loads by recursive bisection across the longer side of their bounding box
-proc ::fanout_clusters {loads} {
-  if {[llength $loads] <= $::fanout_limit} {
+proc ::fanout_clusters {loads {limit 0}} {
+  if {$limit == 0} {
+    set limit $::fanout_limit
+  }
+  if {[llength $loads] <= $limit} {
     return [list $loads]
   }
   set points {}
@@ -50,8 +52,8 @@ proc ::fanout_clusters {loads} {
   set index [expr {$dx >= $dy ? 1 : 2}]
   set sorted [lmap p [lsort -integer -index $index $points] {lindex $p 0}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [::fanout_clusters [lrange $sorted 0 [expr {$half - 1}]]] \
-                 [::fanout_clusters [lrange $sorted $half end]]]
+  return [concat [::fanout_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [::fanout_clusters [lrange $sorted $half end] $limit]]
 }
 
 proc ::fanout_centroid {terms} {
@@ -68,17 +70,21 @@ proc ::fanout_centroid {terms} {
 
 proc ::fanout_move {terms net} {
   foreach term $terms {
+    set inst [$term getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $term disconnect
     $term connect $net
+    $inst setDoNotTouch $kept
   }
 }
 
 # A net from an input pad: one buffer for each cluster of loads
-proc ::fanout_buffer_pad_net {net master_name} {
+proc ::fanout_buffer_pad_net {net master_name {limit 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set k 0
-  foreach cluster [::fanout_clusters [::fanout_loads $net]] {
+  foreach cluster [::fanout_clusters [::fanout_loads $net] $limit] {
     set name "fanout_[$net getName]_$k"
     regsub -all {[^A-Za-z0-9_]} $name _ name
     set buffer [odb::dbInst_create $block $master $name]
@@ -140,17 +146,30 @@ proc ::fanout_fix {} {
     ::fanout_buffer_pad_net $net sg13g2_buf_8
   }
 
-  # Hold the buffers under the static and asynchronous control inputs
-  # Timing repair at global route removed them in run grt-1 and left test_mode driving 30 loads.
-  # The nets stay free, since antenna repair must be able to add diodes to them.
+  # Drive the static and asynchronous control inputs from a buffer beside their pads
+  # The pads' core pins give the router no diffusion, so after routing it hung 25 diodes on the
+  # test_mode pad net (run route-1), and the diodes count against the fanout limit. A buffer at
+  # the pad takes the long wires, and its loads are kept to six, which leaves room for diodes.
+  # The buffers are kept, since timing repair at global route removed them in run grt-1.
   foreach pad {u_pad_test_mode u_pad_scan_en u_pad_rst_n} {
     set net [[[$block findInst $pad] findITerm p2c] getNet]
-    foreach term [::fanout_loads $net] {
+    set loads [::fanout_loads $net]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${pad}_buffer"]
+    set buffered [odb::dbNet_create $block "[$net getName]_buffered"]
+    ::fanout_move $loads $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    ::beside_pad $buffer [$block findInst $pad] [expr {8 * [[$block getTech] getDbUnitsPerMicron]}]
+    if {[llength $loads] > 6} {
+      ::fanout_buffer_pad_net $buffered sg13g2_buf_8 6
+    }
+    $buffer setDoNotTouch 1
+    foreach term [::fanout_loads $buffered] {
       if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
         [$term getInst] setDoNotTouch 1
       }
     }
-    puts "fanout: buffers under [$net getName] kept"
+    puts "fanout: [$net getName] buffered at its pad, [llength [::fanout_loads $buffered]] loads kept"
   }
   foreach net $clock_nets {
     ::fanout_clone_clock_buffer $net

@@ -19,9 +19,10 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Show the upper metals and the outlines
+# Show the chosen layers, by default the upper metals and the outlines
+keys = globals().get("layers", "TopMetal Metal5 OUTLINE PLACEMENT").split()
 for layer in view.each_layer():
-    layer.visible = any(key in layer.source for key in ("TopMetal", "Metal5", "OUTLINE", "PLACEMENT"))
+    layer.visible = any(key in layer.source for key in keys)
 
 # Frame the die
 box = view.active_cellview().layout().top_cell().dbbox()

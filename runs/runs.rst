@@ -80,3 +80,12 @@ placement parasitics.
      - not run
      - as place-2
      - cts-2.rst
+   * - route-1
+     - GDS, sign-off by groups
+     - +0.12 ns (all modes and corners, extracted)
+     - 0
+     - -0.055 ns (shift, fast corner, scan inputs)
+     - 0 (12.12% usage)
+     - router 0; kit decks see route-2
+     - 55.1% after routing (52.2% placed)
+     - route-1.rst

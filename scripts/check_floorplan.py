@@ -78,6 +78,8 @@ parser.add_argument("--config", required=True)
 parser.add_argument("--chains", action="store_true", help="fail when the scan chains are not stitched")
 parser.add_argument("--utilization", type=float, default=52.0, help="target utilization in percent")
 parser.add_argument("--tolerance", type=float, default=2.0, help="allowed distance from the target in percent")
+parser.add_argument("--utilization-from", default="",
+                    help="placed database on which to judge utilization, when --odb is a later stage")
 args = parser.parse_args(sys.argv[1:])
 
 for path in (args.odb, args.config):
@@ -109,16 +111,35 @@ report("routing/terminals", not high and not unplaced,
        f"signal terminals above {TOP_SIGNAL_LAYER}: {high or 'none'}, without a pin: {unplaced or 'none'}")
 
 # Utilization
-core_area = um(core.dx()) * um(core.dy())
+# The target is set on the placed design. On a later stage it is judged on the placed database
+# given, and the stage's own figure is printed beside it.
+def utilization(chip_block):
+    chip_core = chip_block.getCoreArea()
+    chip_cells = [inst for inst in chip_block.getInsts() if inst.getMaster().getType().startswith("CORE")
+                  and not inst.getMaster().getType().endswith(("SPACER", "WELLTAP"))]
+    chip_macros = [inst for inst in chip_block.getInsts() if inst.getMaster().isBlock()]
+    area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in chip_cells)
+    hard = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in chip_macros)
+    share = 100.0 * (area + hard) / (um(chip_core.dx()) * um(chip_core.dy()))
+    return share, (f"{share:.1f}% ({len(chip_cells)} cells {area:.0f} um2, {len(chip_macros)} macros "
+                   f"{hard:.0f} um2, core {um(chip_core.dx()):.1f} x {um(chip_core.dy()):.1f} um)")
+
+
 cells = [inst for inst in block.getInsts() if inst.getMaster().getType().startswith("CORE")
          and not inst.getMaster().getType().endswith(("SPACER", "WELLTAP"))]
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)
-macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in macros)
-percent = 100.0 * (cell_area + macro_area) / core_area
+percent, figure = utilization(block)
+if args.utilization_from:
+    if not os.path.isfile(args.utilization_from):
+        report("inputs", False, f"{args.utilization_from} does not exist")
+        finish()
+    placed_db = odb.dbDatabase.create()
+    odb.read_db(placed_db, args.utilization_from)
+    print(f"utilization of {args.odb}: {figure}", flush=True)
+    percent, figure = utilization(placed_db.getChip().getBlock())
+    figure += f" on {args.utilization_from}"
 report("utilization", abs(percent - args.utilization) <= args.tolerance,
-       f"{percent:.1f}% ({len(cells)} cells {cell_area:.0f} um2, {len(macros)} macros {macro_area:.0f} um2, "
-       f"core {um(core.dx()):.1f} x {um(core.dy()):.1f} um; target {args.utilization:g} +- {args.tolerance:g})")
+       f"{figure}; target {args.utilization:g} +- {args.tolerance:g}")
 
 # Macro keep-outs
 halo_x, halo_y = (float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()[:2])
@@ -184,7 +205,10 @@ for short in NORTH_MACROS + SOUTH_MACROS:
     outputs = [term for term in found[0].getITerms() if term.isOutputSignal()]
     loose = []
     for term in outputs:
-        loads = [] if term.getNet() is None else [other for other in term.getNet().getITerms() if other.isInputSignal()]
+        # An antenna diode on the read data is no logic, so it does not count as a load
+        loads = [] if term.getNet() is None else [
+            other for other in term.getNet().getITerms()
+            if other.isInputSignal() and other.getInst().getMaster().getType() != "CORE_ANTENNACELL"]
         if len(loads) != 1 or loads[0].getMTerm().getName() != "D" \
                 or not re.match(r"sg13g2_dfrbp", loads[0].getInst().getMaster().getName()):
             loose.append(term.getMTerm().getName())

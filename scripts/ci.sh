@@ -35,7 +35,7 @@ step flow make ci-flow
 step place make place
 step own_checks bash tests/own/run.sh
 step early signoff run signoff/alcove_fpe.toml --early "$placed" --out build/signoff/ci_early
-step crossings signoff run signoff/alcove_fpe.toml -D stage=3_place --only crossings --out build/signoff/ci_crossings
+step crossings signoff run signoff/alcove_fpe.toml -D odb="$placed" --only crossings --out build/signoff/ci_crossings
 step floorplan make check-floorplan PLACED_ODB="$placed"
 step floorplan_bad make check-floorplan-bad PLACED_ODB="$placed"
 

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=build/flow/results/ihp-sg13g2/alcove_fpe/base
+final=build/flow/results/ihp-sg13g2/alcove_fpe/eco
 handoff=build/flow/handoff
 signoff_out=${SIGNOFF_OUT:-build/signoff/alcove_fpe}
 out=build/own/final
@@ -33,11 +34,12 @@ check() {
 
 # Floorplan, utilization, pads, macros and chains on the routed database
 check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py \
-  --odb "$results/6_final.odb" --config flow/config.mk --chains
+  --odb "$final/6_final.odb" --config flow/config.mk --chains \
+  --utilization-from "$results/3_place.odb"
 
 # Scan shift through every chain of the final netlist
 check scan_shift python3 scripts/scan_shift_sim.py --chains "$results/scan_chains.txt" \
-  --netlist "$results/6_final.v" --build "$out/scan_shift"
+  --netlist "$final/6_final.v" --build "$out/scan_shift"
 
 # Four-state reset
 check reset_xcheck python3 scripts/reset_xcheck.py --build "$out/reset_xcheck"
@@ -48,11 +50,11 @@ check tm2_spacing "$python_exe" scripts/tm2_spacing.py "$handoff/alcove_fpe.gds"
 
 # Supply current density from the sign-off IR run
 check current_density python3 scripts/current_density.py --ir "$signoff_out/ir" \
-  --odb "$results/6_final.odb" --build "$out/current_density"
+  --odb "$final/6_final.odb" --build "$out/current_density"
 
 # Macro read paths with extracted parasitics
-check macro_read_paths python3 scripts/macro_read_paths.py --odb "$results/6_final.odb" \
-  --spef "$results/6_final.spef" --build "$out/macro_read_paths"
+check macro_read_paths python3 scripts/macro_read_paths.py --odb "$final/6_final.odb" \
+  --spef "$final/6_final.spef" --build "$out/macro_read_paths"
 
 if [ "$failed" -ne 0 ]; then
   echo "final: failed checks: ${failures[*]}"

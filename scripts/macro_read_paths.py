@@ -59,7 +59,9 @@ foreach name $::env(READ_PATHS_MACROS) {
     foreach load [get_pins -quiet -of_objects $net -filter "direction != output"] {
       set cell [get_cells -of_objects $load]
       set kind other
-      if {[info exists register_data([get_full_name $load])] && [get_property $load lib_pin_name] eq "D"} {
+      if {[string match sg13g2_antenna* [get_property $cell ref_name]]} {
+        set kind diode
+      } elseif {[info exists register_data([get_full_name $load])] && [get_property $load lib_pin_name] eq "D"} {
         set kind flop
         lappend direct [get_full_name $load]
       }
@@ -219,10 +221,13 @@ for name in MACROS:
 
     # Bare capture registers
     loaded = [bit for bit in entry["bits"] if bit[2] != ["unloaded"]]
-    extra = [(pin, load) for pin, _, loads in loaded for load in loads if not load.startswith("flop:")]
+    # Antenna diodes beside the capture flops are no logic and are only counted
+    extra = [(pin, load) for pin, _, loads in loaded for load in loads
+             if not load.startswith(("flop:", "diode:"))]
     flops = [load for _, _, loads in loaded for load in loads if load.startswith("flop:")]
+    diodes = [load for _, _, loads in loaded for load in loads if load.startswith("diode:")]
     detail = (f"{len(loaded)} of {len(entry['bits'])} bits loaded, {len(flops)} flip-flop D pins, "
-              f"{len(extra)} other loads")
+              f"{len(diodes)} antenna diodes, {len(extra)} other loads")
     if extra:
         detail += ": " + "; ".join(f"{pin} drives {load.split(':', 2)[2]} ({load.split(':', 2)[1]})"
                                    for pin, load in extra[:3])

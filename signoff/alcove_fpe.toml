@@ -2,14 +2,16 @@ include = "signoff/alcove_fpe.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed design after the timing ECO, and its sealed and filled GDS
 [vars]
-results = "build/flow/results/ihp-sg13g2/alcove_fpe/base"
-stage = "6_final"
+synth = "build/flow/results/ihp-sg13g2/alcove_fpe/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/alcove_fpe/eco/6_final.odb"
+gds = "build/flow/handoff/alcove_fpe.gds"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/$stage.odb"
-gds = "build/flow/handoff/alcove_fpe.gds"
+synth = "$synth"
+odb = "$odb"
+gds = "$gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

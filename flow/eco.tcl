@@ -1,0 +1,91 @@
+# Timing ECO on the routed design
+#
+# The flow repairs hold in one SDC, in which clk stops at the SCLK and ADC clock muxes, so the
+# scan paths that shift mode clocks through those muxes reach detailed routing with small hold
+# misses (up to 0.055 ns at the fast corner in run route-1). Sign-off's electrical check also
+# reads extracted wires at maximum RC and found a few slew and capacitance misses at SRAM pins.
+# This stage mends both on the routed database and reroutes only what it changed.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Shift-mode constraints with the routed parasitics
+read_sdc $::env(CONSTRAINTS_DIR)/alcove_fpe_shift.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# Judge hold at the scan inputs only
+# A hold buffer on a functional data pin would cost setup in func mode, which this mode does
+# not time at the functional period.
+set functional_pins {}
+foreach pin [all_registers -data_pins] {
+  if {![string match */SCD [get_full_name $pin]]} {
+    lappend functional_pins $pin
+  }
+}
+set_false_path -hold -to $functional_pins
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Record each net's pins, to find the nets that the repair changes
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]/[[[$term getInst] getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+remove_fillers
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set existing [$block getInsts]
+
+# Repair slew, capacitance and hold, then place only the new cells
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.1 -verbose
+foreach inst $existing {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $existing {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute every net whose pins changed
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route"
+global_route -end_incremental
+
+# Reroute and fill
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+source $::env(FLOW_DIR_PROJECT)/connect.tcl
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

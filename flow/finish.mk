@@ -1,0 +1,110 @@
+# Hand-off views and GDS
+
+FINAL_RESULTS ?= $(RESULTS)
+FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
+FINAL_V ?= $(FINAL_RESULTS)/6_final.v
+FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+
+HANDOFF_SCRIPTS := $(CURDIR)/flow/handoff
+HANDOFF_RUN = $(ORFS) run NUM_CORES=$(HANDOFF_THREADS) HANDOFF_ODB=$(FINAL_ODB)
+
+.PHONY: handoff handoff-gds handoff-views handoff-density
+
+handoff: handoff-gds handoff-views
+
+# Seal ring and fill
+
+# The die comes from the flow settings, with its origin at 0 0
+DIE_AREA ?= $(shell sed -n 's/^export DIE_AREA *= *//p' $(CURDIR)/flow/config.mk)
+DIE_WIDTH = $(shell awk 'BEGIN { print $(word 3,$(DIE_AREA)) - $(word 1,$(DIE_AREA)) }')
+DIE_HEIGHT = $(shell awk 'BEGIN { print $(word 4,$(DIE_AREA)) - $(word 2,$(DIE_AREA)) }')
+
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+HANDOFF_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+HANDOFF_ROW_FILLERS ?= $(shell sed -n 's/^export FILL_CELLS *= *//p' $(CURDIR)/flow/config.mk)
+HANDOFF_GDS_WORK = $(HANDOFF_DIR)/gds
+
+handoff-gds: $(HANDOFF_DIR)/alcove_fpe.gds
+
+# The kit's seal ring cell takes its width along Y, so the die height goes in as width.
+# The kit's Activ and GatPoly fill had not finished after 27 minutes on this die, so fill.py
+# fills those layers and the Metal1 between the rails first. The kit's fill then adds Metal1
+# to TopMetal2 around them.
+$(HANDOFF_DIR)/alcove_fpe.gds: $(FINAL_GDS) $(HANDOFF_SCRIPTS)/fill.py
+	@mkdir -p $(HANDOFF_GDS_WORK)
+	@echo "handoff: seal ring round the $(DIE_WIDTH) x $(DIE_HEIGHT) um die"
+	$(HANDOFF_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
+	  -rd input=$(FINAL_GDS) -rd output=$(HANDOFF_GDS_WORK)/sealed.gds
+	@echo "handoff: Activ, GatPoly and Metal1 row fill"
+	$(HANDOFF_KLAYOUT) -r $(HANDOFF_SCRIPTS)/fill.py \
+	  -rd design_in=$(HANDOFF_GDS_WORK)/sealed.gds -rd design_out=$(HANDOFF_GDS_WORK)/device_fill.gds \
+	  -rd top_cell=alcove_fpe -rd row_fillers="$(HANDOFF_ROW_FILLERS)"
+	@echo "handoff: kit metal fill"
+	$(HANDOFF_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
+	  -rd output_file=$(HANDOFF_GDS_WORK)/filled.gds $(HANDOFF_GDS_WORK)/device_fill.gds
+	mv $(HANDOFF_GDS_WORK)/filled.gds $@
+
+# Density rules of the kit on the hand-off GDS
+handoff-density: $(HANDOFF_DIR)/alcove_fpe.gds
+	@rm -rf $(HANDOFF_DIR)/density
+	@mkdir -p $(HANDOFF_DIR)/density
+	$(PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=alcove_fpe --density_only \
+	  --density_thr=$(HANDOFF_THREADS) --run_dir=$(HANDOFF_DIR)/density
+
+# Views
+
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift bist
+HANDOFF_MODEL_MODE ?= func
+corner_name_slow := slow_1p08V_125C
+corner_name_typ := typ_1p20V_25C
+corner_name_fast := fast_1p32V_m40C
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/alcove_fpe, .lef .v .spef) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/alcove_fpe_$(corner).lib) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/alcove_fpe_$(mode).sdc)
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/alcove_fpe.lef: $(FINAL_ODB) $(HANDOFF_SCRIPTS)/abstract.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=handoff_lef \
+	  HANDOFF_OUT=$@
+
+# The models read the flow's SPEF when there is one
+$(HANDOFF_DIR)/alcove_fpe_%.lib: $(FINAL_ODB) $(wildcard $(FINAL_SPEF)) \
+                                 $(CURDIR)/constraints/alcove_fpe_$(HANDOFF_MODEL_MODE).sdc \
+                                 $(HANDOFF_SCRIPTS)/timing_model.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/timing_model.tcl RUN_LOG_NAME_STEM=handoff_lib_$* \
+	  HANDOFF_CORNER=$* HANDOFF_CORNER_NAME=$(corner_name_$*) \
+	  HANDOFF_SDC=$(CURDIR)/constraints/alcove_fpe_$(HANDOFF_MODEL_MODE).sdc \
+	  HANDOFF_SPEF=$(wildcard $(FINAL_SPEF)) HANDOFF_OUT=$@
+
+$(HANDOFF_DIR)/alcove_fpe_%.sdc: $(FINAL_ODB) $(CURDIR)/constraints/alcove_fpe_%.sdc \
+                                 $(HANDOFF_SCRIPTS)/mode_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	  HANDOFF_SDC=$(CURDIR)/constraints/alcove_fpe_$*.sdc HANDOFF_OUT=$@
+
+$(HANDOFF_DIR)/alcove_fpe.v: $(FINAL_V)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Copy the flow's SPEF, or extract one from the routed database
+$(HANDOFF_DIR)/alcove_fpe.spef: $(FINAL_ODB) $(wildcard $(FINAL_SPEF)) $(HANDOFF_SCRIPTS)/extract.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $@ $@.part
+	@if [ -f $(FINAL_SPEF) ]; then \
+	  echo "handoff: copying $(FINAL_SPEF)"; \
+	  cp $(FINAL_SPEF) $@; \
+	else \
+	  echo "handoff: no $(FINAL_SPEF), extracting $(FINAL_ODB)"; \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=handoff_spef \
+	    HANDOFF_OUT=$@.part && mv $@.part $@; \
+	fi

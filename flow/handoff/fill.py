@@ -1,0 +1,175 @@
+# Activ, GatPoly and Metal1 fill
+
+import sys
+import time
+
+import pya
+
+MARGIN_DEVICE = 1.5
+MARGIN_SEAL = 4.9
+MARGIN_METAL1 = 0.42
+MARGIN_TRANS = 1.0
+
+EDGE_SEAL = (39, 0)
+DEVICE_LAYERS = [
+    (1, 0), (1, 22), (1, 23), (5, 0), (5, 22), (5, 23), (6, 0), (7, 21),
+    (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21),
+]
+METAL1 = [(8, 0), (8, 22)]
+METAL1_BLOCKS = [(8, 23), (8, 24), (160, 0)]
+TRANS = (26, 0)
+
+# Activ:filler square with a GatPoly:filler bar across it, on a 5 um pitch
+DEVICE_PITCH = 5.0
+DEVICE_SHAPES = [
+    ((1, 22), (0.8, 0.8, 4.2, 4.2)),
+    ((5, 22), (0.45, 1.6, 4.55, 3.4)),
+]
+
+# Metal1:filler bar between the supply rails of a filler-cell run
+METAL1_BAR = (1.0, 2.0)
+METAL1_SPACE = 0.42
+
+started = time.time()
+
+
+def report(message):
+    print(f"[fill {time.time() - started:6.1f}s] {message}", flush=True)
+
+
+def fail(message):
+    print(f"[fill] ERROR: {message}", flush=True)
+    sys.exit(1)
+
+
+def layer_index(layout, spec):
+    return layout.layer(*spec)
+
+
+def make_fill_cell(layout, name, shapes):
+    cell = layout.create_cell(name)
+    for spec, box in shapes:
+        cell.shapes(layer_index(layout, spec)).insert(pya.DBox(*box))
+    return cell
+
+
+def count_placed(top, cell):
+    placed = 0
+    for instance in top.each_inst():
+        if instance.cell_index == cell.cell_index():
+            if instance.is_regular_array():
+                placed += max(instance.na, 1) * max(instance.nb, 1)
+            else:
+                placed += 1
+    return placed
+
+
+# Cells in shaped_cells contribute their shapes, every other cell the box of the layers.
+# Boxes avoid flattening the standard cells, and nothing can be filled inside them anyway.
+def keep_out(layout, top, layers, shaped_cells):
+    indexes = [layer_index(layout, spec) for spec in layers]
+    parts = {}
+    region = pya.Region()
+    for instance in top.each_inst():
+        index = instance.cell_index
+        if index not in parts:
+            if index in shaped_cells:
+                part = pya.Region()
+                for layer in indexes:
+                    part.insert(instance.cell.begin_shapes_rec(layer))
+                empty = part.is_empty()
+            else:
+                part = pya.Box()
+                for layer in indexes:
+                    part += instance.cell.bbox(layer)
+                empty = part.empty()
+            parts[index] = None if empty else part
+        if parts[index] is None:
+            continue
+        for transformation in instance.cell_inst.each_cplx_trans():
+            region.insert(parts[index].transformed(transformation))
+    for layer in indexes:
+        region.insert(top.shapes(layer))
+    region.merge()
+    return region
+
+
+def micron(layout, value):
+    return int(round(value / layout.dbu))
+
+
+# Read the sealed layout
+for name in ("design_in", "design_out", "top_cell"):
+    if name not in globals():
+        fail(f"missing -rd {name}=...")
+row_fillers = globals().get("row_fillers", "").split()
+
+layout = pya.Layout()
+layout.read(design_in)
+tops = layout.top_cells()
+if len(tops) != 1 or tops[0].name != top_cell:
+    fail(f"expected the single top cell {top_cell}, found {[cell.name for cell in tops]}")
+top = tops[0]
+report(f"read {design_in}")
+
+# Take the area inside the seal ring
+seal = pya.Region(top.begin_shapes_rec(layer_index(layout, EDGE_SEAL)))
+seal.merge()
+inside = seal.holes()
+if inside.is_empty():
+    fail("no seal ring (EdgeSeal) in the layout")
+report(f"inside the seal ring {inside.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+
+# The seal ring is a ring, so its box would cover the whole die
+seal_cells = set()
+for instance in top.each_inst():
+    if not instance.cell.bbox(layer_index(layout, EDGE_SEAL)).empty():
+        seal_cells.add(instance.cell_index)
+
+# Fill Activ and GatPoly
+# The fill stands as far from the seal ring as drawn Activ must (Seal.b), although the rule
+# does not name Activ:filler.
+devices = keep_out(layout, top, DEVICE_LAYERS, seal_cells)
+device_area = inside.sized(-micron(layout, MARGIN_SEAL)) - devices.sized(micron(layout, MARGIN_DEVICE))
+device_cell = make_fill_cell(layout, f"{top_cell}_fill_activ_gatpoly", DEVICE_SHAPES)
+pitch = micron(layout, DEVICE_PITCH)
+top.fill_region(device_area, device_cell.cell_index(), pya.Box(0, 0, pitch, pitch),
+                pya.Vector(pitch, 0), pya.Vector(0, pitch), pya.Point(0, 0))
+report(f"Activ and GatPoly: {count_placed(top, device_cell)} fill cells in "
+       f"{device_area.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+
+# Fill Metal1 in filler-cell runs
+# The kit's Metal fill places almost nothing between the rails of filler-cell runs, which
+# leaves the core under the 25% Metal1 coverage minimum (M1Fil.h). These bars fill that gap.
+filler_cells = {layout.cell(name).cell_index() for name in row_fillers if layout.cell(name)}
+if row_fillers and not filler_cells:
+    report(f"no filler cells among {' '.join(row_fillers)}, Metal1 row fill skipped")
+if filler_cells:
+    outline = layer_index(layout, (189, 4))
+    runs = pya.Region()
+    for instance in top.each_inst():
+        if instance.cell_index in filler_cells:
+            for transformation in instance.cell_inst.each_cplx_trans():
+                runs.insert(instance.cell.bbox(outline).transformed(transformation))
+    runs.merge()
+
+    metal = keep_out(layout, top, METAL1, seal_cells | filler_cells)
+    blocks = keep_out(layout, top, METAL1_BLOCKS, seal_cells | filler_cells)
+    trans = keep_out(layout, top, [TRANS], seal_cells)
+    metal_area = (runs & inside) - metal.sized(micron(layout, MARGIN_METAL1)) - blocks
+    metal_area -= trans.sized(micron(layout, MARGIN_TRANS))
+
+    width, height = (micron(layout, value) for value in METAL1_BAR)
+    space = micron(layout, METAL1_SPACE)
+    bar_cell = make_fill_cell(layout, f"{top_cell}_fill_metal1",
+                              [((8, 22), (0, 0) + METAL1_BAR)])
+    top.fill_region(metal_area, bar_cell.cell_index(), pya.Box(0, 0, width, height),
+                    pya.Vector(width + space, 0), pya.Vector(0, height + space), None)
+    report(f"Metal1: {count_placed(top, bar_cell)} fill bars in "
+           f"{metal_area.area() * layout.dbu ** 2 / 1e6:.3f} mm2 of filler-cell runs")
+
+# Write the filled layout
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(design_out, options)
+report(f"wrote {design_out}")
