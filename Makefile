@@ -47,10 +47,15 @@ ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/alcove_fpe/eco
 
 eco:
 	$(ORFS) finish
+	$(MAKE) $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_route \
 	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Sign-off: the flow to GDS, the ECO, the hand-off set, the signoff command and the own checks

@@ -440,7 +440,17 @@ module alcove_fpe_tb;
     if (rx_length >= 3 && rx_length == rx_needed) rx_finish_frame();
   endfunction
 
-  always @(negedge res_clk) rx_byte(res_valid, res_data);
+  // Watch the result bus once the power-on reset has reached the output registers
+  // A netlist that starts from random flop states drives a random byte until the reset's first
+  // clock edges have passed, and the reset pin's first low level is not an edge in simulation.
+  logic rx_armed = 1'b0;
+
+  initial begin
+    repeat (2) @(posedge clk);
+    rx_armed = 1'b1;
+  end
+
+  always @(negedge res_clk) if (rx_armed) rx_byte(res_valid, res_data);
 
   // Drop a frame cut by a reset of the framer
   function automatic void rx_flush();
