@@ -17,6 +17,7 @@ LEAD_FRAMES = 200
 TAIL_FRAMES = 1200
 SWEEP = stimulus.SWEEP_SAMPLES
 SCENE_SEED = 11
+LATE_LINES = 1533.5
 NU_START_ERROR = 420
 NU_STEP_ERROR = 2
 EXACT = ("workload", "extra_dip", "missing_line", "faded", "limits")
@@ -61,6 +62,12 @@ def with_weak_line(scene, line, depth):
     changed = dict(scene)
     changed["dips"] = [dict(dip, depth=depth) if index == line else dip
                        for index, dip in enumerate(scene["dips"])]
+    return changed
+
+
+def with_gas_lines(scene, lines):
+    changed = dict(scene)
+    changed["dips"] = [dict(dip, frequency=nu) for dip, nu in zip(scene["dips"], lines)]
     return changed
 
 
@@ -203,16 +210,19 @@ def case_limits():
 
 def case_faded():
     etalon = stimulus.nominal_etalon()
-    scenes = strained(stimulus.base_scene(SCENE_SEED), 700, 4)
+    lines = stimulus.gas_lines(first=LATE_LINES)
+    scenes = strained(with_gas_lines(stimulus.base_scene(SCENE_SEED), lines), 700, 4)
 
     def fade(gratings):
         gratings[3]["absent"] = True
     scenes[1] = with_grating(scenes[1], 0, fade)
     return {
-        "summary": "Grating 3 of fiber 0 is absent in the second sweep (count mismatch).",
+        "summary": ("Grating 3 of fiber 0 is absent in the second sweep (count mismatch). The "
+                    "gas lines sit %.1f nm later than in the other cases, so that their crossing "
+                    "counts add up to more than 2^22 in the anchor fit." % (LATE_LINES - 1532.0)),
         "markers": regular_markers(4),
         "scenes": scenes,
-        "regs": registers(etalon, stimulus.gas_lines(), range(16)),
+        "regs": registers(etalon, lines, range(16)),
         "noise_seed": 7,
         "strain_seed": 700,
     }

@@ -290,6 +290,33 @@
     end
   endtask
 
+  // Write a register with test_mode high, where clk takes the place of SCLK. The mode changes
+  // at a falling adc_dco edge, while clk and SCLK are low too, so that no clock sees a false edge.
+  task automatic spi_write_test_mode(input logic [6:0] address, input logic [31:0] data);
+    logic [39:0] frame;
+    frame = {1'b0, address, data};
+    @(negedge adc_dco);
+    test_mode = 1'b1;
+
+    // Shift the frame on falling clk edges, then raise spi_cs_n at once
+    @(negedge clk);
+    spi_cs_n = 1'b0;
+    for (int i = 39; i >= 0; i--) begin
+      spi_mosi = frame[i];
+      @(negedge clk);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+
+    // Leave test mode after one more edge, before the core takes the write. The hold flops
+    // then see exactly one edge after the commit, which shows a hold path that clears, sets
+    // or inverts a bit.
+    @(posedge clk);
+    @(negedge adc_dco);
+    test_mode = 1'b0;
+    spi_release_time = $realtime;
+  endtask
+
   task automatic run_spi();
     logic [31:0] value;
     logic [31:0] data;
@@ -399,6 +426,15 @@
       if ((rx & ((64'h1 << extra) - 1)) != 0) fail($sformatf("spi_miso not 0 during %0d extra clocks", extra));
     end
     note("extra clocks checked");
+
+    // Writes clocked by clk in test mode, where the hold flops see an edge in every cycle after
+    // the commit. Each data bit is 1 in one of the two writes.
+    data = $urandom() & 32'h0FFF_FFFF;
+    spi_write_test_mode(REG_NU_START, data);
+    expect_reg(REG_NU_START, 32'h0FFF_FFFF, data, "write in test mode");
+    spi_write_test_mode(REG_NU_START, ~data & 32'h0FFF_FFFF);
+    expect_reg(REG_NU_START, 32'h0FFF_FFFF, ~data & 32'h0FFF_FFFF, "write in test mode");
+    note("writes in test mode checked");
   endtask
 
   // ADC clock off by 200 ppm
