@@ -19,12 +19,14 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-# Judge hold at the scan inputs only
-# A hold buffer on a functional data pin would cost setup in func mode, which this mode does
-# not time at the functional period.
+# Judge hold at the scan inputs and the synchronizers' first stages only
+# A hold buffer on another data pin would cost setup in func mode, which this mode does not
+# time at the functional period. A first stage's input is an asynchronous crossing in func mode,
+# bounded only by a 10 ns maximum delay.
 set functional_pins {}
 foreach pin [all_registers -data_pins] {
-  if {![string match */SCD [get_full_name $pin]]} {
+  set name [get_full_name $pin]
+  if {![string match */SCD $name] && ![string match *sync*stage1_q*/D $name]} {
     lappend functional_pins $pin
   }
 }
@@ -50,8 +52,12 @@ foreach net [$block getNets] {
 set existing [$block getInsts]
 
 # Repair slew, capacitance and hold, then place only the new cells
+# Repair sizes against placement estimates of the wires, since it cannot read the extracted
+# ones. The first ECO round (run eco-1), sized against pin loads alone, left 0.89 ns of slew at
+# an SRAM pin.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1 -verbose
 foreach inst $existing {
@@ -82,8 +88,13 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route"
 global_route -end_incremental
 
-# Reroute and fill
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# Reroute, repair antennas on the rerouted nets, and fill
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+  detailed_route {*}$route_args
+}
+check_antennas
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 source $::env(FLOW_DIR_PROJECT)/connect.tcl
