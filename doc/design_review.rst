@@ -65,7 +65,7 @@ First review
      - ``res_clk`` is a buffered branch of the ``clk`` tree, with a delay matched to the output
        flops' clock-to-output, and each output register sits beside its pad.
      - Sign-off output checks of ``res_data*`` and ``res_valid`` against ``res_clk`` at the slow
-       and fast corners, and a run record of the window.
+       and fast corners (met in run eco-2), and the run records cts-1 and cts-2 of the window.
    * - R7
      - A map probe takes two cycles and fits finished before the map had nowhere to wait, so the
        latency margin fell from 3,300 to about 500 cycles.

@@ -621,10 +621,14 @@ Clock structure
 The ``clk`` root enters at the north gap and is built with at most eight sinks per buffer, the
 Liberty's fanout limit. The macros' clock pins are planned about 0.3 ns ahead of their capture
 registers, which the read path needs and the address paths can give. ``res_clk`` is a branch of
-the ``clk`` tree through clock buffers only, from the same parent buffer as the output
-registers' leaves, with a delay matched to the output flops' clock-to-output (0.64 ns at the slow
-corner). Into 8 pF, 5% derate on the pads costs 0.40 ns and the setup uncertainty 0.30 ns, so
-the remaining mismatch of about 0.06 ns leaves the window at about 0.76 ns of the 1.0 ns.
+the ``clk`` tree through clock buffers only. The nine output registers and the ``res_clk``
+branch hang on two leaf buffers fed from one net of the tree, and each register, its test-mode
+mux and an ``sg13g2_buf_8`` pad driver sit at the core edge beside its pad. A delay cell
+(``sg13g2_dlygate4sd3_1``) ahead of the ``res_clk`` buffer matches the registers'
+clock-to-output, mux and pad driver (about 0.75 ns at the slow corner). Into 8 pF, 5% derate on
+the pads costs 0.40 ns and the setup uncertainty 0.30 ns, so the window keeps about 0.2 ns of
+setup and hold at the slow corner. The pads ``res_data[0]`` to ``res_data[2]`` face the SRAM in
+the south-east corner, so their registers stand above it, up to 240 um from the pad.
 The ``adc_dco`` and ``spi_sclk`` trees stay local to the west and north pads. The ADC window's
 hold side leaves about 1 ns for the ``adc_dco`` pad and tree, so that tree is kept short.
 

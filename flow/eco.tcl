@@ -49,7 +49,27 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
 }
-set existing [$block getInsts]
+set movable {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend movable $inst
+  }
+}
+
+# Keep the SRAM read data bare
+# Each read data pin drives its capture register alone. Run eco-2 buffered three of them.
+set read_data {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {
+      lappend read_data [$term getNet]
+      [$term getNet] setDoNotTouch 1
+    }
+  }
+}
 
 # Repair slew, capacitance and hold, then place only the new cells
 # Repair sizes against placement estimates of the wires, since it cannot read the extracted
@@ -60,11 +80,43 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1 -verbose
-foreach inst $existing {
+
+# Delay the data into each synchronizer's first stage
+# With both corners loaded, the clock that shift mode passes through the SCLK mux arrives late
+# at the fast corner, and repair missed 0.028 ns of hold that sign-off found at these pins (run
+# eco-2). The delay costs nothing in func mode, where these inputs are asynchronous.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![string match *sync*stage1_q* [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  set load [$inst findITerm D]
+  set net [$load getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+    continue
+  }
+  set delay [odb::dbInst_create $block $delay_master "eco_sync_delay_$delayed"]
+  set delayed_net [odb::dbNet_create $block "eco_sync_delay_net_$delayed"]
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+  $load disconnect
+  $load connect $delayed_net
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed_net
+  incr delayed
+}
+puts "eco: $delayed synchronizer inputs delayed"
+
+foreach net $read_data {
+  $net setDoNotTouch 0
+}
+foreach inst $movable {
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $existing {
+foreach inst $movable {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose

@@ -89,3 +89,39 @@ placement parasitics.
      - router 0; kit decks see route-2
      - 55.1% after routing (52.2% placed)
      - route-1.rst
+   * - grt-2
+     - global route, stopped in detailed routing
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - 5,005 more buffers than route-1
+     - grt-2.rst
+   * - eco-1
+     - route-2 and one ECO round, GDS, whole sign-off run (stopped by memory in DRC)
+     - +0.12 ns (extracted, every mode and corner)
+     - 0
+     - -0.028 ns (shift, fast corner, 6 endpoints)
+     - 0
+     - router 0, LVS clean; DRC density below minimum in core windows
+     - 55.1% after routing
+     - eco-1.rst
+   * - eco-2
+     - second ECO round, sign-off without the decks
+     - +0.151 ns
+     - 0
+     - -0.028 ns (shift, fast corner, 2 endpoints)
+     - 0
+     - router 0; decks not run
+     - 55.1%
+     - eco-2.rst
+   * - eco-3
+     - third ECO round, GDS with seal ring and fill, sign-off by groups
+     - +0.151 ns (extracted, every mode and corner)
+     - 0
+     - +0.008 ns (every mode and corner)
+     - 0
+     - router 0; decks in the record
+     - 55.1% after routing (52.2% placed)
+     - eco-3.rst

@@ -4,10 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=build/flow/results/ihp-sg13g2/alcove_fpe/base
-final=build/flow/results/ihp-sg13g2/alcove_fpe/eco
-handoff=build/flow/handoff
+final=${FINAL_RESULTS:-build/flow/results/ihp-sg13g2/alcove_fpe/eco}
+handoff=${HANDOFF_DIR:-build/flow/handoff}
 signoff_out=${SIGNOFF_OUT:-build/signoff/alcove_fpe}
-out=build/own/final
+out=${FINAL_CHECKS_OUT:-build/own/final}
 python_exe=${PYTHON_EXE:-python3}
 export TMPDIR=/tmp
 rm -rf "$out"
