@@ -49,14 +49,17 @@ eco:
 	$(ORFS) finish
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
+# The router's result follows its thread count: run eco-3 used 6
+ECO_CORES ?= 6
+
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco_route ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) do-6_report do-gds
 
 # Sign-off: the flow to GDS, the ECO, the hand-off set, the signoff command and the own checks
 SIGNOFF_OUT ?= build/signoff/alcove_fpe
