@@ -46,3 +46,23 @@ The remaining slew and capacitance misses need work before the ECO: the SRAM inp
 long and the flow's estimates sit under sign-off's maximum-RC extraction, and two capture
 registers of ``u_result_ram`` stand too far from the macro's pins. Both are listed in
 ``signoff/pending``.
+
+Decks
+-----
+
+The decks ran on the hand-off GDS (seal ring, own Activ, GatPoly and Metal1 fill, the kit's
+metal fill) from the same database.
+
+.. code-block:: none
+
+   PASS lvs   27 of 27 items
+   drc  density  28 windows: M2Fil.h 11, M4Fil.h 7, M3Fil.h 5, M5Fil.h 5
+                 (Metal2 18.9% in (400,800)-(1200,1600), minimum 25%)
+        back     898: Pad.fR_M2 536, Pad.fR_TM2 106, Pad.fR_M3/M4/M5/TM1 64 each (recommended)
+        front, wells, extra1, extra2, extra3, extra5: no marker
+        @@EXTRA@@
+
+The kit's metal fill leaves the routed core unfilled, so the core windows fall under the
+density minimum on Metal2 to Metal5. Fill inside the core must come from the routed database
+(the flow's own density fill) before the kit's fill runs. The pad-exit markers sit at the
+platform's bondpad cell on every pad.
