@@ -60,7 +60,8 @@ metal fill) from the same database.
                  (Metal2 18.9% in (400,800)-(1200,1600), minimum 25%)
         back     898: Pad.fR_M2 536, Pad.fR_TM2 106, Pad.fR_M3/M4/M5/TM1 64 each (recommended)
         front, wells, extra1, extra2, extra3, extra5: no marker
-        @@EXTRA@@
+        extra0 (181 rules), extra4 (latch-up LU.c, LU.c1): still running after 70 minutes
+        when the record was written, so the DRC check did not complete
 
 The kit's metal fill leaves the routed core unfilled, so the core windows fall under the
 density minimum on Metal2 to Metal5. Fill inside the core must come from the routed database

@@ -8,74 +8,144 @@ lines, and streams one result per grating to the host over an 8-bit source-synch
 The host configures it over SPI. The chip has about 38,000 standard cells, seven SRAM macros
 with memory BIST, eight scan chains and a 64-pad ring.
 
-![Placed design](runs/img/alcove_fpe_place.png)
+![Final layout](runs/img/alcove_fpe_final.png)
 
-The picture is the placed design of run place-2: the pad ring, the macro rows on the north and
-south core edges with their pins facing the channel, and the logic in the channel.
+The picture is the routed design (Metal3, Metal4 and the top metals): the pad ring, the macro
+rows on the north and south core edges with their pins facing the channel, the power grid and
+the logic in the channel.
 
 ## Targets and results
 
-Function figures come from commit 61bf097. Layout figures come from the run named in the row
-(place-2 and grt-1 ran on commit 5b90b7a, with the same RTL). "Estimate" marks a figure from
-placement parasitics and ideal clocks.
+The final layout is run eco-3: the flow of this commit's scripts through global placement,
+clock tree, routing and GDS (run route-2), then three scripted ECO rounds on the routed database,
+of which eco-3 is the last. Sign-off ran on it from a checkout of commit 450e9a3, whose RTL,
+bench and constraints are those of this commit. Every row names the run or check that made the
+figure; runs/runs.rst lists the runs, and runs/signoff.csv holds the figures that
+`signoff run --record` wrote.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | bench `workload` (signoff bench check) |
-| Results per sweep | at least 72 | 72 | bench `workload` |
-| BIST cycles, all seven macros | at most 24,000 | 20,496 | bench `bist` |
-| Bench runs | all pass | 12 of 12 | `signoff run --only design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control (default draw); 21 of 30 on the draw of `--seed 3` | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% each | 98.6% lines, 97.0% branches | `signoff run --only coverage` (not in CI until RTL freeze) |
-| Wavelength error of the model | (model check) | 0.14 pm worst on the workload | `python3 model/test_model.py` |
-| Setup WNS at placement, slow corner, func | no worse than -0.5 ns | +0.42 ns (estimate) | place-2 |
-| Core utilization | 52% | 52.2% | place-2, `make check-floorplan` |
-| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 flops | place-2 |
-| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.8 ns (estimate) | place-2, `make check-floorplan` |
-| Standard cells | about 31,000 | 38,413 (flat synthesis), 2 fit lanes | unit counts below |
-| Routing congestion | no overflow | 0 overflow, 12% usage at global route | grt-1 |
-| Setup WNS after the clock tree, slow corner, func | met | -0.12 ns (two result outputs), +0.40 ns at the fast corner, hold +0.05 ns (estimate) | cts-1 |
-| Timing at every corner and mode, detailed routing, DRC, LVS, IR, GDS | sign-off | not run yet | open |
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, eco-3 |
+| Results per sweep | at least 72 | 72 | signoff bench, eco-3 |
+| BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, eco-3 |
+| Bench runs | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on the synthesized and final netlists | signoff bench and gatesim, eco-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (default draw); 23 of 30 on the draw of `--seed 3` | signoff mutants, eco-3; seed 3 in a separate run |
+| Coverage, lines and branches | 90% each | 98.6% lines, 97.0% branches | signoff coverage, eco-3 (in CI) |
+| Setup slack, every mode and corner | not negative | +0.151 ns (func and bist, slow corner) | signoff slack, eco-3 |
+| Hold slack, every mode and corner | not negative | +0.008 ns (fast corner) | signoff slack, eco-3 |
+| Result window (res_data, res_valid against res_clk) | met | met at every corner, inside the two figures above | signoff slack, eco-3 |
+| Slew, capacitance, fanout | Liberty's limits | 5 SRAM input pins over the 0.595 ns slew limit (worst 0.688 ns); 2 SRAM read-data pins over 64 fF (worst 78.8 fF) | signoff electrical, eco-3 (open) |
+| Static IR drop | at most 3% | 0.76% (9.1 mV) at 85.6 mW | signoff ir and power, eco-3 |
+| Current density | technology LEF limits | worst 36.4% of the Metal1 limit | own check on the eco-3 IR run |
+| DRC | kit deck clean | open: density in core windows, recommended pad-exit rule (see below) | signoff drc, eco-3 |
+| LVS | clean | clean, 27 of 27 items | signoff lvs, eco-3 |
+| Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, eco-3 |
+| Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, eco-3 |
+| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, eco-3 |
+| Core utilization | 52% on the placed design | 52.2% (55.1% after routing) | place-2, own floorplan check |
+| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 flops, shifted through on the final netlist | own checks, eco-3 |
+| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.975 ns | own checks, eco-3 |
+| Standard cells | about 31,000 | 38,413 (flat synthesis), 46,655 logic cells in the flow's synthesis, 58,275 placed after routing | unit counts below, signoff size and placement |
+
+The kit's DRC deck ran in parts on the sealed and filled GDS of run eco-3. Front-end, well,
+and four of the six extra-rule parts are clean. The density part finds Metal2 to Metal5 under
+their 25% minimum in 28 windows of 800 um over the core (Metal2 at 18.9% at worst): the kit's
+metal fill adds nothing inside the routed core, and the project's own fill covers only Activ,
+GatPoly and Metal1. The back-end part finds only the recommended rule Pad.fR, a 7 um metal exit
+from the pad opening, 898 times at the platform's `bondpad_70x70` on all 64 pads.
+Two extra-rule parts, one with 181 rules and one with the latch-up rules LU.c and LU.c1, were
+still running after 70 minutes when this commit was made, so the DRC check has not completed
+on the final layout. LVS is clean.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the full RTL of
-every unit at full size; the self-checking bench with all twelve runs passing on the RTL; the
-constraints for the `func`, `shift` and `bist` modes; the flow through placement on the
-designed floorplan (pad ring, macro rows, power grid, scan replacement and placement-based chain
-stitching); the floorplan, scan and own-check scripts, each seen to fail on a bad input.
+every unit at full size, now frozen; the self-checking bench; the constraints for the `func`,
+`shift` and `bist` modes; the whole flow from synthesis through scan, the clock trees with the
+`res_clk` branch, routing, antenna repair, fill cells, a scripted timing ECO, the GDS, the seal
+ring and fill and the hand-off views; setup and hold in every mode at every corner; sign-off's
+function, logic, placement, grid, macros, routing, antenna, power, IR, parasitics, corners,
+clocks, constraints, exceptions and goals checks; the own checks on the final layout.
 
-Open:
-- Detailed routing, the GDS and the full sign-off run have not been done. With the planned
-  `res_clk` branch (flow/res_clk_branch.tcl) the clock tree leaves -0.12 ns of setup on two
-  result outputs at the slow corner (runs/cts-1.rst); the stock branch missed by 1.83 ns
-  (runs/cts-trial.rst). The nine output registers still sit on five clock leaves.
+The design is not signed off. Only SIGNOFF PASS counts, and these items are open, each with a
+row in `signoff/pending`:
+- Five SRAM input pins (`u_sweep1` `A_DIN[50]`, `u_sweep0` `A_BIST_ADDR[1,3,5]` and
+  `A_BIST_WEN`) exceed the macros' 0.595 ns slew limit at the slow corner, by up to 0.093 ns.
+  The flow and the ECO size against placement estimates of the wires, which sit under
+  sign-off's maximum-RC extraction.
+- Two read-data pins of `u_result_ram` (`A_DOUT[0]`, `A_DOUT[2]`) drive 78.8 and 72.8 fF
+  into their capture registers, against 64 fF. The read data stay bare, so these capture
+  registers must be placed beside the macro's pins, which the placement does not enforce yet.
+- DRC: the density minimum of Metal2 to Metal5 in core windows, which needs metal fill inside
+  the routed core, and the recommended pad-exit rule at the platform's bondpad cell, which
+  needs a bondpad with wider metal around its opening. The DRC run on the final layout did not
+  complete: two of its extra-rule parts were still running after 70 minutes.
+
+Also open, without a failing check:
 - The design is 38,413 cells against the estimate of 31,000. The map builder is 13,200 cells
-  against 5,300, mostly its seven lambda dividers and the wide anchor arithmetic.
-- The mutant check passes on the default draw, which CI runs, and on the draws of `--seed 1`
-  and `--seed 2`, but fails on the draw of `--seed 3` (21 of 30). Most of its survivors change
-  only idle RAM pins, BIST behaviour against a fault-free RAM, or the free order of results.
-- Global routing (run grt-1, before the branch fix) has no overflow, but the pad-driven
-  `test_mode`, `rst_n` and `scan_en` nets and the `spi_sclk` tree exceed the fanout limit of 8.
-- The design is not signed off: only SIGNOFF PASS counts, and no whole `signoff` run has been made.
+  against 5,300, mostly its seven lambda dividers and the wide anchor arithmetic. The locked
+  planned size is 62,000 cells, twice the requirements' estimate.
+- The mutant check passes on the default draw, which CI and sign-off run, and on the draws of
+  `--seed 1` and `--seed 2`, but fails on the draw of `--seed 3` (23 of 30). Of its seven survivors, one
+  (BIST never touching the macros) needs a RAM fault that the bench cannot inject through the
+  ports, and six change nothing that the ports show inside the interface's operating range:
+  idle RAM pins, a read that nothing uses, a bank choice that every hand-off makes the same way,
+  a divider's overflow test, a FIFO entry that never holds an unread word at the levels reached,
+  and a read guard that no reader meets within 200 ppm.
+- Lane evaluation takes 61 cycles against the planned 45; the worst latency still has about
+  1,150 cycles of margin.
+
+Weaknesses found along the way:
+- The flow's own final report shows the pad-driven nets and one register's net over the fanout
+  limit, because antenna repair hangs diodes on them. Sign-off counts diodes as capacitance and
+  not as fanout.
+- The flow times the result window with both corners loaded and gets about -4 ns, so the
+  window is left out of the flow's repair after the tree and judged one corner at a time. The
+  ECO repairs hold with both corners loaded too, which hides misses on clocks that pass the
+  SCLK mux; it delays every synchronizer first stage instead.
+- Run eco-3 ran as the flow variant `eco3`. `make eco` ran the same script afterwards as the
+  variant `eco`, at the same six threads, and wrote a final DEF identical byte for byte. The
+  ECO's antenna loop reroutes twice more after a clean antenna check.
+- The kit's TM2.bR deck did not flag two wide TopMetal2 lines 3 um apart over 100 um, which the
+  own check does; the ring's TopMetal2 lines stand exactly 5.00 um apart on two sides.
+- The four SRAM wrappers repeat about 85 lines each. The bench's run time is 34 to 39 s, close
+  to the 40 s bar on a loaded machine.
+
+## RTL freeze
+
+RTL freeze is declared. The frozen RTL is that of commit 61bf097, unchanged since, and no run
+of this pass called for an RTL change: every fix went into the flow, the ECO or the bench. A
+later RTL change needs a reason from a report, a review or a failing test. Coverage (98.6% of
+lines, 97.0% of branches) is part of CI. The outline follows from 52% core utilization on the
+placed design and the pad ring, as the specification's floorplan section derives it, and the
+floorplan uses it:
+
+| Outline | Size | Area |
+|---|---|---|
+| Core | 2,650.08 by 1,443.96 um | 3,826,610 um2 |
+| Die | 3,370 by 2,300 um | 7,751,000 um2 |
 
 ## Own checks
 
-The `signoff` command judges most of the design. These scripts cover what it does not measure,
-and each is run on a bad input in CI to show that it fails there.
+The `signoff` command judges most of the design. These scripts cover what it does not measure.
+Each is run on a bad input in CI to show that it fails there, and `make signoff` runs them on
+the final layout (`scripts/final_checks.sh`). The results below are those of run eco-3, where all
+six passed.
 
-| Script | Checks |
-|---|---|
-| `scripts/check_floorplan.py` | utilization, macro keep-outs, orientation and pin edges, pad order and supply pairs, capture registers, scan chains, routing layers |
-| `scripts/scan_shift_sim.py` | a shift through every chain on the netlist |
-| `scripts/reset_xcheck.py` | a four-state Icarus simulation: no control output is unknown after reset |
-| `scripts/tm2_spacing.py` | TopMetal2 spacing of wide lines (the kit's TM2.bR) in the ring and straps |
-| `scripts/macro_read_paths.py` | each macro's read path into its bare capture register |
-| `scripts/current_density.py` | DC current density against the technology LEF, from the IR run's current files (no IR run yet) |
+| Script | Checks | Run eco-3 |
+|---|---|---|
+| `scripts/check_floorplan.py` | utilization (on the placed database), macro keep-outs, orientation and pin edges, pad order and supply pairs, capture registers, the `res_clk` driver, TopMetal2 spacing, scan chains, routing layers | all items pass; 52.2% placed, 55.1% routed; 7 of 7 macros with bare capture registers |
+| `scripts/scan_shift_sim.py` | a shift through every chain of the final netlist | 8 chains of 991 to 992 flops shift their content and length |
+| `scripts/reset_xcheck.py` | a four-state Icarus simulation: no control output is unknown after reset | all items pass |
+| `scripts/tm2_spacing.py` | TopMetal2 spacing of wide lines (the kit's TM2.bR) in the streamed layout | no pair under 5 um; the nearest is 5.00 um |
+| `scripts/macro_read_paths.py` | each macro's read path into its bare capture register, with extracted parasitics | 7 of 7 bare; worst read slack +1.975 ns (`u_sweep1`) |
+| `scripts/current_density.py` | DC current density against the technology LEF, from the sign-off IR run's current files | worst 36.4% of the Metal1 limit (VSS) |
 
-The design is flat, one level, so flat timing across a hierarchy has nothing to cover. The
-review finding R4 is checked by an assertion in every SRAM wrapper, which the `bist` run
-exercises, because the bench may not look inside the design.
+Antenna diodes beside a capture register count as no load in the capture-register items, since
+they are no logic. The SDC sets no clock-pin slew limit, so no own clock-slew check is run;
+sign-off judges clock slew against Liberty. The design is flat, one level, so flat timing across
+a hierarchy has nothing to cover. The review finding R4 is checked by an assertion in every SRAM
+wrapper, which the `bist` run exercises, because the bench may not look inside the design.
 
 ## Cell count per unit
 
@@ -104,16 +174,23 @@ value nearest 31,000.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model check, the sign-off
-command's lock, design, bench and mutant checks, the project's own checks and their bad inputs,
-the flow through global placement with its checks, the early sign-off run on the placed
-database and the floorplan check. It ends with a line that counts passed and failed steps.
+command's lock, design, bench, coverage and mutant checks, the scan and own-check tests with
+their bad inputs, the flow through placement with its checks, the early sign-off run and the
+crossings check on the placed database, and the floorplan checks. It ends with a line that
+counts passed and failed steps. `make signoff` rebuilds everything from a clean checkout, runs
+`signoff run signoff/alcove_fpe.toml` with every check and then the own checks on the final
+layout. It takes about three hours on this machine, most of it in the kit's DRC deck.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
-| `make synth`, `make floorplan`, `make place` | flow stages, each from the database that the stage before saved under `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages, each from the database that the stage before saved under `build/flow` |
+| `make eco` | the timing ECO on the routed design, with its final report and GDS (`build/flow/results/ihp-sg13g2/alcove_fpe/eco`) |
+| `make handoff` | seal ring and fill on the GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in `build/flow/handoff` |
+| `make signoff` | all of the above, the whole sign-off run and the own checks on the final layout |
+| `make final-checks` | the own checks on the final layout alone |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
-| `make layout-image` | the small picture of the placed design |
+| `make layout-image`, `make layout-image-final` | the small pictures of the placed and the final design |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 | `signoff run signoff/alcove_fpe.toml --only design,bench` | the bench on the RTL |
 
@@ -132,7 +209,7 @@ and Python 3 with NumPy.
 | `model/` | the reference model and the case generator |
 | `tests/` | cases, unit benches, own-check and scan tests |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes and for the flow |
-| `flow/` | ORFS configuration and the hooks for pads, macros, grid, scan and clock tree |
+| `flow/` | ORFS configuration, the hooks for pads, macros, grid, scan, clock tree and antennas, the ECO and the hand-off scripts |
 | `scripts/` | own checks, CI steps |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and run records |
