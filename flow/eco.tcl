@@ -71,6 +71,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer SRAM input pins and move capture registers by the routed wires
+source $::env(FLOW_DIR_PROJECT)/eco_macro_pins.tcl
+
 # Repair slew, capacitance and hold, then place only the new cells
 # Repair sizes against placement estimates of the wires, since it cannot read the extracted
 # ones. The first ECO round (run eco-1), sized against pin loads alone, left 0.89 ns of slew at
@@ -113,7 +116,9 @@ foreach net $read_data {
   $net setDoNotTouch 0
 }
 foreach inst $movable {
-  $inst setPlacementStatus LOCKED
+  if {[lsearch -exact $::eco_moved $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 foreach inst $movable {
@@ -128,7 +133,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]
+      && [lsearch -exact $::eco_unroute $net] < 0} {
     continue
   }
   set wire [$net getWire]

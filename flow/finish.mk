@@ -32,15 +32,15 @@ handoff-gds: $(HANDOFF_DIR)/alcove_fpe.gds
 
 # The kit's seal ring cell takes its width along Y, so the die height goes in as width.
 # The kit's Activ and GatPoly fill had not finished after 27 minutes on this die, so fill.py
-# fills those layers and the Metal1 between the rails first. The kit's fill then adds Metal1
-# to TopMetal2 around them.
+# fills those layers, the Metal1 between the rails and Metal2 to Metal5 between the routes
+# first. The kit's fill then adds Metal1 to TopMetal2 around them.
 $(HANDOFF_DIR)/alcove_fpe.gds: $(FINAL_GDS) $(HANDOFF_SCRIPTS)/fill.py
 	@mkdir -p $(HANDOFF_GDS_WORK)
 	@echo "handoff: seal ring round the $(DIE_WIDTH) x $(DIE_HEIGHT) um die"
 	$(HANDOFF_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
 	  -rd input=$(FINAL_GDS) -rd output=$(HANDOFF_GDS_WORK)/sealed.gds
-	@echo "handoff: Activ, GatPoly and Metal1 row fill"
+	@echo "handoff: Activ, GatPoly, Metal1 row and Metal2 to Metal5 core fill"
 	$(HANDOFF_KLAYOUT) -r $(HANDOFF_SCRIPTS)/fill.py \
 	  -rd design_in=$(HANDOFF_GDS_WORK)/sealed.gds -rd design_out=$(HANDOFF_GDS_WORK)/device_fill.gds \
 	  -rd top_cell=alcove_fpe -rd row_fillers="$(HANDOFF_ROW_FILLERS)"

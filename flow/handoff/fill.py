@@ -1,4 +1,4 @@
-# Activ, GatPoly and Metal1 fill
+# Activ, GatPoly and Metal1 to Metal5 fill
 
 import sys
 import time
@@ -167,6 +167,70 @@ if filler_cells:
                     pya.Vector(width + space, 0), pya.Vector(0, height + space), None)
     report(f"Metal1: {count_placed(top, bar_cell)} fill bars in "
            f"{metal_area.area() * layout.dbu ** 2 / 1e6:.3f} mm2 of filler-cell runs")
+
+# Fill Metal2 to Metal5 inside the routed core
+# The kit's Metal fill keeps 1.5 to 2 um from drawn metal, so it places almost nothing between
+# the routes, and the core's 800 um windows fall under the 25% coverage minimum (MFil.h). These
+# squares keep the rules' 0.42 um from drawn metal (MFil.c) and 1 um from TRANS (MFil.d), and
+# stand 0.6 um apart (MFil.b). Macros, pads and any other cell over 20 um keep their whole box
+# free; standard cells and vias keep their own shapes.
+# Layer number and routing direction of Metal2 to Metal5
+ROUTING_METALS = [(10, "vertical"), (30, "horizontal"), (50, "vertical"), (67, "horizontal")]
+METAL_OPEN = (3.0, 3.0)
+METAL_BAR = (1.0, 4.4)
+METAL_SQUARE = (1.0, 1.0)
+METAL_SPACE = 0.6
+METAL_MARGIN = 0.42
+BLOCK_SIZE = 20.0
+
+block_cells = set()
+for instance in top.each_inst():
+    box = instance.cell.dbbox()
+    if instance.cell_index not in seal_cells and box.width() > BLOCK_SIZE and box.height() > BLOCK_SIZE:
+        block_cells.add(instance.cell_index)
+blocks_box = pya.Region()
+for instance in top.each_inst():
+    if instance.cell_index in block_cells:
+        for transformation in instance.cell_inst.each_cplx_trans():
+            blocks_box.insert(instance.cell.bbox().transformed(transformation))
+blocks_box.merge()
+trans = pya.Region(top.begin_shapes_rec(layer_index(layout, TRANS)))
+metal_inside = inside.sized(-micron(layout, MARGIN_SEAL)) - blocks_box
+metal_inside -= trans.sized(micron(layout, MARGIN_TRANS))
+space = micron(layout, METAL_SPACE)
+
+
+def own_shapes(layers):
+    region = pya.Region()
+    for spec in layers:
+        shapes = top.begin_shapes_rec(layer_index(layout, spec))
+        shapes.unselect_cells(list(block_cells | seal_cells))
+        region.insert(shapes)
+    region.merge()
+    return region
+
+
+# Squares of 3 um on a 3.6 um pitch first, where the space is open (69% there, under the 75%
+# maximum of MFil.k), then bars of 1 x 4.4 um along the routes between them, then squares of
+# 1 um in what is left
+for number, direction in ROUTING_METALS:
+    drawn = own_shapes([(number, 0), (number, 2), (number, 22)])
+    blocked = own_shapes([(number, 23), (number, 24), (160, 0)])
+    area = metal_inside - drawn.sized(micron(layout, METAL_MARGIN)) - blocked
+    free = area.area() * layout.dbu ** 2 / 1e6
+    bar = METAL_BAR if direction == "vertical" else METAL_BAR[::-1]
+    placed = []
+    for width, height in (METAL_OPEN, bar, METAL_SQUARE):
+        w, h = micron(layout, width), micron(layout, height)
+        cell = make_fill_cell(layout, f"{top_cell}_fill_metal_{number}_{width:g}x{height:g}",
+                              [((number, 22), (0, 0, width, height))])
+        left = pya.Region()
+        top.fill_region(area, cell.cell_index(), pya.Box(0, 0, w, h),
+                        pya.Vector(w + space, 0), pya.Vector(0, h + space), None,
+                        left, pya.Vector(space, space), None)
+        area = left
+        placed.append(f"{count_placed(top, cell)} of {width:g} x {height:g} um")
+    report(f"layer {number}: {', '.join(placed)} in {free:.3f} mm2 free of metal")
 
 # Write the filled layout
 options = pya.SaveLayoutOptions()
