@@ -19,6 +19,7 @@ handoff: handoff-gds handoff-views
 
 # The die comes from the flow settings, with its origin at 0 0
 DIE_AREA ?= $(shell sed -n 's/^export DIE_AREA *= *//p' $(CURDIR)/flow/config.mk)
+CORE_AREA ?= $(shell sed -n 's/^export CORE_AREA *= *//p' $(CURDIR)/flow/config.mk)
 DIE_WIDTH = $(shell awk 'BEGIN { print $(word 3,$(DIE_AREA)) - $(word 1,$(DIE_AREA)) }')
 DIE_HEIGHT = $(shell awk 'BEGIN { print $(word 4,$(DIE_AREA)) - $(word 2,$(DIE_AREA)) }')
 
@@ -43,7 +44,7 @@ $(HANDOFF_DIR)/alcove_fpe.gds: $(FINAL_GDS) $(HANDOFF_SCRIPTS)/fill.py
 	@echo "handoff: Activ, GatPoly, Metal1 row and Metal2 to Metal5 core fill"
 	$(HANDOFF_KLAYOUT) -r $(HANDOFF_SCRIPTS)/fill.py \
 	  -rd design_in=$(HANDOFF_GDS_WORK)/sealed.gds -rd design_out=$(HANDOFF_GDS_WORK)/device_fill.gds \
-	  -rd top_cell=alcove_fpe -rd row_fillers="$(HANDOFF_ROW_FILLERS)"
+	  -rd top_cell=alcove_fpe -rd row_fillers="$(HANDOFF_ROW_FILLERS)" -rd core_area="$(CORE_AREA)"
 	@echo "handoff: kit metal fill"
 	$(HANDOFF_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
 	  -rd output_file=$(HANDOFF_GDS_WORK)/filled.gds $(HANDOFF_GDS_WORK)/device_fill.gds

@@ -99,7 +99,7 @@ def micron(layout, value):
 
 
 # Read the sealed layout
-for name in ("design_in", "design_out", "top_cell"):
+for name in ("design_in", "design_out", "top_cell", "core_area"):
     if name not in globals():
         fail(f"missing -rd {name}=...")
 row_fillers = globals().get("row_fillers", "").split()
@@ -173,7 +173,9 @@ if filler_cells:
 # the routes, and the core's 800 um windows fall under the 25% coverage minimum (MFil.h). These
 # squares keep the rules' 0.42 um from drawn metal (MFil.c) and 1 um from TRANS (MFil.d), and
 # stand 0.6 um apart (MFil.b). Macros, pads and any other cell over 20 um keep their whole box
-# free; standard cells and vias keep their own shapes.
+# free; standard cells and vias keep their own shapes. The fill stays inside the core box, and
+# the kit's sparser fill covers the ring: with this fill up to the seal ring, the global
+# Metal4 density read 59.7% against the 60% maximum (M4.k) in run eco-4.
 # Layer number and routing direction of Metal2 to Metal5
 ROUTING_METALS = [(10, "vertical"), (30, "horizontal"), (50, "vertical"), (67, "horizontal")]
 METAL_OPEN = (3.0, 3.0)
@@ -182,6 +184,8 @@ METAL_SQUARE = (1.0, 1.0)
 METAL_SPACE = 0.6
 METAL_MARGIN = 0.42
 BLOCK_SIZE = 20.0
+# A macro's pins and rings reach its box edge: fill on the box edge broke MFil.c there (run eco-4)
+BLOCK_MARGIN = 1.0
 
 block_cells = set()
 for instance in top.each_inst():
@@ -195,7 +199,11 @@ for instance in top.each_inst():
             blocks_box.insert(instance.cell.bbox().transformed(transformation))
 blocks_box.merge()
 trans = pya.Region(top.begin_shapes_rec(layer_index(layout, TRANS)))
-metal_inside = inside.sized(-micron(layout, MARGIN_SEAL)) - blocks_box
+core = [float(value) for value in core_area.split()]
+if len(core) != 4:
+    fail(f"core_area needs four numbers, got '{core_area}'")
+core_box = pya.Region(pya.Box(*(micron(layout, value) for value in core)))
+metal_inside = (inside.sized(-micron(layout, MARGIN_SEAL)) & core_box) - blocks_box.sized(micron(layout, BLOCK_MARGIN))
 metal_inside -= trans.sized(micron(layout, MARGIN_TRANS))
 space = micron(layout, METAL_SPACE)
 
@@ -212,24 +220,37 @@ def own_shapes(layers):
 
 # Squares of 3 um on a 3.6 um pitch first, where the space is open (69% there, under the 75%
 # maximum of MFil.k), then bars of 1 x 4.4 um along the routes between them, then squares of
-# 1 um in what is left
+# 1 um in what is left. Each shape is aligned to the free polygon that holds it, so shapes in
+# two polygons that touch can stand closer than the fill spacing (the kit's M2Fil.b flagged 254
+# such pairs in run eco-4): those are dropped, as is any shape that touches another. Each kind
+# of shape then keeps the fill spacing from the kinds placed before it.
 for number, direction in ROUTING_METALS:
     drawn = own_shapes([(number, 0), (number, 2), (number, 22)])
     blocked = own_shapes([(number, 23), (number, 24), (160, 0)])
     area = metal_inside - drawn.sized(micron(layout, METAL_MARGIN)) - blocked
     free = area.area() * layout.dbu ** 2 / 1e6
     bar = METAL_BAR if direction == "vertical" else METAL_BAR[::-1]
+    fill_layer = layer_index(layout, (number, 22))
+    fill_cell = layout.create_cell(f"{top_cell}_fill_metal_{number}")
     placed = []
     for width, height in (METAL_OPEN, bar, METAL_SQUARE):
         w, h = micron(layout, width), micron(layout, height)
-        cell = make_fill_cell(layout, f"{top_cell}_fill_metal_{number}_{width:g}x{height:g}",
-                              [((number, 22), (0, 0, width, height))])
-        left = pya.Region()
-        top.fill_region(area, cell.cell_index(), pya.Box(0, 0, w, h),
-                        pya.Vector(w + space, 0), pya.Vector(0, h + space), None,
-                        left, pya.Vector(space, space), None)
-        area = left
-        placed.append(f"{count_placed(top, cell)} of {width:g} x {height:g} um")
+        scratch = layout.create_cell(f"{top_cell}_fill_scratch")
+        shape = make_fill_cell(layout, f"{top_cell}_fill_shape",
+                               [((number, 22), (0, 0, width, height))])
+        scratch.fill_region(area, shape.cell_index(), pya.Box(0, 0, w, h),
+                            pya.Vector(w + space, 0), pya.Vector(0, h + space), None)
+        shapes = pya.Region(scratch.begin_shapes_rec(fill_layer))
+        count = shapes.count()
+        merged = shapes.merged()
+        layout.delete_cell_rec(scratch.cell_index())  # and the shape cell under it
+        close = merged.space_check(space).polygons(1)
+        kept = merged.with_area(w * h, False).not_interacting(close)
+        fill_cell.shapes(fill_layer).insert(kept)
+        area -= kept.sized(space)
+        placed.append(f"{kept.count()} of {width:g} x {height:g} um "
+                      f"({count - kept.count()} dropped)")
+    top.insert(pya.CellInstArray(fill_cell.cell_index(), pya.Trans()))
     report(f"layer {number}: {', '.join(placed)} in {free:.3f} mm2 free of metal")
 
 # Write the filled layout
