@@ -125,3 +125,30 @@ placement parasitics.
      - router 0; decks in the record
      - 55.1% after routing (52.2% placed)
      - eco-3.rst
+   * - route-3
+     - the committed flow rebuilt from an empty build folder, to GDS
+     - as route-2 (judged after eco-4)
+     - 0
+     - not judged
+     - 0
+     - router 0 after two antenna rounds
+     - 55.1% after routing (52.2% placed)
+     - eco-4.rst
+   * - eco-4
+     - ECO on route-3 with SRAM pin buffers and capture-register moves, first core metal fill, whole sign-off run (stopped in DRC)
+     - +0.151 ns (extracted, every mode and corner)
+     - 0
+     - +0.008 ns (every mode and corner)
+     - 0
+     - router 0, LVS clean; DRC: density clean, fill spacing errors (MFil.c 21,058, M*Fil.b 254)
+     - 55.1% after routing (52.2% placed)
+     - eco-4.rst
+   * - fill-2
+     - eco-4's database with the second core metal fill, whole sign-off run
+     - +0.151 ns (extracted, every mode and corner)
+     - 0
+     - +0.008 ns (every mode and corner)
+     - 0
+     - router 0, LVS clean; DRC clean in every finished part, extra0 and extra4 unfinished after 85 minutes
+     - 55.1% after routing (52.2% placed)
+     - fill-2.rst

@@ -1,0 +1,48 @@
+Second core metal fill and the whole sign-off run
+=================================================
+
+Run fill-2 is the database of run eco-4 (route-3 with the fourth ECO) with the hand-off fill of
+commit 21b8dfd: ``make handoff-gds`` (seal ring, own Activ, GatPoly and Metal1 fill, Metal2 to
+Metal5 fill inside the core box, then the kit's fill), then one whole
+``signoff run --record -j 12`` on the files of commit 21b8dfd. The hand-off fill placed:
+
+.. code-block:: none
+
+   layer 10: 73009 of 3 x 3 um (60 dropped), 33934 of 1 x 4.4 um (157 dropped), 110887 of 1 x 1 um (483 dropped) in 1.862 mm2 free of metal
+   layer 30: 65389 of 3 x 3 um (10 dropped), 42759 of 4.4 x 1 um (83 dropped), 60757 of 1 x 1 um (124 dropped) in 1.605 mm2 free of metal
+   layer 50: 115155 of 3 x 3 um (6 dropped), 42485 of 1 x 4.4 um (69 dropped), 80374 of 1 x 1 um (76 dropped) in 2.303 mm2 free of metal
+   layer 67: 103547 of 3 x 3 um (0 dropped), 54095 of 4.4 x 1 um (6 dropped), 40637 of 1 x 1 um (6 dropped) in 2.075 mm2 free of metal
+
+Sign-off
+--------
+
+.. code-block:: none
+
+   PASS lock design size structure bench equiv crossings antenna placement coverage parasitics
+        electrical (28 of 28) slack (60 of 60) corners grid clocks exceptions constrained sdc
+        gatesim (24 of 24) power macros routing mutants ir rtl lvs (27 of 27, at 2,449 s);
+        goals not reached yet
+   setup +0.151 ns (func and bist, slow); hold +0.008 ns (fast, every mode); IR 0.76% (9.1 mV);
+   85.6 mW
+
+   drc density   no window under 25%; global Metal2 43.7%, Metal3 50.7%, Metal4 55.2%,
+                 Metal5 54.2% (35% to 60%)
+       front, wells, extra1, extra2, extra3, extra5: no marker
+       back      Pad.fR 898 at the platform's bondpad_70x70 (noted and not counted, as sign-off's help says)
+       extra0 (181 rules), extra4 (latch-up LU.c, LU.c1): still running after 85 minutes when
+                 the record was written, so the DRC check did not complete and the run has no
+                 verdict
+
+The run was left running when the record was written and ended with the session. Its figures
+were not recorded; a second run with ``--record`` and every check but drc and lvs
+(``--only``, 6 cores) wrote runs/signoff.csv for the same database: 27 passed, goals among
+them, the same setup slack, hold +0.0077 ns, 85.57 mW.
+
+Own checks
+----------
+
+``scripts/final_checks.sh`` on eco-4's database, the fill-2 GDS and fill-2's IR run: 6 passed,
+0 failed. Utilization 52.2% placed and 55.1% routed; 8 chains of 991 to 992 flops shifted
+through the final netlist; no control output unknown after reset; no TopMetal2 wide-line pair
+under 5 um; worst current density 36.4% of the Metal1 limit (VSS); 7 of 7 bare capture
+registers, worst read slack +1.974 ns (``u_sweep1``).

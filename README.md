@@ -16,70 +16,68 @@ the logic in the channel.
 
 ## Targets and results
 
-The final layout is run eco-3: the flow of this commit's scripts through global placement,
-clock tree, routing and GDS (run route-2), then three scripted ECO rounds on the routed database,
-of which eco-3 is the last. Sign-off ran on it from a checkout of commit 450e9a3, whose RTL,
-bench and constraints are those of this commit. Every row names the run or check that made the
-figure; runs/runs.rst lists the runs, and runs/signoff.csv holds the figures that
-`signoff run --record` wrote.
+The final layout is run fill-2: the flow of this commit's scripts through global placement,
+clock tree, routing and GDS, rebuilt from an empty build folder (run route-3, the scripts of run
+route-2), the scripted ECO on the routed database (run eco-4), and the seal ring and fill of the
+hand-off. Sign-off ran on it once in whole, decks included, on the files of commit 21b8dfd,
+whose RTL, bench, constraints, flow and sign-off configuration are those of this commit. Every
+row names the run or check that made the figure; runs/runs.rst lists the runs. runs/signoff.csv holds the figures that `signoff run
+--record` wrote for fill-2's database in a second run of every check but the decks, since the
+whole run had not ended.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, eco-3 |
-| Results per sweep | at least 72 | 72 | signoff bench, eco-3 |
-| BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, eco-3 |
-| Bench runs | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on the synthesized and final netlists | signoff bench and gatesim, eco-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (default draw); 23 of 30 on the draw of `--seed 3` | signoff mutants, eco-3; seed 3 in a separate run |
-| Coverage, lines and branches | 90% each | 98.6% lines, 97.0% branches | signoff coverage, eco-3 (in CI) |
-| Setup slack, every mode and corner | not negative | +0.151 ns (func and bist, slow corner) | signoff slack, eco-3 |
-| Hold slack, every mode and corner | not negative | +0.008 ns (fast corner) | signoff slack, eco-3 |
-| Result window (res_data, res_valid against res_clk) | met | met at every corner, inside the two figures above | signoff slack, eco-3 |
-| Slew, capacitance, fanout | Liberty's limits | 5 SRAM input pins over the 0.595 ns slew limit (worst 0.688 ns); 2 SRAM read-data pins over 64 fF (worst 78.8 fF) | signoff electrical, eco-3 (open) |
-| Static IR drop | at most 3% | 0.76% (9.1 mV) at 85.6 mW | signoff ir and power, eco-3 |
-| Current density | technology LEF limits | worst 36.4% of the Metal1 limit | own check on the eco-3 IR run |
-| DRC | kit deck clean | open: density in core windows, recommended pad-exit rule (see below) | signoff drc, eco-3 |
-| LVS | clean | clean, 27 of 27 items | signoff lvs, eco-3 |
-| Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, eco-3 |
-| Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, eco-3 |
-| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, eco-3 |
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, fill-2 |
+| Results per sweep | at least 72 | 72 | signoff bench, fill-2 |
+| BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, fill-2 |
+| Bench runs | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on the synthesized and final netlists | signoff bench and gatesim, fill-2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (default draw); 23 of 30 on the draw of `--seed 3` | signoff mutants, fill-2; seed 3 in a separate run on eco-3 |
+| Coverage, lines and branches | 90% each | 98.6% lines, 97.0% branches | signoff coverage, fill-2 (in CI) |
+| Setup slack, every mode and corner | not negative | +0.151 ns (func and bist, slow corner) | signoff slack, fill-2 |
+| Hold slack, every mode and corner | not negative | +0.008 ns (fast corner) | signoff slack, fill-2 |
+| Result window (res_data, res_valid against res_clk) | met | met at every corner, inside the two figures above | signoff slack, fill-2 |
+| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items; the output pads' 8 pF board load stands above their own Liberty limit, inside their delay tables, as the sign-off configuration records | signoff electrical, fill-2 |
+| Static IR drop | at most 3% | 0.76% (9.1 mV) at 85.6 mW | signoff ir and power, fill-2 |
+| Current density | technology LEF limits | worst 36.4% of the Metal1 limit | own check on fill-2's IR run |
+| DRC | kit deck clean | not completed: every part that finished is clean of counted markers; extra0 and extra4 still running after 85 minutes | signoff drc, fill-2 (open) |
+| LVS | clean | clean, 27 of 27 items | signoff lvs, fill-2 |
+| Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, fill-2 |
+| Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, fill-2 |
+| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, fill-2 |
 | Core utilization | 52% on the placed design | 52.2% (55.1% after routing) | place-2, own floorplan check |
-| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 flops, shifted through on the final netlist | own checks, eco-3 |
-| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.975 ns | own checks, eco-3 |
-| Standard cells | about 31,000 | 38,413 (flat synthesis), 46,655 logic cells in the flow's synthesis, 58,275 placed after routing | unit counts below, signoff size and placement |
+| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 flops, shifted through on the final netlist | own checks, fill-2 |
+| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.974 ns | own checks, fill-2 |
+| Standard cells | about 31,000 | 38,413 (flat synthesis), 46,655 logic cells in the flow's synthesis, 58,312 placed after routing | unit counts below, signoff size and placement |
 
-The kit's DRC deck ran in parts on the sealed and filled GDS of run eco-3. Front-end, well,
-and four of the six extra-rule parts are clean. The density part finds Metal2 to Metal5 under
-their 25% minimum in 28 windows of 800 um over the core (Metal2 at 18.9% at worst): the kit's
-metal fill adds nothing inside the routed core, and the project's own fill covers only Activ,
-GatPoly and Metal1. The back-end part finds only the recommended rule Pad.fR, a 7 um metal exit
-from the pad opening, 898 times at the platform's `bondpad_70x70` on all 64 pads.
-Two extra-rule parts, one with 181 rules and one with the latch-up rules LU.c and LU.c1, were
-still running after 70 minutes when this commit was made, so the DRC check has not completed
-on the final layout. LVS is clean.
+The kit's DRC deck ran in parts on the sealed and filled GDS of run fill-2, inside the whole
+sign-off run. The front-end, back-end, well and density parts and four of the six extra-rule
+parts (extra1, extra2, extra3, extra5) found nothing that sign-off counts: the back-end part
+finds only the recommended rule Pad.fR, a 7 um metal exit from the pad opening, 898 times at
+the platform's `bondpad_70x70` on all 64 pads, which sign-off's help says it notes and does not count, and the
+density part finds no 800 um window under 25% on any layer (28 windows on Metal2 to Metal5 at
+run eco-3), with the global densities inside their limits. Two extra-rule parts, extra0 (181
+rules) and extra4 (the latch-up rules LU.c and LU.c1), were still running after 85 minutes
+when this commit was made, so the DRC check has not completed on the final layout and the run
+has no verdict. In run eco-3 the same two parts had not finished after 70 minutes either. LVS is
+clean.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the full RTL of
 every unit at full size, now frozen; the self-checking bench; the constraints for the `func`,
 `shift` and `bist` modes; the whole flow from synthesis through scan, the clock trees with the
-`res_clk` branch, routing, antenna repair, fill cells, a scripted timing ECO, the GDS, the seal
-ring and fill and the hand-off views; setup and hold in every mode at every corner; sign-off's
-function, logic, placement, grid, macros, routing, antenna, power, IR, parasitics, corners,
-clocks, constraints, exceptions and goals checks; the own checks on the final layout.
+`res_clk` branch, routing, antenna repair, fill cells, a scripted ECO, the GDS, the seal ring,
+the metal fill and the hand-off views; setup and hold in every mode at every corner; slew and
+capacitance at every SRAM pin; sign-off's function, logic, placement, grid, macros, routing,
+antenna, power, IR, parasitics, corners, clocks, electrical, constraints, exceptions and goals
+checks; LVS on the sealed and filled GDS; the own checks on the final layout.
 
-The design is not signed off. Only SIGNOFF PASS counts, and these items are open, each with a
-row in `signoff/pending`:
-- Five SRAM input pins (`u_sweep1` `A_DIN[50]`, `u_sweep0` `A_BIST_ADDR[1,3,5]` and
-  `A_BIST_WEN`) exceed the macros' 0.595 ns slew limit at the slow corner, by up to 0.093 ns.
-  The flow and the ECO size against placement estimates of the wires, which sit under
-  sign-off's maximum-RC extraction.
-- Two read-data pins of `u_result_ram` (`A_DOUT[0]`, `A_DOUT[2]`) drive 78.8 and 72.8 fF
-  into their capture registers, against 64 fF. The read data stay bare, so these capture
-  registers must be placed beside the macro's pins, which the placement does not enforce yet.
-- DRC: the density minimum of Metal2 to Metal5 in core windows, which needs metal fill inside
-  the routed core, and the recommended pad-exit rule at the platform's bondpad cell, which
-  needs a bondpad with wider metal around its opening. The DRC run on the final layout did not
-  complete: two of its extra-rule parts were still running after 70 minutes.
+The design is not signed off. Only SIGNOFF PASS counts, and run fill-2 reached no verdict:
+every check that had ended passed, but drc had not, since its extra-rule parts extra0 and
+extra4 were still running after 85 minutes when this commit was made, and the goals check,
+judged last, had not been reached (it passed in the second run without the decks). Every other
+part of the deck is clean of counted markers. `signoff/pending` is gone, since nothing failed
+under its rows.
 
 Also open, without a failing check:
 - The design is 38,413 cells against the estimate of 31,000. The map builder is 13,200 cells
@@ -96,6 +94,16 @@ Also open, without a failing check:
   1,150 cycles of margin.
 
 Weaknesses found along the way:
+- The ECO finds the SRAM pins to mend on the flow's nominal extraction, with thresholds of
+  0.45 ns and 48 fF against limits of 0.595 ns and 64 fF, since sign-off reads maximum RC about
+  11% higher. It buffered 54 input pins and moved 4 capture registers of `u_result_ram` on run
+  route-3; a placement that keeps those registers beside the macro from the start would not
+  need the move.
+- The metal fill is floating metal in the GDS alone. Sign-off extracts the wires from the
+  database, so the fill's coupling to the routes is in no timing figure.
+- The metal fill raises global density near the kit's maximum of 60%: Metal4 read 55.2% and
+  Metal5 54.2% in run fill-2, and 59.7% and 58.7% in run eco-4, whose first fill reached from
+  the core to the seal ring.
 - The flow's own final report shows the pad-driven nets and one register's net over the fanout
   limit, because antenna repair hangs diodes on them. Sign-off counts diodes as capacitance and
   not as fanout.
@@ -103,9 +111,8 @@ Weaknesses found along the way:
   window is left out of the flow's repair after the tree and judged one corner at a time. The
   ECO repairs hold with both corners loaded too, which hides misses on clocks that pass the
   SCLK mux; it delays every synchronizer first stage instead.
-- Run eco-3 ran as the flow variant `eco3`. `make eco` ran the same script afterwards as the
-  variant `eco`, at the same six threads, and wrote a final DEF identical byte for byte. The
-  ECO's antenna loop reroutes twice more after a clean antenna check.
+- The ECO's antenna loop reroutes twice more after a clean antenna check (runs eco-3 and
+  eco-4).
 - The kit's TM2.bR deck did not flag two wide TopMetal2 lines 3 um apart over 100 um, which the
   own check does; the ring's TopMetal2 lines stand exactly 5.00 um apart on two sides.
 - The four SRAM wrappers repeat about 85 lines each. The bench's run time is 34 to 39 s, close
@@ -129,16 +136,17 @@ floorplan uses it:
 
 The `signoff` command judges most of the design. These scripts cover what it does not measure.
 Each is run on a bad input in CI to show that it fails there, and `make signoff` runs them on
-the final layout (`scripts/final_checks.sh`). The results below are those of run eco-3, where all
-six passed.
+the final layout (`scripts/final_checks.sh`). The results below are those of run fill-2 (the
+database of run eco-4, the hand-off GDS and the IR run of fill-2's sign-off), where all six
+passed.
 
-| Script | Checks | Run eco-3 |
+| Script | Checks | Run fill-2 |
 |---|---|---|
 | `scripts/check_floorplan.py` | utilization (on the placed database), macro keep-outs, orientation and pin edges, pad order and supply pairs, capture registers, the `res_clk` driver, TopMetal2 spacing, scan chains, routing layers | all items pass; 52.2% placed, 55.1% routed; 7 of 7 macros with bare capture registers |
 | `scripts/scan_shift_sim.py` | a shift through every chain of the final netlist | 8 chains of 991 to 992 flops shift their content and length |
 | `scripts/reset_xcheck.py` | a four-state Icarus simulation: no control output is unknown after reset | all items pass |
 | `scripts/tm2_spacing.py` | TopMetal2 spacing of wide lines (the kit's TM2.bR) in the streamed layout | no pair under 5 um; the nearest is 5.00 um |
-| `scripts/macro_read_paths.py` | each macro's read path into its bare capture register, with extracted parasitics | 7 of 7 bare; worst read slack +1.975 ns (`u_sweep1`) |
+| `scripts/macro_read_paths.py` | each macro's read path into its bare capture register, with extracted parasitics | 7 of 7 bare; worst read slack +1.974 ns (`u_sweep1`) |
 | `scripts/current_density.py` | DC current density against the technology LEF, from the sign-off IR run's current files | worst 36.4% of the Metal1 limit (VSS) |
 
 Antenna diodes beside a capture register count as no load in the capture-register items, since
@@ -179,7 +187,8 @@ their bad inputs, the flow through placement with its checks, the early sign-off
 crossings check on the placed database, and the floorplan checks. It ends with a line that
 counts passed and failed steps. `make signoff` rebuilds everything from a clean checkout, runs
 `signoff run signoff/alcove_fpe.toml` with every check and then the own checks on the final
-layout. It takes about three hours on this machine, most of it in the kit's DRC deck.
+layout. It takes over four hours on this machine (runs route-3, eco-4 and fill-2), half of it in
+the kit's DRC deck.
 
 | Command | What it does |
 |---|---|
