@@ -33,7 +33,7 @@ Sign-off
                  the record was written, so the DRC check did not complete and the run has no
                  verdict
 
-The run was left running when the record was written and ended with the session. Its figures
+The run was still going when the record was written, and was stopped unfinished. Its figures
 were not recorded; a second run with ``--record`` and every check but drc and lvs
 (``--only``, 6 cores) wrote runs/signoff.csv for the same database: 27 passed, goals among
 them, the same setup slack, hold +0.0077 ns, 85.57 mW.
