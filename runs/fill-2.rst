@@ -29,7 +29,7 @@ Sign-off
                  Metal5 54.2% (35% to 60%)
        front, wells, extra1, extra2, extra3, extra5: no marker
        back      Pad.fR 898 at the platform's bondpad_70x70 (noted and not counted, as sign-off's help says)
-       extra0 (181 rules), extra4 (latch-up LU.c, LU.c1): still running after 85 minutes when
+       extra0 (181 rules), extra4 (latch-up LU.c, LU.c1): still running after 80 minutes when
                  the record was written, so the DRC check did not complete and the run has no
                  verdict
 

@@ -149,6 +149,6 @@ placement parasitics.
      - 0
      - +0.008 ns (every mode and corner)
      - 0
-     - router 0, LVS clean; DRC clean in every finished part, extra0 and extra4 unfinished after 85 minutes
+     - router 0, LVS clean; DRC clean in every finished part, extra0 and extra4 unfinished after 80 minutes
      - 55.1% after routing (52.2% placed)
      - fill-2.rst

@@ -39,7 +39,7 @@ whole run had not ended.
 | Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items; the output pads' 8 pF board load stands above their own Liberty limit, inside their delay tables, as the sign-off configuration records | signoff electrical, fill-2 |
 | Static IR drop | at most 3% | 0.76% (9.1 mV) at 85.6 mW | signoff ir and power, fill-2 |
 | Current density | technology LEF limits | worst 36.4% of the Metal1 limit | own check on fill-2's IR run |
-| DRC | kit deck clean | not completed: every part that finished is clean of counted markers; extra0 and extra4 still running after 85 minutes | signoff drc, fill-2 (open) |
+| DRC | kit deck clean | not completed: every part that finished is clean of counted markers; extra0 and extra4 still running after 80 minutes | signoff drc, fill-2 (open) |
 | LVS | clean | clean, 27 of 27 items | signoff lvs, fill-2 |
 | Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, fill-2 |
 | Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, fill-2 |
@@ -56,7 +56,7 @@ finds only the recommended rule Pad.fR, a 7 um metal exit from the pad opening, 
 the platform's `bondpad_70x70` on all 64 pads, which sign-off's help says it notes and does not count, and the
 density part finds no 800 um window under 25% on any layer (28 windows on Metal2 to Metal5 at
 run eco-3), with the global densities inside their limits. Two extra-rule parts, extra0 (181
-rules) and extra4 (the latch-up rules LU.c and LU.c1), were still running after 85 minutes
+rules) and extra4 (the latch-up rules LU.c and LU.c1), were still running after 80 minutes
 when this commit was made, so the DRC check has not completed on the final layout and the run
 has no verdict. In run eco-3 the same two parts had not finished after 70 minutes either. LVS is
 clean.
@@ -74,7 +74,7 @@ checks; LVS on the sealed and filled GDS; the own checks on the final layout.
 
 The design is not signed off. Only SIGNOFF PASS counts, and run fill-2 reached no verdict:
 every check that had ended passed, but drc had not, since its extra-rule parts extra0 and
-extra4 were still running after 85 minutes when this commit was made, and the goals check,
+extra4 were still running after 80 minutes when this commit was made, and the goals check,
 judged last, had not been reached (it passed in the second run without the decks). Every other
 part of the deck is clean of counted markers. `signoff/pending` is gone, since nothing failed
 under its rows.
