@@ -1,5 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# Ceiling on synthesized cells: twice the estimate of about 31,000
 cells = 62000
 
 [limits]
@@ -110,3 +111,8 @@ max = 24000
 [[goal]]
 figure = "bench_results_per_sweep"
 min = 72
+
+# Outline fixed at RTL freeze: 52% core utilization in a 3,370 x 2,300 um die
+[[goal]]
+figure = "die_area_um2"
+max = 7751000
