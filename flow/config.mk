@@ -65,10 +65,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/connect.tcl
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/corner_rc.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/corner_rc.tcl
 export PLACE_DENSITY = 0.60
 export FLOW_DIR_PROJECT = $(FLOW_DIR)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

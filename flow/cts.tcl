@@ -13,6 +13,7 @@ source $::env(FLOW_DIR_PROJECT)/connect.tcl
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/alcove_fpe_flow.sdc
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR_PROJECT)/corner_rc.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

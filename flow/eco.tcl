@@ -2,22 +2,33 @@
 #
 # The flow repairs hold in one SDC, in which clk stops at the SCLK and ADC clock muxes, so the
 # scan paths that shift mode clocks through those muxes reach detailed routing with small hold
-# misses (up to 0.055 ns at the fast corner in run route-1). Sign-off's electrical check also
-# reads extracted wires at maximum RC and found a few slew and capacitance misses at SRAM pins.
-# This stage mends both on the routed database and reroutes only what it changed.
+# misses (up to 0.055 ns at the fast corner in run route-1). It also mends any SRAM pin that
+# still breaks its slew or load limit on the routed wires at each corner's extraction, and
+# reroutes only what it changed.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR_PROJECT)/corner_rc.tcl
 set block [ord::get_db_block]
 
 # Shift-mode constraints with the routed parasitics
 read_sdc $::env(CONSTRAINTS_DIR)/alcove_fpe_shift.sdc
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+
+# Scale the routed capacitance to each corner's extraction, as sign-off reads it
+set spef_file [open $::env(ECO_SPEF)]
+set spef_text [read $spef_file]
+close $spef_file
+foreach {corner scale} $corner_rc_scales {
+  set corner_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+  set spef_file [open $corner_spef w]
+  puts -nonewline $spef_file [regsub {\*C_UNIT 1 PF} $spef_text "*C_UNIT $scale PF"]
+  close $spef_file
+  read_spef -corner $corner $corner_spef
 }
+unset spef_text
 
 # Judge hold at the scan inputs and the synchronizers' first stages only
 # A hold buffer on another data pin would cost setup in func mode, which this mode does not
@@ -149,7 +160,12 @@ global_route -end_incremental
 # Reroute, repair antennas on the rerouted nets, and fill
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+
+# Repair antennas only while the check finds any
+# repair_antennas reports success with nothing to repair, and the loop on its result rerouted
+# twice more after a clean check (runs eco-3 and eco-4).
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
   detailed_route {*}$route_args
 }
 check_antennas

@@ -1,21 +1,15 @@
 # SRAM pin slew and read-data load, mended on the routed database
-#
-# Sourced by eco.tcl with the routed parasitics loaded, before the ECO's general repair.
-# Sign-off reads the SRAMs' 0.595 ns input slew limit and 64 fF output load limit on wires
-# extracted at maximum RC, about 11% above the nominal extraction that the flow writes, and the
-# general repair sizes against placement estimates, which sat under both (run eco-3).
-#
-# - An input pin whose slew reaches ECO_MACRO_SLEW_NS at the slow corner on the routed wires
-#   gets a buffer of its own beside the pin: the long wire then ends at the buffer's input,
-#   whose limit is the standard cells'.
-# - A read-data pin whose net reaches ECO_MACRO_CAP_FF is left bare, as the capture rule wants,
-#   and its capture register moves beside the pin instead. Its nets are unrouted and routed again.
-#
-# Sets ::eco_moved (instances that detailed placement may move) and ::eco_unroute (nets whose
-# wires must go although their pins stay the same).
 
-set macro_slew_ns [expr {[info exists ::env(ECO_MACRO_SLEW_NS)] ? $::env(ECO_MACRO_SLEW_NS) : 0.45}]
-set macro_cap_ff [expr {[info exists ::env(ECO_MACRO_CAP_FF)] ? $::env(ECO_MACRO_CAP_FF) : 48.0}]
+# Buffer or move what the flow left near the SRAM limits
+# Sourced by eco.tcl with the routed parasitics loaded at each corner's extraction, before the
+# ECO's general repair. An input pin whose slow-corner slew reaches ECO_MACRO_SLEW_NS gets a
+# buffer of its own beside the pin, so that the long wire ends at a standard cell's input. A
+# read-data pin whose net reaches ECO_MACRO_CAP_FF stays bare, as the capture rule wants, and
+# its capture register moves beside the pin instead. The defaults keep 8% below the SRAMs'
+# 0.595 ns and 64 fF limits for the reroute. Sets ::eco_moved (instances that detailed placement
+# may move) and ::eco_unroute (nets whose wires must go although their pins stay the same).
+set macro_slew_ns [expr {[info exists ::env(ECO_MACRO_SLEW_NS)] ? $::env(ECO_MACRO_SLEW_NS) : 0.55}]
+set macro_cap_ff [expr {[info exists ::env(ECO_MACRO_CAP_FF)] ? $::env(ECO_MACRO_CAP_FF) : 59.0}]
 set macro_buffer [expr {[info exists ::env(ECO_MACRO_BUFFER)] ? $::env(ECO_MACRO_BUFFER) : "sg13g2_buf_4"}]
 # Distance of a new cell from the macro's edge, outside the macro's halo
 set macro_gap_um 6.0

@@ -64,3 +64,6 @@ if {$macros == 0} {
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Estimate the global routes at each corner's extraction, for the repair that follows
+source $::env(FLOW_DIR_PROJECT)/corner_rc.tcl
