@@ -109,3 +109,17 @@ $(HANDOFF_DIR)/alcove_fpe.spef: $(FINAL_ODB) $(wildcard $(FINAL_SPEF)) $(HANDOFF
 	  $(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=handoff_spef \
 	    HANDOFF_OUT=$@.part && mv $@.part $@; \
 	fi
+
+# Pad list and scan chains
+
+.PHONY: pad-list scan-chains
+
+handoff: pad-list
+
+pad-list: $(HANDOFF_DIR)/alcove_fpe_pads.csv
+
+# Fail on a pad order that differs from the interface document
+$(HANDOFF_DIR)/alcove_fpe_pads.csv: $(FINAL_ODB) $(CURDIR)/doc/interface.rst $(CURDIR)/scripts/pad_list.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(OPENROAD_PYTHON) $(CURDIR)/scripts/pad_list.py --odb $(FINAL_ODB) \
+	  --interface $(CURDIR)/doc/interface.rst --out $@
