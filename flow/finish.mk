@@ -123,3 +123,17 @@ $(HANDOFF_DIR)/alcove_fpe_pads.csv: $(FINAL_ODB) $(CURDIR)/doc/interface.rst $(C
 	@mkdir -p $(HANDOFF_DIR)
 	$(OPENROAD_PYTHON) $(CURDIR)/scripts/pad_list.py --odb $(FINAL_ODB) \
 	  --interface $(CURDIR)/doc/interface.rst --out $@
+
+handoff: scan-chains
+
+scan-chains: $(HANDOFF_DIR)/alcove_fpe_scan_chains.txt
+
+# The stitching step's list is checked flop by flop against the final netlist. Give
+# SCAN_SHIFT_LOG, the log of scripts/scan_shift_sim.py on the same netlist, to check the lengths.
+SCAN_CHAIN_LIST ?= $(RESULTS)/scan_chains.txt
+SCAN_SHIFT_LOG ?=
+
+$(HANDOFF_DIR)/alcove_fpe_scan_chains.txt: $(FINAL_V) $(SCAN_CHAIN_LIST) $(CURDIR)/scripts/scan_chains.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) $(CURDIR)/scripts/scan_chains.py --netlist $(FINAL_V) --chains $(SCAN_CHAIN_LIST) \
+	  $(if $(SCAN_SHIFT_LOG),--shift-log $(SCAN_SHIFT_LOG)) --out $@

@@ -41,6 +41,10 @@ check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py \
 check scan_shift python3 scripts/scan_shift_sim.py --chains "$results/scan_chains.txt" \
   --netlist "$final/6_final.v" --build "$out/scan_shift"
 
+# Tester's chain description against the netlist, the stitching list and the shift
+check scan_chains python3 scripts/scan_chains.py --netlist "$final/6_final.v" --chains "$results/scan_chains.txt" \
+  --shift-log "$out/scan_shift.log" --out "$out/alcove_fpe_scan_chains.txt"
+
 # Four-state reset
 check reset_xcheck python3 scripts/reset_xcheck.py --build "$out/reset_xcheck"
 

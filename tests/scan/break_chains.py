@@ -70,10 +70,38 @@ def cut(netlist, chains):
     return text[:start] + cell + text[end:]
 
 
+def net_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def rewire(text, instance, pin, net):
+    start = text.index(f"{net_name(instance)}")
+    end = text.index(";", start)
+    cell = re.sub(rf"\.{pin}\((\\\S+ |[^)]*)\)", lambda _: f".{pin}({net})", text[start:end])
+    return text[:start] + cell + text[end:]
+
+
+def relink(netlist, chains):
+    """Feed one mid-chain flop's SCD from the flop two places before it"""
+    lines = Path(chains).read_text().splitlines()
+    members = [lines[number].split() for number in flop_lines(lines, 4)]
+    return rewire(Path(netlist).read_text(), members[3][3], "SCD", net_name(members[1][4]))
+
+
+def tail(netlist, chains):
+    """Feed the scan-out mux from the flop before the chain's last"""
+    lines = Path(chains).read_text().splitlines()
+    members = [lines[number].split() for number in flop_lines(lines, 4)]
+    text = Path(netlist).read_text()
+    pad = re.search(r"u_pad_res_data_4 \(\.c2p\((\\\S+ |[^)]*)\)", text)[1]
+    mux = re.search(r"^ *sg13g2_mux2_\w+ (\\\S+ |\S+) \([^;]*\.X\(" + re.escape(pad) + r"\)", text, flags=re.M)[1]
+    return rewire(text, mux.strip().lstrip("\\"), "A1", net_name(members[-2][4]))
+
+
 def main():
     kind, source, target = sys.argv[1:4]
-    if kind == "cut":
-        Path(target).write_text(cut(source, sys.argv[4]))
+    if kind in ("cut", "relink", "tail"):
+        Path(target).write_text({"cut": cut, "relink": relink, "tail": tail}[kind](source, sys.argv[4]))
         return
     lines = Path(source).read_text().splitlines()
     lines = {"swap": swap, "drop": drop, "ports": ports, "edge": edge, "sync": sync}[kind](lines)

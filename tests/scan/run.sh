@@ -10,7 +10,7 @@ platform="${FLOW_HOME:?FLOW_HOME not set}/platforms/ihp-sg13g2"
 liberty="$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 export TMPDIR=/tmp
 mkdir -p "$build"
-rm -f "$build"/scan_chains.txt "$build"/scan_mini* "$build"/broken_* "$build"/*.log
+rm -f "$build"/scan_chains.txt "$build"/scan_mini* "$build"/broken_* "$build"/*.log "$build"/chains_*
 passed=0
 failed=0
 
@@ -139,6 +139,54 @@ for kind in swap drop ports edge sync cut; do
   else
     tail -5 "$build/broken_$kind.log"
     fail "broken input ($kind) crashed the simulation"
+  fi
+done
+
+# Tester's chain description
+describe() {
+  python3 scripts/scan_chains.py --top scan_mini --netlist "$1" --chains "$2" --shift-log "$3" --out "$4" > "$5" 2>&1
+}
+
+echo "scan: chain description of the stitched netlist"
+if describe "$build/scan_mini.v" "$build/scan_chains.txt" "$build/good.log" "$build/chains_good.txt" "$build/describe_good.log" \
+    && [ "$(grep -c '^chain ' "$build/chains_good.txt")" -eq 8 ]; then
+  grep -E 'PASS (netlist/links|shift/lengths)' "$build/describe_good.log"
+  pass "chain description"
+else
+  grep 'FAIL' "$build/describe_good.log" || tail -5 "$build/describe_good.log"
+  fail "chain description, see $build/describe_good.log"
+fi
+
+# Every broken netlist, list or shift result must be rejected
+sed 's/^scan_shift_sim: chain 3: \([0-9]*\) flops/scan_shift_sim: chain 3: 1\1 flops/' "$build/good.log" > "$build/broken_shift.log"
+for kind in relink tail swap shift; do
+  echo "scan: chain description with a broken input ($kind)"
+  netlist="$build/scan_mini.v"
+  chains="$build/scan_chains.txt"
+  shift_log="$build/good.log"
+  case $kind in
+    relink | tail)
+      netlist="$build/broken_$kind.v"
+      python3 tests/scan/break_chains.py "$kind" "$build/scan_mini.v" "$netlist" "$chains"
+      reason='FAIL netlist/links'
+      ;;
+    swap)
+      chains="$build/broken_swap.txt"
+      reason='FAIL list/order: .*SCD comes from'
+      ;;
+    shift)
+      shift_log="$build/broken_shift.log"
+      reason='FAIL shift/lengths'
+      ;;
+  esac
+  if describe "$netlist" "$chains" "$shift_log" "$build/chains_$kind.txt" "$build/describe_$kind.log"; then
+    fail "broken input ($kind) was accepted by the chain description"
+  elif grep -qE "$reason" "$build/describe_$kind.log" && [ ! -e "$build/chains_$kind.txt" ]; then
+    grep -E "$reason" "$build/describe_$kind.log" | cut -c1-200
+    pass "broken input ($kind) rejected by the chain description"
+  else
+    tail -5 "$build/describe_$kind.log"
+    fail "broken input ($kind) failed the chain description for another reason than '$reason'"
   fi
 done
 
