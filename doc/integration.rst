@@ -1,0 +1,476 @@
+alcove-fpe integration and test
+===============================
+
+alcove-fpe is a standalone IHP SG13G2 chip of 3,370 by 2,300 um with a 64-pad ring. It takes the
+board's ADC stream on its west pads, sends one wavelength per grating per laser sweep on its east
+pads and is configured over SPI on its north pads, with ``clk`` at 100 MHz. Seven SRAM macros
+carry memory BIST, and eight scan chains reach every register but the macros' capture
+registers. This guide is for you if
+you place the chip on a board or test it. The pads, registers and frames are specified in the
+interface document, and the inner workings in the specification.
+
+Every figure below names the run that made it. Run fill-2 is the final layout of this
+revision: the routed design after the timing ECO, with seal ring and fill.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/flow/handoff``. They all come from the final
+database of the timing ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``alcove_fpe.gds``
+     - Layout with the kit's seal ring, the hand-off's own Activ, GatPoly, Metal1 and Metal2 to
+       Metal5 core fill and the kit's metal fill up to TopMetal2
+   * - ``alcove_fpe.lef``
+     - Abstract with pins and blockages on every occupied layer
+   * - ``alcove_fpe_slow.lib``, ``alcove_fpe_typ.lib``, ``alcove_fpe_fast.lib``
+     - Timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C, each made in the
+       ``func`` mode with the extracted parasitics and propagated clocks
+   * - ``alcove_fpe.v``
+     - Final gate-level netlist, flat, with pads, macros and scan chains
+   * - ``alcove_fpe.spef``
+     - Parasitics of the final routing, nominal extraction
+   * - ``alcove_fpe_func.sdc``, ``alcove_fpe_shift.sdc``, ``alcove_fpe_bist.sdc``
+     - Constraints of each mode, read on the final netlist and written back with propagated
+       clocks, so that every object is named as in the netlist
+   * - ``alcove_fpe_pads.csv``
+     - Pad list, described below
+   * - ``alcove_fpe_scan_chains.txt``
+     - Scan chain description for the tester, described below
+
+To rebuild them, run the stages in order. Each starts from what the one before saved under
+``build/flow``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make finish``
+     - Runs the flow through routing to the final database and GDS
+   * - ``make eco``
+     - Runs ``make finish``, then the timing ECO on the routed database
+   * - ``make handoff``
+     - Seals and fills the GDS, writes the views, the pad list and the scan chain description
+   * - ``make pad-list``, ``make scan-chains``
+     - Write the pad list or the scan chain description alone
+
+The pad list and the scan chain description are checked as they are written. ``make pad-list``
+stops when the pad order differs from the interface document, and ``make scan-chains`` stops
+when a chain in the netlist differs from the list that stitching wrote. Give ``make
+scan-chains`` the log of the shift simulation as ``SCAN_SHIFT_LOG`` to compare the lengths as
+well. The sign-off target does this in its own checks.
+
+Pads and board timing
+---------------------
+
+The pads stand in a fixed order on each side, counted from the south on the west and east sides
+and from the west on the north and south sides. Inputs are ``sg13g2_IOPadIn``, outputs
+``sg13g2_IOPadOut16mA``, each on a 70 by 70 um bond pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 38 40
+
+   * - Side
+     - Positions
+     - Pads
+     - Supply pair beside the group
+   * - west
+     - 1 to 20
+     - ``iovdd_w0``, ``iovss_w0``, ``adc_data[0]`` to ``adc_data[13]``, ``adc_frame``,
+       ``adc_dco``, ``iovdd_w1``, ``iovss_w1``
+     - ``iovdd_w0``/``iovss_w0`` below the ADC bus, ``iovdd_w1``/``iovss_w1`` above it
+   * - north
+     - 1 to 18
+     - ``iovdd_n0``, ``iovss_n0``, ``clk``, ``rst_n``, ``sweep_trig``, ``vdd_n0``, ``vss_n0``,
+       ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``vdd_n1``, ``vss_n1``, ``irq``,
+       ``test_mode``, ``scan_en``, ``iovdd_n1``, ``iovss_n1``
+     - ``iovdd_n0``/``iovss_n0`` at the west end, ``iovdd_n1``/``iovss_n1`` at the east end,
+       core pairs ``vdd_n0``/``vss_n0`` and ``vdd_n1``/``vss_n1`` around the SPI pads
+   * - east
+     - 1 to 18
+     - ``iovdd_e0``, ``iovss_e0``, ``res_data[0]`` to ``res_data[3]``, ``iovdd_e1``,
+       ``iovss_e1``, ``res_data[4]`` to ``res_data[7]``, ``res_valid``, ``res_clk``, ``vdd_e0``,
+       ``vss_e0``, ``iovdd_e2``, ``iovss_e2``
+     - ``iovdd_e0``/``iovss_e0`` below bits 3 to 0, ``iovdd_e1``/``iovss_e1`` between the two
+       nibbles, ``iovdd_e2``/``iovss_e2`` above ``res_clk``
+   * - south
+     - 1 to 8
+     - ``vdd_s0``, ``vss_s0`` to ``vdd_s3``, ``vss_s3``
+     - four core pairs
+
+In run fill-2 the bond pad centres lie at x = 105 um on the west side (y from 362 to 1,920 um,
+82 um apart), at x = 3,265 um on the east side (y from 371 to 1,918 um), at y = 2,195 um on the
+north side (x from 427 to 2,926 um, 147 um apart) and at y = 105 um on the south side. Take the
+coordinates for the bond plan from the pad list.
+
+The pad list, ``alcove_fpe_pads.csv``, has one row per pad and a header row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``side``, ``position``
+     - Side of the die and place in that side's order, from 1
+   * - ``pad``
+     - Port name, or the supply pad's name such as ``iovdd_w0``
+   * - ``direction``
+     - ``in``, ``out`` or ``supply``
+   * - ``cell``, ``instance``
+     - Pad cell and its instance in the netlist
+   * - ``x_um``, ``y_um``
+     - Centre of the pad cell, in um from the die's lower left corner
+   * - ``bond_x_um``, ``bond_y_um``
+     - Centre of the bond pad
+   * - ``supply_pair``
+     - For a supply pad its pair. For a signal pad the nearest I/O supply pair on either side
+       of it along the same side.
+
+The board budgets below are those of the interface document, section Board timing, and the
+functional constraints hold the chip to them. Every output is timed into 8 pF, which is above
+the output pad's 2.1 pF Liberty limit but inside its delay tables, as the sign-off configuration
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Pads
+     - Reference
+     - What you must give or can expect
+   * - ``adc_data[13:0]``, ``adc_frame``
+     - ``adc_dco`` rising
+     - Valid from 4.5 ns to 11.0 ns after the edge. The constraints set an input delay of 1.0 ns
+       minimum and 4.5 ns maximum.
+   * - ``res_data[7:0]``, ``res_valid``
+     - ``res_clk`` rising
+     - Each byte changes within 1.0 ns of the ``res_clk`` edge that launches it, either side.
+       Capture it with the next rising edge of ``res_clk``. In run fill-2 the window held with
+       +0.151 ns of setup slack (``res_valid``) and +0.201 ns of hold slack (``res_data[3]``) at
+       the slow corner.
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk`` rising
+     - Input delay 40% of the SCLK period, 40 ns at 10 MHz, minimum and maximum
+   * - ``spi_miso``
+     - ``spi_sclk`` falling
+     - Output delay 40% of the SCLK period, launched on the falling edge
+   * - ``rst_n``, ``sweep_trig``, ``irq``
+     - none
+     - Asynchronous. The constraints bound each to 10 ns with no hold check. Keep
+       ``sweep_trig`` high and low for at least 30 ns each.
+
+``adc_dco`` may run up to 200 ppm from ``clk`` with any phase. Tie ``test_mode`` and ``scan_en``
+low in operation.
+
+Modes and constraints
+---------------------
+
+Each mode has its own SDC. Every mode applies 0.3 ns setup and 0.05 ns hold uncertainty to every
+clock, a derate of 5% either way on cells and nets, a 0.5 ns transition on every input and 8 pF
+on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - What its SDC sets
+   * - ``func``
+     - Clocks ``clk`` and ``adc_dco`` at 10 ns, ``spi_sclk`` at 100 ns and ``res_clk`` generated
+       on its pad from ``clk``. The board budgets above, the clock-domain crossings, and
+       ``test_mode`` = 0 and ``scan_en`` = 0 by case analysis.
+   * - ``bist``
+     - All of ``func``, and the collars' enable register held at 1 by case analysis, so that the
+       BIST pins of the macros are timed and their functional pins are idle. Synthesis keeps one
+       register for the seven equal collar enables.
+   * - ``shift``
+     - Clock ``clk`` at 40 ns and ``res_clk``, with ``test_mode`` = 1 and ``scan_en`` = 1 by case
+       analysis. Scan inputs ``adc_data[*]`` have an input delay of 2.0 ns minimum and 10.0 ns
+       maximum against ``clk``, scan outputs ``res_data[*]`` and ``res_valid`` an output delay of
+       0 ns minimum and 10.0 ns maximum.
+
+Every exception carries its reason as a comment in the constraints. In run fill-2 sign-off
+counted 17,718 excepted endpoints out of 76,076 timed ones, summed over the three modes at the
+slow corner. Each exception below is a pair of commands, one for setup and one for hold, and
+sign-off counts the endpoints of each command, so every cell shows two equal counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10 10 10
+
+   * - Exception
+     - Reason
+     - ``func``
+     - ``bist``
+     - ``shift``
+   * - Multicycle 0 for setup and -1 for hold from ``clk`` to ``res_data[*]`` and ``res_valid``
+     - Compare each byte with the ``res_clk`` edge launched by the same ``clk`` edge, which is
+       the interface's window (the specification, section Clock structure)
+     - 9 + 9
+     - 9 + 9
+     - none
+   * - 10 ns bound without hold from ``rst_n`` and ``sweep_trig``
+     - Both are synchronized inside
+     - 17 + 17
+     - 17 + 17
+     - none
+   * - 10 ns bound without hold to ``irq``
+     - The host reads ``irq`` at any time
+     - 1 + 1
+     - 1 + 1
+     - none
+   * - 10 ns bound without hold from ``adc_dco`` into the FIFO's ``clk`` side
+     - Gray pointers and the overflow flag enter two-flop synchronizers, and a FIFO word is read
+       only after its pointer has crossed
+     - 23 + 23
+     - 23 + 23
+     - none
+   * - 10 ns bound without hold from ``clk`` into the read pointer synchronizers
+     - The same FIFO, the other way
+     - 6 + 6
+     - 6 + 6
+     - none
+   * - 10 ns bound without hold from the SPI hold flops to ``clk``
+     - The request toggles enter synchronizers, and address and data are sampled only after
+       their toggle has crossed
+     - 59 + 59
+     - 59 + 59
+     - none
+   * - 10 ns bound without hold from the read-hold register to ``spi_sclk``
+     - The register is stable for the whole dummy byte before ``spi_sclk`` loads it
+     - 32 + 32
+     - 32 + 32
+     - none
+   * - 10 ns bound without hold from the chip reset synchronizer and ``adc_reset`` to
+       ``adc_dco`` and ``spi_sclk``
+     - Resets assert asynchronously and are released through a synchronizer, or long before the
+       next SPI frame
+     - 47 + 47
+     - 47 + 47
+     - none
+   * - 10 ns bound without hold from ``adc_frame``, ``rst_n``, ``sweep_trig``, ``spi_cs_n`` and
+       ``spi_mosi`` in shift
+     - The tester holds the functional inputs still while it shifts
+     - none
+     - none
+     - 8,469 + 8,469
+   * - 10 ns bound without hold to ``spi_miso`` and ``irq`` in shift
+     - The tester ignores SPI and ``irq`` while it shifts
+     - none
+     - none
+     - 2 + 2
+   * - Total
+     -
+     - 388
+     - 388
+     - 16,942
+
+The shift mode's large count comes from the resets. In test mode every domain's reset follows
+``rst_n``, and every register has a reset pin, so the bound on ``rst_n`` reaches nearly all of
+them. The SPI shift logic adds the reset pins behind ``spi_cs_n``.
+
+Memory BIST
+-----------
+
+BIST runs March C- with a solid and a checkerboard background on all seven macros at once, at
+the full ``clk`` rate in normal operation. It needs no test pins. You start it over SPI, and it
+is accepted only while the datapath is idle. Idle means ``CTRL.enable`` is 0, no sweep is in
+processing, the result FIFO is empty and the framer is idle.
+
+#. Write ``CTRL`` = 0x0 to stop taking sweeps, and read ``STATUS`` until ``sweep_busy`` (bit 0)
+   is 0.
+#. Write ``IRQ_MASK`` = 0x4 if you want ``irq`` to rise at the end.
+#. Write ``CTRL`` = 0x8 (``bist_start`` = 1, ``enable`` = 0).
+#. Read ``STATUS``. ``bist_busy`` (bit 1) shows that BIST runs. If ``bist_refused`` (bit 3) is
+   set instead, clear it by writing ``STATUS`` = 0x8 and start again later.
+#. Wait for ``irq`` or poll ``STATUS`` until ``bist_done`` (bit 2) is set.
+#. Read ``BIST_RESULT``. A chip whose seven macros pass reads 0x0001007F.
+#. Clear ``bist_done`` by writing ``STATUS`` = 0x4.
+
+A start is refused, with ``bist_refused`` set and nothing started, when ``enable`` is 1 or is
+set in the same write, when the datapath is not idle, or when BIST is already running. While ``rst_n`` is low, SPI frames are ignored.
+
+In run fill-2 the bench measured 20,496 ``clk`` cycles from the last SCLK edge of the start
+write to the rise of ``irq``, about 205 us at 100 MHz, against a bound of 24,000.
+
+.. list-table:: ``BIST_RESULT``, address 0x04
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Meaning
+   * - 0 to 6
+     - Pass of ``u_sweep0``, ``u_sweep1``, ``u_fringe0``, ``u_fringe1``, ``u_map_lo``,
+       ``u_map_hi`` and ``u_result_ram``, in this order. 1 when the macro passed the last run.
+   * - 8 to 14
+     - Fail of the same macros in the same order. 1 when the macro's capture register differed
+       from the expected word at least once in the last run.
+   * - 16
+     - Done, 1 once a run has ended
+   * - others
+     - 0
+
+A start clears all three fields, so pass and fail both read 0 while BIST runs and after reset.
+The result stays until the next start and is not cleared through ``STATUS``. To run BIST again,
+repeat the sequence from step 3. BIST overwrites every word of the macros, and after it the
+first ``sweep_trig`` edge only starts a sweep. Each macro is read through its capture register,
+so a fail bit covers the macro and that register together.
+
+Scan
+----
+
+Scan reaches the 7,931 scan flops in eight chains. Chain ``i`` enters on ``adc_data[i]`` and
+leaves on ``res_data[i]``. Shift at up to 25 MHz on ``clk``, which is the only clock in test
+mode.
+
+#. Stop ``clk``, ``adc_dco`` and ``spi_sclk`` low and hold ``rst_n`` high.
+#. Set ``test_mode`` to 1. The ``adc_dco`` and ``spi_sclk`` roots then take ``clk`` through their
+   clock multiplexers, and each domain's reset follows ``rst_n``.
+#. Set ``spi_cs_n`` to 0, since the SPI shift register and bit counter keep it as their reset.
+#. Set ``scan_en`` to 1. It selects the scan input of every flop and opens every clock gate.
+#. Clock ``clk`` and shift. Change scan-in 2 to 10 ns after a rising edge and strobe scan-out in
+   the last 10 ns before a rising edge, as the shift mode's constraints assume.
+#. To capture, set ``scan_en`` to 0, give one ``clk`` pulse and set ``scan_en`` back to 1 before
+   the next shift.
+#. To leave, set ``scan_en`` to 0, stop the clocks low, set ``test_mode`` to 0 and reset the
+   chip with ``rst_n``.
+
+The clock multiplexers are plain ``sg13g2_mux2`` cells, so change ``test_mode`` only while the
+clocks are stopped. A ``rst_n`` pulse in test mode clears every register but the SPI shift
+register and bit counter, which ``spi_cs_n`` resets. The register file's datapath and ADC resets are blocked in test mode,
+so shifting through them resets nothing.
+
+.. list-table:: Chains in run fill-2
+   :header-rows: 1
+   :widths: 10 18 18 14 40
+
+   * - Chain
+     - Scan-in
+     - Scan-out
+     - Flops
+     - Falling-edge flops at the head
+   * - 0
+     - ``adc_data[0]``
+     - ``res_data[0]``
+     - 992
+     - 0
+   * - 1
+     - ``adc_data[1]``
+     - ``res_data[1]``
+     - 992
+     - 0
+   * - 2
+     - ``adc_data[2]``
+     - ``res_data[2]``
+     - 992
+     - 4
+   * - 3
+     - ``adc_data[3]``
+     - ``res_data[3]``
+     - 991
+     - 28
+   * - 4 to 7
+     - ``adc_data[4]`` to ``adc_data[7]``
+     - ``res_data[4]`` to ``res_data[7]``
+     - 991 each
+     - 0
+
+Of the 7,931 flops, 7,193 run on ``clk`` in operation, 616 on ``adc_dco`` and 122 on
+``spi_sclk``. The 32 falling-edge flops are the SPI output stage and stand at the head of chains
+2 and 3. On those two chains a bit applied at scan-in reaches scan-out after one rising edge
+fewer than the chain's length, and on the others after as many rising edges as the length. Each chain ends on the output register of its result pad and reaches the
+pad through the test-mode multiplexer in front of it. The shift simulation of the final netlist
+in run fill-2 moved its pattern through all eight chains with these lengths.
+
+The 384 flops of the macros' capture registers (the ``rdata`` registers of the seven macro
+wrappers) are left out of the chains. A macro's read data must go straight into a bare register
+with nothing in front, which keeps the read path short (worst read slack +1.974 ns on
+``u_sweep1``, run fill-2), and BIST covers these registers. Synchronizer first stages are in
+the chains, each followed by its second stage, and no chain ends on one.
+
+The scan chain description, ``alcove_fpe_scan_chains.txt``, explains its format in its header.
+One line per chain gives scan-in, scan-out, length and the number of falling-edge flops. The
+flops follow from the scan-in end, each with its position, the edge on which it shifts, its
+clock in shift (always ``clk``) and in operation, and its instance name in the netlist. Memory
+contents do not survive scan, since ``scan_en`` opens the macro clocks while logic fed from the
+chains drives their enables.
+
+Limitations and open items
+--------------------------
+
+The design is not signed off. The table lists what is open, with the run that gave each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 38 12
+
+   * - Item
+     - Figure
+     - Run
+   * - The kit's DRC deck has not completed. Every part that finished is clean of counted
+       markers. The back-end part notes the recommended rule Pad.fR at the platform's bond pads,
+       which sign-off does not count.
+     - extra0 (181 rules) and extra4 (LU.c, LU.c1) still running after 80 minutes. Pad.fR 898
+       times on all 64 pads.
+     - fill-2
+   * - The metal fill is floating metal in the GDS alone. The SPEF and every timing figure
+       leave its coupling out.
+     - not measured
+     - fill-2
+   * - Global metal density is close to the kit's maximum of 60%.
+     - Metal4 55.2%, Metal5 54.2%
+     - fill-2
+   * - Timing margins are small at the corners.
+     - setup +0.151 ns (``func`` and ``bist``, slow), hold +0.008 ns (fast)
+     - fill-2
+   * - The SPEF is the nominal extraction. Sign-off takes maximum and minimum RC as 1.12 and
+       0.88 times its capacitance, and the ECO chose its repairs on the nominal figures.
+     - ECO thresholds 0.45 ns and 48 fF against limits of 0.595 ns and 64 fF
+     - eco-4
+   * - No mode times the capture cycle (``test_mode`` = 1, ``scan_en`` = 0), and no test
+       patterns come with the hand-off. Equivalence and the RTL match were proved with
+       ``test_mode`` and ``scan_en`` at 0, so the scan paths rest on the shift simulation.
+     - 8 chains shifted, capture not simulated
+     - fill-2
+   * - The bench cannot inject a RAM fault, so it does not show that BIST finds one. A mutant
+       that keeps BIST away from the macros survives on one draw of the mutant check.
+     - 27 of 30 mutants caught on the default draw (fill-2), 23 of 30 on the draw of seed 3
+       (eco-3)
+     - fill-2, eco-3
+   * - Two clock-domain crossings are listed with a reason and not verified by sign-off: the
+       read-hold register into ``spi_sclk`` and the chip reset of the SPI hold flops.
+     - 658 crossings, 12 of 12 items pass
+     - fill-2
+   * - The inputs of ``sg13g2_IOPadOut16mA`` are not checked for antennas, since the LEF gives
+       them no gate area.
+     - no other antenna violation
+     - fill-2
+   * - Static IR drop leaves out the pads' own current.
+     - 0.76% (9.1 mV) at 85.6 mW
+     - fill-2
+   * - The worst result latency keeps its margin although lane evaluation is slower than
+       planned.
+     - 6,847 cycles against 8,000, lane evaluation 61 cycles against 45
+     - fill-2
+   * - The kit's deck does not flag the TopMetal2 wide-line spacing TM2.bR, which an own check
+       covers. The ring's TopMetal2 lines stand at exactly the 5 um limit on two sides.
+     - nearest pair 5.00 um
+     - fill-2
+   * - The flow's own reports differ from sign-off in three places. The flow times the result
+       window with both corners loaded and leaves it to sign-off, its final report counts antenna
+       diodes on the pad nets as fanout, and the ECO reroutes twice after a clean antenna check.
+     - result window about -4 ns in the flow
+     - eco-3, eco-4
+   * - The design is larger than estimated.
+     - 38,413 cells against 31,000, the map builder 13,200 against 5,300
+     - fill-2
