@@ -31,6 +31,7 @@ step model python3 model/test_model.py
 step function signoff run signoff/alcove_fpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step scan_tests bash tests/scan/run.sh
 step pad_list bash tests/pads/run.sh
+step exception_endpoints bash tests/exceptions/run.sh
 step flow make ci-flow
 # legalize, so that the floorplan check sees cells clear of the macro keep-outs
 step place make place
