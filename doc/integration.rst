@@ -5,9 +5,9 @@ alcove-fpe is a standalone IHP SG13G2 chip of 3,370 by 2,300 um with a 64-pad ri
 board's ADC stream on its west pads, sends one wavelength per grating per laser sweep on its east
 pads and is configured over SPI on its north pads, with ``clk`` at 100 MHz. Seven SRAM macros
 carry memory BIST, and eight scan chains reach every register but the macros' capture
-registers. This guide is for you if
-you place the chip on a board or test it. The pads, registers and frames are specified in the
-interface document, and the inner workings in the specification.
+registers. This guide is for you if you place the chip on a board or test it. The pads,
+registers and frames are specified in the interface document, and the inner workings in the
+specification.
 
 Every figure below names the run that made it. Run fill-2 is the final layout of this
 revision: the routed design after the timing ECO, with seal ring and fill.
@@ -66,7 +66,7 @@ The pad list and the scan chain description are checked as they are written. ``m
 stops when the pad order differs from the interface document, and ``make scan-chains`` stops
 when a chain in the netlist differs from the list that stitching wrote. Give ``make
 scan-chains`` the log of the shift simulation as ``SCAN_SHIFT_LOG`` to compare the lengths as
-well. The sign-off target does this in its own checks.
+well. The own checks of ``make signoff`` make the same comparison after their shift simulation.
 
 Pads and board timing
 ---------------------
@@ -101,7 +101,8 @@ and from the west on the north and south sides. Inputs are ``sg13g2_IOPadIn``, o
        ``iovss_e1``, ``res_data[4]`` to ``res_data[7]``, ``res_valid``, ``res_clk``, ``vdd_e0``,
        ``vss_e0``, ``iovdd_e2``, ``iovss_e2``
      - ``iovdd_e0``/``iovss_e0`` below bits 3 to 0, ``iovdd_e1``/``iovss_e1`` between the two
-       nibbles, ``iovdd_e2``/``iovss_e2`` above ``res_clk``
+       nibbles, ``iovdd_e2``/``iovss_e2`` at the north end, core pair ``vdd_e0``/``vss_e0``
+       beside ``res_clk``
    * - south
      - 1 to 8
      - ``vdd_s0``, ``vss_s0`` to ``vdd_s3``, ``vss_s3``
@@ -298,7 +299,8 @@ processing, the result FIFO is empty and the framer is idle.
 #. Clear ``bist_done`` by writing ``STATUS`` = 0x4.
 
 A start is refused, with ``bist_refused`` set and nothing started, when ``enable`` is 1 or is
-set in the same write, when the datapath is not idle, or when BIST is already running. While ``rst_n`` is low, SPI frames are ignored.
+set in the same write, when the datapath is not idle, or when BIST is already running. While
+``rst_n`` is low, SPI frames are ignored.
 
 In run fill-2 the bench measured 20,496 ``clk`` cycles from the last SCLK edge of the start
 write to the rise of ``irq``, about 205 us at 100 MHz, against a bound of 24,000.
@@ -347,8 +349,8 @@ mode.
 
 The clock multiplexers are plain ``sg13g2_mux2`` cells, so change ``test_mode`` only while the
 clocks are stopped. A ``rst_n`` pulse in test mode clears every register but the SPI shift
-register and bit counter, which ``spi_cs_n`` resets. The register file's datapath and ADC resets are blocked in test mode,
-so shifting through them resets nothing.
+register and bit counter, which ``spi_cs_n`` resets. The register file's datapath and ADC
+resets are blocked in test mode, so shifting through them resets nothing.
 
 .. list-table:: Chains in run fill-2
    :header-rows: 1
@@ -388,9 +390,10 @@ so shifting through them resets nothing.
 Of the 7,931 flops, 7,193 run on ``clk`` in operation, 616 on ``adc_dco`` and 122 on
 ``spi_sclk``. The 32 falling-edge flops are the SPI output stage and stand at the head of chains
 2 and 3. On those two chains a bit applied at scan-in reaches scan-out after one rising edge
-fewer than the chain's length, and on the others after as many rising edges as the length. Each chain ends on the output register of its result pad and reaches the
-pad through the test-mode multiplexer in front of it. The shift simulation of the final netlist
-in run fill-2 moved its pattern through all eight chains with these lengths.
+fewer than the chain's length, and on the others after as many rising edges as the length.
+Each chain ends on the output register of its result pad and reaches the pad through the
+test-mode multiplexer in front of it. The shift simulation of the final netlist in run fill-2
+moved its pattern through all eight chains with these lengths.
 
 The 384 flops of the macros' capture registers (the ``rdata`` registers of the seven macro
 wrappers) are left out of the chains. A macro's read data must go straight into a bare register
@@ -462,8 +465,9 @@ The design is not signed off. The table lists what is open, with the run that ga
        planned.
      - 6,847 cycles against 8,000, lane evaluation 61 cycles against 45
      - fill-2
-   * - The kit's deck does not flag the TopMetal2 wide-line spacing TM2.bR, which an own check
-       covers. The ring's TopMetal2 lines stand at exactly the 5 um limit on two sides.
+   * - The kit's deck did not flag two wide TopMetal2 lines 3 um apart, so an own check covers
+       the wide-line spacing TM2.bR. The ring's TopMetal2 lines stand at exactly the 5 um limit
+       on two sides.
      - nearest pair 5.00 um
      - fill-2
    * - The flow's own reports differ from sign-off in three places. The flow times the result
