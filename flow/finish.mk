@@ -144,3 +144,31 @@ $(HANDOFF_DIR)/alcove_fpe.spef: $(FINAL_ODB) $(wildcard $(FINAL_SPEF)) $(HANDOFF
 	  $(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=handoff_spef \
 	    HANDOFF_OUT=$@.part && mv $@.part $@; \
 	fi
+
+# Pad list and scan chains
+
+.PHONY: pad-list scan-chains
+
+handoff: pad-list
+
+pad-list: $(HANDOFF_DIR)/alcove_fpe_pads.csv
+
+# Fail on a pad order that differs from the interface document
+$(HANDOFF_DIR)/alcove_fpe_pads.csv: $(FINAL_ODB) $(CURDIR)/doc/interface.rst $(CURDIR)/scripts/pad_list.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(OPENROAD_PYTHON) $(CURDIR)/scripts/pad_list.py --odb $(FINAL_ODB) \
+	  --interface $(CURDIR)/doc/interface.rst --out $@
+
+handoff: scan-chains
+
+scan-chains: $(HANDOFF_DIR)/alcove_fpe_scan_chains.txt
+
+# The stitching step's list is checked flop by flop against the final netlist. Give
+# SCAN_SHIFT_LOG, the log of scripts/scan_shift_sim.py on the same netlist, to check the lengths.
+SCAN_CHAIN_LIST ?= $(RESULTS)/scan_chains.txt
+SCAN_SHIFT_LOG ?=
+
+$(HANDOFF_DIR)/alcove_fpe_scan_chains.txt: $(FINAL_V) $(SCAN_CHAIN_LIST) $(CURDIR)/scripts/scan_chains.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) $(CURDIR)/scripts/scan_chains.py --netlist $(FINAL_V) --chains $(SCAN_CHAIN_LIST) \
+	  $(if $(SCAN_SHIFT_LOG),--shift-log $(SCAN_SHIFT_LOG)) --out $@
