@@ -599,6 +599,18 @@ repair grew the cells by 12,000 um2. The pad ring then sets the die.
      - 3,370 by 2,300 um
      - 7,751,000 um2
 
+Spare cells are placed for a later metal-only change. The flow spreads 84 groups over a grid of
+13 columns and 9 rows on the core, leaving out every point within 30 um of a macro. Each group
+holds one ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, 504 cells in all or about 1% of the logic cells, with
+their inputs on two ``sg13g2_tielo`` cells of the group. The flop is clocked by ``core_clk`` so
+that the clock tree already reaches it, and is held in reset. The cells are named
+``spare_<group>_<kind>`` and are fixed once legalized, so that no later step moves them.
+
+The read-data capture register of every SRAM output is placed beside its pin, just outside the
+macro, right after global placement. The read path is the longest path behind each macro, and the
+short wire keeps every read-data pin under its 64 fF load limit.
+
 Each side of the die holds a 70 um seal-ring band, the 180 um deep pads and the core ring in
 the space that is left (110 um to the west and east core edges, 177 um and 179 um to the south
 and north ones).

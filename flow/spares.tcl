@@ -62,8 +62,8 @@ set group 0
 foreach point $points {
   lassign $point x y
   set prefix "spare_$group"
-  set low_a [odb::dbNet_create $block "${prefix}_tie_a"]
-  set low_b [odb::dbNet_create $block "${prefix}_tie_b"]
+  set low_a [odb::dbNet_create $block "${prefix}_low_a"]
+  set low_b [odb::dbNet_create $block "${prefix}_low_b"]
   set offset [expr {int(8.0 * $dbu)}]
   set tie_a [spare_cell $block sg13g2_tielo ${prefix}_tie_a $x $y]
   set tie_b [spare_cell $block sg13g2_tielo ${prefix}_tie_b [expr {$x + $offset}] $y]

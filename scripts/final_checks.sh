@@ -60,6 +60,10 @@ check current_density python3 scripts/current_density.py --ir "$signoff_out/ir" 
 check macro_read_paths python3 scripts/macro_read_paths.py --odb "$final/6_final.odb" \
   --spef "$final/6_final.spef" --build "$out/macro_read_paths"
 
+# Setup and hold with the metal fill extracted as grounded metal
+check fill_timing bash -c "make --no-print-directory fill-timing HANDOFF_DIR=$handoff \
+  && python3 scripts/fill_timing_check.py $handoff/fill_timing"
+
 if [ "$failed" -ne 0 ]; then
   echo "final: failed checks: ${failures[*]}"
 fi

@@ -150,5 +150,11 @@ expect_fail current_density_columns 'FAIL VDD/columns' \
 expect_fail current_density_no_lef 'FAIL inputs' \
   python3 scripts/current_density.py --shapes "$cases/shapes.txt" --lef "$build/missing.lef" "$cases/good/VDD.current.csv"
 
+# fill_timing_check
+cases=tests/cases/fill_timing
+expect_pass fill_timing_good python3 scripts/fill_timing_check.py "$cases/good"
+expect_fail fill_timing_negative 'FAIL func slow setup' python3 scripts/fill_timing_check.py "$cases/negative"
+expect_fail fill_timing_missing 'FAIL bist fast hold: .* is missing' python3 scripts/fill_timing_check.py "$cases/missing"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
