@@ -87,4 +87,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # Routing, fill and antennas
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_antenna.tcl
 # Fill without decap cells, which break the Metal1 spacing rule M1.b beside some cells
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Each filler carries three Activ ties whatever its width, and 440,000 one- and two-site fillers
+# held half of the die's contacts in run fill-2, where the kit's latch-up rules had not ended
+# after 80 minutes. The wide fillers cut the Activ shapes of a 500 um window by 42% and its
+# latch-up run from 142 to 57 s.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
