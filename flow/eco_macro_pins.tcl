@@ -1,8 +1,8 @@
 # SRAM pin slew and read-data load, mended on the routed database
 
 # Buffer or move what the flow left near the SRAM limits
-# Sourced by eco.tcl with the routed parasitics loaded at each corner's extraction, before the
-# ECO's general repair. An input pin whose slow-corner slew reaches ECO_MACRO_SLEW_NS gets a
+# Sourced after global routing and by eco.tcl with the routed parasitics loaded at each
+# corner's extraction, before the ECO's general repair. An input pin whose slow-corner slew reaches ECO_MACRO_SLEW_NS gets a
 # buffer of its own beside the pin, so that the long wire ends at a standard cell's input. A
 # read-data pin whose net reaches ECO_MACRO_CAP_FF stays bare, as the capture rule wants, and
 # its capture register moves beside the pin instead. The defaults keep 8% below the SRAMs'
@@ -10,6 +10,7 @@
 # may move) and ::eco_unroute (nets whose wires must go although their pins stay the same).
 set macro_slew_ns [expr {[info exists ::env(ECO_MACRO_SLEW_NS)] ? $::env(ECO_MACRO_SLEW_NS) : 0.55}]
 set macro_cap_ff [expr {[info exists ::env(ECO_MACRO_CAP_FF)] ? $::env(ECO_MACRO_CAP_FF) : 59.0}]
+set macro_pin_prefix [expr {[info exists ::macro_pin_prefix] ? $::macro_pin_prefix : "eco_macro_pin"}]
 set macro_buffer [expr {[info exists ::env(ECO_MACRO_BUFFER)] ? $::env(ECO_MACRO_BUFFER) : "sg13g2_buf_4"}]
 # Distance of a new cell from the macro's edge, outside the macro's halo
 set macro_gap_um 6.0
@@ -61,8 +62,8 @@ foreach inst [$block getInsts] {
       set x [expr {[lindex $location 0] / double($dbu)}]
       set y [expr {[lindex $location 1] / double($dbu)}]
       insert_buffer -buffer_cell $macro_buffer -load_pins $pin -location [list $x $y] \
-        -buffer_name eco_macro_pin_buf_$buffered -net_name eco_macro_pin_net_$buffered
-      puts [format "eco: %s slew %.3f ns, buffered beside the pin at (%.1f, %.1f)" $name $slew $x $y]
+        -buffer_name ${macro_pin_prefix}_buf_$buffered -net_name ${macro_pin_prefix}_net_$buffered
+      puts [format "macro pins: %s slew %.3f ns, buffered beside the pin at (%.1f, %.1f)" $name $slew $x $y]
       incr buffered
     } elseif {[$term getIoType] eq "OUTPUT"} {
       set sta_net [get_nets -of_objects $pin]
@@ -88,10 +89,10 @@ foreach inst [$block getInsts] {
           lappend ::eco_unroute $register_net
         }
       }
-      puts [format "eco: %s drives %.1f fF, capture register %s moved beside the pin" \
+      puts [format "macro pins: %s drives %.1f fF, capture register %s moved beside the pin" \
               $name $cap_ff [$register getName]]
       incr moved
     }
   }
 }
-puts "eco: $buffered macro input pins buffered, $moved capture registers moved"
+puts "macro pins: $buffered macro input pins buffered, $moved capture registers moved"
