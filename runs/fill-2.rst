@@ -46,3 +46,48 @@ Own checks
 through the final netlist; no control output unknown after reset; no TopMetal2 wide-line pair
 under 5 um; worst current density 36.4% of the Metal1 limit (VSS); 7 of 7 bare capture
 registers, worst read slack +1.974 ns (``u_sweep1``).
+
+Timing with the fill
+--------------------
+
+Sign-off extracts the routes from the database, where the hand-off fill does not exist. The
+fill was measured afterwards on the same database with ``make fill-timing`` (commit f3c0faf):
+the 1,584,346 fill boxes of the hand-off GDS on Metal1 to TopMetal2 go into a copy of the
+database as grounded metal, the kit's extraction rules (those that sign-off uses) run with and
+without them, and each mode is timed at the slow corner for setup and the fast corner for hold,
+with each corner's capacitance scale and the sign-off SDC. Grounded fill is the most
+capacitance that floating fill can add to a route, so the figures bound its effect. Without
+fill the script gives sign-off's own worst slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and check
+     - Without fill
+     - With fill, grounded
+     - Largest loss at one endpoint
+   * - ``func`` setup, slow
+     - +0.1507 ns
+     - +0.0952 ns
+     - 1.078 ns at ``u_fringe0`` ``A_MEN`` (4.24 to 3.16 ns)
+   * - ``bist`` setup, slow
+     - +0.1507 ns
+     - +0.0952 ns
+     - 1.006 ns at ``u_collar_result.fail`` (2.09 to 1.09 ns)
+   * - ``shift`` setup, slow
+     - +3.1813 ns
+     - +2.8380 ns
+     - 1.078 ns at ``u_fringe0`` ``A_MEN``
+   * - ``func`` and ``bist`` hold, fast
+     - +0.0077 ns
+     - +0.0325 ns
+     - 0.043 ns at ``u_adc_capture.data_q[8]``
+   * - ``shift`` hold, fast
+     - +0.0077 ns
+     - +0.0283 ns
+     - 0.070 ns at ``u_adc_capture.data_q[8]``
+
+Every mode stays met with the fill in. The worst setup path loses 56 ps, and the largest losses
+are on long nets into SRAM enables, whose slack is large. Hold gains, since the worst hold paths
+are short read-data paths whose load grows. ``scripts/final_checks.sh`` now runs this
+measurement on the final layout and fails on a negative slack with the fill.

@@ -152,3 +152,12 @@ placement parasitics.
      - router 0, LVS clean; DRC clean in every finished part, extra0 and extra4 unfinished after 80 minutes
      - 55.1% after routing (52.2% placed)
      - fill-2.rst
+   * - grt-3
+     - global route, scratch copy of the new flow
+     - +0.057 ns (global routes, slow corner alone)
+     - 0
+     - not judged
+     - 0 (12.19% usage)
+     - not run
+     - 52.5% placed, 504 spare cells
+     - grt-3.rst
