@@ -64,6 +64,7 @@ set movable {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend movable $inst
+    set master_before($inst) [$inst getMaster]
   }
 }
 
@@ -126,8 +127,11 @@ puts "eco: $delayed synchronizer inputs delayed"
 foreach net $read_data {
   $net setDoNotTouch 0
 }
+# Lock every cell that kept its place and size
+# A cell that repair resized can overlap its neighbour, so it must stay free to move: two
+# resized cells overlapped locked neighbours in the first rebuild of the wide-filler flow.
 foreach inst $movable {
-  if {[lsearch -exact $::eco_moved $inst] < 0} {
+  if {[lsearch -exact $::eco_moved $inst] < 0 && [$inst getMaster] eq $master_before($inst)} {
     $inst setPlacementStatus LOCKED
   }
 }
