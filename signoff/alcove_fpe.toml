@@ -54,6 +54,12 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 name = ["u_pad_res_data_*/pad", "u_pad_res_valid/pad", "u_pad_res_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "8 pF board load on every output pad, above the pad's 2.1 pF Liberty limit and inside its delay tables"
 
+# One fault at a time in each of the seven macros, found by BIST and read in BIST_RESULT
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tb/bist_fault_site.sv", "tb/bist_fault_tb.sv"]
+plusargs = ["+test=bist_fault +fault=stuck +seed=1", "+test=bist_fault +fault=alias +seed=2", "+test=bist_fault +fault=bridge +seed=3"]
+
 # Scan is stitched after placement: compare the functional mode only
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
