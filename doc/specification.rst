@@ -554,6 +554,34 @@ with ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before, of and after each ``A
 change, so the macro sees idle edges there. Pass and fail per macro and a done flag are read in
 ``BIST_RESULT``.
 
+The two backgrounds find different faults. A solid word holds equal bits, so a short between
+neighbouring bits of one word is found only by the checkerboard, where neighbours differ. Bits of
+equal parity are equal in both backgrounds, and a short between them is not found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Fault in one macro
+     - Solid background
+     - Checkerboard
+   * - A bit cell stuck at 0 or 1
+     - found
+     - found
+   * - Two words aliased by an address decoder fault
+     - found
+     - found
+   * - A bit that copies itself into its neighbour of the same word
+     - missed
+     - found
+   * - A short between bits ``i`` and ``i + 2`` of one word
+     - missed
+     - missed
+
+The BIST fault bench plants each of the first three faults in each macro in turn and checks that
+``BIST_RESULT`` flags that macro alone. You can run it on a gate netlist with
+``scripts/bist_fault_gls.sh``.
+
 In ``test_mode`` the ``adc_dco`` and ``spi_sclk`` roots are replaced by ``clk`` through clock
 multiplexers, every clock gate is opened by ``scan_en``, and each domain's reset follows
 ``rst_n``. The SPI shift register and bit counter keep ``spi_cs_n`` as their reset, so hold

@@ -19,6 +19,7 @@ package bist_fault_pkg;
   int     address;
   int     partner;
   int     bit_index;
+  int     span = 1;
   logic   stuck_value;
 
   // what the sites saw
@@ -103,7 +104,7 @@ module bist_fault_site #(
         end
         FAULT_BRIDGE: begin
           if (write_q && addr_q == ADDR_BITS'(address))
-            i_SRAM_1P_behavioral_bm_bist.memory[address][bit_index + 1] = i_SRAM_1P_behavioral_bm_bist.memory[address][bit_index];
+            i_SRAM_1P_behavioral_bm_bist.memory[address][bit_index + span] = i_SRAM_1P_behavioral_bm_bist.memory[address][bit_index];
         end
         default: ;
       endcase

@@ -105,15 +105,21 @@ module bist_fault_tb;
 
   // Idle pads
   initial begin
-    rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     adc_data = '0;
     adc_frame = 1'b0;
     sweep_trig = 1'b0;
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
+
+    // Assert both resets with an edge. A netlist flop from a random start takes its reset only
+    // on an edge of the reset or of its clock, and SCLK is still while spi_cs_n is high.
+    rst_n = 1'b1;
+    spi_cs_n = 1'b0;
+    #1;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
   end
 
   // SPI mode 0 frame, bit 63 of tx first; rx takes MISO ahead of each rising edge
@@ -160,7 +166,7 @@ module bist_fault_tb;
     address = $urandom_range(words - 1);
     flip = $urandom_range($clog2(words) - 1);
     partner = address ^ (1 << flip);
-    bit_index = $urandom_range(fault == FAULT_BRIDGE ? bits - 2 : bits - 1);
+    bit_index = $urandom_range(fault == FAULT_BRIDGE ? bits - 1 - span : bits - 1);
     stuck_value = 1'($urandom_range(1));
     for (int m = 0; m < MACROS; m++) begin
       solid_misreads[m] = 0;
@@ -169,7 +175,7 @@ module bist_fault_tb;
     case (fault)
       FAULT_STUCK:  note($sformatf("%s word %0d bit %0d stuck at %0d", MACRO_NAME[macro], address, bit_index, stuck_value));
       FAULT_ALIAS:  note($sformatf("%s words %0d and %0d aliased (address bit %0d)", MACRO_NAME[macro], address, partner, flip));
-      FAULT_BRIDGE: note($sformatf("%s word %0d bit %0d follows bit %0d on a write", MACRO_NAME[macro], address, bit_index + 1, bit_index));
+      FAULT_BRIDGE: note($sformatf("%s word %0d bit %0d follows bit %0d on a write", MACRO_NAME[macro], address, bit_index + span, bit_index));
       default:      note("no fault");
     endcase
   endtask
@@ -252,6 +258,7 @@ module bist_fault_tb;
       default:  begin fault = FAULT_NONE;   fail($sformatf("unknown fault %s", fault_name)); end
     endcase
     void'($value$plusargs("first=%s", first_background));
+    void'($value$plusargs("span=%d", span));
     if (test_name != "bist_fault") fail($sformatf("unknown test %s", test_name));
 
     // every macro carries one site

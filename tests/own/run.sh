@@ -150,5 +150,24 @@ expect_fail current_density_columns 'FAIL VDD/columns' \
 expect_fail current_density_no_lef 'FAIL inputs' \
   python3 scripts/current_density.py --shapes "$cases/shapes.txt" --lef "$build/missing.lef" "$cases/good/VDD.current.csv"
 
+# bist_fault_gls
+gate_netlist=""
+for candidate in build/flow/results/ihp-sg13g2/alcove_fpe/eco/6_final.v build/flow/results/ihp-sg13g2/alcove_fpe/base/6_final.v \
+    build/flow/results/ihp-sg13g2/alcove_fpe/base/1_2_yosys.v; do
+  if [ -s "$candidate" ]; then
+    gate_netlist=$candidate
+    break
+  fi
+done
+if [ -n "$gate_netlist" ]; then
+  expect_pass bist_fault_gls bash scripts/bist_fault_gls.sh -o "$build/bist_fault_gls" "$gate_netlist"
+  expect_fail bist_fault_gls_wrong_macro 'fail bits 0x04, expected 0x08' \
+    bash scripts/bist_fault_gls.sh -o "$build/bist_fault_gls" -r tests/cases/bist_fault_wrong_macro/runs.txt "$gate_netlist"
+else
+  fail "bist_fault_gls: no gate netlist found"
+fi
+expect_fail bist_fault_gls_no_netlist 'FAIL inputs' \
+  bash scripts/bist_fault_gls.sh -o "$build/bist_fault_gls_missing" "$build/missing.v"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
