@@ -27,6 +27,8 @@ package bist_fault_pkg;
   int     sites [MACROS];
   int     solid_misreads [MACROS];
   int     checker_misreads [MACROS];
+  realtime checker_start [MACROS];
+  realtime first_misread [MACROS];
 
 endpackage
 
@@ -77,12 +79,14 @@ module bist_fault_site #(
     if (men & wen) begin
       shadow[addr] <= (shadow[addr] & ~bm) | (din & bm);
       checkerboard <= din[0] != din[1];
+      if (counting && din[0] != din[1] && checker_start[index] == 0) checker_start[index] = $realtime;
     end
   end
 
   // count wrong reads by background
   always @(negedge clk) begin
     if (counting && read_q && dout != shadow[addr_q]) begin
+      if (first_misread[index] == 0) first_misread[index] = $realtime;
       if (checkerboard) checker_misreads[index]++;
       else solid_misreads[index]++;
     end

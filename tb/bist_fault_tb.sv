@@ -171,6 +171,8 @@ module bist_fault_tb;
     for (int m = 0; m < MACROS; m++) begin
       solid_misreads[m] = 0;
       checker_misreads[m] = 0;
+      checker_start[m] = 0;
+      first_misread[m] = 0;
     end
     case (fault)
       FAULT_STUCK:  note($sformatf("%s word %0d bit %0d stuck at %0d", MACRO_NAME[macro], address, bit_index, stuck_value));
@@ -225,6 +227,8 @@ module bist_fault_tb;
     if (fault != FAULT_NONE) begin
       note($sformatf("%s returned %0d wrong words in the solid background and %0d in the checkerboard",
                      MACRO_NAME[macro], solid_misreads[macro], checker_misreads[macro]));
+      note($sformatf("%s took its first checkerboard write at %0.0f ns and returned its first wrong word at %0.0f ns",
+                     MACRO_NAME[macro], checker_start[macro], first_misread[macro]));
       background = solid_misreads[macro] > 0 ? "solid" : checker_misreads[macro] > 0 ? "checkerboard" : "none";
       if (background != first_background)
         fail($sformatf("fault first seen in background %s, expected %s", background, first_background));
@@ -236,7 +240,6 @@ module bist_fault_tb;
     int     only;
     int     expected;
     string  first_background;
-    logic [31:0] result;
 
     $timeformat(-9, 0, " ns", 12);
     error_count = 0;
