@@ -571,7 +571,7 @@ equal parity are equal in both backgrounds, and a short between them is not foun
    * - Two words aliased by an address decoder fault
      - found
      - found
-   * - A bit that copies itself into its neighbour of the same word
+   * - A short between neighbouring bits of one word
      - missed
      - found
    * - A short between bits ``i`` and ``i + 2`` of one word
