@@ -156,5 +156,24 @@ expect_pass fill_timing_good python3 scripts/fill_timing_check.py "$cases/good"
 expect_fail fill_timing_negative 'FAIL func slow setup' python3 scripts/fill_timing_check.py "$cases/negative"
 expect_fail fill_timing_missing 'FAIL bist fast hold: .* is missing' python3 scripts/fill_timing_check.py "$cases/missing"
 
+# bist_fault_gls
+gate_netlist=""
+for candidate in build/flow/results/ihp-sg13g2/alcove_fpe/eco/6_final.v build/flow/results/ihp-sg13g2/alcove_fpe/base/6_final.v \
+    build/flow/results/ihp-sg13g2/alcove_fpe/base/1_2_yosys.v; do
+  if [ -s "$candidate" ]; then
+    gate_netlist=$candidate
+    break
+  fi
+done
+if [ -n "$gate_netlist" ]; then
+  expect_pass bist_fault_gls bash scripts/bist_fault_gls.sh -o "$build/bist_fault_gls" "$gate_netlist"
+  expect_fail bist_fault_gls_wrong_macro 'fail bits 0x04, expected 0x08' \
+    bash scripts/bist_fault_gls.sh -o "$build/bist_fault_gls" -r tests/cases/bist_fault_wrong_macro/runs.txt "$gate_netlist"
+else
+  fail "bist_fault_gls: no gate netlist found"
+fi
+expect_fail bist_fault_gls_no_netlist 'FAIL inputs' \
+  bash scripts/bist_fault_gls.sh -o "$build/bist_fault_gls_missing" "$build/missing.v"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
