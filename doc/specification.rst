@@ -470,6 +470,52 @@ protocol, not by a synchronizer.
 Every crossing and asynchronous input is bounded in the constraints by a maximum delay of at most
 10 ns with its hold check cut, with the reason beside it.
 
+ADC clock far off frequency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface allows ``adc_dco`` to differ from ``clk`` by 200 ppm. Outside that range the chip
+still behaves in a defined way, which you can rely on when the board's ADC clock fails or is set
+wrongly.
+
+A slow ``adc_dco`` does no harm at any rate. The read side takes each word as soon as its
+synchronized copy of the write pointer shows it, and the front end handles each sample when its
+slot comes round, so the FIFO runs empty between words. Frames, flags and counters are those of
+the nominal clock, bit for bit. A sweep only lasts more ``clk`` cycles.
+
+A fast ``adc_dco`` raises the FIFO's occupancy by the offset times the words written, which is
+100 words in a sweep of 6,250 frames at +2,000 ppm and 500 words at +1%. The drop rule brings it
+back to 8 words at each sweep start. The time base then starts at the first frame written, so
+peaks and etalon crossings move together and the wavelengths keep their accuracy, but a peak
+inside the dropped frames is lost. A sweep can gain about 24 words before the write side counts
+32 and the FIFO is full, so sweeps of 6,250 frames overflow above about +500 ppm. Without
+triggers the drop rule never acts, and the FIFO fills at any positive offset, after 160,000 words
+at +200 ppm.
+
+While the FIFO is full, each word that arrives is lost, and the words it holds are kept and read
+in order. A lost word moves the later samples of its frame into the wrong slots, so the chip
+sends no result from a sweep that lost a word. It reports every loss as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - When the word is lost
+     - What you see
+   * - In a sweep in capture, between its marker and the next
+     - The sweep is dropped at its end and sends no frame. ``DROP_COUNT`` [31:16] counts it,
+       ``STATUS.fifo_overflow`` is set, and the next frame sent has flag bit 2.
+   * - With no sweep in capture, before the first marker after a reset, a rising
+       ``CTRL.enable`` or BIST
+     - ``STATUS.fifo_overflow`` is set. Nothing is dropped.
+
+``STATUS.overrun`` does not rise. The damaged samples of a dropped sweep can still open extra
+segments and crossings while it is captured, so ``STATUS.segment_drop``,
+``STATUS.fringe_overflow`` and the segment count in ``DROP_COUNT`` may rise with an overflow.
+
+Once ``adc_dco`` is back in range, the next sweep start drains the FIFO by the drop rule, and
+the sweeps after it are processed normally. Clear ``STATUS.fifo_overflow`` by writing 1 to it.
+An ADC-side reset empties the FIFO at once.
+
 Resets
 ------
 

@@ -531,6 +531,117 @@
     dco_period_ns = 9.998;
   endtask
 
+  // ADC clock far off frequency
+  // Compare frame rx with frame f of the case within tolerance, against the given sweep flags
+  function automatic int check_frame_flags(input int f, input int rx, input logic [7:0] flags, input int sweep_offset);
+    logic [7:0] case_flags;
+    int errors;
+    case_flags = case_expect[frame_word[f]][7:0];
+    case_expect[frame_word[f]][7:0] = flags;
+    errors = compare_frame(f, rx, 1, sweep_offset);
+    case_expect[frame_word[f]][7:0] = case_flags;
+    return errors;
+  endfunction
+
+  // Start the case from a chip reset with the configuration written at the nominal ADC clock,
+  // then play it with adc_dco at the given period
+  task automatic start_case_at(input string name, input real period_ns);
+    load_case(name);
+    adc_hold(0);
+    chip_reset(20);
+    repeat (10) @(posedge clk);
+    write_case_regs();
+    wait_frames_of_adc(64);
+    dco_period_ns = period_ns;
+    note($sformatf("adc_dco period %0.3f ns from the stream start", dco_period_ns));
+    play_rx_first = rx_frames;
+    adc_play();
+  endtask
+
+  // A 1% fast ADC clock overflows the input FIFO in the first sweep, which is dropped. The
+  // clock returns to 100 MHz once that sweep has ended, and the next sweep start drains
+  // the FIFO, so the two sweeps after it are processed.
+  task automatic run_ppm_overrun();
+    logic [31:0] status;
+    logic [31:0] value;
+    int errors;
+    watchdog_ns = 3.0e6;
+    start_case_at("ppm", 9.9);
+    wait (adc_trig_seen >= 2);
+    dco_period_ns = 10.0;
+    note("adc_dco back at 10.000 ns after the first sweep");
+    wait_case_frames(frame_total - 1, 30000);
+
+    // The overflowed sweep sends no frame, and the next frame reports it
+    expect_frame_total(play_rx_first, frame_total - 1, "after a FIFO overflow at +1%");
+    errors = 0;
+    if (rx_frames > play_rx_first) errors += check_frame_flags(1, play_rx_first, 8'h1 << FF_FIFO_ERROR, -1);
+    if (rx_frames > play_rx_first + 1) errors += check_frame_flags(2, play_rx_first + 1, 8'h00, -1);
+    if (errors == 0) note("the two sweeps after the overflowed one match the model within tolerance");
+
+    // Frame k of the play is sweep k + 1, ended by trigger k + 2
+    for (int k = 0; k < frame_total - 1 && play_rx_first + k < rx_frames; k++)
+      if (rx_last_cycle[play_rx_first + k] - trig_cycle[k + 2] > LATENCY_BOUND)
+        fail($sformatf("frame %0d latency %0d cycles, bound %0d", k, rx_last_cycle[play_rx_first + k] - trig_cycle[k + 2], LATENCY_BOUND));
+
+    // Flags and counters of one dropped sweep
+    read_status(status);
+    if (!status[ST_FIFO_OVERFLOW]) fail($sformatf("STATUS 0x%08h: fifo_overflow not set at +1%%", status));
+    if (status[ST_OVERRUN]) fail($sformatf("STATUS 0x%08h: overrun set by a FIFO overflow", status));
+    spi_read(REG_DROP_COUNT, value);
+    if (value[31:16] != 16'd1) fail($sformatf("DROP_COUNT dropped sweeps %0d, expected 1", value[31:16]));
+    spi_read(REG_SWEEP_COUNT, value);
+    if (value != frame_total - 1) fail($sformatf("SWEEP_COUNT %0d, expected %0d", value, frame_total - 1));
+    note($sformatf("overflowed sweep dropped, STATUS 0x%08h", status));
+
+    // Recover the flag: clear it, and an ADC-side reset empties the FIFO
+    spi_write(REG_STATUS, 32'h1 << ST_FIFO_OVERFLOW);
+    write_ctrl(case_ctrl | (32'h1 << CTRL_ADC_RESET));
+    write_ctrl(case_ctrl);
+    read_status(status);
+    if (status[ST_FIFO_OVERFLOW]) fail($sformatf("STATUS 0x%08h: fifo_overflow not cleared", status));
+    replay_first(64, 1, next_sweep(), "after a FIFO overflow and an ADC-side reset");
+  endtask
+
+  // A 1% slow ADC clock leaves the FIFO empty between words. Every frame is exact.
+  task automatic run_ppm_underrun();
+    dco_period_ns = 10.1;
+    note($sformatf("adc_dco period %0.3f ns", dco_period_ns));
+    run_case("ppm", 0);
+    check_latency("ppm_underrun");
+    check_case_status(0);
+  endtask
+
+  // Known failure of the frozen RTL. The input FIFO's overflow flag stays set until a chip or
+  // ADC-side reset, and only its rise drops a sweep, so the second and later overflows go
+  // unreported and their sweeps are sent with samples missing. With adc_dco 2,000 ppm fast
+  // over the whole case, every sweep overflows and none may be sent.
+  task automatic run_ppm_overrun_sustained();
+    logic [31:0] status;
+    logic [31:0] value;
+    int sent;
+    int errors;
+    watchdog_ns = 3.0e6;
+    start_case_at("ppm", 9.98);
+    wait_case_frames(0, 30000);
+
+    // Every sweep lost words: no frame, every sweep counted
+    sent = rx_frames - play_rx_first;
+    if (sent != 0) fail($sformatf("%0d frames sent from sweeps that lost FIFO words, expected none", sent));
+    for (int k = 0; k < sent && k < frame_total; k++) begin
+      errors = check_frame_flags(k + frame_total - sent, play_rx_first + k, rx_header[play_rx_first + k][7:0], -(frame_total - sent));
+      note($sformatf("frame %0d: %0d differences from the model, largest wavelength difference %0.0f fm",
+                     play_rx_first + k, errors, worst_wavelength_error));
+    end
+    read_status(status);
+    if (!status[ST_FIFO_OVERFLOW]) fail($sformatf("STATUS 0x%08h: fifo_overflow not set at +2000 ppm", status));
+    spi_read(REG_DROP_COUNT, value);
+    if (int'(value[31:16]) != trig_count - 1)
+      fail($sformatf("DROP_COUNT dropped sweeps %0d, expected %0d", value[31:16], trig_count - 1));
+    spi_read(REG_SWEEP_COUNT, value);
+    if (value != 0) fail($sformatf("SWEEP_COUNT %0d, expected 0", value));
+  endtask
+
   // Gas-line matching
   task automatic run_gas();
     run_case("extra_dip", 0);

@@ -783,6 +783,9 @@ module alcove_fpe_tb;
       "limits":    run_limits();
       "faded":     run_faded();
       "edges":     run_edges();
+      "ppm_overrun":  run_ppm_overrun();
+      "ppm_underrun": run_ppm_underrun();
+      "ppm_overrun_sustained": run_ppm_overrun_sustained();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
