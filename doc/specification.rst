@@ -477,10 +477,10 @@ The interface allows ``adc_dco`` to differ from ``clk`` by 200 ppm. Outside that
 still behaves in a defined way, which you can rely on when the board's ADC clock fails or is set
 wrongly.
 
-A slow ``adc_dco`` does no harm at any rate. The read side takes each word as soon as its
-synchronized copy of the write pointer shows it, and the front end handles each sample when its
-slot comes round, so the FIFO runs empty between words. Frames, flags and counters are those of
-the nominal clock, bit for bit. A sweep only lasts more ``clk`` cycles.
+A slow ``adc_dco`` does no harm, however slow it runs. The read side takes each word as soon as
+its synchronized copy of the write pointer shows it, and the front end handles each sample when
+its slot comes round, so the FIFO runs empty between words. Frames, flags and counters are those
+of the nominal clock, bit for bit. A sweep only lasts more ``clk`` cycles.
 
 A fast ``adc_dco`` raises the FIFO's occupancy by the offset times the words written, which is
 100 words in a sweep of 6,250 frames at +2,000 ppm and 500 words at +1%. The drop rule brings it
