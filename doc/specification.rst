@@ -508,6 +508,11 @@ sends no result from a sweep that lost a word. It reports every loss as the tabl
        ``CTRL.enable`` or BIST
      - ``STATUS.fifo_overflow`` is set. Nothing is dropped.
 
+This holds while ``adc_dco`` runs at less than about 1.5 times the ``clk`` frequency. Faster,
+the FIFO can fill while the front end still reads the last words before a marker, and the
+overflow then reaches ``clk`` in time to be charged to the sweep before the marker. That sweep
+is dropped in place of the one that lost the words, which is sent.
+
 ``STATUS.overrun`` does not rise. The damaged samples of a dropped sweep can still open extra
 segments and crossings while it is captured, so ``STATUS.segment_drop``,
 ``STATUS.fringe_overflow`` and the segment count in ``DROP_COUNT`` may rise with an overflow.

@@ -108,4 +108,4 @@ reason = "chip reset of the SPI hold flops; SCLK does not run during a chip rese
 [[extra_bench]]
 top = "alcove_fpe_tb"
 files = ["tb/alcove_fpe_tb.sv"]
-plusargs = ["+test=ppm_overrun", "+test=ppm_underrun"]
+plusargs = ["+test=ppm_overrun", "+test=ppm_underrun", "+test=ppm_burst"]

@@ -612,6 +612,70 @@
     check_case_status(0);
   endtask
 
+  // Bursts of adc_dco at 6.7 ns, 1.5 times clk, fill the input FIFO just after a marker, while
+  // it still holds the last words of the sweep before. That sweep lost nothing and is sent
+  // whole, and the burst's sweep is dropped. Each step starts from an ADC-side reset, one word
+  // further on, so that the bursts fill the FIFO at different entries.
+  task automatic run_ppm_burst();
+    localparam int STEPS = 16;
+    localparam logic [7:0] EMPTY_FLAGS = 8'h61;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [7:0]  flags;
+    int first;
+    int number;
+    longint start_cycle;
+    load_case("ppm");
+    watchdog_ns = 3.0e6;
+    adc_hold(0);
+    chip_reset(20);
+    repeat (10) @(posedge clk);
+    write_case_regs();
+    wait_frames_of_adc(64);
+    first = rx_frames;
+    number = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      // Empty the FIFO and start a sweep of the held frame
+      write_ctrl(case_ctrl | (32'h1 << CTRL_ADC_RESET));
+      write_ctrl(case_ctrl);
+      wait_frames_of_adc(4);
+      hold_trigger();
+      wait_frames_of_adc(20 + step / 8);
+      wait (adc_slot == step % 8);
+
+      // Burst from two frames before the marker that ends the sweep
+      dco_period_ns = 6.7;
+      wait_frames_of_adc(2);
+      hold_trigger();
+      wait_frames_of_adc(12);
+      dco_period_ns = 10.0;
+
+      // The sweep before the burst is sent whole, then the burst's sweep ends
+      start_cycle = clk_cycle;
+      wait (rx_frames > first + step || clk_cycle > start_cycle + 5000);
+      flags = (step == 0) ? EMPTY_FLAGS : (EMPTY_FLAGS | (8'h1 << FF_FIFO_ERROR));
+      if (rx_frames != first + step + 1)
+        fail($sformatf("burst %0d: %0d frames, expected %0d", step, rx_frames - first, step + 1));
+      else if (rx_header[first + step] != {8'(number), 8'h00, flags})
+        fail($sformatf("burst %0d: frame of the sweep before it has sweep %0d, %0d results, flags 0x%02h, expected sweep %0d, 0 results, flags 0x%02h",
+                       step, rx_header[first + step][23:16], rx_header[first + step][15:8], rx_header[first + step][7:0], number, flags));
+      number++;
+      hold_trigger();
+      wait_frames_of_adc(40);
+    end
+    note($sformatf("%0d bursts done", STEPS));
+
+    // Every burst dropped its sweep
+    repeat (2000) @(posedge clk);
+    expect_frame_total(first, STEPS, "bursts");
+    read_status(status);
+    if (!status[ST_FIFO_OVERFLOW] || status[ST_OVERRUN])
+      fail($sformatf("STATUS 0x%08h after the bursts: fifo_overflow %0d, overrun %0d, expected 1 and 0",
+                     status, status[ST_FIFO_OVERFLOW], status[ST_OVERRUN]));
+    spi_read(REG_DROP_COUNT, value);
+    if (value[31:16] != 16'(STEPS)) fail($sformatf("DROP_COUNT dropped sweeps %0d after %0d bursts", value[31:16], STEPS));
+  endtask
+
   // Known failure of the frozen RTL. The input FIFO's overflow flag stays set until a chip or
   // ADC-side reset, and only its rise drops a sweep, so the second and later overflows go
   // unreported and their sweeps are sent with samples missing. With adc_dco 2,000 ppm fast

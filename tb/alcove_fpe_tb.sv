@@ -785,6 +785,7 @@ module alcove_fpe_tb;
       "edges":     run_edges();
       "ppm_overrun":  run_ppm_overrun();
       "ppm_underrun": run_ppm_underrun();
+      "ppm_burst":    run_ppm_burst();
       "ppm_overrun_sustained": run_ppm_overrun_sustained();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
