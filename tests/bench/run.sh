@@ -1,8 +1,5 @@
 #!/bin/bash
 # Top-level bench runs outside the sign-off list
-#
-# Usage: tests/bench/run.sh PLUSARGS...   for example +test=ppm_overrun_sustained
-# Each argument is one run. Environment: BUILD_DIR (default build/bench).
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -25,7 +22,7 @@ if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
   exit 1
 fi
 
-# run each plusargs entry and judge its last line
+# run each argument as one run, passed when it prints BENCH PASS and no BENCH FAIL
 passed=0
 failed=0
 for plusargs in "$@"; do
