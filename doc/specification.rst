@@ -456,7 +456,8 @@ sweep, it drops whole frames there until it holds 8 or fewer. At 200 ppm the FIF
 a sweep, and pointer synchronization adds about 4 words of apparent occupancy. The worst sweep
 starts just under the drop level, at 16 words, and ends at 26, so 32 words cover the offset with
 a margin of 6. A 16-word FIFO would overflow during the sweep. An overflow that still happens
-sets a sticky flag, and the sweep is dropped.
+drops the sweep. The FIFO holds its overflow flag until it writes the next sweep's first word,
+so each sweep that loses a word raises the flag again.
 
 A completed SPI write copies its address and data into ``spi_sclk`` hold flops and toggles a
 request flop. Only the chip reset clears them, so ``spi_cs_n`` rising right after the last bit

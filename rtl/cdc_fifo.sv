@@ -125,6 +125,12 @@ module cdc_fifo #(
         wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
         wr_onehot_q <= {wr_onehot_q[DEPTH-2:0], wr_onehot_q[DEPTH-1]};
       end
+      // Clear the overflow flag at a sweep's first word, so that sweep control sees a new rise
+      // for each sweep that loses words. The FIFO has drained by 16 words or more since the
+      // loss by then, so the flag was high for at least 16 read cycles.
+      if (write && write_word[WIDTH-1] && write_word[WIDTH-2]) begin
+        overflow_q <= 1'b0;
+      end
       if (wr_valid && take && full_q) begin
         overflow_q <= 1'b1;
       end
@@ -171,7 +177,7 @@ module cdc_fifo #(
     end
   end
 
-  // sticky overflow, carried to the read domain
+  // overflow flag of the sweep being written, carried to the read domain
   sync_bit u_overflow_sync (
     .clk  (rd_clk),
     .rst_n(rd_rst_n),

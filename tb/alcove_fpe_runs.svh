@@ -676,10 +676,8 @@
     if (value[31:16] != 16'(STEPS)) fail($sformatf("DROP_COUNT dropped sweeps %0d after %0d bursts", value[31:16], STEPS));
   endtask
 
-  // Known failure of the frozen RTL. The input FIFO's overflow flag stays set until a chip or
-  // ADC-side reset, and only its rise drops a sweep, so the second and later overflows go
-  // unreported and their sweeps are sent with samples missing. With adc_dco 2,000 ppm fast
-  // over the whole case, every sweep overflows and none may be sent.
+  // With adc_dco 2,000 ppm fast over the whole case, every sweep overflows the input FIFO.
+  // Each overflow must drop its sweep, not only the first after a reset, so none may be sent.
   task automatic run_ppm_overrun_sustained();
     logic [31:0] status;
     logic [31:0] value;
@@ -702,6 +700,7 @@
     spi_read(REG_DROP_COUNT, value);
     if (int'(value[31:16]) != trig_count - 1)
       fail($sformatf("DROP_COUNT dropped sweeps %0d, expected %0d", value[31:16], trig_count - 1));
+    note($sformatf("%0d sweeps dropped, STATUS 0x%08h", value[31:16], status));
     spi_read(REG_SWEEP_COUNT, value);
     if (value != 0) fail($sformatf("SWEEP_COUNT %0d, expected 0", value));
   endtask
