@@ -49,9 +49,7 @@ placed=build/flow/results/ihp-sg13g2/alcove_fpe/base/3_place.odb
 
 step model python3 model/test_model.py
 step function signoff run signoff/alcove_fpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-# Fails on the frozen RTL: the input FIFO's overflow flag stays set until an ADC-side reset, so
-# only the first overflow drops its sweep and later ones send damaged results
-known_miss fifo_overflow_repeat bash tests/bench/run.sh +test=ppm_overrun_sustained
+step fifo_overflow_repeat bash tests/bench/run.sh +test=ppm_overrun_sustained
 step scan_tests bash tests/scan/run.sh
 step pad_list bash tests/pads/run.sh
 step exception_endpoints bash tests/exceptions/run.sh

@@ -80,7 +80,7 @@ reason = "chip reset pin and the ADC-side reset request, each released through a
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_cdc_fifo.wr_gray_q", "u_core.u_cdc_fifo.wr_bin_q[5]", "u_core.u_cdc_fifo.rd_gray_q", "u_core.u_cdc_fifo.overflow_q"]
-reason = "input FIFO Gray pointers (synthesis shares the pointer's top bit with the binary count) and the sticky overflow flag, each bit through two flops"
+reason = "input FIFO Gray pointers (synthesis shares the pointer's top bit with the binary count) and the overflow flag, held until the next sweep's first word is written, each bit through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,4 +114,4 @@ reason = "chip reset of the SPI hold flops; SCLK does not run during a chip rese
 [[extra_bench]]
 top = "alcove_fpe_tb"
 files = ["tb/alcove_fpe_tb.sv"]
-plusargs = ["+test=ppm_overrun", "+test=ppm_underrun", "+test=ppm_burst"]
+plusargs = ["+test=ppm_overrun", "+test=ppm_underrun", "+test=ppm_burst", "+test=ppm_overrun_sustained"]
