@@ -37,6 +37,8 @@ module cdc_fifo_tb;
   int          markers_seen = 0;
   int          markers_expected = 0;
   int          max_level = 0;
+  int          overflow_rises = 0;
+  logic        overflow_before = 1'b0;
   bit          checking = 1'b0;
   bit          overflow_run = 1'b0;
 
@@ -181,6 +183,14 @@ module cdc_fifo_tb;
     end
   end
 
+  // count rises of the overflow flag on the read side
+  always @(posedge rd_clk) begin
+    if (checking && overflow && !overflow_before) begin
+      overflow_rises++;
+    end
+    overflow_before = overflow;
+  end
+
   // watch the occupancy seen by the write side
   always @(posedge wr_clk) begin
     if (checking && int'(u_fifo.level_stay) > max_level) begin
@@ -210,6 +220,7 @@ module cdc_fifo_tb;
     markers_seen = 0;
     markers_expected = 0;
     max_level = 0;
+    overflow_rises = 0;
     release_index = -1;
 
     // schedule the triggers from the reset release at the pad, some may fall inside the reset
@@ -274,6 +285,16 @@ module cdc_fifo_tb;
 
     // a fast ADC without sweep starts must overflow
     run("+5% no triggers", 50000.0, 4000, -1, 0, 0, 1'b1);
+
+    // Overflow every sweep after the first marker. The flag must rise again in each one, since
+    // sweep control drops a sweep only on a rise.
+    run("+1% every sweep full", 10000.0, 40000, 19, 5000, 16, 1'b1);
+    $display("%-22s %0d overflow rises for %0d sweeps", "+1% every sweep full", overflow_rises, markers_expected);
+    if (overflow_rises != markers_expected) begin
+      errors++;
+      $display("ERROR: +1%% every sweep full: %0d overflow rises, expected one a sweep, %0d", overflow_rises,
+               markers_expected);
+    end
 
     // first trigger at many offsets after the reset, random frequency offset
     for (int k = 0; k < offsets; k++) begin
