@@ -126,8 +126,8 @@ module cdc_fifo #(
         wr_onehot_q <= {wr_onehot_q[DEPTH-2:0], wr_onehot_q[DEPTH-1]};
       end
       // Clear the overflow flag at a sweep's first word, so that sweep control sees a new rise
-      // for each sweep that loses words. The FIFO has drained by 16 words or more since the
-      // loss by then, so the flag was high for at least 16 read cycles.
+      // for each sweep that loses words. The read side has taken 16 words or more since the
+      // loss by then, so the flag has been high for at least 16 read cycles.
       if (write && write_word[WIDTH-1] && write_word[WIDTH-2]) begin
         overflow_q <= 1'b0;
       end
