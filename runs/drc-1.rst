@@ -28,9 +28,10 @@ Where the time goes
 
 The parts were run again by hand with KLayout's ``verbose`` and ``profile`` switched on in a
 scratch copy of each part (outside the project), on the same GDS and with sign-off's switches.
-After 71 minutes, extra4 had spent 305 s on its layer derivations and was still inside one
-operation, the universal DRC call behind ``ext_interacting`` in LU.c. extra0 was inside an
-``enclosed`` check after 689 s of finished operations. Neither part reads the metal fill: extra4
+Both were stopped after 131 minutes, unfinished. extra4 had spent 305 s on its layer
+derivations and then 126 minutes inside one operation, the universal DRC call behind
+``ext_interacting`` in LU.c. extra0 had spent 689 s on finished operations and then about two
+hours inside one ``enclosed`` check. Neither part reads the metal fill: extra4
 reads Activ, GatPoly, Cont, nSD, pSD, NWell and PWell blocks, and extra0 reads Metal2 to Metal5
 only in the seal-ring rules. The hand-off fill's million polygons are not the cause.
 

@@ -25,26 +25,6 @@ step() {
   fi
 }
 
-# Run a step that signoff/pending lists as a miss: its failure is printed and counted apart,
-# and a pass fails the run until the row is removed
-misses=0
-known_miss() {
-  local name=$1
-  shift
-  echo "ci: $name (listed miss)"
-  if ! grep -q "^$name " signoff/pending 2>/dev/null; then
-    step "$name" "$@"
-  elif "$@" > "$results/$name.log" 2>&1; then
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name passed but signoff/pending still lists it as a miss: remove the row"
-  else
-    misses=$((misses + 1))
-    echo "ci: $name failed as listed in signoff/pending, last lines of $results/$name.log:"
-    tail -n 8 "$results/$name.log"
-  fi
-}
-
 placed=build/flow/results/ihp-sg13g2/alcove_fpe/base/3_place.odb
 
 step model python3 model/test_model.py
@@ -65,5 +45,5 @@ step floorplan_bad make check-floorplan-bad PLACED_ODB="$placed"
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed, $misses listed misses"
+echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
