@@ -57,41 +57,6 @@ handoff-density: $(HANDOFF_DIR)/alcove_fpe.gds
 	$(PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=alcove_fpe --density_only \
 	  --density_thr=$(HANDOFF_THREADS) --run_dir=$(HANDOFF_DIR)/density
 
-# Timing with the metal fill
-# Each mode at the slow corner for setup and the fast corner for hold, on the kit's extraction
-# with and without the hand-off GDS's fill, at sign-off's capacitance scale of each corner
-FILL_TIMING_DIR = $(HANDOFF_DIR)/fill_timing
-FILL_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-fill_scale_slow := 1.12
-fill_scale_fast := 0.88
-FILL_TIMING_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(FILL_TIMING_DIR)/$(mode)_$(corner).log))
-
-.PHONY: fill-timing
-
-fill-timing: $(FILL_TIMING_RUNS)
-	@grep -h "largest loss\|worst" $^
-
-$(FILL_TIMING_DIR)/fill.txt: $(HANDOFF_DIR)/alcove_fpe.gds $(HANDOFF_SCRIPTS)/fill_shapes.py
-	@mkdir -p $(FILL_TIMING_DIR)
-	klayout -b -rd gds=$< -rd out=$@ -r $(HANDOFF_SCRIPTS)/fill_shapes.py
-
-$(FILL_TIMING_DIR)/fill.spef: $(FILL_TIMING_DIR)/fill.txt $(FINAL_ODB) $(HANDOFF_SCRIPTS)/fill_extract.tcl
-	FILL_ODB=$(FINAL_ODB) FILL_SHAPES=$< FILL_RULES=$(FILL_RULES) FILL_SPEF=$@ \
-	  openroad -no_splash -exit $(HANDOFF_SCRIPTS)/fill_extract.tcl > $(FILL_TIMING_DIR)/fill_extract.log
-
-$(FILL_TIMING_DIR)/nofill.spef: $(FINAL_ODB) $(HANDOFF_SCRIPTS)/fill_extract.tcl
-	@mkdir -p $(FILL_TIMING_DIR)
-	FILL_ODB=$(FINAL_ODB) FILL_SHAPES= FILL_RULES=$(FILL_RULES) FILL_SPEF=$@ \
-	  openroad -no_splash -exit $(HANDOFF_SCRIPTS)/fill_extract.tcl > $(FILL_TIMING_DIR)/nofill_extract.log
-
-$(FILL_TIMING_DIR)/%.log: $(FILL_TIMING_DIR)/fill.spef $(FILL_TIMING_DIR)/nofill.spef $(HANDOFF_SCRIPTS)/fill_timing.tcl
-	@mkdir -p $(FILL_TIMING_DIR)/$*
-	$(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/fill_timing.tcl RUN_LOG_NAME_STEM=fill_timing_$* \
-	  FILL_ODB=$(FINAL_ODB) FILL_WORK=$(FILL_TIMING_DIR)/$* FILL_SPEF_DIR=$(FILL_TIMING_DIR) \
-	  FILL_MODE=$(word 1,$(subst _, ,$*)) FILL_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FILL_SCALE=$(fill_scale_$(word 2,$(subst _, ,$*))) \
-	  FILL_SDC=$(CURDIR)/constraints/alcove_fpe_$(word 1,$(subst _, ,$*)).sdc > $@
-
 # Views
 
 HANDOFF_CORNERS := slow typ fast
@@ -172,3 +137,39 @@ $(HANDOFF_DIR)/alcove_fpe_scan_chains.txt: $(FINAL_V) $(SCAN_CHAIN_LIST) $(CURDI
 	@mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) $(CURDIR)/scripts/scan_chains.py --netlist $(FINAL_V) --chains $(SCAN_CHAIN_LIST) \
 	  $(if $(SCAN_SHIFT_LOG),--shift-log $(SCAN_SHIFT_LOG)) --out $@
+
+# Timing with the metal fill
+# Defined after the views, whose mode list it reads when make reads the rule
+# Each mode at the slow corner for setup and the fast corner for hold, on the kit's extraction
+# with and without the hand-off GDS's fill, at sign-off's capacitance scale of each corner
+FILL_TIMING_DIR = $(HANDOFF_DIR)/fill_timing
+FILL_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+fill_scale_slow := 1.12
+fill_scale_fast := 0.88
+FILL_TIMING_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(FILL_TIMING_DIR)/$(mode)_$(corner).log))
+
+.PHONY: fill-timing
+
+fill-timing: $(FILL_TIMING_RUNS)
+	@grep -h "largest loss\|worst" $^
+
+$(FILL_TIMING_DIR)/fill.txt: $(HANDOFF_DIR)/alcove_fpe.gds $(HANDOFF_SCRIPTS)/fill_shapes.py
+	@mkdir -p $(FILL_TIMING_DIR)
+	klayout -b -rd gds=$< -rd out=$@ -r $(HANDOFF_SCRIPTS)/fill_shapes.py
+
+$(FILL_TIMING_DIR)/fill.spef: $(FILL_TIMING_DIR)/fill.txt $(FINAL_ODB) $(HANDOFF_SCRIPTS)/fill_extract.tcl
+	FILL_ODB=$(FINAL_ODB) FILL_SHAPES=$< FILL_RULES=$(FILL_RULES) FILL_SPEF=$@ \
+	  openroad -no_splash -exit $(HANDOFF_SCRIPTS)/fill_extract.tcl > $(FILL_TIMING_DIR)/fill_extract.log
+
+$(FILL_TIMING_DIR)/nofill.spef: $(FINAL_ODB) $(HANDOFF_SCRIPTS)/fill_extract.tcl
+	@mkdir -p $(FILL_TIMING_DIR)
+	FILL_ODB=$(FINAL_ODB) FILL_SHAPES= FILL_RULES=$(FILL_RULES) FILL_SPEF=$@ \
+	  openroad -no_splash -exit $(HANDOFF_SCRIPTS)/fill_extract.tcl > $(FILL_TIMING_DIR)/nofill_extract.log
+
+$(FILL_TIMING_DIR)/%.log: $(FILL_TIMING_DIR)/fill.spef $(FILL_TIMING_DIR)/nofill.spef $(HANDOFF_SCRIPTS)/fill_timing.tcl
+	@mkdir -p $(FILL_TIMING_DIR)/$*
+	$(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/fill_timing.tcl RUN_LOG_NAME_STEM=fill_timing_$* \
+	  FILL_ODB=$(FINAL_ODB) FILL_WORK=$(FILL_TIMING_DIR)/$* FILL_SPEF_DIR=$(FILL_TIMING_DIR) \
+	  FILL_MODE=$(word 1,$(subst _, ,$*)) FILL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FILL_SCALE=$(fill_scale_$(word 2,$(subst _, ,$*))) \
+	  FILL_SDC=$(CURDIR)/constraints/alcove_fpe_$(word 1,$(subst _, ,$*)).sdc > $@

@@ -120,12 +120,13 @@ Weaknesses found along the way:
 
 ## RTL freeze
 
-RTL freeze is declared. The frozen RTL is that of commit 61bf097, unchanged since, and no run
-of this pass called for an RTL change: every fix went into the flow, the ECO or the bench. A
-later RTL change needs a reason from a report, a review or a failing test. Coverage (98.6% of
-lines, 97.0% of branches) is part of CI. The outline follows from 52% core utilization on the
-placed design and the pad ring, as the specification's floorplan section derives it, and the
-floorplan uses it:
+RTL freeze is declared. The frozen RTL is that of commit 61bf097, and run clean-1 was built
+from it. One change has come after freeze, with a failing test as its reason: commit 73f80ee
+clears the input FIFO's overflow flag at each sweep's first word, so that every overflow drops
+its sweep (see the open items). Every other fix went into the flow, the ECO or the bench. A
+later RTL change needs a reason from a report, a review or a failing test. Coverage is part of
+CI. The outline follows from 52% core utilization on the placed design and the pad ring, as the
+specification's floorplan section derives it, and the locked limits now hold the die area:
 
 | Outline | Size | Area |
 |---|---|---|
