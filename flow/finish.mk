@@ -142,7 +142,7 @@ $(HANDOFF_DIR)/alcove_fpe_scan_chains.txt: $(FINAL_V) $(SCAN_CHAIN_LIST) $(CURDI
 # Defined after the views, whose mode list it reads when make reads the rule
 # Each mode at the slow corner for setup and the fast corner for hold, on the kit's extraction
 # with and without the hand-off GDS's fill, at sign-off's capacitance scale of each corner
-FILL_TIMING_DIR = $(HANDOFF_DIR)/fill_timing
+FILL_TIMING_DIR = $(abspath $(HANDOFF_DIR))/fill_timing
 FILL_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 fill_scale_slow := 1.12
 fill_scale_fast := 0.88
