@@ -161,3 +161,21 @@ placement parasitics.
      - not run
      - 52.5% placed, 504 spare cells
      - grt-3.rst
+   * - drc-1
+     - DRC diagnosis on fill-2's GDS and on a 500 um square of it
+     - as fill-2
+     - 0
+     - as fill-2
+     - as fill-2
+     - extra4 of the square 142 s with the old fillers, 57 s with wide fillers, same markers
+     - as fill-2
+     - drc-1.rst
+   * - clean-1
+     - ``make signoff`` from a clean checkout, resumed once after an ECO fault; whole sign-off run
+     - +0.113 ns (extracted, every mode and corner)
+     - 0
+     - +0.032 ns (every mode and corner)
+     - 0
+     - router 0, LVS clean, DRC clean in every part (extra0 73 min, extra4 26 min); SIGNOFF PASS
+     - 55.5% after routing (52.5% placed)
+     - clean-1.rst

@@ -16,94 +16,133 @@ the logic in the channel.
 
 ## Targets and results
 
-The final layout is run fill-2: the flow of this commit's scripts through global placement,
-clock tree, routing and GDS, rebuilt from an empty build folder (run route-3, the scripts of run
-route-2), the scripted ECO on the routed database (run eco-4), and the seal ring and fill of the
-hand-off. Sign-off ran on it once in whole, decks included, on the files of commit 21b8dfd,
-whose RTL, bench, constraints, flow and sign-off configuration are those of this commit. Every
-row names the run or check that made the figure; runs/runs.rst lists the runs. runs/signoff.csv holds the figures that `signoff run
---record` wrote for fill-2's database in a second run of every check but the decks, since the
-whole run had not ended.
+The final layout is run clean-1: the flow of this repository rebuilt by `make signoff` from a
+clean checkout with an empty build folder, through synthesis, placement with the spare cells,
+the clock tree, routing, the scripted ECO on the routed database, the seal ring and fill, and
+one whole `signoff run` with every check, decks included. The first attempt, on commit b541078,
+stopped in the ECO on an overlap that commit 6cd5650 fixed; make went on from the routed
+database, and sign-off ran on the files of commit b0f2cab, which adds the BIST fault bench and
+the far-off ADC clock runs (runs/clean-1.rst tells it step by step). The layout holds the frozen
+RTL. The RTL changed once after the run, in commit 73f80ee (see the open items), so this
+commit's RTL has no layout yet. Every row names the run or check that made the figure;
+runs/runs.rst lists the runs, and runs/signoff.csv holds the figures that this run recorded.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, fill-2 |
-| Results per sweep | at least 72 | 72 | signoff bench, fill-2 |
-| BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, fill-2 |
-| Bench runs | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on the synthesized and final netlists | signoff bench and gatesim, fill-2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (default draw); 23 of 30 on the draw of `--seed 3` | signoff mutants, fill-2; seed 3 in a separate run on eco-3 |
-| Coverage, lines and branches | 90% each | 98.6% lines, 97.0% branches | signoff coverage, fill-2 (in CI) |
-| Setup slack, every mode and corner | not negative | +0.151 ns (func and bist, slow corner) | signoff slack, fill-2 |
-| Hold slack, every mode and corner | not negative | +0.008 ns (fast corner) | signoff slack, fill-2 |
-| Result window (res_data, res_valid against res_clk) | met | met at every corner, inside the two figures above | signoff slack, fill-2 |
-| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items; the output pads' 8 pF board load stands above their own Liberty limit, inside their delay tables, as the sign-off configuration records | signoff electrical, fill-2 |
-| Static IR drop | at most 3% | 0.76% (9.1 mV) at 85.6 mW | signoff ir and power, fill-2 |
-| Current density | technology LEF limits | worst 36.4% of the Metal1 limit | own check on fill-2's IR run |
-| DRC | kit deck clean | not completed: every part that finished is clean of counted markers; extra0 and extra4 still running after 80 minutes | signoff drc, fill-2 (open) |
-| LVS | clean | clean, 27 of 27 items | signoff lvs, fill-2 |
-| Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, fill-2 |
-| Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, fill-2 |
-| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, fill-2 |
-| Core utilization | 52% on the placed design | 52.2% (55.1% after routing) | place-2, own floorplan check |
-| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 flops, shifted through on the final netlist | own checks, fill-2 |
-| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.974 ns | own checks, fill-2 |
-| Standard cells | about 31,000 | 38,413 (flat synthesis), 46,655 logic cells in the flow's synthesis, 58,312 placed after routing | unit counts below, signoff size and placement |
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-1 |
+| Results per sweep | at least 72 | 72 | signoff bench, clean-1 |
+| BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, clean-1 |
+| Bench runs | all pass | 12 of 12 on the RTL and 6 more in two extra benches (BIST faults, far-off ADC clock); 24 of 24 gate-level runs on the synthesized and final netlists | signoff bench and gatesim, clean-1 |
+| BIST fault detection | the faulted macro's fail bit alone | 3 faults in each of the 7 macros caught on the RTL, the synthesized and the final netlist | signoff bench (extra bench), clean-1; `scripts/bist_fault_gls.sh` on both netlists |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw); 23 of 30 on the draw of `--seed 3` | signoff mutants, clean-1; seed 3 in a separate run of the mutant check on the same RTL |
+| Coverage, lines and branches | 90% each | 98.7% lines, 97.1% branches with the extra benches (98.6% and 97.0% from the main bench alone) | signoff coverage, clean-1 (in CI) |
+| Setup slack, every mode and corner | not negative | +0.113 ns (func and bist, slow corner, `res_valid` against `res_clk`) | signoff slack, clean-1 |
+| Hold slack, every mode and corner | not negative | +0.032 ns (shift, fast corner) | signoff slack, clean-1 |
+| Setup and hold with the metal fill | not negative | +0.069 ns setup (func and bist, slow), +0.057 ns hold (shift, fast), the fill extracted as grounded metal | own check, clean-1 |
+| Result window (res_data, res_valid against res_clk) | met | met at every corner, inside the two figures above | signoff slack, clean-1 |
+| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items; the output pads' 8 pF board load stands above their own Liberty limit, inside their delay tables, as the sign-off configuration records | signoff electrical, clean-1 |
+| Static IR drop | at most 3% | 0.76% (9.2 mV) at 87.0 mW | signoff ir and power, clean-1 |
+| Current density | technology LEF limits | worst 31.4% of the Metal1 limit (VSS) | own check on clean-1's IR run |
+| DRC | kit deck clean | clean: every part of the kit's deck, extra rules and density included, with no counted marker; the back-end part's 898 Pad.fR markers at the platform's bond pads are noted and not counted | signoff drc, clean-1 |
+| LVS | clean | clean, 27 of 27 items | signoff lvs, clean-1 |
+| Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, clean-1 |
+| Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, clean-1 |
+| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, clean-1 |
+| Core utilization | 52% on the placed design | 52.5% on the placed database (55.5% after routing) | own floorplan check, clean-1 |
+| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, clean-1 |
+| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 | own checks, clean-1 |
+| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +2.016 ns (`u_sweep1`) | own checks, clean-1 |
+| Spare cells | about 1% | 504 cells in 84 groups (inverter, buffer, NAND, NOR, mux, flop), inputs tied, fixed | flow, clean-1 |
+| Standard cells | about 31,000 | 38,413 (flat synthesis), 46,655 logic cells in the flow's synthesis, 59,124 placed after routing | unit counts below, signoff size and placement |
 
-The kit's DRC deck ran in parts on the sealed and filled GDS of run fill-2, inside the whole
-sign-off run. The front-end, back-end, well and density parts and four of the six extra-rule
-parts (extra1, extra2, extra3, extra5) found nothing that sign-off counts: the back-end part
-finds only the recommended rule Pad.fR, a 7 um metal exit from the pad opening, 898 times at
-the platform's `bondpad_70x70` on all 64 pads, which sign-off's help says it notes and does not count, and the
-density part finds no 800 um window under 25% on any layer (28 windows on Metal2 to Metal5 at
-run eco-3), with the global densities inside their limits. Two extra-rule parts, extra0 (181
-rules) and extra4 (the latch-up rules LU.c and LU.c1), were still running after 80 minutes
-when this commit was made, so the DRC check has not completed on the final layout and the run
-has no verdict. In run eco-3 the same two parts had not finished after 70 minutes either. LVS is
-clean.
+The kit's DRC deck ran on the sealed and filled GDS of run clean-1 in its ten parts and finished
+in every one: no counted marker. The back-end part finds only the recommended rule Pad.fR, a
+7 um metal exit from the pad opening, 898 times at the platform's `bondpad_70x70` on all 64
+pads, which sign-off's help says it notes and does not count. The extra-rule parts that had not
+finished after 80 minutes in run fill-2 took 73 minutes (extra0) and 26 minutes (extra4). Run
+drc-1 found the cause: every filler carries Activ ties, and the rows were filled with 440,000
+one- and two-site fillers, half of the die's contacts, which the latch-up rules grow into one at
+a time. The flow now fills with the kit's four- and eight-site fillers first (140,801 fillers in
+clean-1). The metal fill was not the cause: those parts do not read it.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the full RTL of
-every unit at full size, now frozen; the self-checking bench; the constraints for the `func`,
-`shift` and `bist` modes; the whole flow from synthesis through scan, the clock trees with the
-`res_clk` branch, routing, antenna repair, fill cells, a scripted ECO, the GDS, the seal ring,
-the metal fill and the hand-off views; setup and hold in every mode at every corner; slew and
-capacitance at every SRAM pin; sign-off's function, logic, placement, grid, macros, routing,
-antenna, power, IR, parasitics, corners, clocks, electrical, constraints, exceptions and goals
-checks; LVS on the sealed and filled GDS; the own checks on the final layout.
+every unit at full size; the self-checking bench with its BIST fault runs and far-off ADC clock
+runs; the constraints for the `func`, `shift` and `bist` modes; the whole flow from synthesis
+through scan, the read-data capture registers placed beside their SRAM pins, the spare cells,
+the clock trees with the `res_clk` branch, routing with the SRAM input slews repaired at the
+slow corner's capacitance, antenna repair, the wide fillers, the scripted ECO, the GDS, the seal
+ring, the metal fill and the hand-off views with the pad list and the scan chain description;
+the integration guide (doc/integration.rst).
 
-The design is not signed off. Only SIGNOFF PASS counts, and run fill-2 reached no verdict:
-every check that had ended passed, but drc had not, since its extra-rule parts extra0 and
-extra4 were still running after 80 minutes when this commit was made, and the goals check,
-judged last, had not been reached (it passed in the second run without the decks). Every other
-part of the deck is clean of counted markers. `signoff/pending` is gone, since nothing failed
-under its rows.
+Run clean-1 gave SIGNOFF PASS from a clean checkout, with every check passed, decks included.
+The design is not yet signed off in the full sense, one run with SIGNOFF PASS and every own
+script passing, for three reasons that runs/clean-1.rst tells:
+- The make was resumed once, from the routed database, after an ECO fault that commit 6cd5650
+  fixed.
+- The own checks that `make signoff` runs after sign-off passed 7 of 8 in that run. The fill
+  timing check failed without timing anything, because of an error in its make rule, fixed in
+  commits 9380af5 and 450cd81. Run by hand on the same layout it passed, with every mode met
+  (setup +0.069 ns, hold +0.057 ns).
+- The RTL changed after the run (the FIFO fix below), so this commit's RTL has no layout.
+
+Open:
+- The RTL changed after run clean-1, so the fix below has no layout, timing or sign-off run
+  yet. The input FIFO's overflow flag stayed set until an ADC-side or chip reset, and sweep
+  control drops a sweep only when the flag rises. With `adc_dco` more than about 500 ppm fast,
+  outside the operating range, only the first overflow after a reset dropped its sweep, and later
+  overflows sent damaged results without the FIFO flag. The bench run `ppm_overrun_sustained`
+  (+2,000 ppm) found it: 1 of 3 due sweeps dropped and 2 damaged frames sent. Commit 73f80ee
+  clears the flag when the FIFO writes the next sweep's first word, and the run now drops all
+  three sweeps and sends no damaged frame. It is the only RTL change after freeze, with the
+  failing run as its reason. On the fixed RTL the bench, coverage (98.7% of lines, 97.1% of
+  branches) and mutant checks pass (27 of 30, 19 of 20 in control), in a run of those checks
+  alone.
 
 Also open, without a failing check:
+- Release 1.0 has not been cut. It needs a `make signoff` from a clean checkout of the release
+  commit, with the FIFO fix, that ends in SIGNOFF PASS, and `signoff run --release` with
+  nothing open. The integration notes (doc/integration.rst), the pad list and the scan chain
+  description are in place for it.
 - The design is 38,413 cells against the estimate of 31,000. The map builder is 13,200 cells
   against 5,300, mostly its seven lambda dividers and the wide anchor arithmetic. The locked
-  planned size is 62,000 cells, twice the requirements' estimate.
+  ceiling is 62,000 cells, twice the estimate.
 - The mutant check passes on the default draw, which CI and sign-off run, and on the draws of
-  `--seed 1` and `--seed 2`, but fails on the draw of `--seed 3` (23 of 30). Of its seven survivors, one
-  (BIST never touching the macros) needs a RAM fault that the bench cannot inject through the
-  ports, and six change nothing that the ports show inside the interface's operating range:
-  idle RAM pins, a read that nothing uses, a bank choice that every hand-off makes the same way,
-  a divider's overflow test, a FIFO entry that never holds an unread word at the levels reached,
-  and a read guard that no reader meets within 200 ppm.
+  `--seed 1` and `--seed 2`, but fails on the draw of `--seed 3` (23 of 30). None of its seven
+  survivors can be caught by a passing run at the ports:
+  - `cmd_valid_q` of the BIST controller stuck at 0 issues no operation, so every collar
+    passes. Only a faulty macro shows it. The BIST fault runs plant one, but they are an extra
+    bench, which the mutant draw does not run with the main bench.
+  - `A_BIST_REN` of `u_map_lo` stuck at 1 matters only on a BIST write, whose word the capture
+    register never loads, since every read reloads the output first.
+  - `A_BIST_MEN` of `u_result_ram` held high through BIST changes only idle pins. The wrapper's
+    assertion on idle edges sees it, but mutants run without assertions. This is reasoned from
+    the RTL and not simulated.
+  - `fringe_fill_q` in sweep control is equivalent: hand-offs always come a multiple of eight
+    cycles apart, at one parity after reset. The proof needs that invariant and does not end in
+    time.
+  - `first_q` of the fit divider held at 1 is equivalent: restoring division keeps the partial
+    remainder below the divisor after the first step.
+  - Entry 12 of the input FIFO written whenever the write pointer stands on it matters only
+    with 32 words truly held, which needs `adc_dco` at about three times `clk`, and the sweep
+    is then dropped before the changed word reaches a frame.
+  - `read_busy` of the sweep buffer stuck at 0 is unreachable at any `adc_dco` frequency: the
+    front end writes the bank being read only within 16 cycles of a marker, and the reader
+    starts after them.
 - Lane evaluation takes 61 cycles against the planned 45; the worst latency still has about
   1,150 cycles of margin.
 
 Weaknesses found along the way:
-- The ECO finds the SRAM pins to mend on the flow's nominal extraction, with thresholds of
-  0.45 ns and 48 fF against limits of 0.595 ns and 64 fF, since sign-off reads maximum RC about
-  11% higher. It buffered 54 input pins and moved 4 capture registers of `u_result_ram` on run
-  route-3; a placement that keeps those registers beside the macro from the start would not
-  need the move.
-- The metal fill is floating metal in the GDS alone. Sign-off extracts the wires from the
-  database, so the fill's coupling to the routes is in no timing figure.
-- The metal fill raises global density near the kit's maximum of 60%: Metal4 read 55.2% and
-  Metal5 54.2% in run fill-2, and 59.7% and 58.7% in run eco-4, whose first fill reached from
-  the core to the seal ring.
+- The ECO still buffered 15 SRAM inputs whose slew reached 0.55 ns on the routed wires at the
+  slow corner's capacitance, against the 0.595 ns limit, after the flow's own repair had left one
+  over the limit on the global routes (run grt-3). They sit on nets whose driver has no larger
+  size or that detailed routing lengthened.
+- The metal fill is floating metal in the GDS alone, and sign-off extracts the wires from the
+  database. The own fill timing check bounds its effect by extracting the fill as grounded
+  metal: the worst setup path lost 56 ps in run fill-2.
+- The metal fill raises global density near the kit's maximum of 60% (Metal4 55.2% and Metal5
+  54.2% in run fill-2).
 - The flow's own final report shows the pad-driven nets and one register's net over the fanout
   limit, because antenna repair hangs diodes on them. Sign-off counts diodes as capacitance and
   not as fanout.
@@ -111,12 +150,19 @@ Weaknesses found along the way:
   window is left out of the flow's repair after the tree and judged one corner at a time. The
   ECO repairs hold with both corners loaded too, which hides misses on clocks that pass the
   SCLK mux; it delays every synchronizer first stage instead.
-- The ECO's antenna loop reroutes twice more after a clean antenna check (runs eco-3 and
-  eco-4).
+- The structure check finds nothing to list for the spare cells, and an `[[allow]]` entry for
+  them fails as matching no finding, so they stand in the specification's floorplan section and
+  not in the sign-off configuration.
+- The BIST algorithm misses a short between bits two apart in a word: neither data background
+  sets them to opposite values.
+- No mode times the capture cycle of scan (`test_mode` at 1, `scan_en` at 0), and no test
+  patterns come with the hand-off.
 - The kit's TM2.bR deck did not flag two wide TopMetal2 lines 3 um apart over 100 um, which the
   own check does; the ring's TopMetal2 lines stand exactly 5.00 um apart on two sides.
-- The four SRAM wrappers repeat about 85 lines each. The bench's run time is 34 to 39 s, close
-  to the 40 s bar on a loaded machine.
+- The four SRAM wrappers repeat about 85 lines each. The main bench's run time is 35 to 42 s,
+  near the 40 s bar, on a loaded machine; sign-off prints a note above it.
+- Found by reading and not simulated: two `sweep_trig` rises one frame apart right after a
+  hand-off seem to lose the tail word of segments that the sweep end cuts.
 
 ## RTL freeze
 
@@ -137,24 +183,44 @@ specification's floorplan section derives it, and the locked limits now hold the
 
 The `signoff` command judges most of the design. These scripts cover what it does not measure.
 Each is run on a bad input in CI to show that it fails there, and `make signoff` runs them on
-the final layout (`scripts/final_checks.sh`). The results below are those of run fill-2 (the
-database of run eco-4, the hand-off GDS and the IR run of fill-2's sign-off), where all six
-passed.
+the final layout (`scripts/final_checks.sh`). The results below are those of run clean-1, where
+seven passed in the run and the fill timing check passed in a second, hand-started run after its
+make rule was mended.
 
-| Script | Checks | Run fill-2 |
+| Script | Checks | Run clean-1 |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization (on the placed database), macro keep-outs, orientation and pin edges, pad order and supply pairs, capture registers, the `res_clk` driver, TopMetal2 spacing, scan chains, routing layers | all items pass; 52.2% placed, 55.1% routed; 7 of 7 macros with bare capture registers |
+| `scripts/check_floorplan.py` | utilization (on the placed database), macro keep-outs, orientation and pin edges, pad order and supply pairs, capture registers, the `res_clk` driver, TopMetal2 spacing, scan chains, routing layers | all items pass; 52.5% placed, 55.5% routed; 7 of 7 macros with bare capture registers |
 | `scripts/scan_shift_sim.py` | a shift through every chain of the final netlist | 8 chains of 991 to 992 flops shift their content and length |
+| `scripts/scan_chains.py` | the chains traced in the final netlist against the stitching list and the shift simulation, written as the tester's chain description | 8 chains of 991 to 992 flops, 32 falling-edge flops at the heads of chains 2 and 3 |
 | `scripts/reset_xcheck.py` | a four-state Icarus simulation: no control output is unknown after reset | all items pass |
 | `scripts/tm2_spacing.py` | TopMetal2 spacing of wide lines (the kit's TM2.bR) in the streamed layout | no pair under 5 um; the nearest is 5.00 um |
-| `scripts/macro_read_paths.py` | each macro's read path into its bare capture register, with extracted parasitics | 7 of 7 bare; worst read slack +1.974 ns (`u_sweep1`) |
-| `scripts/current_density.py` | DC current density against the technology LEF, from the sign-off IR run's current files | worst 36.4% of the Metal1 limit (VSS) |
+| `scripts/macro_read_paths.py` | each macro's read path into its bare capture register, with extracted parasitics | 7 of 7 bare; worst read slack +2.016 ns (`u_sweep1`) |
+| `scripts/current_density.py` | DC current density against the technology LEF, from the sign-off IR run's current files | worst 31.4% of the Metal1 limit (VSS) |
+| `scripts/fill_timing_check.py` | setup and hold of every mode with the hand-off fill extracted as grounded metal (`make fill-timing`) | all met; setup +0.069 ns, hold +0.057 ns |
+
+Two more scripts run outside `final_checks.sh`. `scripts/pad_list.py` writes the pad list in
+`make handoff` and stops on a pad order that differs from the interface document, and
+`scripts/bist_fault_gls.sh` runs the BIST fault bench on a gate netlist (8 of 8 runs passed on
+clean-1's final netlist).
 
 Antenna diodes beside a capture register count as no load in the capture-register items, since
 they are no logic. The SDC sets no clock-pin slew limit, so no own clock-slew check is run;
 sign-off judges clock slew against Liberty. The design is flat, one level, so flat timing across
 a hierarchy has nothing to cover. The review finding R4 is checked by an assertion in every SRAM
 wrapper, which the `bist` run exercises, because the bench may not look inside the design.
+
+## Release 1.0
+
+Release 1.0 is not cut yet. It is to contain the RTL of this commit, with the input FIFO fix,
+the layout that `make signoff` builds from it, the hand-off set of `make handoff` (GDS with seal
+ring and fill, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pad list, scan chain
+description) and doc/integration.rst. What has been run toward it: the whole sign-off run of
+clean-1, SIGNOFF PASS on the RTL before the fix, and on the fixed RTL the bench, coverage,
+mutant and CI checks. What is left: one `make signoff` from a clean checkout of the release
+commit that ends in SIGNOFF PASS with every own script passing in the same run, then
+`signoff run signoff/alcove_fpe.toml --release`, which must pass with nothing open; neither has
+been run on the fixed RTL, and `--release` has not been run at all. The README's figures will
+then come from that run.
 
 ## Cell count per unit
 
@@ -183,20 +249,22 @@ value nearest 31,000.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model check, the sign-off
-command's lock, design, bench, coverage and mutant checks, the scan and own-check tests with
-their bad inputs, the flow through placement with its checks, the early sign-off run and the
+command's lock, design, bench, coverage and mutant checks, the sustained FIFO overflow run, the
+scan, pad list, exception count and own-check tests with their bad inputs (the BIST fault bench
+on the synthesized netlist among them), the flow through placement with its checks, the early sign-off run and the
 crossings check on the placed database, and the floorplan checks. It ends with a line that
 counts passed and failed steps. `make signoff` rebuilds everything from a clean checkout, runs
 `signoff run signoff/alcove_fpe.toml` with every check and then the own checks on the final
-layout. It takes over four hours on this machine (runs route-3, eco-4 and fill-2), half of it in
-the kit's DRC deck.
+layout. It took about three hours in run clean-1: 46 minutes of flow to the routed database,
+15 of ECO, 10 of hand-off and 97 of sign-off, most of it the kit's DRC deck.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages, each from the database that the stage before saved under `build/flow` |
 | `make eco` | the timing ECO on the routed design, with its final report and GDS (`build/flow/results/ihp-sg13g2/alcove_fpe/eco`) |
-| `make handoff` | seal ring and fill on the GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in `build/flow/handoff` |
+| `make handoff` | seal ring and fill on the GDS (`alcove_fpe.gds`), LEF abstract, Liberty per corner (`alcove_fpe_slow.lib`, `_typ`, `_fast`), netlist, SPEF, SDC per mode (`alcove_fpe_func.sdc`, `_shift`, `_bist`), the pad list (`alcove_fpe_pads.csv`, checked against the interface document's pad order) and the scan chain description (`alcove_fpe_scan_chains.txt`, traced in the final netlist), all in `build/flow/handoff`; doc/integration.rst is the guide for the board and test teams |
+| `make fill-timing` | setup and hold of every mode with the hand-off fill extracted as grounded metal |
 | `make signoff` | all of the above, the whole sign-off run and the own checks on the final layout |
 | `make final-checks` | the own checks on the final layout alone |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
