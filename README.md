@@ -140,9 +140,9 @@ Weaknesses found along the way:
   size or that detailed routing lengthened.
 - The metal fill is floating metal in the GDS alone, and sign-off extracts the wires from the
   database. The own fill timing check bounds its effect by extracting the fill as grounded
-  metal: the worst setup path lost 56 ps in run fill-2.
-- The metal fill raises global density near the kit's maximum of 60% (Metal4 55.2% and Metal5
-  54.2% in run fill-2).
+  metal: the worst setup path lost 44 ps in run clean-1 (56 ps in run fill-2).
+- The metal fill raises global density near the kit's maximum of 60% (Metal4 55.0% and Metal5
+  54.0% in run clean-1).
 - The flow's own final report shows the pad-driven nets and one register's net over the fanout
   limit, because antenna repair hangs diodes on them. Sign-off counts diodes as capacitance and
   not as fanout.
