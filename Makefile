@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci synth floorplan place cts route finish ci-flow check-floorplan check-floorplan-bad \
-        layout-image layout-image-final clean-flow eco signoff final-checks
+        layout-image layout-image-final clean-flow eco signoff final-checks release
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -78,6 +78,15 @@ signoff:
 
 final-checks:
 	SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/final_checks.sh
+
+# The release bars on the layout that make signoff built: nothing may be open. Over 10,000 cells
+# the signoff command leaves the kit's extra DRC rules out here; make signoff runs them.
+RELEASE_OUT ?= build/signoff-release/alcove_fpe
+
+release:
+	mkdir -p $(dir $(RELEASE_OUT))
+	signoff run signoff/alcove_fpe.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
+	  > $(RELEASE_OUT).log 2>&1; status=$$?; tail -n 60 $(RELEASE_OUT).log; exit $$status
 
 # Flow through global placement, held to constraints, macros and supplies
 ci-flow:
