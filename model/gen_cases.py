@@ -342,6 +342,42 @@ def case_steep():
     }
 
 
+def case_trig_double():
+    length = EDGE_SWEEP
+    base = dict(stimulus.base_scene(SCENE_SEED), sweep_samples=length)
+    speed = (stimulus.LAMBDA_STOP - stimulus.LAMBDA_START) / length
+    scenes = strained(base, 1100, 7)
+
+    # Every sweep: the last grating of each fiber at the sweep end, cut after 5 to 9 samples
+    def late(fiber):
+        def change(gratings):
+            gratings[11].update(wavelength=stimulus.LAMBDA_STOP - speed * TRIG_DOUBLE_LATE[fiber],
+                                amplitude=3000.0, fwhm=stimulus.FIBER_FWHM)
+        return change
+    for sweep in range(len(scenes)):
+        for fiber in range(6):
+            scenes[sweep] = with_grating(scenes[sweep], fiber, late(fiber))
+
+    # A trigger one frame after the hand-offs of sweeps 0 and 2, none after those of 1 and 3
+    markers = [LEAD_FRAMES]
+    for gap in (length, 1, length, length, 1, length):
+        markers.append(markers[-1] + gap)
+    return {
+        "summary": ("Short sweeps of %d samples per slot, each with the last grating of every "
+                    "fiber cut by the sweep end. Sweeps 0 and 2 are handed off and the next "
+                    "trigger follows one frame later, which drops its one-frame sweep (overrun "
+                    "in the next frame). Sweeps 1 and 3 end with a normal gap. cut.hex lists "
+                    "the cut segments: {one-frame trigger next, sweep, slot, index, length}."
+                    % length),
+        "markers": markers,
+        "scenes": scenes,
+        "regs": registers(stimulus.nominal_etalon(), stimulus.gas_lines(), range(16)),
+        "noise_seed": 11,
+        "strain_seed": 1100,
+        "cut_list": True,
+    }
+
+
 CASES = {
     "workload": case_workload,
     "ppm": case_ppm,
@@ -359,9 +395,11 @@ EDGE_SWEEP = 1600
 EDGE_TWO_CROSSINGS = 11
 EDGE_INSIDE = 808.0
 STEEP_STEP = 1000000
+TRIG_DOUBLE_LATE = (0.5, 1.0, 1.5, 2.0, 3.0, 4.0)
 EDGE_CASES = {
     "edges": case_edges,
     "steep": case_steep,
+    "trig_double": case_trig_double,
 }
 
 
@@ -389,6 +427,18 @@ def accuracy(expect, truth):
         if wavelength and not flagged:
             errors.append((result["wavelength"] - wavelength) / 1000.0)
     return errors
+
+
+def cut_words(sweeps, markers):
+    # Flag the sweeps whose hand-off is followed by a marker one frame later
+    words = []
+    for sweep in sweeps:
+        following = sweep["end_frame"] + 1 in markers
+        for slot, index, _, segment in sweep["diag"]["positions"]:
+            if segment["cut"]:
+                words.append((int(following) << 24) | ((sweep["sweep_number"] & 0xFF) << 16)
+                             | (slot << 12) | (index << 8) | segment["length"])
+    return words
 
 
 def hex_file(words, digits):
@@ -464,6 +514,14 @@ def build(name):
                len(sweep["results"]), len(diag["fringe"]), len(diag["gas_positions"]),
                len(diag["pairs"]), diag["a_q8"] / 256.0, diag["e_q8"] / 256.0,
                diag["counts"], diag["drops"]))
+    if case.get("cut_list"):
+        lines.append("")
+        lines.append("Cut segments (slot/index/length, * before a one-frame trigger)")
+        for sweep in sweeps:
+            following = sweep["end_frame"] + 1 in markers
+            lines.append("sweep %d: %s" % (sweep["sweep_number"], " ".join(
+                "%s%d/%d/%d" % ("*" if following else "", slot, index, segment["length"])
+                for slot, index, _, segment in sweep["diag"]["positions"] if segment["cut"])))
     if errors:
         lines.append("")
         lines.append("wavelength error of %d unflagged results: mean %.3f pm, max |error| %.3f pm"
@@ -477,6 +535,8 @@ def build(name):
         "truth.hex": hex_file(truth, 16),
         "info.txt": "\n".join(lines) + "\n",
     }
+    if case.get("cut_list"):
+        files["cut.hex"] = hex_file(cut_words(sweeps, markers), 7)
     return files, sweeps, errors
 
 

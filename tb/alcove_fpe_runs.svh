@@ -705,6 +705,117 @@
     if (value != 0) fail($sformatf("SWEEP_COUNT %0d, expected 0", value));
   endtask
 
+  // Two triggers one frame apart
+  // Sweeps 0 and 2 of the case are handed off with a segment cut by the sweep end on every
+  // fiber, and the next trigger rises one frame later, which drops its one-frame sweep. Sweeps
+  // 1 and 3 end with the same cut segments and a normal gap. Every frame must match the model
+  // exactly, the partial last word of each cut segment included.
+  localparam int CUT_DEPTH = 64;
+
+  logic [27:0] cut_segments [CUT_DEPTH];
+  int          cut_count;
+
+  task automatic load_cut_segments();
+    for (int i = 0; i < CUT_DEPTH; i++) cut_segments[i] = '1;
+    $readmemh({"tests/cases/", case_name, "/cut.hex"}, cut_segments);
+    cut_count = 0;
+    while (cut_count < CUT_DEPTH && cut_segments[cut_count] != '1) cut_count++;
+    if (cut_count == 0) fail($sformatf("case %s lists no cut segment", case_name));
+  endtask
+
+  // Result word of one slot and index in expected frame f, or in received frame rx
+  function automatic logic [63:0] expected_result(input int f, input int slot, input int index);
+    logic [63:0] word;
+    for (int i = 0; i < int'(case_expect[frame_word[f]][15:8]); i++) begin
+      word = expected_word(f, i);
+      if (int'(word[52:50]) == slot && int'(word[49:46]) == index) return word;
+    end
+    return '1;
+  endfunction
+
+  function automatic logic [63:0] received_result(input int rx, input int slot, input int index);
+    logic [63:0] word;
+    for (int i = 0; i < int'(rx_header[rx][15:8]); i++) begin
+      word = rx_words[rx_base[rx] + i];
+      if (int'(word[52:50]) == slot && int'(word[49:46]) == index) return word;
+    end
+    return '1;
+  endfunction
+
+  // Check the result of every cut segment of frame f and count those with a tail word
+  function automatic int check_cut_frame(input int f, output int tails);
+    logic [27:0] entry;
+    logic [63:0] want;
+    logic [63:0] got;
+    int length;
+    int exact;
+    int window;
+    int cuts;
+    int sweep;
+    string where;
+    sweep = int'(case_expect[frame_word[f]][23:16]);
+    tails = 0;
+    exact = 0;
+    window = 0;
+    cuts = 0;
+    for (int i = 0; i < cut_count; i++) begin
+      entry = cut_segments[i];
+      if (int'(entry[23:16]) != sweep) continue;
+      cuts++;
+      window = int'(entry[24]);
+      length = int'(entry[7:0]);
+      if (length % 4 == 0) continue;
+      tails++;
+      want = expected_result(f, int'(entry[15:12]), int'(entry[11:8]));
+      got = (play_rx_first + f < rx_frames) ? received_result(play_rx_first + f, int'(entry[15:12]), int'(entry[11:8])) : '1;
+      if (got == want) begin
+        exact++;
+      end else begin
+        fail($sformatf("sweep %0d slot %0d index %0d, cut after %0d samples with %0d in its tail word: result %016h (amplitude %0d), expected %016h (amplitude %0d)",
+                       sweep, entry[15:12], entry[11:8], length, length % 4, got, got[45:32], want, want[45:32]));
+      end
+    end
+    where = window ? "trigger one frame after its hand-off" : "normal gap after its hand-off";
+    note($sformatf("sweep %0d, %s: %0d cut segments, %0d with a tail word, %0d of those results exact",
+                   sweep, where, cuts, tails, exact));
+    return window;
+  endfunction
+
+  task automatic run_trig_double();
+    int tails;
+    int window_tails;
+    int normal_tails;
+    load_case("trig_double");
+    load_cut_segments();
+
+    // Raise each trigger for four samples: 40 ns high and 40 ns low between the two rises, above
+    // the interface's 30 ns minimum
+    adc_trig_width = 4;
+    restart_case();
+    watchdog_ns = $realtime + case_time_ns(40000);
+    for (int k = 1; k < trig_count; k++) begin
+      wait (adc_trig_seen > k);
+      if (case_trig[k] - case_trig[k - 1] == 8)
+        note($sformatf("trigger %0d rises %0d cycles after trigger %0d", k, trig_cycle[k] - trig_cycle[k - 1], k - 1));
+    end
+    wait_case_frames(frame_total, 30000);
+    adc_trig_width = 8;
+
+    // Every frame against the model, then the cut segments sweep by sweep
+    void'(check_frames(0, frame_total, play_rx_first, 0, 0, "trig_double"));
+    expect_frame_total(play_rx_first, frame_total, "trig_double");
+    window_tails = 0;
+    normal_tails = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      if (check_cut_frame(f, tails)) window_tails += tails;
+      else normal_tails += tails;
+    end
+    note($sformatf("cut segments with a tail word: %0d before a one-frame trigger, %0d after a normal gap",
+                   window_tails, normal_tails));
+    if (window_tails == 0) fail("no cut segment with a tail word before a one-frame trigger");
+    check_case_status(0);
+  endtask
+
   // Gas-line matching
   task automatic run_gas();
     run_case("extra_dip", 0);

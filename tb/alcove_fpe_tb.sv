@@ -230,6 +230,7 @@ module alcove_fpe_tb;
   int     adc_hold_request_base;
   int     adc_trig_ptr;
   int     adc_trig_seen;
+  int     adc_trig_width;
   int     adc_frames;
   longint trig_cycle [TRIG_DEPTH];
   bit     adc_trig_request;
@@ -250,6 +251,7 @@ module alcove_fpe_tb;
     adc_hold_request_base = 0;
     adc_trig_ptr = 0;
     adc_trig_seen = 0;
+    adc_trig_width = 8;
     adc_frames = 0;
     adc_trig_request = 0;
     adc_trig_left = 0;
@@ -293,7 +295,7 @@ module alcove_fpe_tb;
 
     if (adc_state == ADC_PLAY) begin
       sample = case_samples[adc_index];
-      if (adc_trig_ptr < trig_count && sweep_trig && adc_index == int'(case_trig[adc_trig_ptr]) + 8) begin
+      if (adc_trig_ptr < trig_count && sweep_trig && adc_index == int'(case_trig[adc_trig_ptr]) + adc_trig_width) begin
         sweep_trig = 1'b0;
         adc_trig_ptr++;
       end
@@ -787,6 +789,7 @@ module alcove_fpe_tb;
       "ppm_underrun": run_ppm_underrun();
       "ppm_burst":    run_ppm_burst();
       "ppm_overrun_sustained": run_ppm_overrun_sustained();
+      "trig_double": run_trig_double();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
