@@ -369,13 +369,15 @@ module front_end (
   // The first visit of a slot after a marker finishes the slot's work of the old sweep.
   // A cut segment's header goes out at once and its partial last word one visit later,
   // since a visit makes one write. Writes of a dropped or never reported sweep are suppressed.
+  // A dropped marker one frame after a hand-off makes that later visit fresh too, so the tail
+  // word goes out on any visit without an old header, where the write port is always free.
   assign fresh_now = (s2_rec_q.epoch != epoch_q) || marker;
   assign keep_old_now = marker ? handoff_now : keep_old_q;
   assign old_bank_now = marker ? fill_bank_q : handoff_bank_q;
   assign cut_old = fresh_now && s2_rec_q.open;
   assign old_header = fresh_now && (s2_rec_q.open || s2_rec_q.header_due) && keep_old_now;
   assign tail_set = cut_old && keep_old_now && (s2_rec_q.len[1:0] != 2'd0);
-  assign tail_write = !fresh_now && s2_rec_q.tail_due;
+  assign tail_write = s2_rec_q.tail_due && !old_header;
   assign cur_header = !fresh_now && s2_rec_q.header_due && s2_enabled_q;
 
   // segment rules of the current sweep; a disabled visit drops its open segment

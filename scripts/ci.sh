@@ -30,6 +30,7 @@ placed=build/flow/results/ihp-sg13g2/alcove_fpe/base/3_place.odb
 step model python3 model/test_model.py
 step function signoff run signoff/alcove_fpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step fifo_overflow_repeat bash tests/bench/run.sh +test=ppm_overrun_sustained
+step trig_double bash tests/bench/run.sh +test=trig_double
 step scan_tests bash tests/scan/run.sh
 step pad_list bash tests/pads/run.sh
 step exception_endpoints bash tests/exceptions/run.sh
