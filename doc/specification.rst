@@ -332,7 +332,9 @@ Sweep control
 
 A sweep ends at the next trigger marker. If the processing side is idle, the sweep buffer and
 fringe table banks swap and the finished sweep is processed. Otherwise the finished sweep is
-dropped, ``overrun`` is set, the banks stay, and capture restarts in the same banks. After any
+dropped, ``overrun`` is set, the banks stay, and capture restarts in the same banks. A drop
+never changes the sweep being processed, even when its marker comes one frame after the
+hand-off, while the front end still writes the last words of the cut segments. After any
 reset, after ``CTRL.enable`` rises and after BIST, the first marker only starts a sweep. The
 processing side is idle again once the framer has sent the frame's last byte.
 
