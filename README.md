@@ -108,28 +108,51 @@ Also open, without a failing check:
 - The design is 38,413 cells against the estimate of 31,000. The map builder is 13,200 cells
   against 5,300, mostly its seven lambda dividers and the wide anchor arithmetic. The locked
   ceiling is 62,000 cells, twice the estimate.
-- The mutant check passes on the default draw, which CI and sign-off run, and on the draws of
-  `--seed 1` and `--seed 2`, but fails on the draw of `--seed 3` (23 of 30). None of its seven
-  survivors can be caught by a passing run at the ports:
-  - `cmd_valid_q` of the BIST controller stuck at 0 issues no operation, so every collar
-    passes. Only a faulty macro shows it. The BIST fault runs plant one, but they are an extra
-    bench, which the mutant draw does not run with the main bench.
-  - `A_BIST_REN` of `u_map_lo` stuck at 1 matters only on a BIST write, whose word the capture
-    register never loads, since every read reloads the output first.
-  - `A_BIST_MEN` of `u_result_ram` held high through BIST changes only idle pins. The wrapper's
-    assertion on idle edges sees it, but mutants run without assertions. This is reasoned from
-    the RTL and not simulated.
-  - `fringe_fill_q` in sweep control is equivalent: hand-offs always come a multiple of eight
-    cycles apart, at one parity after reset. The proof needs that invariant and does not end in
-    time.
-  - `first_q` of the fit divider held at 1 is equivalent: restoring division keeps the partial
-    remainder below the divisor after the first step.
-  - Entry 12 of the input FIFO written whenever the write pointer stands on it matters only
-    with 32 words truly held, which needs `adc_dco` at about three times `clk`, and the sweep
-    is then dropped before the changed word reaches a frame.
-  - `read_busy` of the sweep buffer stuck at 0 is unreachable at any `adc_dco` frequency: the
-    front end writes the bank being read only within 16 cycles of a marker, and the reader
-    starts after them.
+- On this RTL the mutant check passes on the default draw, which CI and sign-off run, with 27
+  of 30 caught and 19 of 20 in control. On the draw of `--seed 3` it fails with 24 of 30 and
+  18 of 20, where the bar is 26 of 30. Both counts come from runs of the mutant check alone
+  with `trig_double` in the extra bench, which caught none of the survivors. The draws of
+  `--seed 1` and `--seed 2` have not been run on this RTL. No passing run at the ports can
+  catch any of the twelve survivors. The seven marked as simulated were also applied by hand to
+  a scratch copy of the RTL, and all 17 bench runs then sent the same result bus, byte for byte
+  and cycle for cycle.
+  - `last_q` of the result merge stuck at 0 (default draw, simulated) gives lane 1 the first
+    turn when both lanes offer a result in the same cycle. That changes only the order of the
+    results within a frame, which the interface document's section on the result frame leaves
+    free.
+  - `done_pending_q` of the fringe timestamper held at 1 (default draw in control, simulated)
+    pulses `ts_done` whenever the divider is idle. Sweep control also waits for the front end's
+    done pulse, 15 cycles after the hand-off, and the divider is idle at least once in every 8
+    cycles, so processing starts in the same cycle with the same crossing count.
+  - The test pin of the capture clock gate of `u_map_lo` inverted (default draw, simulated)
+    loads the capture register in every cycle. The kit's SRAM model changes its output only on
+    a read, so only the register's content before the first read after a reset differs, and no
+    logic uses it.
+  - `A_BIST_MEN` held high through BIST on `u_fringe1` (default draw, simulated) and on
+    `u_result_ram` (seed 3), and `clock_open_q` of the `u_map_lo` collar without its middle
+    cycle (seed 3 in control, simulated), change only macro pins and clock edges while the
+    macro neither reads nor writes. The wrapper's assertion on idle edges fails on the two
+    simulated ones in the `bist` run, but mutants run without assertions, so the assertion was
+    taken out of the scratch copy for the comparison.
+  - `A_BIST_REN` of `u_map_lo` stuck at 1 (seed 3) matters only on a BIST write, whose word the
+    capture register never loads, since every read reloads the output first.
+  - `fringe_fill_q` in sweep control toggling in every cycle but the hand-offs (seed 3,
+    simulated) still holds the right bank at each hand-off. The front end's slot ring turns in
+    every cycle from the datapath reset, so hand-offs always come at one parity.
+  - `first_q` of the fit divider held at 1 (seed 3) is equivalent, because restoring division
+    keeps the partial remainder below the divisor after the first step.
+  - Entry 12 of the input FIFO written whenever the write pointer stands on it (seed 3) matters
+    only with 32 words truly held. That needs `adc_dco` at about three times `clk`, and the
+    sweep is then dropped before the changed word reaches a frame.
+  - `read_busy` of the sweep buffer stuck at 0 (seed 3) is unreachable. The front end writes the
+    bank being read only within 16 cycles of a marker, and the reader starts after them, also
+    when the next marker comes one frame after the hand-off as in `trig_double`.
+  - The window of lane 0 ending without waiting for its last level (seed 3 in control,
+    simulated) differs only when the last sample comes five cycles or more after the one
+    before. The window takes a sample every other cycle, and the sweep buffer's round robin
+    delays its word by two cycles at most.
+  - `cmd_valid_q` of the BIST controller stuck at 0, a survivor of this draw on an earlier RTL,
+    is now caught by the BIST fault bench, since extra benches count in the mutant check.
 - Lane evaluation takes 61 cycles against the planned 45; the worst latency still has about
   1,150 cycles of margin.
 
