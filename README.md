@@ -110,10 +110,10 @@ Also open, without a failing check:
   ceiling is 62,000 cells, twice the estimate.
 - On this RTL the mutant check passes on the default draw, which CI and sign-off run, with 27
   of 30 caught and 19 of 20 in control. On the draw of `--seed 3` it fails with 24 of 30 and
-  18 of 20, where the bar is 26 of 30. Both counts come from runs of the mutant check alone
-  with `trig_double` in the extra bench, which caught none of the survivors. The draws of
-  `--seed 1` and `--seed 2` have not been run on this RTL. No passing run at the ports can
-  catch any of the twelve survivors. The seven marked as simulated were also applied by hand to
+  18 of 20, where the bar is 26 of 30. Both counts come from runs of the mutant check alone,
+  which left the same survivors with and without `trig_double` added to the extra bench. The
+  draws of `--seed 1` and `--seed 2` have not been run on this RTL. No passing run at the ports
+  can catch any of the twelve survivors. The seven marked as simulated were also applied by hand to
   a scratch copy of the RTL, and all 17 bench runs then sent the same result bus, byte for byte
   and cycle for cycle.
   - `last_q` of the result merge stuck at 0 (default draw, simulated) gives lane 1 the first
