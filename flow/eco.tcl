@@ -124,6 +124,71 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $delayed synchronizer inputs delayed"
 
+# Delay the SPI hold flops' data into the register file
+# In shift mode the SPI flops' clock passes the SCLK mux on a short tree and reaches them ahead
+# of the register file's flops. Sign-off found 11 hold misses of up to 0.020 ns at write_data_q
+# in the fast corner after the ECO (run clean-2), which the repair above cannot see with both
+# corners loaded. In func mode these paths are the qualified SPI crossing, bounded only by a
+# 10 ns maximum delay, so the delay costs nothing there.
+proc is_flop {inst} {
+  expr {[$inst findITerm CLK] ne "NULL"}
+}
+set spi_sources {u_core.u_spi_slave.wr_data u_core.u_spi_slave.wr_addr u_core.u_spi_slave.rd_addr}
+set crossing_ends {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set source 0
+  foreach prefix $spi_sources {
+    if {[string first $prefix $name] == 0} {
+      set source 1
+    }
+  }
+  if {!$source || ![is_flop $inst] || [$inst findITerm Q] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} {
+    continue
+  }
+
+  # take the D pins behind the Q net, up to three gates deep
+  set nets [list [[$inst findITerm Q] getNet]]
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set next_nets {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {[$load isOutputSignal] || [string first u_core.u_spi_slave. [$cell getName]] == 0} {
+          continue
+        }
+        if {[is_flop $cell]} {
+          if {[[$load getMTerm] getName] eq "D" && [lsearch -exact $crossing_ends $load] < 0} {
+            lappend crossing_ends $load
+          }
+        } else {
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next_nets]
+  }
+}
+set spi_delayed 0
+foreach load $crossing_ends {
+  set inst [$load getInst]
+  set net [$load getNet]
+  set delay [odb::dbInst_create $block $delay_master "eco_spi_delay_$spi_delayed"]
+  set delayed_net [odb::dbNet_create $block "eco_spi_delay_net_$spi_delayed"]
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+  $load disconnect
+  $load connect $delayed_net
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed_net
+  incr spi_delayed
+}
+puts "eco: $spi_delayed register file inputs from the SPI hold flops delayed"
+
 foreach net $read_data {
   $net setDoNotTouch 0
 }
