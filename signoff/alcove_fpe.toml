@@ -110,8 +110,8 @@ from = ["u_core.u_clock_reset.u_chip_reset_sync.stage2_q"]
 to = ["u_core.u_spi_slave.wr_data", "u_core.u_spi_slave.wr_addr", "u_core.u_spi_slave.rd_addr", "u_core.u_spi_slave.wr_toggle", "u_core.u_spi_slave.rd_toggle"]
 reason = "chip reset of the SPI hold flops; SCLK does not run during a chip reset, since the host starts no frame then"
 
-# Runs with adc_dco far off frequency, beyond the main bench's twelve runs
+# Runs beyond the main bench's twelve, with adc_dco far off frequency or two triggers one frame apart
 [[extra_bench]]
 top = "alcove_fpe_tb"
 files = ["tb/alcove_fpe_tb.sv"]
-plusargs = ["+test=ppm_overrun", "+test=ppm_underrun", "+test=ppm_burst", "+test=ppm_overrun_sustained"]
+plusargs = ["+test=ppm_overrun", "+test=ppm_underrun", "+test=ppm_burst", "+test=ppm_overrun_sustained", "+test=trig_double"]
