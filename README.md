@@ -112,8 +112,10 @@ Also open, without a failing check:
   of 30 caught and 19 of 20 in control. On the draw of `--seed 3` it fails with 24 of 30 and
   18 of 20, where the bar is 26 of 30. Both counts come from runs of the mutant check alone,
   which left the same survivors with and without `trig_double` added to the extra bench. The
-  draws of `--seed 1` and `--seed 2` have not been run on this RTL. No passing run at the ports
-  can catch any of the twelve survivors. The seven marked as simulated were also applied by hand to
+  draws of `--seed 1` (28 of 30, 17 of 20) and `--seed 2` (26 of 30, 19 of 20) pass on this RTL
+  in runs of the mutant check alone, before `trig_double` joined the extra bench. Their eleven
+  survivors have not been examined one by one. No passing run at the ports can catch any of the
+  twelve survivors below. The seven marked as simulated were also applied by hand to
   a scratch copy of the RTL, and all 17 bench runs then sent the same result bus, byte for byte
   and cycle for cycle.
   - `last_q` of the result merge stuck at 0 (default draw, simulated) gives lane 1 the first
@@ -172,7 +174,9 @@ Weaknesses found along the way:
 - The flow times the result window with both corners loaded and gets about -4 ns, so the
   window is left out of the flow's repair after the tree and judged one corner at a time. The
   ECO repairs hold with both corners loaded too, which hides misses on clocks that pass the
-  SCLK mux; it delays every synchronizer first stage instead.
+  SCLK mux. It delays every synchronizer first stage instead, and since run clean-2 every
+  register file input from the SPI hold flops (43 pins), after that run's first attempt missed
+  hold there by 0.020 ns in shift mode at the fast corner.
 - The structure check finds nothing to list for the spare cells, and an `[[allow]]` entry for
   them fails as matching no finding, so they stand in the specification's floorplan section and
   not in the sign-off configuration.
@@ -184,18 +188,27 @@ Weaknesses found along the way:
   own check does; the ring's TopMetal2 lines stand exactly 5.00 um apart on two sides.
 - The four SRAM wrappers repeat about 85 lines each. The main bench's run time is 35 to 42 s,
   near the 40 s bar, on a loaded machine; sign-off prints a note above it.
-- Found by reading and not simulated: two `sweep_trig` rises one frame apart right after a
-  hand-off seem to lose the tail word of segments that the sweep end cuts.
 
 ## RTL freeze
 
 RTL freeze is declared. The frozen RTL is that of commit 61bf097, and run clean-1 was built
-from it. One change has come after freeze, with a failing test as its reason: commit 73f80ee
-clears the input FIFO's overflow flag at each sweep's first word, so that every overflow drops
-its sweep (see the open items). Every other fix went into the flow, the ECO or the bench. A
-later RTL change needs a reason from a report, a review or a failing test. Coverage is part of
-CI. The outline follows from 52% core utilization on the placed design and the pad ring, as the
-specification's floorplan section derives it, and the locked limits now hold the die area:
+from it. Two changes have come after freeze, each with a failing bench run as its reason, and
+run clean-2 holds both:
+- Commit 73f80ee clears the input FIFO's overflow flag at each sweep's first word, so that
+  every overflow beyond the operating range drops its sweep. Before it, only the first overflow
+  after a reset dropped its sweep (bench run `ppm_overrun_sustained`, +2,000 ppm: 1 of 3 due
+  sweeps dropped and 2 damaged frames sent).
+- Commit 2ab6844 writes a cut segment's tail word on the next visit of its slot that has no
+  header to write. A second `sweep_trig` rise one frame after a hand-off is dropped, as the
+  specification says, but it made that visit look like the first of a new sweep, so the word
+  was never written and the lanes fitted four of the five cut segments of each such sweep with
+  a stale word (bench run `trig_double`: 8 wrong results, each equal to the reference model's
+  with the tail word read as 0). The run passes now, 20 of 20 tail results exact, and CI runs it.
+
+Every other fix went into the flow, the ECO or the bench. A later RTL change needs a reason
+from a report, a review or a failing test. Coverage is part of CI. The outline follows from
+52% core utilization on the placed design and the pad ring, as the specification's floorplan
+section derives it, and the locked limits now hold the die area:
 
 | Outline | Size | Area |
 |---|---|---|
