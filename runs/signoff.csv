@@ -2,17 +2,17 @@ name,figure,value
 alcove_fpe,bench_bist_cycles,20496
 alcove_fpe,bench_result_latency_cycles,6847
 alcove_fpe,bench_results_per_sweep,72
-alcove_fpe,cell_area_um2,1.04207e+06
+alcove_fpe,cell_area_um2,1.03727e+06
 alcove_fpe,core_area_um2,3.82661e+06
 alcove_fpe,die_area_um2,7.751e+06
-alcove_fpe,excepted_endpoints,17736
+alcove_fpe,excepted_endpoints,17724
 alcove_fpe,exceptions,25
-alcove_fpe,hold_slack_ns,0.031832
+alcove_fpe,hold_slack_ns,0.023157
 alcove_fpe,max_delays_ns,10
 alcove_fpe,multicycles,-1
 alcove_fpe,period_ns,10
-alcove_fpe,power_mw,86.9541
-alcove_fpe,setup_slack_ns,0.112555
-alcove_fpe,synth_cells,97998
-alcove_fpe,timed_endpoints,76083
-alcove_fpe,wire_length_um,3.28679e+06
+alcove_fpe,power_mw,86.3328
+alcove_fpe,setup_slack_ns,0.153091
+alcove_fpe,synth_cells,98082
+alcove_fpe,timed_endpoints,76079
+alcove_fpe,wire_length_um,3.30303e+06
