@@ -9,9 +9,10 @@ registers and the spare flops. This guide is for you if you place the chip on a 
 registers and frames are specified in the interface document, and the inner workings in the
 specification.
 
-Every figure below names the run that made it. Run clean-1 is the final layout: the routed
-design after the timing ECO, with seal ring and fill, rebuilt from a clean checkout. Its RTL is
-the frozen RTL, before the input FIFO fix that the README lists as open.
+Every figure below names the run that made it. Run clean-2 is the final layout of release 1.0:
+the routed design after the timing ECO, with seal ring and fill, rebuilt from a clean checkout.
+Its RTL is the frozen RTL with the two fixes that came after freeze, the input FIFO's overflow
+flag and the tail word of a segment cut at the sweep end.
 
 Hand-off views
 --------------
@@ -109,7 +110,7 @@ and from the west on the north and south sides. Inputs are ``sg13g2_IOPadIn``, o
      - ``vdd_s0``, ``vss_s0`` to ``vdd_s3``, ``vss_s3``
      - four core pairs
 
-In run clean-1 the bond pad centres lie at x = 105 um on the west side (y from 362 to 1,920 um,
+In run clean-2 the bond pad centres lie at x = 105 um on the west side (y from 362 to 1,920 um,
 82 um apart), at x = 3,265 um on the east side (y from 371 to 1,918 um), at y = 2,195 um on the
 north side (x from 427 to 2,926 um, 147 um apart) and at y = 105 um on the south side. Take the
 coordinates for the bond plan from the pad list.
@@ -157,8 +158,8 @@ records.
    * - ``res_data[7:0]``, ``res_valid``
      - ``res_clk`` rising
      - Each byte changes within 1.0 ns of the ``res_clk`` edge that launches it, either side.
-       Capture it with the next rising edge of ``res_clk``. In run clean-1 the window held with
-       +0.113 ns of setup slack (``res_valid``) and +0.209 ns of hold slack (``res_data[3]``) at
+       Capture it with the next rising edge of ``res_clk``. In run clean-2 the window held with
+       +0.153 ns of setup slack (``res_valid``) and +0.216 ns of hold slack (``res_data[3]``) at
        the slow corner.
    * - ``spi_mosi``, ``spi_cs_n``
      - ``spi_sclk`` rising
@@ -201,8 +202,8 @@ on every output.
        maximum against ``clk``, scan outputs ``res_data[*]`` and ``res_valid`` an output delay of
        0 ns minimum and 10.0 ns maximum.
 
-Every exception carries its reason as a comment in the constraints. In run clean-1 sign-off
-counted 17,736 excepted endpoints out of 76,083 timed ones, summed over the three modes at the
+Every exception carries its reason as a comment in the constraints. In run clean-2 sign-off
+counted 17,724 excepted endpoints out of 76,079 timed ones, summed over the three modes at the
 slow corner. Each exception below is a pair of commands, one for setup and one for hold, and
 sign-off counts the endpoints of each command, so every cell shows two equal counts.
 
@@ -223,8 +224,8 @@ sign-off counts the endpoints of each command, so every cell shows two equal cou
      - none
    * - 10 ns bound without hold from ``rst_n`` and ``sweep_trig``
      - Both are synchronized inside
-     - 16 + 16
-     - 16 + 16
+     - 17 + 17
+     - 17 + 17
      - none
    * - 10 ns bound without hold to ``irq``
      - The host reads ``irq`` at any time
@@ -257,15 +258,15 @@ sign-off counts the endpoints of each command, so every cell shows two equal cou
        ``adc_dco`` and ``spi_sclk``
      - Resets assert asynchronously and are released through a synchronizer, or long before the
        next SPI frame
-     - 48 + 48
-     - 48 + 48
+     - 47 + 47
+     - 47 + 47
      - none
    * - 10 ns bound without hold from ``adc_frame``, ``rst_n``, ``sweep_trig``, ``spi_cs_n`` and
        ``spi_mosi`` in shift
      - The tester holds the functional inputs still while it shifts
      - none
      - none
-     - 8,478 + 8,478
+     - 8,472 + 8,472
    * - 10 ns bound without hold to ``spi_miso`` and ``irq`` in shift
      - The tester ignores SPI and ``irq`` while it shifts
      - none
@@ -275,7 +276,7 @@ sign-off counts the endpoints of each command, so every cell shows two equal cou
      -
      - 388
      - 388
-     - 16,960
+     - 16,948
 
 The shift mode's large count comes from the resets. In test mode every domain's reset follows
 ``rst_n``, and every register has a reset pin, so the bound on ``rst_n`` reaches nearly all of
@@ -303,7 +304,7 @@ A start is refused, with ``bist_refused`` set and nothing started, when ``enable
 set in the same write, when the datapath is not idle, or when BIST is already running. While
 ``rst_n`` is low, SPI frames are ignored.
 
-In run clean-1 the bench measured 20,496 ``clk`` cycles from the last SCLK edge of the start
+In run clean-2 the bench measured 20,496 ``clk`` cycles from the last SCLK edge of the start
 write to the rise of ``irq``, about 205 us at 100 MHz, against a bound of 24,000.
 
 .. list-table:: ``BIST_RESULT``, address 0x04
@@ -353,7 +354,7 @@ clocks are stopped. A ``rst_n`` pulse in test mode clears every register but the
 register and bit counter, which ``spi_cs_n`` resets. The register file's datapath and ADC
 resets are blocked in test mode, so shifting through them resets nothing.
 
-.. list-table:: Chains in run clean-1
+.. list-table:: Chains in run clean-2
    :header-rows: 1
    :widths: 10 18 18 14 40
 
@@ -376,12 +377,12 @@ resets are blocked in test mode, so shifting through them resets nothing.
      - ``adc_data[2]``
      - ``res_data[2]``
      - 992
-     - 4
+     - 0
    * - 3
      - ``adc_data[3]``
      - ``res_data[3]``
      - 991
-     - 28
+     - 32
    * - 4 to 7
      - ``adc_data[4]`` to ``adc_data[7]``
      - ``res_data[4]`` to ``res_data[7]``
@@ -389,17 +390,17 @@ resets are blocked in test mode, so shifting through them resets nothing.
      - 0
 
 Of the 7,931 flops, 7,193 run on ``clk`` in operation, 616 on ``adc_dco`` and 122 on
-``spi_sclk``. The 32 falling-edge flops are the SPI output stage and stand at the head of chains
-2 and 3. On those two chains a bit applied at scan-in reaches scan-out after one rising edge
-fewer than the chain's length, and on the others after as many rising edges as the length.
+``spi_sclk``. The 32 falling-edge flops are the SPI output stage and stand at the head of chain
+3. On that chain a bit applied at scan-in reaches scan-out after one rising edge fewer than the
+chain's length, and on the others after as many rising edges as the length.
 Each chain ends on the output register of its result pad and reaches the pad through the
-test-mode multiplexer in front of it. The shift simulation of the final netlist in run clean-1
+test-mode multiplexer in front of it. The shift simulation of the final netlist in run clean-2
 moved its pattern through all eight chains with these lengths.
 
 The 384 flops of the macros' capture registers (the ``rdata`` registers of the seven macro
 wrappers) are left out of the chains. A macro's read data must go straight into a bare register
-with nothing in front, which keeps the read path short (worst read slack +2.016 ns on
-``u_sweep1``, run clean-1), and BIST covers these registers. The 84 spare flops
+with nothing in front, which keeps the read path short (worst read slack +1.972 ns on
+``u_sweep1``, run clean-2), and BIST covers these registers. The 84 spare flops
 (``spare_<group>_flop``) are out of the chains too: they are held in reset with their inputs
 tied until a metal-only change uses them. Synchronizer first stages are in the chains, each
 followed by its second stage, and no chain ends on one.
@@ -414,7 +415,8 @@ chains drives their enables.
 Limitations and open items
 --------------------------
 
-The design is not signed off. The table lists what is open, with the run that gave each figure.
+Run clean-2 gave SIGNOFF PASS, and its make was resumed once after an ECO change, as the README
+says. The table lists what is open or left out, with the run that gave each figure.
 
 .. list-table::
    :header-rows: 1
@@ -423,58 +425,52 @@ The design is not signed off. The table lists what is open, with the run that ga
    * - Item
      - Figure
      - Run
-   * - The RTL changed after the final layout. The input FIFO's overflow flag now clears at
-       each sweep's first word, so that every overflow beyond the operating range drops its
-       sweep. The layout, the views and every figure here hold the RTL before the fix, in which
-       only the first overflow after an ADC-side reset drops its sweep. On that layout, write
-       ``CTRL.adc_reset`` after every ``fifo_overflow`` to re-arm the flag.
-     - before the fix, 1 of 3 due sweeps dropped at +2,000 ppm; after it, 3 of 3
-     - clean-1, bench
    * - The back-end part of the kit's deck notes the recommended rule Pad.fR at the platform's
        bond pads, which sign-off does not count. Every other part is clean.
-     - Pad.fR 898 times on all 64 pads; extra0 took 73 minutes and extra4 26
-     - clean-1
+     - Pad.fR 898 times on all 64 pads; extra0 took 78 minutes and extra4 32
+     - clean-2
    * - The metal fill is floating metal in the GDS alone. The SPEF leaves its coupling out.
        Extracted as grounded metal, the bound on its effect, it costs the worst setup path tens
        of picoseconds and helps hold.
-     - setup +0.113 ns without fill and +0.069 ns with it; hold +0.032 ns and +0.057 ns
-     - clean-1
-   * - Global metal density is close to the kit's maximum of 60%.
+     - setup +0.153 ns without fill and +0.088 ns with it; hold +0.023 ns and +0.042 ns
+     - clean-2
+   * - Global metal density is close to the kit's maximum of 60%. It was measured on run
+       clean-1's GDS and not again on clean-2's, whose fill comes from the same generator.
      - Metal4 55.0%, Metal5 54.0%
      - clean-1
    * - Timing margins are small at the corners.
-     - setup +0.113 ns (``func`` and ``bist``, slow), hold +0.032 ns (``shift``, fast)
-     - clean-1
+     - setup +0.153 ns (``func`` and ``bist``, slow), hold +0.023 ns (every mode, fast)
+     - clean-2
    * - No mode times the capture cycle (``test_mode`` = 1, ``scan_en`` = 0), and no test
        patterns come with the hand-off. Equivalence and the RTL match were proved with
        ``test_mode`` and ``scan_en`` at 0, so the scan paths rest on the shift simulation.
      - 8 chains shifted, capture not simulated
-     - clean-1
+     - clean-2
    * - BIST finds a stuck cell, two aliased words and a short to the neighbouring bit in every
        macro, but neither background sets bits two apart to opposite values, so it misses a
        short between them.
      - 3 faults in each of 7 macros caught on the RTL and the final netlist
-     - clean-1
+     - clean-2
    * - Two clock-domain crossings are listed with a reason and not verified by sign-off: the
        read-hold register into ``spi_sclk`` and the chip reset of the SPI hold flops.
      - 658 crossings, 12 of 12 items pass
-     - clean-1
+     - clean-2
    * - The inputs of ``sg13g2_IOPadOut16mA`` are not checked for antennas, since the LEF gives
        them no gate area.
      - no other antenna violation
-     - clean-1
+     - clean-2
    * - Static IR drop leaves out the pads' own current.
-     - 0.76% (9.2 mV) at 87.0 mW
-     - clean-1
+     - 0.76% (9.1 mV) at 86.3 mW
+     - clean-2
    * - The worst result latency keeps its margin although lane evaluation is slower than
        planned.
      - 6,847 cycles against 8,000, lane evaluation 61 cycles against 45
-     - clean-1
+     - clean-2
    * - The kit's deck did not flag two wide TopMetal2 lines 3 um apart, so an own check covers
        the wide-line spacing TM2.bR. The ring's TopMetal2 lines stand at exactly the 5 um limit
        on two sides.
      - nearest pair 5.00 um
-     - clean-1
+     - clean-2
    * - The flow's own reports differ from sign-off in two places. The flow times the result
        window with both corners loaded and leaves it to sign-off, and its final report counts
        antenna diodes on the pad nets as fanout.
