@@ -179,3 +179,12 @@ placement parasitics.
      - router 0, LVS clean, DRC clean in every part (extra0 73 min, extra4 26 min); SIGNOFF PASS
      - 55.5% after routing (52.5% placed)
      - clean-1.rst
+   * - clean-2
+     - ``make signoff`` from a clean checkout, resumed once after an ECO change; whole sign-off run and own checks; ``make release``
+     - +0.153 ns (extracted, every mode and corner)
+     - 0
+     - +0.023 ns (every mode and corner); -0.020 ns in shift before the ECO change
+     - 0
+     - router 0, LVS clean, DRC clean in every part (extra0 78 min, extra4 32 min); SIGNOFF PASS
+     - 55.3% after routing (52.5% placed)
+     - clean-2.rst

@@ -16,95 +16,78 @@ the logic in the channel.
 
 ## Targets and results
 
-The final layout is run clean-1: the flow of this repository rebuilt by `make signoff` from a
-clean checkout with an empty build folder, through synthesis, placement with the spare cells,
-the clock tree, routing, the scripted ECO on the routed database, the seal ring and fill, and
-one whole `signoff run` with every check, decks included. The first attempt, on commit b541078,
-stopped in the ECO on an overlap that commit 6cd5650 fixed; make went on from the routed
-database, and sign-off ran on the files of commit b0f2cab, which adds the BIST fault bench and
-the far-off ADC clock runs (runs/clean-1.rst tells it step by step). The layout holds the frozen
-RTL. The RTL changed once after the run, in commit 73f80ee (see the open items), so this
-commit's RTL has no layout yet. Every row names the run or check that made the figure;
-runs/runs.rst lists the runs, and runs/signoff.csv holds the figures that this run recorded.
+The final layout is run clean-2, the layout of release 1.0: the flow of this repository rebuilt
+by `make signoff` from a clean checkout with an empty build folder, through synthesis, placement
+with the spare cells, the clock tree, routing, the scripted ECO on the routed database, the seal
+ring and fill, one whole `signoff run` with every check, decks included, and the own checks.
+The first attempt, on commit 2ab6844, failed sign-off's slack check on 11 hold paths of the SPI
+crossing in shift mode. Commit 1ab0afa made the ECO delay those inputs, and make went on from
+the routed database of the same checkout at commit b4c6866, which neither change touches
+(runs/clean-2.rst tells it step by step). Every row names the run or check that made the
+figure; runs/runs.rst lists the runs, and runs/signoff.csv holds the figures that this run
+recorded.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-1 |
-| Results per sweep | at least 72 | 72 | signoff bench, clean-1 |
-| BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, clean-1 |
-| Bench runs | all pass | 12 of 12 on the RTL and 6 more in two extra benches (BIST faults, far-off ADC clock); 24 of 24 gate-level runs on the synthesized and final netlists | signoff bench and gatesim, clean-1 |
-| BIST fault detection | the faulted macro's fail bit alone | 3 faults in each of the 7 macros caught on the RTL, the synthesized and the final netlist | signoff bench (extra bench), clean-1; `scripts/bist_fault_gls.sh` on both netlists |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw); 23 of 30 on the draw of `--seed 3` | signoff mutants, clean-1; seed 3 in a separate run of the mutant check on the same RTL |
-| Coverage, lines and branches | 90% each | 98.7% lines, 97.1% branches with the extra benches (98.6% and 97.0% from the main bench alone) | signoff coverage, clean-1 (in CI) |
-| Setup slack, every mode and corner | not negative | +0.113 ns (func and bist, slow corner, `res_valid` against `res_clk`) | signoff slack, clean-1 |
-| Hold slack, every mode and corner | not negative | +0.032 ns (shift, fast corner) | signoff slack, clean-1 |
-| Setup and hold with the metal fill | not negative | +0.069 ns setup (func and bist, slow), +0.057 ns hold (shift, fast), the fill extracted as grounded metal | own check, clean-1 |
-| Result window (res_data, res_valid against res_clk) | met | met at every corner, inside the two figures above | signoff slack, clean-1 |
-| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items; the output pads' 8 pF board load stands above their own Liberty limit, inside their delay tables, as the sign-off configuration records | signoff electrical, clean-1 |
-| Static IR drop | at most 3% | 0.76% (9.2 mV) at 87.0 mW | signoff ir and power, clean-1 |
-| Current density | technology LEF limits | worst 31.4% of the Metal1 limit (VSS) | own check on clean-1's IR run |
-| DRC | kit deck clean | clean: every part of the kit's deck, extra rules and density included, with no counted marker; the back-end part's 898 Pad.fR markers at the platform's bond pads are noted and not counted | signoff drc, clean-1 |
-| LVS | clean | clean, 27 of 27 items | signoff lvs, clean-1 |
-| Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, clean-1 |
-| Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, clean-1 |
-| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, clean-1 |
-| Core utilization | 52% on the placed design | 52.5% on the placed database (55.5% after routing) | own floorplan check, clean-1 |
-| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, clean-1 |
-| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 | own checks, clean-1 |
-| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +2.016 ns (`u_sweep1`) | own checks, clean-1 |
-| Spare cells | about 1% | 504 cells in 84 groups (inverter, buffer, NAND, NOR, mux, flop), inputs tied, fixed | flow, clean-1 |
-| Standard cells | about 31,000 | 38,413 (flat synthesis), 46,655 logic cells in the flow's synthesis, 59,124 placed after routing | unit counts below, signoff size and placement |
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-2 |
+| Results per sweep | at least 72 | 72 | signoff bench, clean-2 |
+| BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, clean-2 |
+| Bench runs | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on the synthesized and final netlists. The 8 runs of the two extra benches (BIST faults, far-off ADC clock, double trigger) count in coverage and mutants, and `trig_double` and `ppm_overrun_sustained` also pass in CI | signoff bench and gatesim, clean-2; CI |
+| BIST fault detection | the faulted macro's fail bit alone | 3 faults in each of the 7 macros caught on the RTL, the synthesized and the final netlist | signoff bench (extra bench), clean-2; `scripts/bist_fault_gls.sh` on both netlists |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw, 27 and 18 from the main bench alone); 24 of 30 on the draw of `--seed 3` | signoff mutants, clean-2; seed 3 in a separate run of the mutant check on the same RTL |
+| Coverage, lines and branches | 90% each | 98.7% lines, 97.1% branches with the extra benches (98.6% and 97.0% from the main bench alone) | signoff coverage, clean-2 (in CI) |
+| Setup slack, every mode and corner | not negative | +0.153 ns (func and bist, slow corner, `res_valid` against `res_clk`) | signoff slack, clean-2 |
+| Hold slack, every mode and corner | not negative | +0.023 ns (every mode, fast corner, `u_result_ram` read data into the result FIFO) | signoff slack, clean-2 |
+| Setup and hold with the metal fill | not negative | all met; setup +0.088 ns (func and bist, slow), hold +0.042 ns (every mode, fast), the fill extracted as grounded metal | own check, clean-2 |
+| Result window (res_data, res_valid against res_clk) | met | +0.153 ns setup, +0.216 ns hold, both at the slow corner | signoff slack, clean-2 |
+| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items; the output pads' 8 pF board load stands above their own Liberty limit, inside their delay tables, as the sign-off configuration records | signoff electrical, clean-2 |
+| Static IR drop | at most 3% | 0.76% (9.1 mV) at 86.3 mW | signoff ir and power, clean-2 |
+| Current density | technology LEF limits | worst 36.4% of the Metal1 limit (VSS) | own check on clean-2's IR run |
+| DRC | kit deck clean | clean: every part of the kit's deck, extra rules and density included, with no counted marker; the back-end part's 898 Pad.fR markers at the platform's bond pads are noted and not counted | signoff drc, clean-2 |
+| LVS | clean | clean, 27 of 27 items | signoff lvs, clean-2 |
+| Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, clean-2 |
+| Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, clean-2 |
+| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, clean-2 |
+| Core utilization | 52% on the placed design | 52.5% on the placed database (55.3% after routing) | own floorplan check, clean-2 |
+| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, clean-2 |
+| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 | own checks, clean-2 |
+| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.972 ns (`u_sweep1`) | own checks, clean-2 |
+| Spare cells | about 1% | 504 cells in 84 groups (inverter, buffer, NAND, NOR, mux, flop), inputs tied, fixed | flow, clean-2 |
+| Standard cells | about 31,000 | 38,413 (flat synthesis), 46,802 logic cells in the flow's synthesis, 59,094 placed after routing | unit counts below, signoff size and placement |
 
-The kit's DRC deck ran on the sealed and filled GDS of run clean-1 in its ten parts and finished
-in every one: no counted marker. The back-end part finds only the recommended rule Pad.fR, a
-7 um metal exit from the pad opening, 898 times at the platform's `bondpad_70x70` on all 64
-pads, which sign-off's help says it notes and does not count. The extra-rule parts that had not
-finished after 80 minutes in run fill-2 took 73 minutes (extra0) and 26 minutes (extra4). Run
-drc-1 found the cause: every filler carries Activ ties, and the rows were filled with 440,000
-one- and two-site fillers, half of the die's contacts, which the latch-up rules grow into one at
-a time. The flow now fills with the kit's four- and eight-site fillers first (140,801 fillers in
-clean-1). The metal fill was not the cause: those parts do not read it.
+The kit's DRC deck ran on the sealed and filled GDS of run clean-2 in its ten parts and finished
+in every one with no counted marker. The back-end part finds only the recommended rule Pad.fR,
+a 7 um metal exit from the pad opening, 898 times at the platform's `bondpad_70x70` on all 64
+pads, which sign-off's help says it notes and does not count. The longest parts were extra0
+(78 minutes) and extra4 (32 minutes), on a machine shared with a CI run for half an hour. Run
+drc-1 found why they had not ended in run fill-2: every filler carries Activ ties, and the rows
+were filled with 440,000 one- and two-site fillers, which the latch-up rules grow into one at a
+time. The flow fills with the kit's four- and eight-site fillers first (141,102 fillers in
+clean-2).
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the full RTL of
-every unit at full size; the self-checking bench with its BIST fault runs and far-off ADC clock
-runs; the constraints for the `func`, `shift` and `bist` modes; the whole flow from synthesis
-through scan, the read-data capture registers placed beside their SRAM pins, the spare cells,
-the clock trees with the `res_clk` branch, routing with the SRAM input slews repaired at the
-slow corner's capacitance, antenna repair, the wide fillers, the scripted ECO, the GDS, the seal
-ring, the metal fill and the hand-off views with the pad list and the scan chain description;
-the integration guide (doc/integration.rst).
+every unit at full size; the self-checking bench with its BIST fault runs, far-off ADC clock
+runs and double-trigger run; the constraints for the `func`, `shift` and `bist` modes; the
+whole flow from synthesis through scan, the read-data capture registers placed beside their
+SRAM pins, the spare cells, the clock trees with the `res_clk` branch, routing with the SRAM
+input slews repaired at the slow corner's capacitance, antenna repair, the wide fillers, the
+scripted ECO, the GDS, the seal ring, the metal fill and the hand-off views with the pad list
+and the scan chain description; the integration guide (doc/integration.rst).
 
-Run clean-1 gave SIGNOFF PASS from a clean checkout, with every check passed, decks included.
-The design is not yet signed off in the full sense, one run with SIGNOFF PASS and every own
-script passing, for three reasons that runs/clean-1.rst tells:
-- The make was resumed once, from the routed database, after an ECO fault that commit 6cd5650
-  fixed.
-- The own checks that `make signoff` runs after sign-off passed 7 of 8 in that run. The fill
-  timing check failed without timing anything, because of an error in its make rule, fixed in
-  commits 9380af5 and 450cd81. Run by hand on the same layout it passed, with every mode met
-  (setup +0.069 ns, hold +0.057 ns).
-- The RTL changed after the run (the FIFO fix below), so this commit's RTL has no layout.
+Run clean-2 gave SIGNOFF PASS with every check passed, decks included, and the eight own
+checks that `make signoff` runs after it passed on the same layout in the same make. The release
+run, `make release` (sign-off's release bars, with nothing allowed open), gave SIGNOFF PASS with 30 checks passed, the lock and
+the record among them, on that
+layout in a checkout with the locked limits beside it. One qualification stands, which
+runs/clean-2.rst tells: the make of run clean-2 was resumed once. Its first sign-off run failed
+11 hold paths of the SPI crossing in shift mode at the fast corner, commit 1ab0afa changed the
+ECO, and make went on from the routed database of the same clean checkout, which comes before
+the ECO and which the change does not rebuild. No uninterrupted `make signoff` of commit
+b4c6866 has run yet.
 
-Open:
-- The RTL changed after run clean-1, so the fix below has no layout, timing or sign-off run
-  yet. The input FIFO's overflow flag stayed set until an ADC-side or chip reset, and sweep
-  control drops a sweep only when the flag rises. With `adc_dco` more than about 500 ppm fast,
-  outside the operating range, only the first overflow after a reset dropped its sweep, and later
-  overflows sent damaged results without the FIFO flag. The bench run `ppm_overrun_sustained`
-  (+2,000 ppm) found it: 1 of 3 due sweeps dropped and 2 damaged frames sent. Commit 73f80ee
-  clears the flag when the FIFO writes the next sweep's first word, and the run now drops all
-  three sweeps and sends no damaged frame. It is the only RTL change after freeze, with the
-  failing run as its reason. On the fixed RTL the bench, coverage (98.7% of lines, 97.1% of
-  branches) and mutant checks pass (27 of 30, 19 of 20 in control), in a run of those checks
-  alone.
-
-Also open, without a failing check:
-- Release 1.0 has not been cut. It needs a `make signoff` from a clean checkout of the release
-  commit, with the FIFO fix, that ends in SIGNOFF PASS, and `signoff run --release` with
-  nothing open. The integration notes (doc/integration.rst), the pad list and the scan chain
-  description are in place for it.
+The misses and open items that remain have no failing sign-off check:
 - The design is 38,413 cells against the estimate of 31,000. The map builder is 13,200 cells
   against 5,300, mostly its seven lambda dividers and the wide anchor arithmetic. The locked
   ceiling is 62,000 cells, twice the estimate.
@@ -153,21 +136,24 @@ Also open, without a failing check:
     simulated) differs only when the last sample comes five cycles or more after the one
     before. The window takes a sample every other cycle, and the sweep buffer's round robin
     delays its word by two cycles at most.
+  - `wen_q` of the result RAM's BIST collar stuck at 1 (default draw in control) is caught only
+    by the BIST fault bench, so it survives at a release, where the main bench alone counts
+    (18 of 20 there). Why the main bench's BIST runs miss it has not been worked out.
   - `cmd_valid_q` of the BIST controller stuck at 0, a survivor of this draw on an earlier RTL,
     is now caught by the BIST fault bench, since extra benches count in the mutant check.
 - Lane evaluation takes 61 cycles against the planned 45; the worst latency still has about
   1,150 cycles of margin.
 
 Weaknesses found along the way:
-- The ECO still buffered 15 SRAM inputs whose slew reached 0.55 ns on the routed wires at the
-  slow corner's capacitance, against the 0.595 ns limit, after the flow's own repair had left one
-  over the limit on the global routes (run grt-3). They sit on nets whose driver has no larger
+- The ECO still buffered 11 SRAM inputs whose slew reached 0.55 ns on the routed wires at the
+  slow corner's capacitance, against the 0.595 ns limit, in run clean-2 (15 in clean-1), after
+  the flow's own repair had left one over the limit on the global routes (run grt-3). They sit on nets whose driver has no larger
   size or that detailed routing lengthened.
 - The metal fill is floating metal in the GDS alone, and sign-off extracts the wires from the
   database. The own fill timing check bounds its effect by extracting the fill as grounded
-  metal: the worst setup path lost 44 ps in run clean-1 (56 ps in run fill-2).
+  metal: the worst setup path lost 65 ps in run clean-2 (44 ps in run clean-1).
 - The metal fill raises global density near the kit's maximum of 60% (Metal4 55.0% and Metal5
-  54.0% in run clean-1).
+  54.0% in run clean-1, not measured again on clean-2).
 - The flow's own final report shows the pad-driven nets and one register's net over the fanout
   limit, because antenna repair hangs diodes on them. Sign-off counts diodes as capacitance and
   not as fanout.
@@ -186,8 +172,9 @@ Weaknesses found along the way:
   patterns come with the hand-off.
 - The kit's TM2.bR deck did not flag two wide TopMetal2 lines 3 um apart over 100 um, which the
   own check does; the ring's TopMetal2 lines stand exactly 5.00 um apart on two sides.
-- The four SRAM wrappers repeat about 85 lines each. The main bench's run time is 35 to 42 s,
-  near the 40 s bar, on a loaded machine; sign-off prints a note above it.
+- The four SRAM wrappers repeat about 85 lines each. The main bench's runs took 53 s in run
+  clean-2 on a loaded machine, over the 40 s bar that sign-off notes because it slows gatesim
+  and mutants.
 
 ## RTL freeze
 
@@ -219,25 +206,24 @@ section derives it, and the locked limits now hold the die area:
 
 The `signoff` command judges most of the design. These scripts cover what it does not measure.
 Each is run on a bad input in CI to show that it fails there, and `make signoff` runs them on
-the final layout (`scripts/final_checks.sh`). The results below are those of run clean-1, where
-seven passed in the run and the fill timing check passed in a second, hand-started run after its
-make rule was mended.
+the final layout (`scripts/final_checks.sh`). The results below are those of run clean-2, where
+all eight passed in the make that built the layout.
 
-| Script | Checks | Run clean-1 |
+| Script | Checks | Run clean-2 |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization (on the placed database), macro keep-outs, orientation and pin edges, pad order and supply pairs, capture registers, the `res_clk` driver, TopMetal2 spacing, scan chains, routing layers | all items pass; 52.5% placed, 55.5% routed; 7 of 7 macros with bare capture registers |
+| `scripts/check_floorplan.py` | utilization (on the placed database), macro keep-outs, orientation and pin edges, pad order and supply pairs, capture registers, the `res_clk` driver, TopMetal2 spacing, scan chains, routing layers | all items pass; 52.5% placed, 55.3% routed; 7 of 7 macros with bare capture registers |
 | `scripts/scan_shift_sim.py` | a shift through every chain of the final netlist | 8 chains of 991 to 992 flops shift their content and length |
-| `scripts/scan_chains.py` | the chains traced in the final netlist against the stitching list and the shift simulation, written as the tester's chain description | 8 chains of 991 to 992 flops, 32 falling-edge flops at the heads of chains 2 and 3 |
+| `scripts/scan_chains.py` | the chains traced in the final netlist against the stitching list and the shift simulation, written as the tester's chain description | 8 chains of 991 to 992 flops, 32 falling-edge flops at the head of chain 3 |
 | `scripts/reset_xcheck.py` | a four-state Icarus simulation: no control output is unknown after reset | all items pass |
 | `scripts/tm2_spacing.py` | TopMetal2 spacing of wide lines (the kit's TM2.bR) in the streamed layout | no pair under 5 um; the nearest is 5.00 um |
-| `scripts/macro_read_paths.py` | each macro's read path into its bare capture register, with extracted parasitics | 7 of 7 bare; worst read slack +2.016 ns (`u_sweep1`) |
-| `scripts/current_density.py` | DC current density against the technology LEF, from the sign-off IR run's current files | worst 31.4% of the Metal1 limit (VSS) |
-| `scripts/fill_timing_check.py` | setup and hold of every mode with the hand-off fill extracted as grounded metal (`make fill-timing`) | all met; setup +0.069 ns, hold +0.057 ns |
+| `scripts/macro_read_paths.py` | each macro's read path into its bare capture register, with extracted parasitics | 7 of 7 bare; worst read slack +1.972 ns (`u_sweep1`) |
+| `scripts/current_density.py` | DC current density against the technology LEF, from the sign-off IR run's current files | worst 36.4% of the Metal1 limit (VSS) |
+| `scripts/fill_timing_check.py` | setup and hold of every mode with the hand-off fill extracted as grounded metal (`make fill-timing`) | all met; setup +0.088 ns, hold +0.042 ns |
 
 Two more scripts run outside `final_checks.sh`. `scripts/pad_list.py` writes the pad list in
 `make handoff` and stops on a pad order that differs from the interface document, and
 `scripts/bist_fault_gls.sh` runs the BIST fault bench on a gate netlist (8 of 8 runs passed on
-clean-1's final netlist).
+clean-2's final netlist).
 
 Antenna diodes beside a capture register count as no load in the capture-register items, since
 they are no logic. The SDC sets no clock-pin slew limit, so no own clock-slew check is run;
@@ -247,16 +233,32 @@ wrapper, which the `bist` run exercises, because the bench may not look inside t
 
 ## Release 1.0
 
-Release 1.0 is not cut yet. It is to contain the RTL of this commit, with the input FIFO fix,
-the layout that `make signoff` builds from it, the hand-off set of `make handoff` (GDS with seal
-ring and fill, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pad list, scan chain
-description) and doc/integration.rst. What has been run toward it: the whole sign-off run of
-clean-1, SIGNOFF PASS on the RTL before the fix, and on the fixed RTL the bench, coverage,
-mutant and CI checks. What is left: one `make signoff` from a clean checkout of the release
-commit that ends in SIGNOFF PASS with every own script passing in the same run, then
-`signoff run signoff/alcove_fpe.toml --release`, which must pass with nothing open; neither has
-been run on the fixed RTL, and `--release` has not been run at all. The README's figures will
-then come from that run.
+Release 1.0 is the design of commit b4c6866 as run clean-2 built it, with the records and
+documents of the commit that first states it here. It contains the RTL with the two fixes after
+freeze, the layout that `make signoff` builds from a clean checkout, the hand-off set of
+`make handoff` (GDS with seal ring and fill, LEF, Liberty per corner, netlist, SPEF, SDC per
+mode, pad list, scan chain description) and doc/integration.rst. None of the built views is
+committed. `make` rebuilds them.
+
+What was run to sign it off:
+- Run clean-2, `make signoff` from a clean clone with an empty build folder. Its first sign-off
+  run failed hold on the SPI crossing in shift mode. The ECO was mended (commit 1ab0afa), and
+  make went on from the same checkout's routed database at commit b4c6866. The whole sign-off
+  run then gave SIGNOFF PASS with 28 checks passed, and the own checks passed, 8 of 8, in the same make.
+- `make release`, which is `signoff run signoff/alcove_fpe.toml --release`, on clean-2's build
+  in a checkout with the locked limits beside it: SIGNOFF PASS, 30 checks passed
+  (lock and record included), nothing open, 49 minutes. Over 10,000 cells the
+  release run leaves the kit's extra DRC rules out, which run clean-2 ran in full.
+- The BIST fault bench on clean-2's final netlist with `scripts/bist_fault_gls.sh`, 8 of 8
+  runs passed.
+- CI on a fresh clone of commit 23fbc30 with an empty HOME, 14 of 14 steps passed in 31
+  minutes on a machine busy with the sign-off run. The commits after it change records and
+  documents only.
+
+What is left open or unchecked is in the lists above. The main points are that the make of
+run clean-2 was resumed once, from its own routed database, after an ECO change, so no single
+uninterrupted `make signoff` of commit b4c6866 has run yet, and that the scan capture cycle is
+not timed and no test patterns come with the hand-off.
 
 ## Cell count per unit
 
@@ -291,8 +293,10 @@ on the synthesized netlist among them), the flow through placement with its chec
 crossings check on the placed database, and the floorplan checks. It ends with a line that
 counts passed and failed steps. `make signoff` rebuilds everything from a clean checkout, runs
 `signoff run signoff/alcove_fpe.toml` with every check and then the own checks on the final
-layout. It took about three hours in run clean-1: 46 minutes of flow to the routed database,
-15 of ECO, 10 of hand-off and 97 of sign-off, most of it the kit's DRC deck.
+layout. It took about three and a half hours in run clean-2: 53 minutes of flow to the routed
+database, 21 of ECO, 13 of hand-off, 103 of sign-off, most of it the kit's DRC deck, and 15
+of own checks. `make release` runs the sign-off command's release bars on the layout that
+`make signoff` built, in `build/signoff-release`.
 
 | Command | What it does |
 |---|---|
@@ -303,6 +307,7 @@ layout. It took about three hours in run clean-1: 46 minutes of flow to the rout
 | `make fill-timing` | setup and hold of every mode with the hand-off fill extracted as grounded metal |
 | `make signoff` | all of the above, the whole sign-off run and the own checks on the final layout |
 | `make final-checks` | the own checks on the final layout alone |
+| `make release` | `signoff run --release` on the layout that `make signoff` built |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make layout-image`, `make layout-image-final` | the small pictures of the placed and the final design |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
