@@ -9,8 +9,11 @@ registers and the spare flops. This guide is for you if you place the chip on a 
 registers and frames are specified in the interface document, and the inner workings in the
 specification.
 
-Every figure below names the run that made it. Run clean-2 is the final layout of release 1.0:
-the routed design after the timing ECO, with seal ring and fill, rebuilt from a clean checkout.
+Every figure below names the run that made it. Run clean-3 is the final layout of release 1.0:
+the routed design after the timing ECO, with seal ring and fill, rebuilt from a clean checkout
+by one ``make signoff`` without a stop. It repeats the layout of run clean-2 exactly, with the
+same figures in every sign-off and own check, so a figure that names clean-2 below holds for
+clean-3, run times aside.
 Its RTL is the frozen RTL with the two fixes that came after freeze, the input FIFO's overflow
 flag and the tail word of a segment cut at the sweep end.
 
@@ -415,8 +418,9 @@ chains drives their enables.
 Limitations and open items
 --------------------------
 
-Run clean-2 gave SIGNOFF PASS, and its make was resumed once after an ECO change, as the README
-says. The table lists what is open or left out, with the run that gave each figure.
+Run clean-3 gave SIGNOFF PASS in one uninterrupted ``make signoff``, as did run clean-2, whose
+make was resumed once after an ECO change. The table lists what is open or left out, with the
+run that gave each figure.
 
 .. list-table::
    :header-rows: 1

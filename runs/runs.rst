@@ -188,3 +188,12 @@ placement parasitics.
      - router 0, LVS clean, DRC clean in every part (extra0 78 min, extra4 32 min); SIGNOFF PASS
      - 55.3% after routing (52.5% placed)
      - clean-2.rst
+   * - clean-3
+     - ``make signoff`` of commit 0240621 from a fresh clone, from end to end without a stop; whole sign-off run and own checks; ``make release`` cut off by a machine shutdown
+     - +0.153 ns (extracted, every mode and corner)
+     - 0
+     - +0.023 ns (every mode and corner)
+     - 0
+     - router 0, LVS clean, DRC clean in every part (extra0 82 min, extra4 31 min); SIGNOFF PASS
+     - 55.3% after routing (52.5% placed)
+     - clean-3.rst

@@ -16,54 +16,53 @@ the logic in the channel.
 
 ## Targets and results
 
-The final layout is run clean-2, the layout of release 1.0: the flow of this repository rebuilt
-by `make signoff` from a clean checkout with an empty build folder, through synthesis, placement
-with the spare cells, the clock tree, routing, the scripted ECO on the routed database, the seal
-ring and fill, one whole `signoff run` with every check, decks included, and the own checks.
-The first attempt, on commit 2ab6844, failed sign-off's slack check on 11 hold paths of the SPI
-crossing in shift mode. Commit 1ab0afa made the ECO delay those inputs, and make went on from
-the routed database of the same checkout at commit b4c6866, which neither change touches
-(runs/clean-2.rst tells it step by step). Every row names the run or check that made the
-figure; runs/runs.rst lists the runs, and runs/signoff.csv holds the figures that this run
-recorded.
+The final layout is run clean-3, the layout of release 1.0: `make signoff` of commit 0240621
+in a fresh clone with an empty build folder, run once from end to end with nothing stopped,
+resumed or changed (3 hours 27 minutes, exit 0). It rebuilt the flow of this repository through
+synthesis, placement with the spare cells, the clock tree, routing, the scripted ECO on the
+routed database, the seal ring and fill, one whole `signoff run` with every check, decks
+included, and the own checks. Its design and scripts are those of run clean-2 (commit b4c6866),
+and every figure that it recorded equals clean-2's (runs/clean-3.rst). Every row names the run
+or check that made the figure; runs/runs.rst lists the runs, and runs/signoff.csv holds the
+figures that this run recorded.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-2 |
-| Results per sweep | at least 72 | 72 | signoff bench, clean-2 |
-| BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, clean-2 |
-| Bench runs | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on the synthesized and final netlists. The 8 runs of the two extra benches (BIST faults, far-off ADC clock, double trigger) count in coverage and mutants, and `trig_double` and `ppm_overrun_sustained` also pass in CI | signoff bench and gatesim, clean-2; CI |
-| BIST fault detection | the faulted macro's fail bit alone | 3 faults in each of the 7 macros caught on the RTL, the synthesized and the final netlist | signoff bench (extra bench), clean-2; `scripts/bist_fault_gls.sh` on both netlists |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw, 27 and 18 from the main bench alone); 24 of 30 on the draw of `--seed 3` | signoff mutants, clean-2; seed 3 in a separate run of the mutant check on the same RTL |
-| Coverage, lines and branches | 90% each | 98.7% lines, 97.1% branches with the extra benches (98.6% and 97.0% from the main bench alone) | signoff coverage, clean-2 (in CI) |
-| Setup slack, every mode and corner | not negative | +0.153 ns (func and bist, slow corner, `res_valid` against `res_clk`) | signoff slack, clean-2 |
-| Hold slack, every mode and corner | not negative | +0.023 ns (every mode, fast corner, `u_result_ram` read data into the result FIFO) | signoff slack, clean-2 |
-| Setup and hold with the metal fill | not negative | all met; setup +0.088 ns (func and bist, slow), hold +0.042 ns (every mode, fast), the fill extracted as grounded metal | own check, clean-2 |
-| Result window (res_data, res_valid against res_clk) | met | +0.153 ns setup, +0.216 ns hold, both at the slow corner | signoff slack, clean-2 |
-| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items; the output pads' 8 pF board load stands above their own Liberty limit, inside their delay tables, as the sign-off configuration records | signoff electrical, clean-2 |
-| Static IR drop | at most 3% | 0.76% (9.1 mV) at 86.3 mW | signoff ir and power, clean-2 |
-| Current density | technology LEF limits | worst 36.4% of the Metal1 limit (VSS) | own check on clean-2's IR run |
-| DRC | kit deck clean | clean: every part of the kit's deck, extra rules and density included, with no counted marker; the back-end part's 898 Pad.fR markers at the platform's bond pads are noted and not counted | signoff drc, clean-2 |
-| LVS | clean | clean, 27 of 27 items | signoff lvs, clean-2 |
-| Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, clean-2 |
-| Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, clean-2 |
-| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, clean-2 |
-| Core utilization | 52% on the placed design | 52.5% on the placed database (55.3% after routing) | own floorplan check, clean-2 |
-| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, clean-2 |
-| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 | own checks, clean-2 |
-| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.972 ns (`u_sweep1`) | own checks, clean-2 |
-| Spare cells | about 1% | 504 cells in 84 groups (inverter, buffer, NAND, NOR, mux, flop), inputs tied, fixed | flow, clean-2 |
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-3 |
+| Results per sweep | at least 72 | 72 | signoff bench, clean-3 |
+| BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, clean-3 |
+| Bench runs | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on the synthesized and final netlists. The 8 runs of the two extra benches (BIST faults, far-off ADC clock, double trigger) count in coverage and mutants, and `trig_double` and `ppm_overrun_sustained` also pass in CI | signoff bench and gatesim, clean-3; CI |
+| BIST fault detection | the faulted macro's fail bit alone | 3 faults in each of the 7 macros caught on the RTL, the synthesized and the final netlist | signoff bench (extra bench), clean-3; `scripts/bist_fault_gls.sh` on both netlists |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw, 27 and 18 from the main bench alone); 24 of 30 on the draw of `--seed 3` | signoff mutants, clean-3; seed 3 in a separate run of the mutant check on the same RTL |
+| Coverage, lines and branches | 90% each | 98.7% lines, 97.1% branches with the extra benches (98.6% and 97.0% from the main bench alone) | signoff coverage, clean-3 (in CI) |
+| Setup slack, every mode and corner | not negative | +0.153 ns (func and bist, slow corner, `res_valid` against `res_clk`) | signoff slack, clean-3 |
+| Hold slack, every mode and corner | not negative | +0.023 ns (every mode, fast corner, `u_result_ram` read data into the result FIFO) | signoff slack, clean-3 |
+| Setup and hold with the metal fill | not negative | all met; setup +0.088 ns (func and bist, slow), hold +0.042 ns (every mode, fast), the fill extracted as grounded metal | own check, clean-3 |
+| Result window (res_data, res_valid against res_clk) | met | +0.153 ns setup, +0.216 ns hold, both at the slow corner | signoff slack, clean-3 |
+| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items; the output pads' 8 pF board load stands above their own Liberty limit, inside their delay tables, as the sign-off configuration records | signoff electrical, clean-3 |
+| Static IR drop | at most 3% | 0.76% (9.1 mV) at 86.3 mW | signoff ir and power, clean-3 |
+| Current density | technology LEF limits | worst 36.4% of the Metal1 limit (VSS) | own check on clean-3's IR run |
+| DRC | kit deck clean | clean: every part of the kit's deck, extra rules and density included, with no counted marker; the back-end part's 898 Pad.fR markers at the platform's bond pads are noted and not counted | signoff drc, clean-3 |
+| LVS | clean | clean, 27 of 27 items | signoff lvs, clean-3 |
+| Equivalence and RTL match | proved | proved, functional mode | signoff equiv and rtl, clean-3 |
+| Clock crossings | every crossing listed and structured | 658 crossings, 12 of 12 items | signoff crossings, clean-3 |
+| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, clean-3 |
+| Core utilization | 52% on the placed design | 52.5% on the placed database (55.3% after routing) | own floorplan check, clean-3 |
+| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, clean-3 |
+| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 | own checks, clean-3 |
+| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.972 ns (`u_sweep1`) | own checks, clean-3 |
+| Spare cells | about 1% | 504 cells in 84 groups (inverter, buffer, NAND, NOR, mux, flop), inputs tied, fixed | flow, clean-3 |
 | Standard cells | about 31,000 | 38,413 (flat synthesis), 46,802 logic cells in the flow's synthesis, 59,094 placed after routing | unit counts below, signoff size and placement |
 
-The kit's DRC deck ran on the sealed and filled GDS of run clean-2 in its ten parts and finished
+The kit's DRC deck ran on the sealed and filled GDS of run clean-3 in its ten parts and finished
 in every one with no counted marker. The back-end part finds only the recommended rule Pad.fR,
 a 7 um metal exit from the pad opening, 898 times at the platform's `bondpad_70x70` on all 64
 pads, which sign-off's help says it notes and does not count. The longest parts were extra0
-(78 minutes) and extra4 (32 minutes), on a machine shared with a CI run for half an hour. Run
+(82 minutes) and extra4 (31 minutes), on a machine shared with a CI run for half an hour. Run
 drc-1 found why they had not ended in run fill-2: every filler carries Activ ties, and the rows
 were filled with 440,000 one- and two-site fillers, which the latch-up rules grow into one at a
 time. The flow fills with the kit's four- and eight-site fillers first (141,102 fillers in
-clean-2).
+clean-3).
 
 ## What is closed and what is open
 
@@ -76,16 +75,15 @@ input slews repaired at the slow corner's capacitance, antenna repair, the wide 
 scripted ECO, the GDS, the seal ring, the metal fill and the hand-off views with the pad list
 and the scan chain description; the integration guide (doc/integration.rst).
 
-Run clean-2 gave SIGNOFF PASS with every check passed, decks included, and the eight own
-checks that `make signoff` runs after it passed on the same layout in the same make. The release
-run, `make release` (sign-off's release bars, with nothing allowed open), gave SIGNOFF PASS with 30 checks passed, the lock and
-the record among them, on that
-layout in a checkout with the locked limits beside it. One qualification stands, which
-runs/clean-2.rst tells: the make of run clean-2 was resumed once. Its first sign-off run failed
-11 hold paths of the SPI crossing in shift mode at the fast corner, commit 1ab0afa changed the
-ECO, and make went on from the routed database of the same clean checkout, which comes before
-the ECO and which the change does not rebuild. No uninterrupted `make signoff` of commit
-b4c6866 has run yet.
+Run clean-3 gave SIGNOFF PASS with every check passed, decks included, and the eight own
+checks that `make signoff` runs after it passed on the same layout in the same make. The
+release run, `make release` (sign-off's release bars, with nothing allowed open), gave SIGNOFF
+PASS with 30 checks passed, the lock and the record among them, on clean-2's build of the same
+layout in a checkout with the locked limits beside it. The same release run on clean-3's build
+was cut off in its LVS and DRC checks when the machine was shut down. Run clean-2 had built the
+same layout before in two parts: its first sign-off run failed 11 hold paths of the SPI crossing
+in shift mode at the fast corner, commit 1ab0afa changed the ECO, and make went on from the
+routed database of the same checkout (runs/clean-2.rst).
 
 The misses and open items that remain have no failing sign-off check:
 - The design is 38,413 cells against the estimate of 31,000. The map builder is 13,200 cells
@@ -146,14 +144,14 @@ The misses and open items that remain have no failing sign-off check:
 
 Weaknesses found along the way:
 - The ECO still buffered 11 SRAM inputs whose slew reached 0.55 ns on the routed wires at the
-  slow corner's capacitance, against the 0.595 ns limit, in run clean-2 (15 in clean-1), after
+  slow corner's capacitance, against the 0.595 ns limit, in runs clean-2 and clean-3 (15 in clean-1), after
   the flow's own repair had left one over the limit on the global routes (run grt-3). They sit on nets whose driver has no larger
   size or that detailed routing lengthened.
 - The metal fill is floating metal in the GDS alone, and sign-off extracts the wires from the
   database. The own fill timing check bounds its effect by extracting the fill as grounded
-  metal: the worst setup path lost 65 ps in run clean-2 (44 ps in run clean-1).
+  metal: the worst setup path lost 65 ps in runs clean-2 and clean-3 (44 ps in run clean-1).
 - The metal fill raises global density near the kit's maximum of 60% (Metal4 55.0% and Metal5
-  54.0% in run clean-1, not measured again on clean-2).
+  54.0% in run clean-1, not measured again on clean-2 or clean-3).
 - The flow's own final report shows the pad-driven nets and one register's net over the fanout
   limit, because antenna repair hangs diodes on them. Sign-off counts diodes as capacitance and
   not as fanout.
@@ -172,15 +170,25 @@ Weaknesses found along the way:
   patterns come with the hand-off.
 - The kit's TM2.bR deck did not flag two wide TopMetal2 lines 3 um apart over 100 um, which the
   own check does; the ring's TopMetal2 lines stand exactly 5.00 um apart on two sides.
-- The four SRAM wrappers repeat about 85 lines each. The main bench's runs took 53 s in run
-  clean-2 on a loaded machine, over the 40 s bar that sign-off notes because it slows gatesim
-  and mutants.
+- The main bench was not written for a random start of the RTL, and sign-off runs it on the RTL
+  from zeros. Built as `tests/bench/run.sh` builds it and run with Verilator's
+  `+verilator+rand+reset+2` on seeds 1 to 5, all 12 runs passed on seeds 3 and 4. On seeds 1
+  and 2 every run stopped at 5 ns on the idle-edge assertion of an SRAM wrapper (`u_sweep0`,
+  `u_fringe0`), which compares its histories before any reset has acted. On seed 5 the `spi` and `bist` runs failed
+  on their first SPI frame, because the SCLK-domain flops kept their random start: their resets
+  (`spi_cs_n` high and the synchronized chip reset) are held from time zero, and the RTL's
+  edge-triggered reset sees no edge until one of them falls. In the chip both reset as levels.
+  Sign-off's gate-level runs from all ones and from three random starts (seeds 1 to 3) passed
+  on both netlists; seed 5 was not run on a netlist.
+- The four SRAM wrappers repeat about 85 lines each. The main bench's runs took 44.5 s in run
+  clean-3 (53 s in clean-2 on a loaded machine), over the 40 s bar that sign-off notes because
+  it slows gatesim and mutants.
 
 ## RTL freeze
 
 RTL freeze is declared. The frozen RTL is that of commit 61bf097, and run clean-1 was built
 from it. Two changes have come after freeze, each with a failing bench run as its reason, and
-run clean-2 holds both:
+runs clean-2 and clean-3 hold both:
 - Commit 73f80ee clears the input FIFO's overflow flag at each sweep's first word, so that
   every overflow beyond the operating range drops its sweep. Before it, only the first overflow
   after a reset dropped its sweep (bench run `ppm_overrun_sustained`, +2,000 ppm: 1 of 3 due
@@ -206,10 +214,10 @@ section derives it, and the locked limits now hold the die area:
 
 The `signoff` command judges most of the design. These scripts cover what it does not measure.
 Each is run on a bad input in CI to show that it fails there, and `make signoff` runs them on
-the final layout (`scripts/final_checks.sh`). The results below are those of run clean-2, where
+the final layout (`scripts/final_checks.sh`). The results below are those of run clean-3, where
 all eight passed in the make that built the layout.
 
-| Script | Checks | Run clean-2 |
+| Script | Checks | Run clean-3 |
 |---|---|---|
 | `scripts/check_floorplan.py` | utilization (on the placed database), macro keep-outs, orientation and pin edges, pad order and supply pairs, capture registers, the `res_clk` driver, TopMetal2 spacing, scan chains, routing layers | all items pass; 52.5% placed, 55.3% routed; 7 of 7 macros with bare capture registers |
 | `scripts/scan_shift_sim.py` | a shift through every chain of the final netlist | 8 chains of 991 to 992 flops shift their content and length |
@@ -223,7 +231,7 @@ all eight passed in the make that built the layout.
 Two more scripts run outside `final_checks.sh`. `scripts/pad_list.py` writes the pad list in
 `make handoff` and stops on a pad order that differs from the interface document, and
 `scripts/bist_fault_gls.sh` runs the BIST fault bench on a gate netlist (8 of 8 runs passed on
-clean-2's final netlist).
+clean-3's final netlist).
 
 Antenna diodes beside a capture register count as no load in the capture-register items, since
 they are no logic. The SDC sets no clock-pin slew limit, so no own clock-slew check is run;
@@ -233,32 +241,33 @@ wrapper, which the `bist` run exercises, because the bench may not look inside t
 
 ## Release 1.0
 
-Release 1.0 is the design of commit b4c6866 as run clean-2 built it, with the records and
-documents of the commit that first states it here. It contains the RTL with the two fixes after
+Release 1.0 is commit 0240621, whose design, flow and sign-off configuration are those of
+commit b4c6866, and run clean-3 is its layout. It contains the RTL with the two fixes after
 freeze, the layout that `make signoff` builds from a clean checkout, the hand-off set of
 `make handoff` (GDS with seal ring and fill, LEF, Liberty per corner, netlist, SPEF, SDC per
 mode, pad list, scan chain description) and doc/integration.rst. None of the built views is
-committed. `make` rebuilds them.
+committed. `make` rebuilds them. The commits after it add records, documents and tests, and
+change no design, flow or constraint file.
 
 What was run to sign it off:
-- Run clean-2, `make signoff` from a clean clone with an empty build folder. Its first sign-off
-  run failed hold on the SPI crossing in shift mode. The ECO was mended (commit 1ab0afa), and
-  make went on from the same checkout's routed database at commit b4c6866. The whole sign-off
-  run then gave SIGNOFF PASS with 28 checks passed, and the own checks passed, 8 of 8, in the same make.
+- Run clean-3, `make signoff` of commit 0240621 in a fresh clone with an empty build folder,
+  from synthesis to the last own check without a stop: SIGNOFF PASS with 28 checks passed,
+  the kit's extra DRC rules included, and the own checks 8 of 8, exit 0 after 3 hours 27
+  minutes.
 - `make release`, which is `signoff run signoff/alcove_fpe.toml --release`, on clean-2's build
-  in a checkout with the locked limits beside it: SIGNOFF PASS, 30 checks passed
-  (lock and record included), nothing open, 49 minutes. Over 10,000 cells the
-  release run leaves the kit's extra DRC rules out, which run clean-2 ran in full.
-- The BIST fault bench on clean-2's final netlist with `scripts/bist_fault_gls.sh`, 8 of 8
-  runs passed.
-- CI on a fresh clone of commit 23fbc30 with an empty HOME, 14 of 14 steps passed in 31
-  minutes on a machine busy with the sign-off run. The commits after it change records and
-  documents only.
+  (the same final DEF and netlist as clean-3's) in a checkout of commit d99ed5c with the locked
+  limits beside it: SIGNOFF PASS, 30 checks passed with the lock and the record among them,
+  nothing open, in 49 minutes. Over 10,000 cells the release run leaves the kit's extra DRC
+  rules out, which runs clean-2 and clean-3 ran in full. The same run on clean-3's build, in a
+  checkout of commit 0240621, had passed every check before LVS and DRC when the machine was
+  shut down, and its build and logs went with the machine.
+- The BIST fault bench on clean-3's final netlist with `scripts/bist_fault_gls.sh`: 8 of 8
+  runs passed (no fault, stuck cell, aliased words and bridge, each from all ones and from a
+  random start).
 
-What is left open or unchecked is in the lists above. The main points are that the make of
-run clean-2 was resumed once, from its own routed database, after an ECO change, so no single
-uninterrupted `make signoff` of commit b4c6866 has run yet, and that the scan capture cycle is
-not timed and no test patterns come with the hand-off.
+What is left open or unchecked is in the lists above. The main points are that the design is
+38,413 cells against the estimate of 31,000, that the mutant draw of `--seed 3` misses its bar,
+and that the scan capture cycle is not timed and no test patterns come with the hand-off.
 
 ## Cell count per unit
 
@@ -293,8 +302,8 @@ on the synthesized netlist among them), the flow through placement with its chec
 crossings check on the placed database, and the floorplan checks. It ends with a line that
 counts passed and failed steps. `make signoff` rebuilds everything from a clean checkout, runs
 `signoff run signoff/alcove_fpe.toml` with every check and then the own checks on the final
-layout. It took about three and a half hours in run clean-2: 53 minutes of flow to the routed
-database, 21 of ECO, 13 of hand-off, 103 of sign-off, most of it the kit's DRC deck, and 15
+layout. It took 3 hours 27 minutes in run clean-3: 58 minutes of flow to the routed
+database, 19 of ECO, 10 of hand-off, 105 of sign-off, most of it the kit's DRC deck, and 15
 of own checks. `make release` runs the sign-off command's release bars on the layout that
 `make signoff` built, in `build/signoff-release`.
 
