@@ -60,6 +60,12 @@ top = "bist_fault_tb"
 files = ["tb/bist_fault_site.sv", "tb/bist_fault_tb.sv"]
 plusargs = ["+test=bist_fault +fault=stuck +seed=1", "+test=bist_fault +fault=alias +seed=2", "+test=bist_fault +fault=bridge +seed=3"]
 
+# Two BIST runs with a stuck cell moved between them, reading BIST_RESULT while each runs
+[[extra_bench]]
+top = "bist_rerun_tb"
+files = ["tb/bist_fault_site.sv", "tests/bench/bist_rerun_tb.sv"]
+plusargs = ["+test=bist_rerun +seed=1"]
+
 # Scan is stitched after placement: compare the functional mode only
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
