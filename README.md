@@ -95,12 +95,19 @@ The misses and open items that remain have no failing sign-off check:
   of 30 caught and 19 of 20 in control. On the draw of `--seed 3` it fails with 24 of 30 and
   18 of 20, where the bar is 26 of 30. Both counts come from runs of the mutant check alone,
   which left the same survivors with and without `trig_double` added to the extra bench. The
-  draws of `--seed 1` (28 of 30, 17 of 20) and `--seed 2` (26 of 30, 19 of 20) pass on this RTL
-  in runs of the mutant check alone, before `trig_double` joined the extra bench. Their eleven
-  survivors have not been examined one by one. No passing run at the ports can catch any of the
-  twelve survivors below. The seven marked as simulated were also applied by hand to
-  a scratch copy of the RTL, and all 17 bench runs then sent the same result bus, byte for byte
-  and cycle for cycle.
+  draws of `--seed 1` and `--seed 2` pass on this RTL. In runs of the mutant check alone
+  (`signoff run signoff/alcove_fpe.toml -j 4 --only mutants --seed 1`, then `--seed 2`) with
+  `trig_double` and the extra bench `bist_rerun_tb` in the configuration, `--seed 1` catches
+  28 of 30 and 18 of 20, one more in control than without `bist_rerun_tb`, and `--seed 2`
+  catches 26 of 30 and 19 of 20, as before. Each of their ten survivors was examined. The new
+  bench catches the one that the ports show, and the other nine are in the list below. No run
+  at the ports that checks what the documents ask can catch any of the 21 survivors below. The
+  seven marked as simulated were also applied by hand to a scratch copy of the RTL, and all 17
+  bench runs then sent the same result bus, byte for byte and cycle for cycle. The nine of
+  seeds 1 and 2 were run instead in the mutant check's own mutated model of the RTL, chosen by
+  mutant number, through all 21 runs of the four benches. At every change of `res_data`,
+  `res_valid`, `spi_miso` and `irq` they matched the unmutated model in time and value, except
+  where their entry says otherwise.
   - `last_q` of the result merge stuck at 0 (default draw, simulated) gives lane 1 the first
     turn when both lanes offer a result in the same cycle. That changes only the order of the
     results within a frame, which the interface document's section on the result frame leaves
@@ -136,6 +143,42 @@ The misses and open items that remain have no failing sign-off check:
     simulated) differs only when the last sample comes five cycles or more after the one
     before. The window takes a sample every other cycle, and the sweep buffer's round robin
     delays its word by two cycles at most.
+  - `expect_odd_q` of the `u_map_lo` collar without its reset (seed 1) and `pre_rec`, the last
+    stage of the front end's slot ring, without its reset (seed 2) take the reset value of the
+    stage before them at the first `clk` edge of a reset. Every reset holds for two edges at
+    least, since `clk` runs and a two-flop synchronizer releases it.
+  - `A_BIST_REN` of `u_sweep1` raised on BIST writes as well (seed 1) makes the macro write
+    through, and the capture register loads each written word. The collar compares the register
+    only after a read, and the run ends with a read of every address.
+  - `enable_settle_q` of the `u_sweep1` collar stuck at 1 (seed 1 in control) and
+    `A_BIST_MEN` of `u_fringe0` held high in the clock gate's enable (seed 2 in control) add
+    macro clock edges while the macro is idle, and the first also drops the idle edge that
+    follows the rise of `A_BIST_EN`. The kit's model does nothing on an edge while `A_MEN` and
+    `A_BIST_MEN` are low. The wrapper's assertion on idle edges checks that edge, but it was not
+    run on these mutants.
+  - `found_q` of lane 0 never set by a probe (seed 1 in control) is redundant. When a probe
+    passes, the final read is of an interval whose crossing lies at or before the position, so
+    the final compare alone tells a position before the first crossing.
+  - Bit 16 of the timestamper's `diff_q` inverted at the register's output (seed 2) flips the
+    stored bit in every cycle without an etalon sample, because the register holds by loading
+    its own output. The EMA step reads it two cycles after the sample, after exactly one flip,
+    and the slot ring brings an etalon sample at most once in eight cycles.
+  - `wait_q` of the BIST controller counting down while idle and missing the start's load
+    (seed 2) makes the wait before the first operation last 1 to 8 cycles instead of 2,
+    depending on the cycle of the start. A run then ends one cycle earlier or up to six later,
+    inside the bound of 24,000 that the specification's section on modes, BIST and scan sets.
+    Only the `bist` run showed it, with `irq` one cycle later (20,497 cycles). A wait of one
+    cycle also drops the idle edge after the rise of `A_BIST_EN`, which the kit's model does not
+    need.
+  - `A_REN` of `u_fringe0` held high outside BIST (seed 2) loads the capture register in every
+    cycle, and the timestamper's writes then write through. The map builder takes fringe data
+    only in the cycle of its `rvalid`, two cycles after its own read. A write into the bank
+    being read comes one cycle after a read at the earliest, so its word reaches the capture
+    register after the read's word has been taken.
+  - `fail_q` of the BIST controller kept over a start (seed 1 in control) is caught by the
+    extra bench `bist_rerun_tb`. It moves a stuck cell from one macro to another between two
+    BIST runs and reads `BIST_RESULT` while each run is going, where the integration guide's
+    section on memory BIST has pass and fail read 0.
   - `wen_q` of the result RAM's BIST collar stuck at 1 (default draw in control) is caught only
     by the BIST fault bench, so it survives at a release, where the main bench alone counts
     (18 of 20 there). Why the main bench's BIST runs miss it has not been worked out.
