@@ -232,18 +232,18 @@ module bist_rerun_tb;
     repeat (20) @(posedge clk);
     expect_result(32'h0, "after reset");
 
-    // first run fails one macro
+    // fail one macro in the first run
     counting = 1;
     plant_stuck(first);
     start_bist("first run");
     finish_bist("first run");
     expect_result(result_word(first), "after the first run");
 
-    // the result outlives a cleared bist_done
+    // keep the result past a cleared bist_done
     clear_done();
     expect_result(result_word(first), "with bist_done cleared");
 
-    // second run with the fault moved
+    // move the fault for the second run
     plant_stuck(second);
     start_bist("second run");
     finish_bist("second run");
