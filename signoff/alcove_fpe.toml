@@ -63,7 +63,7 @@ plusargs = ["+test=bist_fault +fault=stuck +seed=1", "+test=bist_fault +fault=al
 # Two BIST runs with a stuck cell moved between them, reading BIST_RESULT while each runs
 [[extra_bench]]
 top = "bist_rerun_tb"
-files = ["tb/bist_fault_site.sv", "tests/bench/bist_rerun_tb.sv"]
+files = ["tb/bist_fault_site.sv", "tb/bist_rerun_tb.sv"]
 plusargs = ["+test=bist_rerun +seed=1"]
 
 # Scan is stitched after placement: compare the functional mode only
