@@ -31,7 +31,7 @@ figures that this run recorded.
 | Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-3 |
 | Results per sweep | at least 72 | 72 | signoff bench, clean-3 |
 | BIST cycles, all seven macros | at most 24,000 | 20,496 | signoff bench, clean-3 |
-| Bench runs | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on the synthesized and final netlists. The 8 runs of the two extra benches (BIST faults, far-off ADC clock, double trigger) count in coverage and mutants, and `trig_double` and `ppm_overrun_sustained` also pass in CI | signoff bench and gatesim, clean-3; CI |
+| Bench runs | all pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on the synthesized and final netlists. In clean-3 the 8 runs of the two extra benches (BIST faults, far-off ADC clock, double trigger) counted in coverage and mutants; the third extra bench, `bist_rerun_tb` (one run), came after release 1.0 and counts in CI's coverage and mutant checks. `trig_double` and `ppm_overrun_sustained` also pass in CI | signoff bench and gatesim, clean-3; CI |
 | BIST fault detection | the faulted macro's fail bit alone | 3 faults in each of the 7 macros caught on the RTL, the synthesized and the final netlist | signoff bench (extra bench), clean-3; `scripts/bist_fault_gls.sh` on both netlists |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw, 27 and 18 from the main bench alone); 24 of 30 on the draw of `--seed 3` | signoff mutants, clean-3; seed 3 in a separate run of the mutant check on the same RTL |
 | Coverage, lines and branches | 90% each | 98.7% lines, 97.1% branches with the extra benches (98.6% and 97.0% from the main bench alone) | signoff coverage, clean-3 (in CI) |
@@ -289,8 +289,8 @@ commit b4c6866, and run clean-3 is its layout. It contains the RTL with the two 
 freeze, the layout that `make signoff` builds from a clean checkout, the hand-off set of
 `make handoff` (GDS with seal ring and fill, LEF, Liberty per corner, netlist, SPEF, SDC per
 mode, pad list, scan chain description) and doc/integration.rst. None of the built views is
-committed. `make` rebuilds them. The commits after it add records, documents and tests, and
-change no design, flow or constraint file.
+committed. `make` rebuilds them. The commits after it add records, documents and tests, and change no design, flow or constraint file. The one
+change to the sign-off configuration adds the extra bench `bist_rerun_tb`.
 
 What was run to sign it off:
 - Run clean-3, `make signoff` of commit 0240621 in a fresh clone with an empty build folder,
