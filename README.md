@@ -179,7 +179,11 @@ The misses and open items that remain have no failing sign-off check:
     section on memory BIST has pass and fail read 0.
   - `wen_q` of the result RAM's BIST collar stuck at 1 (default draw in control) is caught only
     by the BIST fault bench, so it survives at a release, where the main bench alone counts
-    (18 of 20 there). Why the main bench's BIST runs miss it has not been worked out.
+    (18 of 20 there). Read from the collar's RTL, not simulated: with `wen_q` at 1 every
+    BIST read of that macro becomes a write of the word that the read expects, and the collar
+    never compares, since it compares only reads. A fault-free macro then ends with the same
+    contents and the same pass bit, so only a run with a faulted macro model, which the main
+    bench has not, can show it.
   - `cmd_valid_q` of the BIST controller stuck at 0, a survivor of this draw on an earlier RTL,
     is now caught by the BIST fault bench, since extra benches count in the mutant check.
 - Lane evaluation takes 61 cycles against the planned 45; the worst latency still has about
