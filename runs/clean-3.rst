@@ -114,9 +114,9 @@ Release run
 
 ``make release`` on this run's build, in a checkout of commit 0240621 with the locked limits
 beside it, had passed every check before LVS and DRC when the machine was shut down. The build
-folder and the logs went with the machine, so this run has no release verdict. The release run
-of record is clean-2's (runs/clean-2.rst, section Release run): 30 checks passed, nothing open,
-on the same final DEF and netlist.
+folder and the logs went with the machine, so this run has no release verdict. Run clean-4 rebuilt
+the layout from a fresh clone of the same commit, and the release run on its build passed with
+30 checks, nothing open (runs/clean-4.rst).
 
 Not run here: the global metal densities of this run's GDS (Metal4 55.0% and Metal5 54.0% were
 measured on clean-1 only).

@@ -197,3 +197,12 @@ placement parasitics.
      - router 0, LVS clean, DRC clean in every part (extra0 82 min, extra4 31 min); SIGNOFF PASS
      - 55.3% after routing (52.5% placed)
      - clean-3.rst
+   * - clean-4
+     - ``make signoff`` of commit 0240621 from a fresh clone on a slower machine; sign-off run stopped after 58 minutes with 25 checks passed, to leave memory to ``make release`` on the same build, which passed (30 checks, lock and record included)
+     - +0.153 ns (extracted, every mode and corner)
+     - 0
+     - +0.023 ns (every mode and corner)
+     - 0
+     - router 0; LVS clean and DRC clean without the extra rules in the release run
+     - 55.3% after routing (52.5% placed)
+     - clean-4.rst

@@ -78,9 +78,11 @@ and the scan chain description; the integration guide (doc/integration.rst).
 Run clean-3 gave SIGNOFF PASS with every check passed, decks included, and the eight own
 checks that `make signoff` runs after it passed on the same layout in the same make. The
 release run, `make release` (sign-off's release bars, with nothing allowed open), gave SIGNOFF
-PASS with 30 checks passed, the lock and the record among them, on clean-2's build of the same
-layout in a checkout with the locked limits beside it. The same release run on clean-3's build
-was cut off in its LVS and DRC checks when the machine was shut down. Run clean-2 had built the
+PASS with 30 checks passed, the lock and the record among them, on run clean-4's build of
+commit 0240621 in a checkout with the locked limits beside it, every recorded figure equal to
+clean-3's (runs/clean-4.rst). The release run on clean-3's own build was cut off when the
+machine was shut down, and clean-4's own sign-off run was stopped after 58 minutes, with 25
+checks passed, to leave memory to the release run. Run clean-2 had built the
 same layout before in two parts: its first sign-off run failed 11 hold paths of the SPI crossing
 in shift mode at the fast corner, commit 1ab0afa changed the ECO, and make went on from the
 routed database of the same checkout (runs/clean-2.rst).
@@ -227,6 +229,9 @@ Weaknesses found along the way:
   edge-triggered reset sees no edge until one of them falls. In the chip both reset as levels.
   Sign-off's gate-level runs from all ones and from three random starts (seeds 1 to 3) passed
   on both netlists; seed 5 was not run on a netlist.
+- Two sign-off runs of this design do not fit side by side in the machine's 47 GB: in run
+  clean-4 a whole sign-off run and a release run held 43 GB once both decks ran, each sign-off
+  process 13 to 14 GB of it, and the whole run was stopped.
 - The four SRAM wrappers repeat about 85 lines each. The main bench's runs took 44.5 s in run
   clean-3 (53 s in clean-2 on a loaded machine), over the 40 s bar that sign-off notes because
   it slows gatesim and mutants.
@@ -301,13 +306,15 @@ What was run to sign it off:
   from synthesis to the last own check without a stop: SIGNOFF PASS with 28 checks passed,
   the kit's extra DRC rules included, and the own checks 8 of 8, exit 0 after 3 hours 27
   minutes.
-- `make release`, which is `signoff run signoff/alcove_fpe.toml --release`, on clean-2's build
-  (the same final DEF and netlist as clean-3's) in a checkout of commit d99ed5c with the locked
-  limits beside it: SIGNOFF PASS, 30 checks passed with the lock and the record among them,
-  nothing open, in 49 minutes. Over 10,000 cells the release run leaves the kit's extra DRC
-  rules out, which runs clean-2 and clean-3 ran in full. The same run on clean-3's build, in a
-  checkout of commit 0240621, had passed every check before LVS and DRC when the machine was
-  shut down, and its build and logs went with the machine.
+- `make release`, which is `signoff run signoff/alcove_fpe.toml --release`, on the build of
+  run clean-4, a second fresh clone of commit 0240621, in a checkout of that commit with the
+  locked limits beside it: SIGNOFF PASS, 30 checks passed with the lock and the record among
+  them, nothing open, in 86 minutes on a slower machine. Its 19 recorded figures equal those
+  of `runs/signoff.csv` exactly. Over 10,000 cells the release run leaves the kit's extra DRC
+  rules out, which run clean-3 ran in full on its build of that commit. The release run had
+  passed on clean-2's build (commit d99ed5c) in 49 minutes. The one on clean-3's build was cut off by
+  a machine shutdown, and clean-4's own sign-off run was stopped after 58 minutes (25 checks
+  passed) to leave memory to the release run.
 - The BIST fault bench on clean-3's final netlist with `scripts/bist_fault_gls.sh`: 8 of 8
   runs passed (no fault, stuck cell, aliased words and bridge, each from all ones and from a
   random start).
