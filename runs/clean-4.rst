@@ -78,5 +78,23 @@ compared 200,443 instances, 58,191 nets and 40 ports with no open, short or port
 release, coverage and mutants count the main bench alone: 98.6% of lines, 97.0% of branches,
 27 of 30 and 18 of 20 mutants, as in clean-2's release run.
 
-Not run here: the kit's extra DRC rules on this run's GDS (run clean-3 ran them on its build of the
-same commit), the own checks, and the global metal densities.
+Global densities
+----------------
+
+``make handoff-density`` ran the kit's density rules alone on this run's hand-off GDS after the
+release run (24 minutes), with no marker:
+
+.. code-block:: none
+
+   Activ      Density % = 41.86%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 19.52%  [Min = 15.00%]
+   Metal1     Density % = 47.93%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 43.68%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 50.60%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 55.09%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 54.07%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 49.77%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % = 44.57%  [Min = 25.00%,  Max = 70.00%]
+
+Not run here: the kit's extra DRC rules on this run's GDS (run clean-3 ran them on its build of
+the same commit) and the own checks.

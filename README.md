@@ -199,8 +199,9 @@ Weaknesses found along the way:
 - The metal fill is floating metal in the GDS alone, and sign-off extracts the wires from the
   database. The own fill timing check bounds its effect by extracting the fill as grounded
   metal: the worst setup path lost 65 ps in runs clean-2 and clean-3 (44 ps in run clean-1).
-- The metal fill raises global density near the kit's maximum of 60% (Metal4 55.0% and Metal5
-  54.0% in run clean-1, not measured again on clean-2 or clean-3).
+- The metal fill raises global density near the kit's maximum of 60%: Metal4 55.09% and Metal5
+  54.07% on run clean-4's hand-off GDS (`make handoff-density`, the kit's density rules, no
+  marker), as in run clean-1 (55.0% and 54.0%). Activ stands at 41.86% against its 55%.
 - The flow's own final report shows the pad-driven nets and one register's net over the fanout
   limit, because antenna repair hangs diodes on them. Sign-off counts diodes as capacitance and
   not as fanout.
