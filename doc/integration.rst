@@ -438,10 +438,10 @@ run that gave each figure.
        of picoseconds and helps hold.
      - setup +0.153 ns without fill and +0.088 ns with it; hold +0.023 ns and +0.042 ns
      - clean-2
-   * - Global metal density is close to the kit's maximum of 60%. It was measured on run
-       clean-1's GDS and not again on clean-2's, whose fill comes from the same generator.
-     - Metal4 55.0%, Metal5 54.0%
-     - clean-1
+   * - Global metal density is close to the kit's maximum of 60%. The kit's density rules
+       pass with no marker on the hand-off GDS.
+     - Metal4 55.09%, Metal5 54.07% (clean-1: 55.0% and 54.0%)
+     - clean-4
    * - Timing margins are small at the corners.
      - setup +0.153 ns (``func`` and ``bist``, slow), hold +0.023 ns (every mode, fast)
      - clean-2
