@@ -319,10 +319,11 @@ What was run to sign it off:
 - The BIST fault bench on clean-3's final netlist with `scripts/bist_fault_gls.sh`: 8 of 8
   runs passed (no fault, stuck cell, aliased words and bridge, each from all ones and from a
   random start).
-- CI on a fresh clone of commit 1686109 (release 1.0 with the later records, documents and
-  `bist_rerun_tb`) with an empty HOME (`.ci/run`): 14 of 14 steps passed in 42 minutes, at
-  nice 10 beside a `make signoff` in another clone; coverage 98.7% of lines and 97.1% of branches,
-  mutants 27 of 30 and 19 of 20. The commits after it change the README and the run records only.
+- CI on a fresh clone with an empty HOME (`.ci/run`): 14 of 14 steps passed in 39 minutes on
+  commit 8ecbc0f, beside a density run at nice 5, and in 42 minutes on commit 1686109, at
+  nice 10 beside a `make signoff` in another clone; coverage 98.7% of lines and 97.1% of
+  branches, mutants 27 of 30 and 19 of 20, with `bist_rerun_tb` among the extra benches. The
+  commits after 8ecbc0f change the README and the documents only.
 
 What is left open or unchecked is in the lists above. The main points are that the design is
 38,413 cells against the estimate of 31,000, that the mutant draw of `--seed 3` misses its bar,
