@@ -323,7 +323,7 @@ What was run to sign it off:
   commit 8ecbc0f, beside a density run at nice 5, and in 42 minutes on commit 1686109, at
   nice 10 beside a `make signoff` in another clone; coverage 98.7% of lines and 97.1% of
   branches, mutants 27 of 30 and 19 of 20, with `bist_rerun_tb` among the extra benches. The
-  commits after 8ecbc0f change the README and the documents only.
+  commits after 8ecbc0f change the README, the run records and the integration guide only.
 
 What is left open or unchecked is in the lists above. The main points are that the design is
 38,413 cells against the estimate of 31,000, that the mutant draw of `--seed 3` misses its bar,
