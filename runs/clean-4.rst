@@ -36,7 +36,7 @@ Sign-off run: stopped
 
 The whole sign-off run (``signoff run signoff/alcove_fpe.toml -j 12 --record``) started at the
 end of the hand-off. At the same time the release run below started on the same build, so that
-a release verdict would come within the session. After 58 minutes the two runs held 43 of the
+a release verdict would come sooner. After 58 minutes the two runs held 43 of the
 machine's 47 GB, with 3 GB available: each sign-off process alone held 13 to 14 GB, and both
 decks were running. The sign-off run was stopped to keep the release run from running out of
 memory. By then 25 checks had passed (design, size, structure, antenna, placement, bench, grid,
