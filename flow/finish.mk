@@ -60,7 +60,7 @@ handoff-density: $(HANDOFF_DIR)/alcove_fpe.gds
 # Views
 
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift bist
+HANDOFF_MODES := func shift bist capture
 HANDOFF_MODEL_MODE ?= func
 corner_name_slow := slow_1p08V_125C
 corner_name_typ := typ_1p20V_25C

@@ -4,6 +4,7 @@ module sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        men,
   input  logic        wen,
   input  logic [7:0]  addr,
@@ -69,6 +70,38 @@ module sram_256x64 (
     .A_BIST_DIN (bist_din),
     .A_BIST_BM  ({64{1'b1}})
   );
+
+  // Observe-only test points on the functional macro inputs
+  // Scan can't observe the A_ADDR, A_DIN, A_MEN, A_WEN and A_REN pins, since the macro's
+  // contents are unknown in capture, and BIST drives only the A_BIST_* pins. In test mode
+  // test-point flop i takes the parity of pins i, i + TP_FLOPS, i + 2 * TP_FLOPS and so on of
+  // these 75 pins, so that a stuck-at on the net into one of them changes a captured bit.
+  // Taking every TP_FLOPS-th pin keeps correlated pins, such as the enables or the copies of one
+  // net, in different flops, where synthesis can't fold their parity to a constant. The flops
+  // are in the scan chains, and nothing is added on the read side. Outside test mode their data
+  // is held at 0.
+  localparam int TP_PINS = 75;
+  localparam int TP_FLOPS = 10;
+  logic [TP_PINS-1:0]  tp_pins;
+  logic [TP_FLOPS-1:0] tp_parity;
+  (* keep *) logic [TP_FLOPS-1:0] tp_q;
+
+  assign tp_pins = {macro_ren, macro_wen, macro_men, addr, din};
+
+  always_comb begin
+    tp_parity = '0;
+    for (int pin = 0; pin < TP_PINS; pin++) begin
+      tp_parity[pin % TP_FLOPS] = tp_parity[pin % TP_FLOPS] ^ tp_pins[pin];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tp_q <= '0;
+    end else begin
+      tp_q <= {TP_FLOPS{test_mode}} & tp_parity;
+    end
+  end
 
   // open the capture clock in the cycle after a read
   always_ff @(posedge clk or negedge rst_n) begin

@@ -40,9 +40,10 @@ name = "clk"
 modes = ["func", "bist"]
 period_ns = 10
 
+# The tester's 25 MHz clock shifts the chains and also clocks the capture cycle
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40
 
 [[timing.clock]]
@@ -76,6 +77,13 @@ modes = ["shift"]
 input_ns = [2.0, 10.0]
 against = "pin"
 
+# In the capture cycle the tester drives every functional input afresh for each pattern
+[[timing.port]]
+name = ["adc_data*", "adc_frame", "spi_mosi", "sweep_trig"]
+modes = ["capture"]
+input_ns = [2.0, 10.0]
+against = "pin"
+
 [[timing.port]]
 name = ["res_data*", "res_valid"]
 modes = ["func", "bist"]
@@ -84,7 +92,7 @@ against = "pin"
 
 [[timing.port]]
 name = ["res_data*", "res_valid"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 against = "pin"
 

@@ -37,6 +37,10 @@ sdc = ["constraints/alcove_fpe_shift.sdc"]
 name = "bist"
 sdc = ["constraints/alcove_fpe_bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/alcove_fpe_capture.sdc"]
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
