@@ -62,19 +62,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) do-6_report do-gds
 
 # Sign-off: the flow to GDS, the ECO, the hand-off set, the signoff command and the own checks
-# The run records its figures in runs/signoff.csv, which is committed after it.
+# The run records its figures in runs/signoff.csv, which is committed after it, and each
+# stage's wall time in SIGNOFF_OUT.times.
 SIGNOFF_OUT ?= build/signoff/alcove_fpe
 SIGNOFF_JOBS ?= 12
 
 signoff:
-	$(MAKE) eco
-	$(MAKE) handoff
-	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/alcove_fpe.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) \
-	  > $(SIGNOFF_OUT).log 2>&1; \
-	  status=$$?; tail -n 60 $(SIGNOFF_OUT).log; \
-	  SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/final_checks.sh; own=$$?; \
-	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
+	SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff_run.sh
 
 final-checks:
 	SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/final_checks.sh

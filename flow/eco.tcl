@@ -189,6 +189,18 @@ foreach load $crossing_ends {
 }
 puts "eco: $spi_delayed register file inputs from the SPI hold flops delayed"
 
+# Repair hold in capture mode
+# Capture times what shift leaves out: scan_en in its window while clk is low, the tester's
+# inputs from 2 ns, and the crossings, which are synchronous in test mode. Inside one domain its
+# hold is that of func mode, so a small margin keeps repair off the functional paths.
+sta::clear_sta
+read_sdc $::env(CONSTRAINTS_DIR)/alcove_fpe_capture.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin 0.02 -verbose
+report_worst_slack -min
+
 foreach net $read_data {
   $net setDoNotTouch 0
 }

@@ -15,11 +15,17 @@ mkdir -p "$out"
 passed=0
 failed=0
 failures=()
+selected=" $* "
 
 # Run one check, keep its log, and go on whatever happens
+# Names given as arguments run only those checks, so that the ones that need the sign-off
+# command's results can wait for it while the rest run beside it.
 check() {
   local name=$1
   shift
+  if [ "$selected" != "  " ] && [[ "$selected" != *" $name "* ]]; then
+    return
+  fi
   echo "final: $name"
   if "$@" > "$out/$name.log" 2>&1; then
     passed=$((passed + 1))
