@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-MODES = ["func", "bist", "shift"]
+MODES = ["func", "bist", "shift", "capture"]
 CORNER = "slow_1p08V_125C"
 ROOT = Path(__file__).resolve().parent.parent
 
