@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-MODES = ("func", "shift", "bist")
+MODES = ("func", "shift", "bist", "capture")
 CORNERS = {"slow": "max", "fast": "min"}
 WORST = re.compile(r"^fill timing: (\w+) (\w+) (nofill|fill) worst (max|min) slack (-?[\d.]+) ns$")
 LOSS = re.compile(r"^fill timing: (\w+) (\w+) largest loss ([-+][\d.]+) ns at (\S+)")
