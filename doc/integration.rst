@@ -41,7 +41,8 @@ database of the timing ECO.
      - Final gate-level netlist, flat, with pads, macros and scan chains
    * - ``alcove_fpe.spef``
      - Parasitics of the final routing, nominal extraction
-   * - ``alcove_fpe_func.sdc``, ``alcove_fpe_shift.sdc``, ``alcove_fpe_bist.sdc``
+   * - ``alcove_fpe_func.sdc``, ``alcove_fpe_shift.sdc``, ``alcove_fpe_bist.sdc``,
+       ``alcove_fpe_capture.sdc``
      - Constraints of each mode, read on the final netlist and written back with propagated
        clocks, so that every object is named as in the netlist
    * - ``alcove_fpe_pads.csv``
@@ -204,36 +205,49 @@ on every output.
        analysis. Scan inputs ``adc_data[*]`` have an input delay of 2.0 ns minimum and 10.0 ns
        maximum against ``clk``, scan outputs ``res_data[*]`` and ``res_valid`` an output delay of
        0 ns minimum and 10.0 ns maximum.
+   * - ``capture``
+     - Clock ``clk`` at 40 ns and ``res_clk``, with ``test_mode`` = 1 by case analysis.
+       ``scan_en`` is timed as an input 2.0 ns minimum and 10.0 ns maximum after a falling edge
+       of ``clk``. ``adc_data[*]``, ``adc_frame``, ``spi_mosi`` and ``sweep_trig`` have an input
+       delay of 2.0 ns minimum and 10.0 ns maximum, ``res_data[*]`` and ``res_valid`` an output
+       delay of 0 ns minimum and 10.0 ns maximum. ``rst_n``, ``spi_cs_n``, ``spi_miso`` and
+       ``irq`` are bounded to 10 ns without hold. No crossing is excepted, because every domain
+       runs on ``clk`` in test mode and the crossings are synchronous there.
 
 Every exception carries its reason as a comment in the constraints. In run clean-2 sign-off
 counted 17,724 excepted endpoints out of 76,079 timed ones, summed over the three modes at the
 slow corner. Each exception below is a pair of commands, one for setup and one for hold, and
-sign-off counts the endpoints of each command, so every cell shows two equal counts.
+sign-off counts the endpoints of each command, so every cell shows two equal counts. The capture
+mode did not exist in run clean-2, so its column will be measured in the next full run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 10 10 10
+   :widths: 26 34 10 10 10 10
 
    * - Exception
      - Reason
      - ``func``
      - ``bist``
      - ``shift``
+     - ``capture``
    * - Multicycle 0 for setup and -1 for hold from ``clk`` to ``res_data[*]`` and ``res_valid``
      - Compare each byte with the ``res_clk`` edge launched by the same ``clk`` edge, which is
        the interface's window (the specification, section Clock structure)
      - 9 + 9
      - 9 + 9
      - none
+     - none
    * - 10 ns bound without hold from ``rst_n`` and ``sweep_trig``
      - Both are synchronized inside
      - 17 + 17
      - 17 + 17
      - none
+     - none
    * - 10 ns bound without hold to ``irq``
      - The host reads ``irq`` at any time
      - 1 + 1
      - 1 + 1
+     - none
      - none
    * - 10 ns bound without hold from ``adc_dco`` into the FIFO's ``clk`` side
      - Gray pointers and the overflow flag enter two-flop synchronizers, and a FIFO word is read
@@ -241,10 +255,12 @@ sign-off counts the endpoints of each command, so every cell shows two equal cou
      - 23 + 23
      - 23 + 23
      - none
+     - none
    * - 10 ns bound without hold from ``clk`` into the read pointer synchronizers
      - The same FIFO, the other way
      - 6 + 6
      - 6 + 6
+     - none
      - none
    * - 10 ns bound without hold from the SPI hold flops to ``clk``
      - The request toggles enter synchronizers, and address and data are sampled only after
@@ -252,10 +268,12 @@ sign-off counts the endpoints of each command, so every cell shows two equal cou
      - 59 + 59
      - 59 + 59
      - none
+     - none
    * - 10 ns bound without hold from the read-hold register to ``spi_sclk``
      - The register is stable for the whole dummy byte before ``spi_sclk`` loads it
      - 32 + 32
      - 32 + 32
+     - none
      - none
    * - 10 ns bound without hold from the chip reset synchronizer and ``adc_reset`` to
        ``adc_dco`` and ``spi_sclk``
@@ -264,22 +282,40 @@ sign-off counts the endpoints of each command, so every cell shows two equal cou
      - 47 + 47
      - 47 + 47
      - none
+     - none
    * - 10 ns bound without hold from ``adc_frame``, ``rst_n``, ``sweep_trig``, ``spi_cs_n`` and
        ``spi_mosi`` in shift
      - The tester holds the functional inputs still while it shifts
      - none
      - none
      - 8,472 + 8,472
+     - none
    * - 10 ns bound without hold to ``spi_miso`` and ``irq`` in shift
      - The tester ignores SPI and ``irq`` while it shifts
      - none
      - none
      - 2 + 2
+     - none
+   * - 10 ns bound without hold from ``rst_n`` and from ``spi_cs_n`` in capture
+     - The tester holds both still from entry to exit and changes them only with the clocks
+       stopped
+     - none
+     - none
+     - none
+     - next run
+   * - 10 ns bound without hold to ``spi_miso`` and to ``irq`` in capture
+     - The tester reads both through the chains (the SPI output stage in chain 3, the ``irq``
+       register in a chain) and does not strobe the pins
+     - none
+     - none
+     - none
+     - next run
    * - Total
      -
      - 388
      - 388
      - 16,948
+     - next run
 
 The shift mode's large count comes from the resets. In test mode every domain's reset follows
 ``rst_n``, and every register has a reset pin, so the bound on ``rst_n`` reaches nearly all of
@@ -336,26 +372,72 @@ so a fail bit covers the macro and that register together.
 Scan
 ----
 
-Scan reaches the 7,931 scan flops in eight chains. Chain ``i`` enters on ``adc_data[i]`` and
-leaves on ``res_data[i]``. Shift at up to 25 MHz on ``clk``, which is the only clock in test
-mode.
+Scan reaches the 7,931 scan flops of run clean-2 in eight chains. Chain ``i`` enters on
+``adc_data[i]`` and leaves on ``res_data[i]``. Shift and capture at up to 25 MHz on ``clk``,
+which is the only clock in test mode. The observe-only test points described below add 62 flops
+to the chains, 7,993 in all by the RTL, and the next full layout run will give the new chain
+lengths.
+
+The tester must keep to these windows, which the shift and capture modes' constraints assume.
+
+.. list-table:: Tester windows in test mode
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pins
+     - Window
+   * - ``scan_en``
+     - Changes only while ``clk`` is low, 2 to 10 ns after a falling edge
+   * - ``adc_data[*]``, ``adc_frame``, ``spi_mosi``, ``sweep_trig``
+     - Change 2 to 10 ns after a rising edge. ``adc_frame``, ``spi_mosi`` and ``sweep_trig``
+       stay still while you shift.
+   * - ``res_data[*]``, ``res_valid``
+     - Strobed in the last 10 ns before a rising edge
+   * - ``rst_n``
+     - High from before entry until after exit. Pulse it only while the clocks are stopped.
+   * - ``spi_cs_n``
+     - Changes only on entry and exit, with the clocks stopped
+   * - ``spi_miso``, ``irq``
+     - Not strobed. The SPI output stage is read through chain 3 and the ``irq`` register
+       through its chain.
+
+To enter test mode and run the patterns:
 
 #. Stop ``clk``, ``adc_dco`` and ``spi_sclk`` low and hold ``rst_n`` high.
 #. Set ``test_mode`` to 1. The ``adc_dco`` and ``spi_sclk`` roots then take ``clk`` through their
    clock multiplexers, and each domain's reset follows ``rst_n``.
-#. Set ``spi_cs_n`` to 0, since the SPI shift register and bit counter keep it as their reset.
+#. Set ``spi_cs_n`` to 0. The SPI frame flops take ``spi_cs_n`` high as their reset and shift
+   only once it is low.
 #. Set ``scan_en`` to 1. It selects the scan input of every flop and opens every clock gate.
-#. Clock ``clk`` and shift. Change scan-in 2 to 10 ns after a rising edge and strobe scan-out in
-   the last 10 ns before a rising edge, as the shift mode's constraints assume.
-#. To capture, set ``scan_en`` to 0, give one ``clk`` pulse and set ``scan_en`` back to 1 before
-   the next shift.
-#. To leave, set ``scan_en`` to 0, stop the clocks low, set ``test_mode`` to 0 and reset the
-   chip with ``rst_n``.
+#. Clock ``clk`` and shift the pattern in.
+#. To capture, apply the pattern's values on ``adc_data[*]``, ``adc_frame``, ``spi_mosi`` and
+   ``sweep_trig`` after the rising edge of the last shift pulse, and set ``scan_en`` to 0 after
+   that pulse's falling edge. Give one ``clk`` pulse, set ``scan_en`` back to 1 after its falling
+   edge, and shift the result out while the next pattern shifts in.
+
+The rising-edge flops capture on the rising edge of the capture pulse, and the 32 falling-edge
+flops of the SPI output stage on its falling edge. ``scan_en`` must stay still across both
+edges, which is why it changes only while ``clk`` is low. Changed after a rising edge like the
+other inputs, it would fall before the falling edge of the last shift pulse and rise before that
+of the capture pulse, so the falling-edge flops would miss their last shift and capture one pulse
+early.
+
+To leave test mode:
+
+#. Stop the clocks low after the last shift and set ``scan_en`` to 0.
+#. Raise ``spi_cs_n``.
+#. Set ``test_mode`` to 0.
+#. Reset the chip with ``rst_n``.
+
+``spi_cs_n`` must rise before ``test_mode`` falls. ``rst_n`` does not reach the SPI frame flops
+(``bit_count_q``, ``shift_q``, ``command_q`` and ``miso_shift_q`` of ``u_core.u_spi_slave``),
+and scan leaves any value in them. With ``bit_count_q`` at 39 and a write command, for example,
+the first SCLK edge after test mode would commit a write. ``spi_cs_n`` high clears them.
 
 The clock multiplexers are plain ``sg13g2_mux2`` cells, so change ``test_mode`` only while the
-clocks are stopped. A ``rst_n`` pulse in test mode clears every register but the SPI shift
-register and bit counter, which ``spi_cs_n`` resets. The register file's datapath and ADC
-resets are blocked in test mode, so shifting through them resets nothing.
+clocks are stopped. A ``rst_n`` pulse in test mode clears every register but the SPI frame
+flops, which ``spi_cs_n`` resets. The register file's datapath and ADC resets are blocked in
+test mode, so shifting through them resets nothing.
 
 .. list-table:: Chains in run clean-2
    :header-rows: 1
@@ -414,6 +496,67 @@ flops follow from the scan-in end, each with its position, the edge on which it 
 clock in shift (always ``clk``) and in operation, and its instance name in the netlist. Memory
 contents do not survive scan, since ``scan_en`` opens the macro clocks while logic fed from the
 chains drives their enables.
+
+Neither scan nor BIST reaches the functional inputs of the macros. Scan can't observe them
+through the macros, whose contents are unknown in capture, and BIST drives only the BIST pins.
+Each SRAM wrapper therefore has observe-only test points (``tp_q``) on its ``A_ADDR``,
+``A_DIN``, ``A_MEN``, ``A_WEN`` and ``A_REN`` pins. ``A_BM`` is tied high and needs none. In
+test mode test-point flop ``i`` takes the parity of pins ``i``, ``i`` + ``TP_FLOPS``, ``i`` + 2
+``TP_FLOPS`` and so on, so that a stuck-at on the net into any of these pins changes a captured
+bit. Outside test mode the flops load 0. They are in the chains, and nothing is added on the
+read side.
+
+.. list-table:: Test points, from the RTL
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Wrappers
+     - Pins each
+     - ``TP_FLOPS``
+     - Flops in all
+   * - ``u_sweep0``, ``u_sweep1`` (1024 x 64)
+     - 77
+     - 10
+     - 20
+   * - ``u_fringe0``, ``u_fringe1`` (512 x 32)
+     - 44
+     - 6
+     - 12
+   * - ``u_map_lo``, ``u_map_hi`` (512 x 64)
+     - 76
+     - 10
+     - 20
+   * - ``u_result_ram`` (256 x 64)
+     - 75
+     - 10
+     - 10
+   * - Total
+     - 469 pins
+     -
+     - 62
+
+When you generate capture patterns, treat the following as unknown.
+
+.. list-table:: Unknown in capture
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - What
+     - Count
+     - Why
+   * - Capture registers (``rdata_q`` of the seven wrappers)
+     - 384 flops (run clean-2)
+     - Outside the chains, loaded from the macro outputs
+   * - Spare flops (``spare_<group>_flop``)
+     - 84 flops (run clean-2)
+     - Outside the chains, held in reset and driving nothing
+   * - Macro outputs (``A_DOUT``)
+     - 384 bits, five macros of 64 and two of 32 (RTL)
+     - Memory contents do not survive scan
+   * - Observe-only test points
+     - 62 flops (RTL)
+     - Each takes the parity of up to eight macro input pins, and its bit is unknown in any
+       pattern in which one of those pins depends on a capture register or a macro output
 
 Limitations and open items
 --------------------------
