@@ -99,7 +99,7 @@ supply pairs (``iovdd``/``iovss``). Inputs use ``sg13g2_IOPadIn`` and every outp
    * - 3
      - ``clk``
      - in
-     - Core clock, 100 MHz (25 MHz in scan shift)
+     - Core clock, 100 MHz (25 MHz in scan shift and capture)
    * - 4
      - ``rst_n``
      - in
@@ -140,11 +140,15 @@ supply pairs (``iovdd``/``iovss``). Inputs use ``sg13g2_IOPadIn`` and every outp
      - ``test_mode``
      - in
      - 0 in operation. 1 selects scan: every clock root becomes ``clk`` and every reset follows
-       ``rst_n``.
+       ``rst_n``. Change it only with the clocks stopped. Lower ``spi_cs_n`` after
+       ``test_mode`` rises and raise it before ``test_mode`` falls, because ``rst_n`` does not
+       clear the SPI frame flops and scan leaves data in them.
    * - 16
      - ``scan_en``
      - in
-     - 0 in operation. 1 shifts the scan chains and opens every clock gate.
+     - 0 in operation. 1 shifts the scan chains and opens every clock gate, 0 in test mode
+       captures. In test mode it changes only while ``clk`` is low, 2 to 10 ns after a falling
+       edge.
    * - 17, 18
      - ``iovdd``, ``iovss``
      - supply
@@ -185,15 +189,32 @@ All budgets are at the pads. The board load on every output is 8 pF.
    * - ``irq``, ``rst_n``, ``sweep_trig``
      - none
      - Asynchronous. ``sweep_trig`` must stay high and low for at least 30 ns each.
-     - all
+     - operation, BIST, scan shift
    * - ``adc_data[7:0]``
      - ``clk`` rising
      - Input delay 2.0 ns minimum, 10.0 ns maximum
      - scan shift
-   * - ``res_data[7:0]``
+   * - ``adc_data*``, ``adc_frame``, ``spi_mosi``, ``sweep_trig``
+     - ``clk`` rising
+     - Input delay 2.0 ns minimum, 10.0 ns maximum
+     - scan capture
+   * - ``res_data*``, ``res_valid``
      - ``clk`` rising
      - Output delay 0 ns minimum, 10.0 ns maximum
-     - scan shift
+     - scan shift, scan capture
+   * - ``scan_en``
+     - ``clk`` falling
+     - Changes only while ``clk`` is low (input delay 2.0 ns minimum, 10.0 ns maximum)
+     - scan capture
+   * - ``rst_n``, ``spi_cs_n``
+     - none
+     - Still while ``clk`` runs. Bounded to 10 ns without hold.
+     - scan capture
+   * - ``spi_miso``, ``irq``
+     - none
+     - Not strobed, since their registers are read through the chains. Bounded to 10 ns
+       without hold.
+     - scan capture
 
 ``adc_dco`` may differ from ``clk`` by up to 200 ppm either way, with any phase.
 
