@@ -5,7 +5,8 @@ The plan was reviewed against the customer's requirements before any design work
 concrete cases through it and recomputing its budgets. A second review of the plan followed the
 same method. Each finding below failed on the plan as it then stood. The table gives the failing
 case, its severity, the fix now in the specification and the test or run that covers it. Test
-names are the runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
+names are the runs of the top-level testbench (``+test=NAME``) unless stated otherwise. A third
+review, of the scan capture cycle, was made on the release 1.0 design in the same way.
 
 First review
 ------------
@@ -125,3 +126,60 @@ Second review
      - The index is the segment's order within its fiber. A register holds the expected peak
        count per fiber, and every result of a fiber whose count differs is flagged.
      - ``faded`` run.
+
+Capture review
+--------------
+
+The fixes of this review are in the RTL, the constraints and the interface document. Items C1,
+C2 and C4 are covered by the gate-level capture simulation (``scripts/scan_capture_sim.py``),
+which is being added and has not run yet. The full layout run with the test points and the
+capture mode has not been made yet either, so no row below is covered by a result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With every test input changed 2 to 10 ns after a rising edge of ``clk``, ``scan_en``
+       fell before the falling edge of the last shift pulse and rose before that of the capture
+       pulse. The 32 falling-edge SPI output flops at the head of chain 3 would miss their last
+       shift and capture one pulse early.
+     - Serious
+     - ``scan_en`` changes only while ``clk`` is low, 2 to 10 ns after a falling edge, and the
+       capture mode times it as an input in that window.
+     - Capture simulation item C1: shift, capture and shift through all eight chains on the
+       gate-level netlist, which fails when ``scan_en`` is moved into the rising-edge window.
+       Not yet run.
+   * - C2
+     - No test reached the functional inputs of the macros (``A_ADDR``, ``A_DIN``, ``A_MEN``,
+       ``A_WEN``, ``A_REN``, 469 pins). Scan can't observe them because the macro contents are
+       unknown in capture, and BIST drives only the BIST pins, so a stuck-at on any of these
+       nets escaped.
+     - Serious
+     - Observe-only test points in each SRAM wrapper: 62 flops in the chains, each taking the
+       parity of every ``TP_FLOPS``-th functional input pin in test mode. ``A_BM`` is tied high.
+     - Capture simulation item C2: a gate-level scan run with a stuck-at on one such net of each
+       macro. Not yet run.
+   * - C3
+     - A capture mode that held ``scan_en`` by case analysis repeated the shift mode. It left
+       ``scan_en`` itself untimed, although it changes around the capture pulse, and treated
+       functional inputs that the tester drives afresh for each pattern as static pins.
+     - Moderate
+     - The capture mode times ``scan_en`` in its window while ``clk`` is low, and ``spi_mosi``
+       and ``sweep_trig`` in the tester's window beside ``adc_data[*]`` and ``adc_frame``.
+     - The sign-off's capture mode in the next full run, not yet made.
+   * - C4
+     - ``rst_n`` does not reach the SPI frame flops, which ``spi_cs_n`` high resets. Test mode
+       left them with scan data (``bit_count_q`` at 39 with a write command, for example), and
+       the first SCLK edge after exit would commit a write.
+     - Moderate
+     - Raise ``spi_cs_n`` before ``test_mode`` falls. The ``test_mode`` row of the interface
+       document (section Pads) says so.
+     - Capture simulation item C4: loads a half-framed write, leaves test mode by the
+       integration guide's sequence (section Scan) and reads and writes registers over SPI.
+       Not yet run.
