@@ -206,3 +206,12 @@ placement parasitics.
      - router 0; LVS clean and DRC clean without the extra rules in the release run
      - 55.3% after routing (52.5% placed)
      - clean-4.rst
+   * - mutants-1
+     - mutant check alone on the RTL of commit 0240621, the default draw and those of ``--seed 1`` to ``--seed 3``, every survivor examined
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - RTL only
+     - mutants-1.rst
