@@ -418,9 +418,10 @@ chains drives their enables.
 Limitations and open items
 --------------------------
 
-Run clean-3 gave SIGNOFF PASS in one uninterrupted ``make signoff``, as did run clean-2, whose
-make was resumed once after an ECO change. The table lists what is open or left out, with the
-run that gave each figure.
+The items below hold for release 1.0. Run clean-3 gave SIGNOFF PASS in one uninterrupted
+``make signoff``, as did run clean-2, whose make was resumed once after an ECO change, and no
+item below fails a sign-off check. Release 1.1 adds a timing mode for the scan capture cycle
+and random starts of the testbench, and it has not been built or signed off yet.
 
 .. list-table::
    :header-rows: 1
@@ -429,24 +430,11 @@ run that gave each figure.
    * - Item
      - Figure
      - Run
-   * - The back-end part of the kit's deck notes the recommended rule Pad.fR at the platform's
-       bond pads, which sign-off does not count. Every other part is clean.
-     - Pad.fR 898 times on all 64 pads; extra0 took 78 minutes and extra4 32
-     - clean-2
-   * - The metal fill is floating metal in the GDS alone. The SPEF leaves its coupling out.
-       Extracted as grounded metal, the bound on its effect, it costs the worst setup path tens
-       of picoseconds and helps hold.
-     - setup +0.153 ns without fill and +0.088 ns with it; hold +0.023 ns and +0.042 ns
-     - clean-2
-   * - Global metal density is close to the kit's maximum of 60%. The kit's density rules
-       pass with no marker on the hand-off GDS.
-     - Metal4 55.09%, Metal5 54.07% (clean-1: 55.0% and 54.0%)
-     - clean-4
    * - Timing margins are small at the corners.
      - setup +0.153 ns (``func`` and ``bist``, slow), hold +0.023 ns (every mode, fast)
      - clean-2
-   * - No mode times the capture cycle (``test_mode`` = 1, ``scan_en`` = 0), and no test
-       patterns come with the hand-off. Equivalence and the RTL match were proved with
+   * - No mode of release 1.0 times the capture cycle (``test_mode`` = 1, ``scan_en`` = 0), and
+       no test patterns come with the hand-off. Equivalence and the RTL match were proved with
        ``test_mode`` and ``scan_en`` at 0, so the scan paths rest on the shift simulation.
      - 8 chains shifted, capture not simulated
      - clean-2
@@ -454,6 +442,62 @@ run that gave each figure.
        macro, but neither background sets bits two apart to opposite values, so it misses a
        short between them.
      - 3 faults in each of 7 macros caught on the RTL and the final netlist
+     - clean-2
+   * - The mutant draw of ``--seed 3`` misses its bar of 26 of 30. The default draw, which CI
+       and sign-off run, passes. No run at the ports that checks what the documents ask catches
+       any of the survivors, as the run record Mutant survivors of the release 1.0 RTL shows
+       for each of them.
+     - 24 of 30 and 18 of 20 on ``--seed 3``, 27 of 30 and 19 of 20 on the default draw
+     - mutants-1
+   * - The main testbench was not written for a random start of the RTL, and sign-off runs it
+       from zeros. With Verilator's ``+verilator+rand+reset+2`` every run stopped at 5 ns on
+       seeds 1 and 2 on the idle-edge assertion of an SRAM wrapper (``u_sweep0``,
+       ``u_fringe0``), which compares its histories before any reset has acted. On seed 5 the
+       ``spi`` and ``bist`` runs failed on their first SPI frame, because the SCLK-domain flops
+       kept their random start. Their resets (``spi_cs_n`` high and the synchronized chip
+       reset) are held from time zero, and the RTL's edge-triggered reset sees no edge until
+       one of them falls. In the chip both reset as levels.
+     - 12 of 12 runs passed on seeds 3 and 4. Gate-level runs from all ones and seeds 1 to 3
+       passed on both netlists, seed 5 not run on a netlist
+     - RTL seeds 1 to 5
+   * - The metal fill is floating metal in the GDS alone, and sign-off extracts the wires from
+       the database, so the SPEF leaves the fill's coupling out. Extracted as grounded metal,
+       the bound on its effect, the fill costs the worst setup path tens of picoseconds and
+       helps hold.
+     - setup +0.153 ns without fill and +0.088 ns with it, 65 ps lost in clean-2 and clean-3
+       (44 ps in clean-1). Hold +0.023 ns and +0.042 ns
+     - clean-3
+   * - Global metal density is close to the kit's maximum of 60%. The kit's density rules
+       pass with no marker on the hand-off GDS.
+     - Metal4 55.09%, Metal5 54.07% (clean-1: 55.0% and 54.0%), Activ 41.86% against its 55%
+     - clean-4
+   * - The back-end part of the kit's deck notes the recommended rule Pad.fR, a 7 um metal exit
+       from the pad opening, at the platform's ``bondpad_70x70``, which sign-off does not
+       count. Every other part is clean.
+     - Pad.fR 898 times on all 64 pads
+     - clean-3
+   * - The kit's extra rules take over an hour on this die. Every filler carries Activ ties,
+       which the latch-up rules grow into one at a time, so the flow fills the rows with the
+       kit's four- and eight-site fillers first. Run fill-2 had 440,000 one- and two-site
+       fillers, and its extra0 and extra4 parts had not ended after 80 minutes.
+     - extra0 82 minutes, extra4 31 (clean-2: 78 and 32), 141,102 fillers
+     - clean-3, drc-1
+   * - The ECO still buffers SRAM inputs whose slew on the routed wires comes near the limit at
+       the slow corner's capacitance, on nets whose driver has no larger size or that detailed
+       routing lengthened. The flow's own repair had left one over the limit on the global
+       routes.
+     - 11 inputs at up to 0.55 ns against 0.595 ns in clean-2 and clean-3 (15 in clean-1)
+     - clean-3, grt-3
+   * - The flow's own reports differ from sign-off in two places. The flow times the result
+       window with both corners loaded and leaves it to sign-off, and its final report counts
+       antenna diodes on the pad-driven nets and one register's net as fanout. Sign-off counts
+       diodes as capacitance.
+     - result window about -4 ns in the flow
+     - eco-3
+   * - The ECO repairs hold with both corners loaded too, which hides misses on clocks that pass
+       the SCLK mux. It delays every synchronizer first stage instead, and since run clean-2
+       every register file input from the SPI hold flops.
+     - 43 pins. The first attempt of clean-2 missed hold there by 0.020 ns (shift, fast)
      - clean-2
    * - Two clock-domain crossings are listed with a reason and not verified by sign-off: the
        read-hold register into ``spi_sclk`` and the chip reset of the SPI hold flops.
@@ -466,20 +510,83 @@ run that gave each figure.
    * - Static IR drop leaves out the pads' own current.
      - 0.76% (9.1 mV) at 86.3 mW
      - clean-2
-   * - The worst result latency keeps its margin although lane evaluation is slower than
-       planned.
-     - 6,847 cycles against 8,000, lane evaluation 61 cycles against 45
-     - clean-2
-   * - The kit's deck did not flag two wide TopMetal2 lines 3 um apart, so an own check covers
-       the wide-line spacing TM2.bR. The ring's TopMetal2 lines stand at exactly the 5 um limit
-       on two sides.
+   * - The kit's TM2.bR deck did not flag two wide TopMetal2 lines 3 um apart over 100 um, so an
+       own check covers the wide-line spacing. The ring's TopMetal2 lines stand at exactly the
+       5 um limit on two sides.
      - nearest pair 5.00 um
      - clean-2
-   * - The flow's own reports differ from sign-off in two places. The flow times the result
-       window with both corners loaded and leaves it to sign-off, and its final report counts
-       antenna diodes on the pad nets as fanout.
-     - result window about -4 ns in the flow
-     - eco-3
-   * - The design is larger than estimated.
+   * - The structure check finds nothing to list for the spare cells, and an ``[[allow]]``
+       entry for them fails as matching no finding, so the spare cells stand in the
+       specification's floorplan section and not in the sign-off configuration.
+     - 504 cells in 84 groups
+     - clean-3
+   * - The worst result latency keeps its margin although lane evaluation is slower than
+       planned.
+     - 6,847 cycles against 8,000 (about 1,150 cycles of margin), lane evaluation 61 cycles
+       against 45
+     - clean-2
+   * - The design is larger than estimated, mostly in the map builder's seven lambda dividers
+       and wide anchor arithmetic. The locked ceiling is 62,000 cells, twice the estimate. The
+       table below gives each unit.
      - 38,413 cells against 31,000, the map builder 13,200 against 5,300
      - synthesis
+   * - Two sign-off runs of this design do not fit side by side in the machine's 47 GB once
+       both decks run, so a whole sign-off run was stopped to leave memory to the release run.
+     - 43 GB held by both runs, 13 to 14 GB by each sign-off process
+     - clean-4
+   * - The main bench's runs take longer than the 40 s that sign-off notes, which slows the
+       gate-level and mutant checks. The four SRAM wrappers repeat about 85 lines each.
+     - 44.5 s (53 s in clean-2 on a loaded machine)
+     - clean-3
+
+The cell counts per unit come from flat synthesis with the slow Liberty, macros and pads as
+black boxes and two fit lanes. The flow's own synthesis maps for area with ABC and gives 46,586
+logic cells before its buffers are removed. With three lanes the total is 43,971 and with four
+50,024, so ``FIT_LANES`` stays at 2, the value nearest the estimate.
+
+.. list-table:: Cells per unit
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Plan
+     - Synthesized
+   * - ADC capture and input FIFO (32 words)
+     - 800
+     - 1,923
+   * - Front end
+     - 4,800
+     - 3,641
+   * - Fringe timestamper
+     - 1,700
+     - 2,015
+   * - Map builder
+     - 5,300
+     - 13,248
+   * - Fit dispatcher
+     - 800
+     - 520
+   * - Fit lanes, 2 copies
+     - 11,000
+     - 11,230
+   * - Result FIFO and framer
+     - 1,200
+     - 987
+   * - SPI and register file
+     - 2,800
+     - 3,102
+   * - BIST controller and seven collars
+     - 2,600
+     - 846
+   * - Clock and reset control
+     - 300
+     - 19
+   * - SRAM wrappers
+     - 400
+     - 489
+   * - Sweep control, arbiters, merges
+     - none
+     - 2,144
+   * - Total
+     - 31,700
+     - 38,413
