@@ -100,6 +100,22 @@ was cut off by a machine shutdown. Clean-4's own sign-off run was stopped after 
 minutes on commit 8ecbc0f and in 42 minutes on commit 1686109, with the extra bench
 `bist_rerun_tb` (added after release 1.0) in its coverage and mutant checks.
 
+## Release 1.1 (in progress)
+
+Release 1.1 starts at commit 87d9000 and changes these from release 1.0:
+- A fourth timing mode, `capture`, times the scan capture cycle, with `scan_en` timed while
+  `clk` is low, because no mode of release 1.0 timed it.
+- Observe-only test points on the 469 functional macro input pins (62 parity flops in the scan
+  chains), because scan cannot observe a pin through a macro whose contents are unknown.
+- The exit from test mode raises `spi_cs_n` before `test_mode` falls, so that the SPI shift
+  register and bit counter, which only `spi_cs_n` resets, are cleared.
+- The main testbench passes from random start states on five seeds, because a chip powers
+  up in an unknown state and the release 1.0 testbench passed only from zeros.
+- CI runs its steps side by side.
+
+Release 1.1 is not yet built or signed off. Its layout run is still to come, and until then
+every figure in this file belongs to release 1.0.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model check, the sign-off
