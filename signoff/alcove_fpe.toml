@@ -53,6 +53,12 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The tester changes scan_en only while clk is low, 2 to 10 ns after a falling edge
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [2.0, 10.0]
+
 # The board load is above the output pads' own capacitance limit but inside their delay tables
 [[timing.macro_pin]]
 name = ["u_pad_res_data_*/pad", "u_pad_res_valid/pad", "u_pad_res_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
