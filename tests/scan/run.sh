@@ -142,6 +142,32 @@ for kind in swap drop ports edge sync cut; do
   fi
 done
 
+# Capture through the good chains, with scan_en in its window and then in the rising-edge one
+capture() {
+  python3 scripts/scan_capture_sim.py --top scan_mini --tests c1 --build "$build/capture" --scan-en-window "$1" \
+    --chains "$build/scan_chains.txt" --netlist "$build/scan_mini.v" > "$2" 2>&1
+}
+
+echo "scan: capture simulation of the stitched netlist"
+if capture fall "$build/capture_good.log"; then
+  grep -E 'masked|PASS' "$build/capture_good.log"
+  pass "capture simulation"
+else
+  grep -E 'FAIL' "$build/capture_good.log" || tail -5 "$build/capture_good.log"
+  fail "capture simulation"
+fi
+
+echo "scan: capture simulation with scan_en changed after the rising edge"
+if capture rise "$build/capture_rise.log"; then
+  fail "capture with scan_en in the rising-edge window was accepted"
+elif grep -qE 'FAIL c1/unload: .* [1-9][0-9]* differ' "$build/capture_rise.log"; then
+  grep -E 'FAIL|  pattern' "$build/capture_rise.log" | cut -c1-200
+  pass "capture with scan_en in the rising-edge window rejected"
+else
+  tail -5 "$build/capture_rise.log"
+  fail "capture with scan_en in the rising-edge window failed for another reason"
+fi
+
 # Tester's chain description
 describe() {
   python3 scripts/scan_chains.py --top scan_mini --netlist "$1" --chains "$2" --shift-log "$3" --out "$4" > "$5" 2>&1
