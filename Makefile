@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci synth floorplan place cts route finish ci-flow check-floorplan check-floorplan-bad \
-        layout-image layout-image-final clean-flow eco signoff final-checks release
+        scan-capture layout-image layout-image-final clean-flow eco signoff final-checks release
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -111,6 +111,17 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$item:" $(CHECKS)/floorplan_bad.log || { echo "$$item was not caught"; exit 1; }; \
 	  echo "caught $$item"; \
 	done < tests/cases/floorplan_bad/expected.txt
+
+# Scan capture, macro input test points and test-mode exit on the placed netlist, each also on
+# its bad input. The chain list comes from the database's folder unless PLACED_CHAINS is given.
+CAPTURE_DIR := $(CURDIR)/build/dft/capture
+PLACED_CHAINS ?= $(dir $(PLACED_ODB))scan_chains.txt
+
+scan-capture:
+	@mkdir -p $(CAPTURE_DIR)
+	echo "read_db $(PLACED_ODB); write_verilog $(CAPTURE_DIR)/placed.v" > $(CAPTURE_DIR)/write_verilog.tcl
+	openroad -no_splash -no_init -exit $(CAPTURE_DIR)/write_verilog.tcl > $(CAPTURE_DIR)/write_verilog.log 2>&1
+	SCAN_CAPTURE_BUILD=$(CAPTURE_DIR) bash tests/scan/capture.sh $(CAPTURE_DIR)/placed.v $(PLACED_CHAINS)
 
 # Small picture of the placed design
 IHP_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
