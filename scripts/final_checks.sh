@@ -41,6 +41,10 @@ check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py \
 check scan_shift python3 scripts/scan_shift_sim.py --chains "$results/scan_chains.txt" \
   --netlist "$final/6_final.v" --build "$out/scan_shift"
 
+# Scan capture against a four-state reference, macro input test points and test-mode exit
+check scan_capture python3 scripts/scan_capture_sim.py --chains "$results/scan_chains.txt" \
+  --netlist "$final/6_final.v" --build "$out/scan_capture"
+
 # Tester's chain description against the netlist, the stitching list and the shift
 check scan_chains python3 scripts/scan_chains.py --netlist "$final/6_final.v" --chains "$results/scan_chains.txt" \
   --shift-log "$out/scan_shift.log" --out "$out/alcove_fpe_scan_chains.txt"
