@@ -1038,7 +1038,7 @@ def main():
     parser.add_argument("--top", default="alcove_fpe")
     parser.add_argument("--build", default="build/dft/capture")
     parser.add_argument("--tests", default="c1,c2,c4", help="items to run, from c1, c2 and c4")
-    parser.add_argument("--patterns", type=int, default=4, help="random capture patterns")
+    parser.add_argument("--patterns", type=int, default=16, help="random capture patterns")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scan-en-window", choices=("fall", "rise"), default="fall",
                         help="change scan_en after a falling edge, or after a rising edge like the other inputs")
