@@ -164,8 +164,22 @@ module sram_256x64 (
       bist_en_sample_q <= bist_en;
       idle_history_q <= {idle_history_q[0], idle_edge};
       bist_en_history_q <= {bist_en_history_q[0], bist_en_sample_q};
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Judge only the cycles after a reset has acted on the flops above. Under a random start
+  // rst_n can be low from time zero without an edge, and those flops then keep their start
+  // values until the first clk edge takes the reset branch.
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end else if (reset_acted) begin
       bist_en_idle_edges: assert ((bist_en_history_q[1] == bist_en_history_q[0]) || (idle_history_q[1] && idle_history_q[0] && idle_edge));
     end
   end
+`endif
 
 endmodule
