@@ -609,7 +609,6 @@ module alcove_fpe_tb;
 
   initial begin
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     spi_half_ns = 50.0;
     spi_setup_ns = 60.0;
@@ -715,10 +714,28 @@ module alcove_fpe_tb;
     release_after(cycles);
   endtask
 
+  // Power-on reset
+  // Drive the reset pins inactive at time zero and assert them at 1 ns, ahead of the first
+  // clock edge, so that the simulator sees the edge that a level-sensitive reset acts on. Hold
+  // test_mode until 2 ns so that rst_n also reaches the internal reset nets past their
+  // synchronizers, whose flops may start at 0 and would then pass on no edge. +reset_held
+  // restores the old start, with rst_n low and spi_cs_n high from time zero.
   initial begin
-    rst_n = 1'b0;
-    test_mode = 1'b0;
     scan_en = 1'b0;
+    if ($test$plusargs("reset_held")) begin
+      rst_n = 1'b0;
+      spi_cs_n = 1'b1;
+      test_mode = 1'b0;
+    end else begin
+      rst_n = 1'b1;
+      spi_cs_n = 1'b0;
+      test_mode = 1'b1;
+      #1;
+      rst_n = 1'b0;
+      spi_cs_n = 1'b1;
+      #1;
+      test_mode = 1'b0;
+    end
   end
 
   // Start a case from chip reset, with frame 0 held for 64 frames after the enable write
