@@ -9,11 +9,12 @@ io=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 mkdir -p "$build"
 export TMPDIR=/tmp
 
-# build the bench with the kit's models
+# build the bench with the kit's models, plus any Verilator options in BENCH_BUILD_FLAGS
+read -ra extra <<< "${BENCH_BUILD_FLAGS:-}"
 mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
 echo "building alcove_fpe_tb"
 if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-SPECIFYIGN -Wno-ASSIGNIN -DFUNCTIONAL --top-module alcove_fpe_tb -Itb -Mdir "$build/obj" \
+    -Wno-SPECIFYIGN -Wno-ASSIGNIN -DFUNCTIONAL "${extra[@]}" --top-module alcove_fpe_tb -Itb -Mdir "$build/obj" \
     "$io" tests/unit/common/kit_cells.sv "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
