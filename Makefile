@@ -16,8 +16,9 @@ export TMPDIR := /tmp
 
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 
-.PHONY: ci synth floorplan place cts route finish ci-flow check-floorplan check-floorplan-bad \
-        layout-image layout-image-final clean-flow eco signoff final-checks release
+.PHONY: ci synth floorplan place cts route finish ci-flow ci-global-place ci-flow-checks \
+        check-floorplan check-floorplan-bad layout-image layout-image-final clean-flow eco signoff \
+        final-checks release
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -90,7 +91,14 @@ release:
 
 # Flow through global placement, held to constraints, macros and supplies
 ci-flow:
+	$(MAKE) --no-print-directory ci-global-place
+	$(MAKE) --no-print-directory ci-flow-checks
+
+# CI runs these two apart, so that detailed placement can start beside the checks
+ci-global-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+ci-flow-checks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_grid.tcl RUN_LOG_NAME_STEM=ci_grid CI_ODB=$(RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check CI_ODB=$(RESULTS)/3_3_place_gp.odb
 
