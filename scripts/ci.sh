@@ -46,12 +46,8 @@ step() {
 
 # Schedule
 # Steps start in the order listed as soon as their prerequisites have passed and their threads
-# are free, so the short steps go first and then the chain from the flow to the placed checks.
-step model 1 - python3 model/test_model.py
-step pad_list 1 - bash tests/pads/run.sh
-step exception_endpoints 1 - bash tests/exceptions/run.sh
-step scan_tests 2 - bash tests/scan/run.sh
-
+# are free. The chain from the flow to the checks on the placed database is the longest, so it
+# comes first.
 step flow "$flow_cores" - make ci-global-place NUM_CORES="$flow_cores"
 # legalize, so that the floorplan check sees cells clear of the macro keep-outs
 step place "$flow_cores" flow make place NUM_CORES="$flow_cores"
@@ -66,6 +62,11 @@ step floorplan 1 place make check-floorplan PLACED_ODB="$placed"
 step floorplan_bad 1 place make check-floorplan-bad PLACED_ODB="$placed"
 # gate-level scan capture on the placed netlist, to be added
 # step scan_capture 4 place COMMAND
+
+step model 1 - python3 model/test_model.py
+step pad_list 1 - bash tests/pads/run.sh
+step exception_endpoints 1 - bash tests/exceptions/run.sh
+step scan_tests 2 - bash tests/scan/run.sh
 
 step function "$signoff_jobs" - signoff run signoff/alcove_fpe.toml -j "$signoff_jobs" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
