@@ -60,8 +60,8 @@ step crossings 2 place signoff run signoff/alcove_fpe.toml -j 2 -D odb="$placed"
   --out build/signoff/ci_crossings
 step floorplan 1 place make check-floorplan PLACED_ODB="$placed"
 step floorplan_bad 1 place make check-floorplan-bad PLACED_ODB="$placed"
-# gate-level scan capture on the placed netlist, to be added
-# step scan_capture 4 place COMMAND
+# gate-level shift, capture and shift of the placed netlist
+step scan_capture 4 place make scan-capture PLACED_ODB="$placed"
 
 step model 1 - python3 model/test_model.py
 step pad_list 1 - bash tests/pads/run.sh
@@ -70,8 +70,9 @@ step scan_tests 2 - bash tests/scan/run.sh
 
 step function "$signoff_jobs" - signoff run signoff/alcove_fpe.toml -j "$signoff_jobs" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-# bench runs from random starts, to be added
-# step random_reset 3 - env RANDOM_RESET_JOBS=3 bash tests/bench/random_reset.sh
+# the twelve bench runs from random starts on five seeds, and the old reset start, which must fail
+step random_reset 4 - env RESET_JOBS=4 bash tests/bench/random_reset.sh
+step random_reset_bad 1 random_reset env RESET_JOBS=1 bash tests/bench/random_reset.sh --bad-start
 # Each bench run builds its own model, so that the two can run side by side.
 step fifo_overflow_repeat 3 - env BUILD_DIR=build/bench/fifo_overflow_repeat \
   bash tests/bench/run.sh +test=ppm_overrun_sustained

@@ -88,9 +88,18 @@ scheme = "synchroniser"
 from = ["sweep_trig"]
 reason = "outside pin, two flops in adc_dco"
 
+# In test mode every domain's reset follows rst_n past its synchronizer, and spi_cs_n still
+# resets the SPI frame flops, which then run on clk
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "spi_cs_n"]
+modes = ["capture"]
+reason = "test mode: the tester holds rst_n high and spi_cs_n low through every shift and capture and changes them only with the clocks stopped"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_reg_file.adc_reset_req"]
+modes = ["func", "bist"]
 reason = "chip reset pin and the ADC-side reset request, each released through a two-flop synchronizer in its own domain"
 
 [[crossing]]
