@@ -32,6 +32,7 @@
     "rtl/result_fifo.sv",
     "rtl/spi_slave.sv",
     "rtl/clock_gate.sv",
+    "rtl/test_point_parity.sv",
     "rtl/sram_1024x64.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_512x32.sv",

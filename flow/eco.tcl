@@ -173,11 +173,14 @@ foreach inst [$block getInsts] {
     set nets [lsort -unique $next_nets]
   }
 }
+# Use the longest delay cell here: with the 4sd1 cell these paths kept only 8 ps of hold at
+# the fast corner in shift and capture (run capture-1), and a longer delay still costs nothing.
+set spi_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set spi_delayed 0
 foreach load $crossing_ends {
   set inst [$load getInst]
   set net [$load getNet]
-  set delay [odb::dbInst_create $block $delay_master "eco_spi_delay_$spi_delayed"]
+  set delay [odb::dbInst_create $block $spi_delay_master "eco_spi_delay_$spi_delayed"]
   set delayed_net [odb::dbNet_create $block "eco_spi_delay_net_$spi_delayed"]
   $delay setLocation {*}[$inst getLocation]
   $delay setPlacementStatus PLACED

@@ -77,9 +77,8 @@ module sram_512x64 (
   // test-point flop i takes the parity of pins i, i + TP_FLOPS, i + 2 * TP_FLOPS and so on of
   // these 76 pins, so that a stuck-at on the net into one of them changes a captured bit.
   // Taking every TP_FLOPS-th pin keeps correlated pins, such as the enables or the copies of one
-  // net, in different flops, where synthesis can't fold their parity to a constant. The flops
-  // are in the scan chains, and nothing is added on the read side. Outside test mode their data
-  // is held at 0.
+  // net, in different flops. The flops are in the scan chains, and nothing is added on the read
+  // side. Outside test mode their data is held at 0.
   localparam int TP_PINS = 76;
   localparam int TP_FLOPS = 10;
   logic [TP_PINS-1:0]  tp_pins;
@@ -88,11 +87,20 @@ module sram_512x64 (
 
   assign tp_pins = {macro_ren, macro_wen, macro_men, addr, din};
 
-  always_comb begin
-    tp_parity = '0;
-    for (int pin = 0; pin < TP_PINS; pin++) begin
-      tp_parity[pin % TP_FLOPS] = tp_parity[pin % TP_FLOPS] ^ tp_pins[pin];
+  for (genvar group = 0; group < TP_FLOPS; group++) begin : g_test_point
+    localparam int GROUP_PINS = (TP_PINS - group + TP_FLOPS - 1) / TP_FLOPS;
+    logic [GROUP_PINS-1:0] group_pins;
+
+    for (genvar k = 0; k < GROUP_PINS; k++) begin : g_pin
+      assign group_pins[k] = tp_pins[group + k * TP_FLOPS];
     end
+
+    test_point_parity #(
+      .WIDTH(GROUP_PINS)
+    ) u_parity (
+      .pins  (group_pins),
+      .parity(tp_parity[group])
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,6 +8,10 @@ module sg13g2_buf_8 (input A, output X);
   assign X = A;
 endmodule
 
+module sg13g2_xor2_1 (input A, input B, output X);
+  assign X = A ^ B;
+endmodule
+
 module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
   logic enable_latch;
   always_latch begin

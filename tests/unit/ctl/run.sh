@@ -12,6 +12,7 @@ sources=(
   rtl/sync_bit.sv
   rtl/sync_reset.sv
   rtl/clock_gate.sv
+  rtl/test_point_parity.sv
   rtl/clock_mux.sv
   rtl/clock_reset.sv
   rtl/spi_slave.sv

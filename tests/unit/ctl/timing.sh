@@ -42,7 +42,7 @@ synthesize bist_collar_512x32 bist_collar "-G ADDR_BITS=9 -G DATA_BITS=32" rtl/b
 synthesize bist_collar_512x64 bist_collar "-G ADDR_BITS=9 -G DATA_BITS=64" rtl/bist_collar.sv
 synthesize bist_collar_256x64 bist_collar "-G ADDR_BITS=8 -G DATA_BITS=64" rtl/bist_collar.sv
 for size in 1024x64 512x32 512x64 256x64; do
-  synthesize sram_$size sram_$size "" rtl/sram_$size.sv rtl/clock_gate.sv
+  synthesize sram_$size sram_$size "" rtl/sram_$size.sv rtl/clock_gate.sv rtl/test_point_parity.sv
 done
 synthesize clock_reset clock_reset "" rtl/clock_reset.sv rtl/sync_reset.sv rtl/clock_mux.sv
 
