@@ -61,9 +61,19 @@ foreach inst [$block getInsts] {
       set location [beside_macro_pin $term $gap]
       set x [expr {[lindex $location 0] / double($dbu)}]
       set y [expr {[lindex $location 1] / double($dbu)}]
-      insert_buffer -buffer_cell $macro_buffer -load_pins $pin -location [list $x $y] \
+      # Hang the macro's test-point input on the buffered net too, so that it still observes the
+      # net into the pin
+      set wrapper [string range [$inst getName] 0 end-[string length .u_macro]]
+      set load_pins [list $pin]
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if {[string match $wrapper.g_test_point* [get_full_name [get_cells -of_objects $load]]]} {
+          lappend load_pins $load
+        }
+      }
+      insert_buffer -buffer_cell $macro_buffer -load_pins $load_pins -location [list $x $y] \
         -buffer_name ${macro_pin_prefix}_buf_$buffered -net_name ${macro_pin_prefix}_net_$buffered
-      puts [format "macro pins: %s slew %.3f ns, buffered beside the pin at (%.1f, %.1f)" $name $slew $x $y]
+      puts [format "macro pins: %s slew %.3f ns, buffered beside the pin at (%.1f, %.1f) with %d test-point input" \
+              $name $slew $x $y [expr {[llength $load_pins] - 1}]]
       incr buffered
     } elseif {[$term getIoType] eq "OUTPUT"} {
       set sta_net [get_nets -of_objects $pin]
