@@ -427,7 +427,8 @@ To leave test mode:
 #. Stop the clocks low after the last shift and set ``scan_en`` to 0.
 #. Raise ``spi_cs_n``.
 #. Set ``test_mode`` to 0.
-#. Reset the chip with ``rst_n``.
+#. Reset the chip with ``rst_n`` as at power-up: hold it low while ``clk`` and ``adc_dco`` run for
+   at least 16 cycles each.
 
 ``spi_cs_n`` must rise before ``test_mode`` falls. ``rst_n`` does not reach the SPI frame flops
 (``bit_count_q``, ``shift_q``, ``command_q`` and ``miso_shift_q`` of ``u_core.u_spi_slave``),

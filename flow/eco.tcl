@@ -204,6 +204,9 @@ report_worst_slack -min
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -min
 
+# Put the test points back on the macro pins' nets after the repairs
+source $::env(FLOW_DIR_PROJECT)/test_point_taps.tcl
+
 foreach net $read_data {
   $net setDoNotTouch 0
 }

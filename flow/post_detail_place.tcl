@@ -7,3 +7,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 source $::env(FLOW_DIR_PROJECT)/connect.tcl
+
+# Put the test points back on the macro pins' nets after the placement repair
+source $::env(FLOW_DIR_PROJECT)/test_point_taps.tcl

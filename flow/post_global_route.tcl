@@ -10,6 +10,7 @@ estimate_parasitics -global_routing
 repair_design
 set ::macro_pin_prefix grt_macro_pin
 source $::env(FLOW_DIR_PROJECT)/eco_macro_pins.tcl
+source $::env(FLOW_DIR_PROJECT)/test_point_taps.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -887,14 +887,16 @@ def exit_program(design, generator, sequence):
     program.cycle(scan_en=0, peek=0)
     load_scan_in(program, [(chain_model(design, program)[2], wanted, "item c4")], generator)
 
-    # Leave test mode with the clocks stopped low after the last shift
+    # Leave test mode with the clocks stopped low after the last shift, then hold the chip reset
+    # for 20 cycles of the restarted clocks, above the specification's 16
     stop = program.end()
+    restart = stop + 400000
+    release = restart + 20 * max(CLK_PERIOD, DCO_PERIOD) + 5000
     if sequence == "new":
         actions = [(stop + 100000, "spi_cs_n", 1), (stop + 200000, "test_mode", 0),
-                   (stop + 300000, "rst_n", 0), (stop + 400000, "rst_n", 1)]
+                   (stop + 300000, "rst_n", 0), (release, "rst_n", 1)]
     else:
-        actions = [(stop + 200000, "test_mode", 0), (stop + 300000, "rst_n", 0), (stop + 400000, "rst_n", 1)]
-    restart = stop + 500000
+        actions = [(stop + 200000, "test_mode", 0), (stop + 300000, "rst_n", 0), (release, "rst_n", 1)]
 
     # Read every register, then write and read back each writable one. With the old sequence the
     # first frame starts with spi_cs_n still low from test mode.
