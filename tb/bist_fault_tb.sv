@@ -264,12 +264,13 @@ module bist_fault_tb;
     void'($value$plusargs("span=%d", span));
     if (test_name != "bist_fault") fail($sformatf("unknown test %s", test_name));
 
-    // every macro carries one site
-    for (int m = 0; m < MACROS; m++)
-      if (sites[m] != 1) fail($sformatf("%s has %0d fault sites, expected 1", MACRO_NAME[m], sites[m]));
-
     // chip reset
     repeat (20) @(posedge clk);
+
+    // Count the sites only now: each counts itself in an initial block, which a simulator may
+    // run after this one (a coverage build did)
+    for (int m = 0; m < MACROS; m++)
+      if (sites[m] != 1) fail($sformatf("%s has %0d fault sites, expected 1", MACRO_NAME[m], sites[m]));
     #1;
     rst_n = 1'b1;
     repeat (20) @(posedge clk);
