@@ -215,3 +215,21 @@ placement parasitics.
      - not run
      - RTL only
      - mutants-1.rst
+   * - capture-1
+     - flow of commit 87d9000 to the routed GDS, ``make eco``, the sign-off command's timing group with the ``capture`` mode, hand-off and fill timing; no test points, which the floorplan had removed
+     - +0.152 ns (extracted; ``capture`` +3.437 ns)
+     - 0
+     - +0.008 ns (``shift`` and ``capture``, fast, SPI hold flops into the register file)
+     - 0
+     - router 0; decks not run
+     - not measured
+     - capture-1.rst
+   * - clean-5
+     - ``make signoff`` of commit 1cca7e6 from a fresh clone, stopped in detailed routing after the capture simulation on the placed netlist missed 3 of 7 stuck-ats behind repair buffers
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - not measured
+     - clean-5.rst
