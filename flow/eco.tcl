@@ -205,6 +205,8 @@ repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -min
 
 # Put the test points back on the macro pins' nets after the repairs
+set ::test_point_buffer sg13g2_buf_4
+set ::test_point_prefix eco_test_point
 source $::env(FLOW_DIR_PROJECT)/test_point_taps.tcl
 
 foreach net $read_data {

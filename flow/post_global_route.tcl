@@ -10,6 +10,8 @@ estimate_parasitics -global_routing
 repair_design
 set ::macro_pin_prefix grt_macro_pin
 source $::env(FLOW_DIR_PROJECT)/eco_macro_pins.tcl
+set ::test_point_buffer sg13g2_buf_4
+set ::test_point_prefix grt_test_point
 source $::env(FLOW_DIR_PROJECT)/test_point_taps.tcl
 detailed_placement
 check_placement -verbose

@@ -7,7 +7,10 @@
 # test-point load of its own wrapper, walk back through buffers and inverters, search the
 # buffer tree below each net on the way, and move the first such load onto the pin's net. An
 # inverter on the way flips that input's parity bit, which the chains capture as it is.
-# Sourced after placement, after the repair at global routing and in the ECO.
+# Sourced after placement, after the repair at global routing and in the ECO. Where no repair
+# follows (::test_point_buffer names a cell), the load hangs on a new buffer beside the pin
+# instead: moved onto the pin's net directly after the ECO's repairs, a far parity cell left
+# two SRAM inputs at 1.3 ns of slew (run clean-7).
 set block [ord::get_db_block]
 set moved 0
 set kept 0
@@ -86,7 +89,18 @@ foreach inst [$block getInsts] {
       continue
     }
     $load disconnect
-    $load connect $net
+    if {[info exists ::test_point_buffer]} {
+      set name "${::test_point_prefix}_$moved"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::test_point_buffer] ${name}_buf]
+      set tap_net [odb::dbNet_create $block ${name}_net]
+      $buffer setLocation {*}[beside_macro_pin $term $gap]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $tap_net
+      $load connect $tap_net
+    } else {
+      $load connect $net
+    }
     incr moved
   }
 }
