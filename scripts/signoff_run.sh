@@ -33,7 +33,7 @@ stage signoff_command signoff run signoff/alcove_fpe.toml -j "$jobs" --record --
   > "$out.log" 2>&1 &
 command_job=$!
 stage own_checks env SIGNOFF_OUT="$out" FINAL_CHECKS_OUT=build/own/final bash scripts/final_checks.sh \
-  floorplan scan_shift scan_chains reset_xcheck tm2_spacing macro_read_paths fill_timing
+  floorplan scan_shift scan_capture scan_chains reset_xcheck tm2_spacing macro_read_paths fill_timing
 own=$?
 wait "$command_job"
 status=$?
