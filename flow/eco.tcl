@@ -196,10 +196,13 @@ puts "eco: $spi_delayed register file inputs from the SPI hold flops delayed"
 # Capture times what shift leaves out: scan_en in its window while clk is low, the tester's
 # inputs from 2 ns, and the crossings, which are synchronous in test mode. Inside one domain its
 # hold is that of func mode, so a small margin keeps repair off the functional paths.
+# The scan_en tree is under case analysis in every other mode, so its slew and load are
+# repaired here: one of its buffers drove 337 fF against 300 at the slow corner (run clean-7).
 sta::clear_sta
 read_sdc $::env(CONSTRAINTS_DIR)/alcove_fpe_capture.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 report_worst_slack -min
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -min
