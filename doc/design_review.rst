@@ -130,10 +130,11 @@ Second review
 Capture review
 --------------
 
-The fixes of this review are in the RTL, the constraints and the interface document. Items C1,
-C2 and C4 are covered by the gate-level capture simulation (``scripts/scan_capture_sim.py``),
-which is being added and has not run yet. The full layout run with the test points and the
-capture mode has not been made yet either, so no row below is covered by a result so far.
+The fixes of this review are in the RTL, the constraints, the flow and the interface document.
+Items C1, C2 and C4 are covered by the gate-level capture simulation
+(``scripts/scan_capture_sim.py``), which CI runs on the placed netlist and ``make signoff`` on
+the final one, each item also on the bad input that must fail it. Item C3 is covered by the
+sign-off command's ``capture`` mode in run clean-7.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +154,9 @@ capture mode has not been made yet either, so no row below is covered by a resul
      - ``scan_en`` changes only while ``clk`` is low, 2 to 10 ns after a falling edge, and the
        capture mode times it as an input in that window.
      - Capture simulation item C1: shift, capture and shift through all eight chains on the
-       gate-level netlist, which fails when ``scan_en`` is moved into the rising-edge window.
-       Not yet run.
+       gate-level netlist against a four-state reference of the same netlist, 16 patterns. It
+       fails with ``scan_en`` in the rising-edge window (222 scan-out bits wrong on the placed
+       netlist of run clean-5).
    * - C2
      - No test reached the functional inputs of the macros (``A_ADDR``, ``A_DIN``, ``A_MEN``,
        ``A_WEN``, ``A_REN``, 469 pins). Scan can't observe them because the macro contents are
@@ -162,9 +164,13 @@ capture mode has not been made yet either, so no row below is covered by a resul
        nets escaped.
      - Serious
      - Observe-only test points in each SRAM wrapper: 62 flops in the chains, each taking the
-       parity of every ``TP_FLOPS``-th functional input pin in test mode. ``A_BM`` is tied high.
-     - Capture simulation item C2: a gate-level scan run with a stuck-at on one such net of each
-       macro. Not yet run.
+       parity of every ``TP_FLOPS``-th functional input pin in test mode through kit XOR cells.
+       The flow keeps them through the floorplan and moves each parity input onto the pin's own
+       net after every repair that buffers it. ``A_BM`` is tied high.
+     - Capture simulation item C2: a stuck-at on one such net of each macro changes a bit at
+       scan-out and the fault-free run equals the reference. It fails with the test points'
+       data held at 0, and it missed 3 of 7 stuck-ats before the taps were moved (run
+       clean-5).
    * - C3
      - A capture mode that held ``scan_en`` by case analysis repeated the shift mode. It left
        ``scan_en`` itself untimed, although it changes around the capture pulse, and treated
@@ -172,7 +178,8 @@ capture mode has not been made yet either, so no row below is covered by a resul
      - Moderate
      - The capture mode times ``scan_en`` in its window while ``clk`` is low, and ``spi_mosi``
        and ``sweep_trig`` in the tester's window beside ``adc_data[*]`` and ``adc_frame``.
-     - The sign-off's capture mode in the next full run, not yet made.
+     - The sign-off command's ``capture`` mode, at every corner (runs capture-1 and
+       clean-7).
    * - C4
      - ``rst_n`` does not reach the SPI frame flops, which ``spi_cs_n`` high resets. Test mode
        left them with scan data (``bit_count_q`` at 39 with a write command, for example), and
@@ -181,5 +188,6 @@ capture mode has not been made yet either, so no row below is covered by a resul
      - Raise ``spi_cs_n`` before ``test_mode`` falls. The ``test_mode`` row of the interface
        document (section Pads) says so.
      - Capture simulation item C4: loads a half-framed write, leaves test mode by the
-       integration guide's sequence (section Scan) and reads and writes registers over SPI.
-       Not yet run.
+       integration guide's sequence (section Scan), then reads every register at its reset value
+       and writes and reads back each writable one over SPI. With the old sequence ``NU_START``
+       reads the residue 0x0aaaaaaa.

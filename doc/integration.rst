@@ -372,11 +372,10 @@ so a fail bit covers the macro and that register together.
 Scan
 ----
 
-Scan reaches the 7,931 scan flops of run clean-2 in eight chains. Chain ``i`` enters on
-``adc_data[i]`` and leaves on ``res_data[i]``. Shift and capture at up to 25 MHz on ``clk``,
-which is the only clock in test mode. The observe-only test points described below add 62 flops
-to the chains, 7,993 in all by the RTL, and the next full layout run will give the new chain
-lengths.
+Scan reaches the 7,993 scan flops of run clean-7 in eight chains, the 62 observe-only test
+points described below among them. Chain ``i`` enters on ``adc_data[i]`` and leaves on
+``res_data[i]``. Shift and capture at up to 25 MHz on ``clk``, which is the only clock in test
+mode.
 
 The tester must keep to these windows, which the shift and capture modes' constraints assume.
 
@@ -416,7 +415,8 @@ To enter test mode and run the patterns:
    edge, and shift the result out while the next pattern shifts in.
 
 The rising-edge flops capture on the rising edge of the capture pulse, and the 32 falling-edge
-flops of the SPI output stage on its falling edge. ``scan_en`` must stay still across both
+flops of the SPI output stage on its falling edge. In run clean-7 they stand at the heads of
+chains 2 (3 flops) and 3 (29 flops). ``scan_en`` must stay still across both
 edges, which is why it changes only while ``clk`` is low. Changed after a rising edge like the
 other inputs, it would fall before the falling edge of the last shift pulse and rise before that
 of the capture pulse, so the falling-edge flops would miss their last shift and capture one pulse
@@ -440,7 +440,7 @@ clocks are stopped. A ``rst_n`` pulse in test mode clears every register but the
 flops, which ``spi_cs_n`` resets. The register file's datapath and ADC resets are blocked in
 test mode, so shifting through them resets nothing.
 
-.. list-table:: Chains in run clean-2
+.. list-table:: Chains in run clean-7
    :header-rows: 1
    :widths: 10 18 18 14 40
 
@@ -452,36 +452,37 @@ test mode, so shifting through them resets nothing.
    * - 0
      - ``adc_data[0]``
      - ``res_data[0]``
-     - 992
+     - 1,000
      - 0
    * - 1
      - ``adc_data[1]``
      - ``res_data[1]``
-     - 992
+     - 999
      - 0
    * - 2
      - ``adc_data[2]``
      - ``res_data[2]``
-     - 992
-     - 0
+     - 999
+     - 3
    * - 3
      - ``adc_data[3]``
      - ``res_data[3]``
-     - 991
-     - 32
+     - 999
+     - 29
    * - 4 to 7
      - ``adc_data[4]`` to ``adc_data[7]``
      - ``res_data[4]`` to ``res_data[7]``
-     - 991 each
+     - 999 each
      - 0
 
-Of the 7,931 flops, 7,193 run on ``clk`` in operation, 616 on ``adc_dco`` and 122 on
-``spi_sclk``. The 32 falling-edge flops are the SPI output stage and stand at the head of chain
-3. On that chain a bit applied at scan-in reaches scan-out after one rising edge fewer than the
-chain's length, and on the others after as many rising edges as the length.
-Each chain ends on the output register of its result pad and reaches the pad through the
-test-mode multiplexer in front of it. The shift simulation of the final netlist in run clean-2
-moved its pattern through all eight chains with these lengths.
+The falling-edge flops are the SPI output stage. On chains 2 and 3 a bit applied at scan-in
+reaches scan-out after one rising edge fewer than the chain's length, and on the others after
+as many rising edges as the length. Each chain ends on the output register of its result pad
+and reaches the pad through the test-mode multiplexer in front of it. The shift simulation of
+the final netlist in run clean-7 moved its pattern through all eight chains with these lengths.
+In run clean-2, before the test points, the chains held 7,931 flops, of which 7,193 ran on
+``clk`` in operation, 616 on ``adc_dco`` and 122 on ``spi_sclk``, and all 32 falling-edge flops
+stood at the head of chain 3.
 
 The 384 flops of the macros' capture registers (the ``rdata`` registers of the seven macro
 wrappers) are left out of the chains. A macro's read data must go straight into a bare register
@@ -505,7 +506,10 @@ Each SRAM wrapper therefore has observe-only test points (``tp_q``) on its ``A_A
 test mode test-point flop ``i`` takes the parity of pins ``i``, ``i`` + ``TP_FLOPS``, ``i`` + 2
 ``TP_FLOPS`` and so on, so that a stuck-at on the net into any of these pins changes a captured
 bit. Outside test mode the flops load 0. They are in the chains, and nothing is added on the
-read side.
+read side. The parity is built from kit XOR cells, so that each input reads the pin's own net,
+and the flow moves an input back onto that net wherever a repair buffer has split it. In run
+clean-7, 451 of the 469 pins are read on their own net, and the other 18 are tied low (the top
+byte of ``A_DIN`` in both fringe macros and ``A_DIN[62]`` in both sweep macros).
 
 .. list-table:: Test points, from the RTL
    :header-rows: 1
@@ -562,10 +566,11 @@ When you generate capture patterns, treat the following as unknown.
 Limitations and open items
 --------------------------
 
-The items below hold for release 1.0. Run clean-3 gave SIGNOFF PASS in one uninterrupted
-``make signoff``, as did run clean-2, whose make was resumed once after an ECO change, and no
-item below fails a sign-off check. Release 1.1 adds a timing mode for the scan capture cycle
-and random starts of the testbench, and it has not been built or signed off yet.
+Release 1.0 gave SIGNOFF PASS in one uninterrupted ``make signoff`` (run clean-3). Release 1.1
+is not signed off: its first clean build, run clean-7, failed the electrical check on three
+SRAM input slews and one ``scan_en`` buffer's load, which commits 6b52ead and 111c69a mend, and
+the uninterrupted run of the release commit is still to come. No other item below fails a
+sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -575,13 +580,25 @@ and random starts of the testbench, and it has not been built or signed off yet.
      - Figure
      - Run
    * - Timing margins are small at the corners.
-     - setup +0.153 ns (``func`` and ``bist``, slow), hold +0.023 ns (every mode, fast)
-     - clean-2
-   * - No mode of release 1.0 times the capture cycle (``test_mode`` = 1, ``scan_en`` = 0), and
-       no test patterns come with the hand-off. Equivalence and the RTL match were proved with
-       ``test_mode`` and ``scan_en`` at 0, so the scan paths rest on the shift simulation.
-     - 8 chains shifted, capture not simulated
-     - clean-2
+     - setup +0.150 ns (``func`` and ``bist``, slow), hold +0.007 ns (``shift`` and
+       ``capture``, fast, ``u_result_fifo.rd_word[47]``); clean-2: +0.153 ns and +0.023 ns
+     - clean-7
+   * - No test patterns come with the hand-off. The capture cycle is timed in the ``capture``
+       mode and simulated with random patterns, and one stuck-at per macro shows the test
+       points at work, but no fault simulation measures coverage. Equivalence and the RTL match
+       are proved with ``test_mode`` and ``scan_en`` at 0, so the test logic rests on the shift
+       and capture simulations.
+     - 16 patterns through 8 chains, 7 of 7 stuck-ats seen
+     - clean-7
+   * - The test points leave out the 18 functional macro pins tied low and the ``A_BM`` pins
+       tied high, whose stuck-ats no pattern can excite, and where the flow moved a parity input
+       past an inverter, that input enters the parity inverted.
+     - 451 of 469 pins read on their own net
+     - clean-7
+   * - The test points' parity inputs lengthen the nets into the macros, so the ECO buffers
+       more SRAM inputs whose slew comes near the limit.
+     - 70 inputs buffered in clean-7 (11 in clean-3)
+     - clean-7
    * - BIST finds a stuck cell, two aliased words and a short to the neighbouring bit in every
        macro, but neither background sets bits two apart to opposite values, so it misses a
        short between them.
@@ -593,24 +610,26 @@ and random starts of the testbench, and it has not been built or signed off yet.
        for each of them.
      - 24 of 30 and 18 of 20 on ``--seed 3``, 27 of 30 and 19 of 20 on the default draw
      - mutants-1
-   * - The main testbench was not written for a random start of the RTL, and sign-off runs it
-       from zeros. With Verilator's ``+verilator+rand+reset+2`` every run stopped at 5 ns on
-       seeds 1 and 2 on the idle-edge assertion of an SRAM wrapper (``u_sweep0``,
-       ``u_fringe0``), which compares its histories before any reset has acted. On seed 5 the
-       ``spi`` and ``bist`` runs failed on their first SPI frame, because the SCLK-domain flops
-       kept their random start. Their resets (``spi_cs_n`` high and the synchronized chip
-       reset) are held from time zero, and the RTL's edge-triggered reset sees no edge until
-       one of them falls. In the chip both reset as levels.
-     - 12 of 12 runs passed on seeds 3 and 4. Gate-level runs from all ones and seeds 1 to 3
-       passed on both netlists, seed 5 not run on a netlist
-     - RTL seeds 1 to 5
+   * - The testbench starts from a random state by holding ``test_mode`` high for its first
+       2 ns, so that every internal reset net sees the edge that the RTL's edge-triggered reset
+       needs, whatever the synchronizers start at. In the chip every reset acts as a level.
+       Sign-off's own bench runs still start from zeros.
+     - 12 of 12 runs on each of seeds 1 to 5 (release 1.0 failed seeds 1, 2 and 5)
+     - CI of commit 4c407b0
    * - The metal fill is floating metal in the GDS alone, and sign-off extracts the wires from
        the database, so the SPEF leaves the fill's coupling out. Extracted as grounded metal,
        the bound on its effect, the fill costs the worst setup path tens of picoseconds and
        helps hold.
-     - setup +0.153 ns without fill and +0.088 ns with it, 65 ps lost in clean-2 and clean-3
-       (44 ps in clean-1). Hold +0.023 ns and +0.042 ns
-     - clean-3
+     - setup +0.150 ns without fill and +0.086 ns with it, hold +0.007 ns and +0.018 ns.
+       Clean-3: +0.153 ns and +0.088 ns
+     - clean-7
+   * - The fill costs most on long nets with small drivers in the open core, where it stands at
+       the rules' 0.42 um on both sides and on the layers above and below. Kept 1.0 um from
+       every wire instead, it cost 40% less, but Metal2 and Metal3 then failed the 25% window
+       minimum of the density deck, so only long nets could be kept clear, which is not done.
+     - largest loss 1.205 ns at ``u_fringe0`` macro clock gate enable (clean-7); 1.130 and
+       0.683 ns (capture-1)
+     - clean-7, capture-1
    * - Global metal density is close to the kit's maximum of 60%. The kit's density rules
        pass with no marker on the hand-off GDS.
      - Metal4 55.09%, Metal5 54.07% (clean-1: 55.0% and 54.0%), Activ 41.86% against its 55%
@@ -680,8 +699,8 @@ and random starts of the testbench, and it has not been built or signed off yet.
      - clean-4
    * - The main bench's runs take longer than the 40 s that sign-off notes, which slows the
        gate-level and mutant checks. The four SRAM wrappers repeat about 85 lines each.
-     - 44.5 s (53 s in clean-2 on a loaded machine)
-     - clean-3
+     - 42.9 s for the twelve runs (44.5 s in clean-3)
+     - ``tests/bench/run.sh`` at commit 0005e7c
 
 The cell counts per unit come from flat synthesis with the slow Liberty, macros and pads as
 black boxes and two fit lanes. The flow's own synthesis maps for area with ABC and gives 46,586
