@@ -233,3 +233,21 @@ placement parasitics.
      - not run
      - not measured
      - clean-5.rst
+   * - clean-6
+     - ``make signoff`` of commit 4c407b0 from a fresh clone, stopped in detailed routing once CI had failed the coverage check; its global-route database passed the structure, equiv, rtl and crossings checks
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - not measured
+     - clean-5.rst
+   * - clean-7
+     - ``make signoff`` of commit ab2d98b from a fresh clone, end to end; every sign-off check but electrical passed, own checks passed; ECO rerun on its routed database with the two fixes
+     - +0.150 ns (extracted; ``capture`` +2.935 ns)
+     - 0
+     - +0.007 ns (every mode, fast)
+     - 0
+     - router 0, LVS clean, DRC clean in every part (extra rules included); SIGNOFF FAIL on electrical only
+     - 52.7% placed
+     - clean-7.rst

@@ -101,9 +101,9 @@ the design review table:
   command and records each stage's time.
 
 Run clean-7 is `make signoff` of commit ab2d98b in a fresh clone with an empty build folder.
-Its stages took 45 minutes of flow, 18 of ECO and 8 of hand-off, then the sign-off command and
-the own checks side by side. Every sign-off check but one passed, the four modes' timing at
-every corner among them (capture: setup +2.935 ns, hold +0.007 ns at the fast corner), and the
+Its stages took 45 minutes of flow, 18 of ECO, 8 of hand-off and 78 of the sign-off command
+with the own checks beside it. Every sign-off check but one passed, DRC with the extra rules,
+LVS and the four modes' timing at every corner among them (capture: setup +2.935 ns, hold +0.007 ns at the fast corner), and the
 own checks passed. The electrical check failed. Test-point inputs moved onto two `u_sweep0`
 `A_DIN` nets after the ECO's last repair gave those SRAM pins 1.299 ns of slew (limit
 0.595 ns), and a buffer of the `scan_en` tree, which only the capture mode checks, drove
@@ -124,9 +124,9 @@ design, bench, coverage and mutant checks, the bench from random starts, the ext
 the own checks and scan tests on their bad inputs, the flow through placement with its checks,
 the early sign-off run and the gate-level capture simulation of the placed netlist. It prints
 each step's times and ends with a count of passed and failed steps. On a fresh clone of commit
-4c407b0 it took 19 minutes 7 seconds at 7 threads, beside a layout run (17 of 18 steps passed;
-commit ab2d98b mends the coverage failure). The longest chain is the flow, placement and the
-checks on the placed design.
+2c05ae0 it passed 18 of 18 steps in 12 minutes 56 seconds at 15 threads, beside one DRC
+thread of another run. The longest chain is the flow, placement and the checks on the placed
+design, and the function step (10 minutes) runs beside it.
 
 `make signoff` rebuilds the layout from a clean checkout, then runs `signoff run
 signoff/alcove_fpe.toml` with every check beside the own checks (`scripts/final_checks.sh`)
