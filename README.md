@@ -103,14 +103,15 @@ the design review table:
 Run clean-7 is `make signoff` of commit ab2d98b in a fresh clone with an empty build folder.
 Its stages took 45 minutes of flow, 18 of ECO, 8 of hand-off and 78 of the sign-off command
 with the own checks beside it. Every sign-off check but one passed, DRC with the extra rules,
-LVS and the four modes' timing at every corner among them (capture: setup +2.935 ns, hold +0.007 ns at the fast corner), and the
-own checks passed. The electrical check failed. Test-point inputs moved onto two `u_sweep0`
-`A_DIN` nets after the ECO's last repair gave those SRAM pins 1.299 ns of slew (limit
-0.595 ns), and a buffer of the `scan_en` tree, which only the capture mode checks, drove
-337 fF (limit 300). Commits 6b52ead and 111c69a mend both. On clean-7's routed database rerun
-from the ECO, the first fix cleared every slew miss. The second fix cleared the load miss too, and the timing group passed all eight checks there
-(electrical 37 of 37, capture setup +3.659 ns). The run records clean-5 to
-clean-7 and capture-1 give the details.
+LVS and the four modes' timing at every corner among them (capture: setup +2.935 ns, hold
++0.007 ns at the fast corner), and so did the own checks (the capture simulation, left out of
+the make's list, afterwards on the same netlist). The electrical check failed. Test-point
+inputs moved after the ECO's last repair gave three `u_sweep0` `A_DIN` pins up to 1.299 ns of
+slew (limit 0.595 ns), and a buffer of the `scan_en` tree, which only the capture mode checks,
+drove 337 fF (limit 300). Commits 6b52ead and 111c69a mend both. Rerun from the ECO on
+clean-7's routed database, the first fix cleared the slew misses and the second the load, and
+the timing group then passed all eight checks (electrical 37 of 37, capture setup +3.659 ns).
+The run records clean-5 to clean-7 and capture-1 give the details.
 
 Still to do for release 1.1: one uninterrupted `make signoff` of the release commit from a
 clean checkout with every check passing, then `make release`, `runs/signoff.csv` recorded from
@@ -124,8 +125,8 @@ design, bench, coverage and mutant checks, the bench from random starts, the ext
 the own checks and scan tests on their bad inputs, the flow through placement with its checks,
 the early sign-off run and the gate-level capture simulation of the placed netlist. It prints
 each step's times and ends with a count of passed and failed steps. On a fresh clone of commit
-2c05ae0 it passed 18 of 18 steps in 12 minutes 56 seconds at 15 threads, beside one DRC
-thread of another run. The longest chain is the flow, placement and the checks on the placed
+2c05ae0 (later commits change documents only) it passed 18 of 18 steps in 12 minutes 56
+seconds at 15 threads, beside one DRC thread of another run. The longest chain is the flow, placement and the checks on the placed
 design, and the function step (10 minutes) runs beside it.
 
 `make signoff` rebuilds the layout from a clean checkout, then runs `signoff run
