@@ -31,6 +31,14 @@ HANDOFF_GDS_WORK = $(HANDOFF_DIR)/gds
 
 handoff-gds: $(HANDOFF_DIR)/alcove_fpe.gds
 
+# Fill kept back from long routes: a drawn Metal2 to Metal5 shape of FILL_LONG_LENGTH um or more
+# keeps the core fill FILL_LONG_MARGIN um away on its own layer, and with FILL_LONG_ADJACENT = 1
+# none stands over or under it on the next routing layers. Empty length: off, as in release 1.1.
+# Run fill-1 measured 50, 0.8 and 1 on the layout of run clean-7.
+FILL_LONG_LENGTH ?=
+FILL_LONG_MARGIN ?= 0.8
+FILL_LONG_ADJACENT ?= 1
+
 # The kit's seal ring cell takes its width along Y, so the die height goes in as width.
 # The kit's Activ and GatPoly fill had not finished after 27 minutes on this die, so fill.py
 # fills those layers, the Metal1 between the rails and Metal2 to Metal5 between the routes
@@ -44,7 +52,8 @@ $(HANDOFF_DIR)/alcove_fpe.gds: $(FINAL_GDS) $(HANDOFF_SCRIPTS)/fill.py
 	@echo "handoff: Activ, GatPoly, Metal1 row and Metal2 to Metal5 core fill"
 	$(HANDOFF_KLAYOUT) -r $(HANDOFF_SCRIPTS)/fill.py \
 	  -rd design_in=$(HANDOFF_GDS_WORK)/sealed.gds -rd design_out=$(HANDOFF_GDS_WORK)/device_fill.gds \
-	  -rd top_cell=alcove_fpe -rd row_fillers="$(HANDOFF_ROW_FILLERS)" -rd core_area="$(CORE_AREA)"
+	  -rd top_cell=alcove_fpe -rd row_fillers="$(HANDOFF_ROW_FILLERS)" -rd core_area="$(CORE_AREA)" \
+	  -rd long_length="$(FILL_LONG_LENGTH)" -rd long_margin="$(FILL_LONG_MARGIN)" -rd long_adjacent="$(FILL_LONG_ADJACENT)"
 	@echo "handoff: kit metal fill"
 	$(HANDOFF_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
 	  -rd output_file=$(HANDOFF_GDS_WORK)/filled.gds $(HANDOFF_GDS_WORK)/device_fill.gds

@@ -251,3 +251,12 @@ placement parasitics.
      - router 0, LVS clean, DRC clean in every part (extra rules included); SIGNOFF FAIL on electrical only
      - 52.7% placed
      - clean-7.rst
+   * - fill-1
+     - hand-off GDS of clean-7 rebuilt with the fill kept back from long routes in five settings; fill timing and the density deck on each, the fill rules on one
+     - +0.111 ns with the fill (best setting; +0.086 ns committed)
+     - 0
+     - +0.008 ns with the fill (fast)
+     - 0
+     - density deck passed on two settings and failed on three; full deck not run
+     - as clean-7
+     - fill-1.rst

@@ -208,14 +208,39 @@ metal_inside -= trans.sized(micron(layout, MARGIN_TRANS))
 space = micron(layout, METAL_SPACE)
 
 
-def own_shapes(layers):
+def own_shapes(layers, merged=True):
     region = pya.Region()
     for spec in layers:
         shapes = top.begin_shapes_rec(layer_index(layout, spec))
         shapes.unselect_cells(list(block_cells | seal_cells))
         region.insert(shapes)
-    region.merge()
+    if merged:
+        region.merge()
+    else:
+        region.merged_semantics = False
     return region
+
+
+# Long routes keep the fill further back: fill at the 0.42 um margin beside, over and under a
+# long route added up to 47% to its capacitance (run capture-1). A drawn shape counts as long
+# when its box is at least long_length um on its longer side. It then keeps the fill
+# long_margin um away on its own layer, and with long_adjacent=1 none stands over or under it
+# on the next routing layers. An empty or zero long_length (the default) keeps every route at
+# the fill's own margin.
+LONG_LENGTH = float(globals().get("long_length", "0") or 0)
+LONG_MARGIN = float(globals().get("long_margin", "1.0") or 1.0)
+LONG_ADJACENT = globals().get("long_adjacent", "0") == "1"
+ROUTING_NUMBERS = [10, 30, 50, 67]
+long_cache = {}
+
+
+def long_shapes(number):
+    if number not in long_cache:
+        raw = own_shapes([(number, 0), (number, 2)], merged=False)
+        found = raw.with_bbox_max(micron(layout, LONG_LENGTH), None, False)
+        found.merged_semantics = True
+        long_cache[number] = found.merged()
+    return long_cache[number]
 
 
 # Squares of 3 um on a 3.6 um pitch first, where the space is open (69% there, under the 75%
@@ -228,6 +253,16 @@ for number, direction in ROUTING_METALS:
     drawn = own_shapes([(number, 0), (number, 2), (number, 22)])
     blocked = own_shapes([(number, 23), (number, 24), (160, 0)])
     area = metal_inside - drawn.sized(micron(layout, METAL_MARGIN)) - blocked
+    if LONG_LENGTH > 0:
+        long_routes = long_shapes(number)
+        area -= long_routes.sized(micron(layout, LONG_MARGIN))
+        if LONG_ADJACENT:
+            position = ROUTING_NUMBERS.index(number)
+            for other in ROUTING_NUMBERS[max(position - 1, 0):position + 2]:
+                if other != number:
+                    area -= long_shapes(other)
+        report(f"layer {number}: {long_routes.count()} shapes of {LONG_LENGTH:g} um or more "
+               f"keep the fill {LONG_MARGIN:g} um back")
     free = area.area() * layout.dbu ** 2 / 1e6
     bar = METAL_BAR if direction == "vertical" else METAL_BAR[::-1]
     fill_layer = layer_index(layout, (number, 22))
