@@ -134,7 +134,7 @@ The fixes of this review are in the RTL, the constraints, the flow and the inter
 Items C1, C2 and C4 are covered by the gate-level capture simulation
 (``scripts/scan_capture_sim.py``), which CI runs on the placed netlist and ``make signoff`` on
 the final one, each item also on the bad input that must fail it. Item C3 is covered by the
-sign-off command's ``capture`` mode in run clean-7.
+sign-off command's ``capture`` mode in runs clean-7 and clean-8.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +178,8 @@ sign-off command's ``capture`` mode in run clean-7.
      - Moderate
      - The capture mode times ``scan_en`` in its window while ``clk`` is low, and ``spi_mosi``
        and ``sweep_trig`` in the tester's window beside ``adc_data[*]`` and ``adc_frame``.
-     - The sign-off command's ``capture`` mode, at every corner (runs capture-1 and
-       clean-7).
+     - The sign-off command's ``capture`` mode, at every corner (runs capture-1, clean-7 and
+       clean-8).
    * - C4
      - ``rst_n`` does not reach the SPI frame flops, which ``spi_cs_n`` high resets. Test mode
        left them with scan data (``bit_count_q`` at 39 with a write command, for example), and

@@ -9,13 +9,16 @@ registers and the spare flops. This guide is for you if you place the chip on a 
 registers and frames are specified in the interface document, and the inner workings in the
 specification.
 
-Every figure below names the run that made it. Run clean-3 is the final layout of release 1.0:
-the routed design after the timing ECO, with seal ring and fill, rebuilt from a clean checkout
-by one ``make signoff`` without a stop. It repeats the layout of run clean-2 exactly, with the
+Every figure below names the run that made it. Run clean-8 is the final layout of release 1.1
+(commit e7f247c): the routed design after the timing ECO, with seal ring and fill, rebuilt from
+a clean checkout by one ``make signoff`` without a stop. Run clean-7 was the first such build of
+release 1.1, and its scan chains equal clean-8's flop for flop. Run clean-3 is the final layout
+of release 1.0, rebuilt the same way. It repeats the layout of run clean-2 exactly, with the
 same figures in every sign-off and own check, so a figure that names clean-2 below holds for
-clean-3, run times aside.
-Its RTL is the frozen RTL with the two fixes that came after freeze, the input FIFO's overflow
-flag and the tail word of a segment cut at the sweep end.
+clean-3, run times aside. Release 1.0's RTL is the frozen RTL with the two fixes that came after
+freeze, the input FIFO's overflow flag and the tail word of a segment cut at the sweep end.
+Release 1.1 adds the observe-only test points and their ``test_mode`` inputs to the SRAM
+wrappers, and arms the wrappers' idle-edge assertion only after reset.
 
 Hand-off views
 --------------
@@ -214,11 +217,11 @@ on every output.
        ``irq`` are bounded to 10 ns without hold. No crossing is excepted, because every domain
        runs on ``clk`` in test mode and the crossings are synchronous there.
 
-Every exception carries its reason as a comment in the constraints. In run clean-2 sign-off
-counted 17,724 excepted endpoints out of 76,079 timed ones, summed over the three modes at the
-slow corner. Each exception below is a pair of commands, one for setup and one for hold, and
-sign-off counts the endpoints of each command, so every cell shows two equal counts. The capture
-mode did not exist in run clean-2, so its column will be measured in the next full run.
+Every exception carries its reason as a comment in the constraints. In run clean-8 sign-off
+counted 34,926 excepted endpoints out of 110,217 timed ones, summed over the four modes at the
+slow corner, and ``scripts/exception_endpoints.py`` split them by exception as below. Each
+exception is a pair of commands, one for setup and one for hold, and sign-off counts the
+endpoints of each command, so every cell shows two equal counts.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +242,8 @@ mode did not exist in run clean-2, so its column will be measured in the next fu
      - none
    * - 10 ns bound without hold from ``rst_n`` and ``sweep_trig``
      - Both are synchronized inside
-     - 17 + 17
-     - 17 + 17
+     - 16 + 16
+     - 16 + 16
      - none
      - none
    * - 10 ns bound without hold to ``irq``
@@ -265,8 +268,8 @@ mode did not exist in run clean-2, so its column will be measured in the next fu
    * - 10 ns bound without hold from the SPI hold flops to ``clk``
      - The request toggles enter synchronizers, and address and data are sampled only after
        their toggle has crossed
-     - 59 + 59
-     - 59 + 59
+     - 64 + 64
+     - 64 + 64
      - none
      - none
    * - 10 ns bound without hold from the read-hold register to ``spi_sclk``
@@ -288,7 +291,7 @@ mode did not exist in run clean-2, so its column will be measured in the next fu
      - The tester holds the functional inputs still while it shifts
      - none
      - none
-     - 8,472 + 8,472
+     - 8,542 + 8,542
      - none
    * - 10 ns bound without hold to ``spi_miso`` and ``irq`` in shift
      - The tester ignores SPI and ``irq`` while it shifts
@@ -302,24 +305,24 @@ mode did not exist in run clean-2, so its column will be measured in the next fu
      - none
      - none
      - none
-     - next run
+     - 8,442 + 8,442 (``rst_n``), 79 + 79 (``spi_cs_n``)
    * - 10 ns bound without hold to ``spi_miso`` and to ``irq`` in capture
      - The tester reads both through the chains (the SPI output stage in chain 3, the ``irq``
        register in a chain) and does not strobe the pins
      - none
      - none
      - none
-     - next run
+     - 1 + 1 each
    * - Total
      -
-     - 388
-     - 388
-     - 16,948
-     - next run
+     - 396
+     - 396
+     - 17,088
+     - 17,046
 
-The shift mode's large count comes from the resets. In test mode every domain's reset follows
-``rst_n``, and every register has a reset pin, so the bound on ``rst_n`` reaches nearly all of
-them. The SPI shift logic adds the reset pins behind ``spi_cs_n``.
+The shift and capture modes' large counts come from the resets. In test mode every domain's
+reset follows ``rst_n``, and every register has a reset pin, so the bound on ``rst_n`` reaches
+nearly all of them. The SPI shift logic adds the reset pins behind ``spi_cs_n``.
 
 Memory BIST
 -----------
@@ -372,8 +375,8 @@ so a fail bit covers the macro and that register together.
 Scan
 ----
 
-Scan reaches the 7,993 scan flops of run clean-7 in eight chains, the 62 observe-only test
-points described below among them. Chain ``i`` enters on ``adc_data[i]`` and leaves on
+Scan reaches the 7,993 scan flops of runs clean-7 and clean-8 in eight chains, the 62 observe-
+only test points described below among them. Chain ``i`` enters on ``adc_data[i]`` and leaves on
 ``res_data[i]``. Shift and capture at up to 25 MHz on ``clk``, which is the only clock in test
 mode.
 
@@ -415,7 +418,7 @@ To enter test mode and run the patterns:
    edge, and shift the result out while the next pattern shifts in.
 
 The rising-edge flops capture on the rising edge of the capture pulse, and the 32 falling-edge
-flops of the SPI output stage on its falling edge. In run clean-7 they stand at the heads of
+flops of the SPI output stage on its falling edge. In run clean-8 they stand at the heads of
 chains 2 (3 flops) and 3 (29 flops). ``scan_en`` must stay still across both
 edges, which is why it changes only while ``clk`` is low. Changed after a rising edge like the
 other inputs, it would fall before the falling edge of the last shift pulse and rise before that
@@ -440,7 +443,7 @@ clocks are stopped. A ``rst_n`` pulse in test mode clears every register but the
 flops, which ``spi_cs_n`` resets. The register file's datapath and ADC resets are blocked in
 test mode, so shifting through them resets nothing.
 
-.. list-table:: Chains in run clean-7
+.. list-table:: Chains in runs clean-7 and clean-8
    :header-rows: 1
    :widths: 10 18 18 14 40
 
@@ -479,15 +482,16 @@ The falling-edge flops are the SPI output stage. On chains 2 and 3 a bit applied
 reaches scan-out after one rising edge fewer than the chain's length, and on the others after
 as many rising edges as the length. Each chain ends on the output register of its result pad
 and reaches the pad through the test-mode multiplexer in front of it. The shift simulation of
-the final netlist in run clean-7 moved its pattern through all eight chains with these lengths.
+the final netlist in runs clean-7 and clean-8 moved its pattern through all eight chains with
+these lengths.
 In run clean-2, before the test points, the chains held 7,931 flops, of which 7,193 ran on
 ``clk`` in operation, 616 on ``adc_dco`` and 122 on ``spi_sclk``, and all 32 falling-edge flops
 stood at the head of chain 3.
 
 The 384 flops of the macros' capture registers (the ``rdata`` registers of the seven macro
 wrappers) are left out of the chains. A macro's read data must go straight into a bare register
-with nothing in front, which keeps the read path short (worst read slack +1.972 ns on
-``u_sweep1``, run clean-2), and BIST covers these registers. The 84 spare flops
+with nothing in front, which keeps the read path short (worst read slack +2.086 ns on
+``u_sweep1``, run clean-8), and BIST covers these registers. The 84 spare flops
 (``spare_<group>_flop``) are out of the chains too: they are held in reset with their inputs
 tied until a metal-only change uses them. Synchronizer first stages are in the chains, each
 followed by its second stage, and no chain ends on one.
@@ -507,9 +511,9 @@ test mode test-point flop ``i`` takes the parity of pins ``i``, ``i`` + ``TP_FLO
 ``TP_FLOPS`` and so on, so that a stuck-at on the net into any of these pins changes a captured
 bit. Outside test mode the flops load 0. They are in the chains, and nothing is added on the
 read side. The parity is built from kit XOR cells, so that each input reads the pin's own net,
-and the flow moves an input back onto that net wherever a repair buffer has split it. In run
-clean-7, 451 of the 469 pins are read on their own net, and the other 18 are tied low (the top
-byte of ``A_DIN`` in both fringe macros and ``A_DIN[62]`` in both sweep macros).
+and the flow moves an input back onto that net wherever a repair buffer has split it. In runs
+clean-7 and clean-8, 451 of the 469 pins are read on their own net, and the other 18 are tied
+low (the top byte of ``A_DIN`` in both fringe macros and ``A_DIN[62]`` in both sweep macros).
 
 .. list-table:: Test points, from the RTL
    :header-rows: 1
@@ -566,11 +570,10 @@ When you generate capture patterns, treat the following as unknown.
 Limitations and open items
 --------------------------
 
-Release 1.0 gave SIGNOFF PASS in one uninterrupted ``make signoff`` (run clean-3). Release 1.1
-is not signed off: its first clean build, run clean-7, failed the electrical check on three
-SRAM input slews and one ``scan_en`` buffer's load, which commits 6b52ead and 111c69a mend, and
-the uninterrupted run of the release commit is still to come. No other item below fails a
-sign-off check.
+Release 1.1 gave SIGNOFF PASS in one uninterrupted ``make signoff`` of commit e7f247c (run
+clean-8), as release 1.0 did in run clean-3. Its first clean build, run clean-7, had failed the
+electrical check on three SRAM input slews and one ``scan_en`` buffer's load, which commits
+6b52ead and 111c69a mend. No item below fails a sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -580,25 +583,27 @@ sign-off check.
      - Figure
      - Run
    * - Timing margins are small at the corners.
-     - setup +0.150 ns (``func`` and ``bist``, slow), hold +0.007 ns (``shift`` and
-       ``capture``, fast, ``u_result_fifo.rd_word[47]``); clean-2: +0.153 ns and +0.023 ns
-     - clean-7
+     - setup +0.150 ns (``func`` and ``bist``, slow), hold +0.004 ns (every mode, fast,
+       ``u_result_fifo.rd_word[47]``); clean-7: +0.150 ns and +0.007 ns; clean-2: +0.153 ns
+       and +0.023 ns
+     - clean-8
    * - No test patterns come with the hand-off. The capture cycle is timed in the ``capture``
        mode and simulated with random patterns, and one stuck-at per macro shows the test
        points at work, but no fault simulation measures coverage. Equivalence and the RTL match
        are proved with ``test_mode`` and ``scan_en`` at 0, so the test logic rests on the shift
        and capture simulations.
      - 16 patterns through 8 chains, 7 of 7 stuck-ats seen
-     - clean-7
+     - clean-8
    * - The test points leave out the 18 functional macro pins tied low and the ``A_BM`` pins
        tied high, whose stuck-ats no pattern can excite, and where the flow moved a parity input
        past an inverter, that input enters the parity inverted.
      - 451 of 469 pins read on their own net
-     - clean-7
+     - clean-8
    * - The test points' parity inputs lengthen the nets into the macros, so the ECO buffers
-       more SRAM inputs whose slew comes near the limit.
-     - 70 inputs buffered in clean-7 (11 in clean-3)
-     - clean-7
+       more SRAM inputs whose slew comes near the limit. Since commit 6b52ead the global-route
+       and ECO taps hang a far parity input on a new buffer beside the pin.
+     - 32 inputs buffered in clean-8 (70 in clean-7, 11 in clean-3)
+     - clean-8
    * - BIST finds a stuck cell, two aliased words and a short to the neighbouring bit in every
        macro, but neither background sets bits two apart to opposite values, so it misses a
        short between them.
@@ -620,31 +625,35 @@ sign-off check.
        the database, so the SPEF leaves the fill's coupling out. Extracted as grounded metal,
        the bound on its effect, the fill costs the worst setup path tens of picoseconds and
        helps hold.
-     - setup +0.150 ns without fill and +0.086 ns with it, hold +0.007 ns and +0.018 ns.
+     - setup +0.150 ns without fill and +0.082 ns with it, hold +0.004 ns and +0.016 ns.
        Clean-3: +0.153 ns and +0.088 ns
-     - clean-7
+     - clean-8
    * - The fill costs most on long nets with small drivers in the open core, where it stands at
        the rules' 0.42 um on both sides and on the layers above and below. Kept 1.0 um from
-       every wire instead, it cost 40% less, but Metal2 and Metal3 then failed the 25% window
-       minimum of the density deck, so only long nets could be kept clear, which is not done.
-     - largest loss 1.205 ns at ``u_fringe0`` macro clock gate enable (clean-7); 1.130 and
-       0.683 ns (capture-1)
-     - clean-7, capture-1
+       every wire, it cost 40% less, but Metal2 and Metal3 failed the density deck's 25%
+       window minimum in the core's centre. Kept back only from routes of 50 um or more
+       (0.8 um on their layer, none over or under them), it cost 55% less on clean-7's layout
+       and the whole DRC deck, density included, passed. Release 1.1's GDS has the plain fill;
+       ``make handoff`` after it keeps the fill back (``FILL_LONG_LENGTH`` = 50), which no
+       signed-off build has yet.
+     - largest loss 0.999 ns at ``u_fringe0`` macro clock gate enable (clean-8); 1.205 and
+       0.542 ns (clean-7, fill-3); 1.130 and 0.683 ns (capture-1)
+     - clean-8, fill-3, capture-1
    * - Global metal density is close to the kit's maximum of 60%. The kit's density rules
        pass with no marker on the hand-off GDS.
-     - Metal4 55.09%, Metal5 54.07% (clean-1: 55.0% and 54.0%), Activ 41.86% against its 55%
-     - clean-4
+     - Metal4 54.99%, Metal5 54.02% (clean-4: 55.09% and 54.07%), Activ 41.89% against its 55%
+     - clean-8
    * - The back-end part of the kit's deck notes the recommended rule Pad.fR, a 7 um metal exit
        from the pad opening, at the platform's ``bondpad_70x70``, which sign-off does not
        count. Every other part is clean.
      - Pad.fR 898 times on all 64 pads
-     - clean-3
+     - clean-8
    * - The kit's extra rules take over an hour on this die. Every filler carries Activ ties,
        which the latch-up rules grow into one at a time, so the flow fills the rows with the
        kit's four- and eight-site fillers first. Run fill-2 had 440,000 one- and two-site
        fillers, and its extra0 and extra4 parts had not ended after 80 minutes.
-     - extra0 82 minutes, extra4 31 (clean-2: 78 and 32), 141,102 fillers
-     - clean-3, drc-1
+     - extra0 68 minutes, extra4 22 (clean-3: 82 and 31, with 141,102 fillers)
+     - clean-8, clean-3, drc-1
    * - The ECO still buffers SRAM inputs whose slew on the routed wires comes near the limit at
        the slow corner's capacitance, on nets whose driver has no larger size or that detailed
        routing lengthened. The flow's own repair had left one over the limit on the global

@@ -33,9 +33,10 @@ handoff-gds: $(HANDOFF_DIR)/alcove_fpe.gds
 
 # Fill kept back from long routes: a drawn Metal2 to Metal5 shape of FILL_LONG_LENGTH um or more
 # keeps the core fill FILL_LONG_MARGIN um away on its own layer, and with FILL_LONG_ADJACENT = 1
-# none stands over or under it on the next routing layers. Empty length: off, as in release 1.1.
-# Run fill-1 measured 50, 0.8 and 1 on the layout of run clean-7.
-FILL_LONG_LENGTH ?=
+# none stands over or under it on the next routing layers. An empty length turns it off, as in
+# release 1.1. Run fill-3 chose 50, 0.8 and 1 on the layout of run clean-7, where the whole DRC
+# deck, density included, passed with them.
+FILL_LONG_LENGTH ?= 50
 FILL_LONG_MARGIN ?= 0.8
 FILL_LONG_ADJACENT ?= 1
 

@@ -251,12 +251,21 @@ placement parasitics.
      - router 0, LVS clean, DRC clean in every part (extra rules included); SIGNOFF FAIL on electrical only
      - 52.7% placed
      - clean-7.rst
-   * - fill-1
+   * - clean-8
+     - ``make signoff`` of commit e7f247c from a fresh clone, end to end, then ``make release`` on its build; release 1.1
+     - +0.150 ns (extracted; ``capture`` +3.682 ns)
+     - 0
+     - +0.004 ns (every mode, fast)
+     - 0
+     - router 0, LVS clean, DRC clean in every part (extra rules included); SIGNOFF PASS with 29 checks
+     - 52.7% placed, 55.7% routed
+     - clean-8.rst
+   * - fill-3
      - hand-off GDS of clean-7 rebuilt with the fill kept back from long routes in five settings; fill timing and the density deck on each, the fill rules on one
      - +0.111 ns with the fill (best setting; +0.086 ns committed)
      - 0
      - +0.008 ns with the fill (fast)
      - 0
-     - density deck passed on two settings and failed on three; full deck not run
+     - density deck passed on two settings and failed on three; whole deck passed on the chosen one
      - as clean-7
-     - fill-1.rst
+     - fill-3.rst

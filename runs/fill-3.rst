@@ -1,12 +1,13 @@
 Metal fill kept back from long routes
 ====================================
 
-Run fill-1 rebuilt the hand-off GDS of run clean-7 (commit ab2d98b) with the fill kept back
+Run fill-3 rebuilt the hand-off GDS of run clean-7 (commit ab2d98b) with the fill kept back
 from long routes, in five settings, and measured each with the own fill timing check and the
 kit's density deck. It reused clean-7's ECO database and routed GDS unchanged; only the seal
 ring, the core fill and the kit's metal fill were made again, with ``flow/handoff/fill.py`` of
 the commit that adds ``FILL_LONG_LENGTH``, ``FILL_LONG_MARGIN`` and ``FILL_LONG_ADJACENT``
-(``flow/finish.mk``). Release 1.1 keeps the fill as it was (``FILL_LONG_LENGTH`` empty).
+(``flow/finish.mk``). Release 1.1 (commit e7f247c, run clean-8) keeps the fill as it was; the
+commit after this run's DRC makes the last setting the default.
 
 Why the fill costs so much on a few endpoints
 ---------------------------------------------
@@ -96,11 +97,23 @@ The kit's metal fill rules (the deck's ``metalnfiller`` table alone, through the
 ``run_drc.py``) passed on that GDS in 124 s. The density deck ran alone, one thread, in 14 to 16
 minutes per setting, and each GDS took 7 to 9 minutes to make.
 
+The whole deck
+--------------
+
+The sign-off command's DRC check alone (``signoff run signoff/alcove_fpe.toml --only drc -j 6``
+with ``gds`` set to the last setting's GDS and ``odb`` to clean-7's ECO database) passed on that
+GDS in 4,509 s: 863 rules and density, the extra rules included, no counted marker, and the same
+898 Pad.fR markers inside the bond pads that sign-off notes and does not count.
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 4509 s
+   deck pass ran 863 KLayout rules, density; markers in .../drc-L50m08adj/out/drc
+
 What was not run
 ----------------
 
-The whole DRC deck, LVS and the sign-off command were not run on any of these GDS files, so
-the setting is not in a signed-off build, and ``make handoff`` leaves it off. The keep-back
-follows a shape's length, not its net's, so a long net drawn in short pieces keeps the plain
-margin. The kit's metal fill after it may still put fill over a long route where the gap on
-the next layer is wide.
+LVS and the other sign-off checks were not run on any of these GDS files, so the setting is in
+no signed-off build yet. The keep-back follows a shape's length, not its net's, so a long net
+drawn in short pieces keeps the plain margin. The kit's metal fill after it may still put fill
+over a long route where the gap on the next layer is wide.

@@ -10,81 +10,84 @@ with memory BIST, eight scan chains and a 64-pad ring.
 
 ![Final layout](runs/img/alcove_fpe_final.png)
 
-The picture is run clean-7's routed design (Metal3, Metal4 and the top metals), with the pad
+The picture is run clean-8's routed design (Metal3, Metal4 and the top metals), with the pad
 ring, the macro rows on the north and south core edges and the logic between them.
 
 ## Targets and results
 
-The table's figures come from release 1.0, commit 0240621, and its runs clean-3 and clean-4.
-Run clean-3 is `make signoff` of that commit in a fresh clone, without a stop. Release 1.1's
-figures follow in its own section. The run table under runs/ lists every run.
+The table's figures come from release 1.1, commit e7f247c, and its run clean-8: `make signoff`
+of that commit in a fresh clone, without a stop, then `make release` on its build. Rows naming
+clean-3 were measured on release 1.0 (commit 0240621) and not repeated. runs/runs.rst lists
+every run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-3 |
-| Results per sweep | at least 72 | 72 | signoff bench, clean-3 |
-| BIST cycles, seven macros | at most 24,000 | 20,496 | signoff bench, clean-3 |
-| Bench runs | all pass | 12 of 12 on the RTL, 24 of 24 on the two netlists | signoff bench and gatesim, clean-3 |
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-8 |
+| Results per sweep | at least 72 | 72 | signoff bench, clean-8 |
+| BIST cycles, seven macros | at most 24,000 | 20,496 | signoff bench, clean-8 |
+| Bench runs | all pass | 12 of 12 on the RTL, 24 of 24 on the two netlists | signoff bench and gatesim, clean-8 |
 | BIST fault detection | faulted macro's fail bit alone | 3 faults in each of 7 macros caught on the RTL and both netlists | signoff bench and `scripts/bist_fault_gls.sh`, clean-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, and 24 of 30 on the `--seed 3` draw | signoff mutants, clean-3, mutants-1 |
-| Coverage, lines and branches | 90% each | 98.7% and 97.1% (main bench alone 98.6% and 97.0%) | signoff coverage, clean-3 |
-| Setup slack, every mode and corner | not negative | +0.153 ns (`res_valid` against `res_clk`, func and bist, slow) | signoff slack, clean-3 |
-| Hold slack, every mode and corner | not negative | +0.023 ns (every mode, fast, `u_result_ram` read data into the result FIFO) | signoff slack, clean-3 |
-| Slack with the fill as grounded metal | not negative | setup +0.088 ns, hold +0.042 ns | own check, clean-3 |
-| Result window against `res_clk` | met | setup +0.153 ns, hold +0.216 ns, slow corner | signoff slack, clean-3 |
-| Slew, capacitance, fanout | Liberty's limits | 28 of 28 items, outputs timed into 8 pF | signoff electrical, clean-3 |
-| Static IR drop | at most 3% | 0.76% (9.1 mV) at 86.3 mW | signoff ir and power, clean-3 |
-| Current density | technology LEF limits | worst 36.4% of the Metal1 limit (VSS) | own check, clean-3 |
-| DRC | kit deck clean | no counted marker in any part, extra rules and density included | signoff drc, clean-3 |
-| LVS | clean | 27 of 27 items | signoff lvs, clean-3 |
-| Equivalence and RTL match | proved | proved in func mode | signoff equiv and rtl, clean-3 |
-| Clock crossings | listed and structured | 658 crossings, 12 of 12 items | signoff crossings, clean-3 |
-| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, clean-3 |
-| Core utilization | 52% placed | 52.5% placed, 55.3% routed, core 2,650.08 by 1,443.96 um (3,826,610 um2) | own floorplan check, clean-3 |
-| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, clean-3 |
-| Scan chains | 8, balanced within one flop | 8 chains of 991 to 992 flops, 32 falling-edge flops at the head of chain 3 | own checks, clean-3 |
-| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +1.972 ns (`u_sweep1`) | own checks, clean-3 |
-| Spare cells | about 1% | 504 cells in 84 groups, inputs tied, fixed | flow, clean-3 |
-| Standard cells | about 31,000 | 38,413 in flat synthesis, 46,802 in the flow's synthesis, 59,094 placed after routing | synthesis and placement, clean-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, and 24 of 30 on the `--seed 3` draw | signoff mutants, clean-8, mutants-1 |
+| Coverage, lines and branches | 90% each | 98.7% and 96.8% | signoff coverage, clean-8 |
+| Setup slack, every mode and corner | not negative | +0.150 ns (`res_valid` against `res_clk`, func and bist, slow); capture +3.682 ns | signoff slack, clean-8 |
+| Hold slack, every mode and corner | not negative | +0.004 ns (every mode, fast, `u_result_ram` read data into the result FIFO) | signoff slack, clean-8 |
+| Slack with the fill as grounded metal | not negative | setup +0.082 ns, hold +0.016 ns | own check, clean-8 |
+| Result window against `res_clk` | met | setup +0.150 ns, hold +0.220 ns, slow corner | signoff slack, clean-8 |
+| Slew, capacitance, fanout | Liberty's limits | 37 of 37 items, outputs timed into 8 pF | signoff electrical, clean-8 |
+| Static IR drop | at most 3% | 0.77% (9.3 mV) at 87.3 mW | signoff ir and power, clean-8 |
+| Current density | technology LEF limits | worst 43.9% of the Metal1 limit (VSS) | own check, clean-8 |
+| DRC | kit deck clean | no counted marker in any part, extra rules and density included | signoff drc, clean-8 |
+| LVS | clean | 27 of 27 items | signoff lvs, clean-8 |
+| Equivalence and RTL match | proved | proved in func mode | signoff equiv and rtl, clean-8 |
+| Clock crossings | listed and structured | 15 of 15 items in func, bist and capture | signoff crossings, clean-8 |
+| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, clean-8 |
+| Core utilization | 52% placed | 52.7% placed, 55.7% routed, core 2,650.08 by 1,443.96 um (3,826,610 um2) | own floorplan check and signoff, clean-8 |
+| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, clean-8 |
+| Macro functional inputs seen by scan | all 469 | 451 on their own net, 18 tied low; 7 of 7 stuck-ats seen at scan-out | own capture simulation, clean-8 |
+| Scan chains | 8, balanced within one flop | 8 chains of 999 to 1,000 flops, 32 falling-edge flops at the heads of chains 2 and 3 | own checks, clean-8 |
+| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +2.086 ns (`u_sweep1`) | own checks, clean-8 |
+| Spare cells | about 1% | 504 cells in 84 groups, inputs tied, fixed | flow, clean-8 |
+| Standard cells | about 31,000 | 38,413 in flat synthesis (release 1.0), 46,785 in the flow's synthesis, 59,733 placed after routing | synthesis, signoff size, clean-8 |
 
 ## What is closed and what is open
 
-Release 1.0 is closed. Run clean-3 gave SIGNOFF PASS with 28 checks, decks included, and the
-eight own checks passed in the same make. `make release` gave SIGNOFF PASS with 30 checks and
-nothing open on clean-4's build. The RTL froze at commit 61bf097, and two later fixes (commits
-73f80ee and 2ab6844) each came with a failing bench run as their reason, as the run records
-clean-1 and clean-2 tell.
+Release 1.1 is closed. Run clean-8, `make signoff` of commit e7f247c from a fresh clone, gave
+SIGNOFF PASS with 29 checks in the `func`, `shift`, `bist` and `capture` modes, decks with the
+extra rules included, and the nine own checks passed in the same make. `make release` on its
+build gave SIGNOFF PASS with 30 checks and nothing open in 42 minutes, its 19 recorded figures
+equal to runs/signoff.csv. Release 1.0 (commit 0240621, runs clean-3 and clean-4) is closed as
+well.
 
-Release 1.1 is open: its first clean build, run clean-7, failed one sign-off check, and the
-fixes after it have been checked on its routed database only (section Release 1.1).
-
-Open, with no failing sign-off check of release 1.0:
+Open, with no failing sign-off check:
 - The design is 38,413 cells against the estimate of 31,000.
 - The mutant draw of `--seed 3` misses its bar. The record of run mutants-1 examines every
   survivor.
 - No test patterns come with the hand-off.
+- Hold at the fast corner keeps 3.8 ps on one result-RAM read word.
+- Release 1.1's fill stands at 0.42 um from every route. Main keeps it back from long routes
+  (run fill-3: the whole DRC deck passed on clean-7's layout), in no signed-off build yet.
 
 Every weakness with its figure and run is listed in the guide alcove-fpe integration and test,
 section Limitations and open items.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 0240621, and run clean-3 is its layout. It stays buildable from its
-commit: check it out in a fresh clone with an empty build folder and run the sign-off, then
-the release bars in a checkout that has the locked limits beside it:
+Each release stays buildable from its commit: check it out in a fresh clone with an empty build
+folder and run the sign-off, then the release bars in a checkout that has the locked limits
+beside it:
 
 ```
-git checkout 0240621
+git checkout e7f247c     # release 1.1; release 1.0 is 0240621
 make signoff
 make release
 ```
 
 `make release` runs `signoff run signoff/alcove_fpe.toml --release` in
 `build/signoff-release`. Over 10,000 cells it leaves out the kit's extra DRC rules, which
-`make signoff` runs. On clean-4's build it passed in 86 minutes with 30 checks, and its 19
-recorded figures equal runs/signoff.csv, which holds release 1.0's figures.
+`make signoff` runs. runs/signoff.csv holds the figures that clean-8 recorded; release 1.0's
+are in its commit.
 
-## Release 1.1 (in progress)
+### Release 1.1
 
 Release 1.1 changes these from release 1.0, each for a finding of the capture-mode review in
 the design review table:
@@ -100,34 +103,27 @@ the design review table:
 - CI runs its steps side by side, and `make signoff` runs the own checks beside the sign-off
   command and records each stage's time.
 
-Run clean-7 is `make signoff` of commit ab2d98b in a fresh clone with an empty build folder.
-Its stages took 45 minutes of flow, 18 of ECO, 8 of hand-off and 78 of the sign-off command
-with the own checks beside it. Every sign-off check but one passed, DRC with the extra rules,
-LVS and the four modes' timing at every corner among them (capture: setup +2.935 ns, hold
-+0.007 ns at the fast corner), and so did the own checks (the capture simulation, left out of
-the make's list, afterwards on the same netlist). The electrical check failed. Test-point
-inputs moved after the ECO's last repair gave three `u_sweep0` `A_DIN` pins up to 1.299 ns of
-slew (limit 0.595 ns), and a buffer of the `scan_en` tree, which only the capture mode checks,
-drove 337 fF (limit 300). Commits 6b52ead and 111c69a mend both. Rerun from the ECO on
-clean-7's routed database, the first fix cleared the slew misses and the second the load, and
-the timing group then passed all eight checks (electrical 37 of 37, capture setup +3.659 ns).
-The run records clean-5 to clean-7 and capture-1 give the details.
-
-Still to do for release 1.1: one uninterrupted `make signoff` of the release commit from a
-clean checkout with every check passing, then `make release`, `runs/signoff.csv` recorded from
-that run and this file's targets taken from it.
+To sign it off, run clean-8 took 44 minutes of flow, 19 of ECO, 9 of hand-off and 89 of the
+sign-off command, with the own checks beside it; the kit's extra0 DRC part alone ran 68 minutes
+on one thread. Its first clean build, run clean-7, had failed the electrical check on three
+SRAM input slews and one `scan_en` buffer load, which commits 6b52ead and 111c69a mend. The run
+records clean-5 to clean-8 and capture-1 give the details, and the section above what it leaves
+open. The commits after e7f247c change documents and keep the fill back from long routes, as run
+fill-3 chose.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs its steps side by side within 15
-threads, each with a pinned thread count: the model check, the sign-off command's lock,
-design, bench, coverage and mutant checks, the bench from random starts, the extra bench runs,
-the own checks and scan tests on their bad inputs, the flow through placement with its checks,
-the early sign-off run and the gate-level capture simulation of the placed netlist. It prints
-each step's times and ends with a count of passed and failed steps. On a fresh clone of commit
-2c05ae0 (later commits change documents only) it passed 18 of 18 steps in 12 minutes 56
-seconds at 15 threads, beside one DRC thread of another run. The longest chain is the flow, placement and the checks on the placed
-design, and the function step (10 minutes) runs beside it.
+threads, each with a pinned thread count: the model check, the sign-off command's lock, design,
+bench, coverage and mutant checks, the bench from random starts, the extra bench runs, the own
+checks and scan tests on their bad inputs, the flow through placement with its checks, the early
+sign-off run and the gate-level capture simulation of the placed netlist. It prints each step's
+times and ends with a count of passed and failed steps. On a fresh clone of commit 2c05ae0 it
+passed 18 of 18 steps in 12 minutes 56 seconds at 15 threads, beside one DRC thread of another
+run, and on a fresh clone of 1008b68 (later commits change documents and the hand-off fill,
+which CI does not build) 18 of 18 in 27 minutes 56 seconds at 8 threads beside `make release`.
+The longest chain is the flow, placement and the checks on the placed design, and the function
+step (10 minutes) runs beside it.
 
 `make signoff` rebuilds the layout from a clean checkout, then runs `signoff run
 signoff/alcove_fpe.toml` with every check beside the own checks (`scripts/final_checks.sh`)
