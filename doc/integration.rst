@@ -613,8 +613,9 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
        and sign-off run, passes. No run at the ports that checks what the documents ask catches
        any of the survivors, as the run record Mutant survivors of the release 1.0 RTL shows
        for each of them.
-     - 24 of 30 and 18 of 20 on ``--seed 3``, 27 of 30 and 19 of 20 on the default draw
-     - mutants-1
+     - 24 of 30 and 18 of 20 on ``--seed 3``, 27 of 30 and 19 of 20 on the default draw, on
+       the RTL of both releases
+     - mutants-1, clean-8
    * - The testbench starts from a random state by holding ``test_mode`` high for its first
        2 ns, so that every internal reset net sees the edge that the RTL's edge-triggered reset
        needs, whatever the synchronizers start at. In the chip every reset acts as a level.
@@ -633,9 +634,9 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
        every wire, it cost 40% less, but Metal2 and Metal3 failed the density deck's 25%
        window minimum in the core's centre. Kept back only from routes of 50 um or more
        (0.8 um on their layer, none over or under them), it cost 55% less on clean-7's layout
-       and the whole DRC deck, density included, passed. Release 1.1's GDS has the plain fill;
-       ``make handoff`` after it keeps the fill back (``FILL_LONG_LENGTH`` = 50), which no
-       signed-off build has yet.
+       and the whole DRC deck, density included, and LVS passed. Release 1.1's GDS has the
+       plain fill; ``make handoff`` after it keeps the fill back (``FILL_LONG_LENGTH`` = 50),
+       which no signed-off build has yet.
      - largest loss 0.999 ns at ``u_fringe0`` macro clock gate enable (clean-8); 1.205 and
        0.542 ns (clean-7, fill-3); 1.130 and 0.683 ns (capture-1)
      - clean-8, fill-3, capture-1

@@ -35,7 +35,7 @@ handoff-gds: $(HANDOFF_DIR)/alcove_fpe.gds
 # keeps the core fill FILL_LONG_MARGIN um away on its own layer, and with FILL_LONG_ADJACENT = 1
 # none stands over or under it on the next routing layers. An empty length turns it off, as in
 # release 1.1. Run fill-3 chose 50, 0.8 and 1 on the layout of run clean-7, where the whole DRC
-# deck, density included, passed with them.
+# deck, density included, and LVS passed with them.
 FILL_LONG_LENGTH ?= 50
 FILL_LONG_MARGIN ?= 0.8
 FILL_LONG_ADJACENT ?= 1

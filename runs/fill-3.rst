@@ -110,10 +110,17 @@ GDS in 4,509 s: 863 rules and density, the extra rules included, no counted mark
    PASS  drc          3 of 3 items passed, 4509 s
    deck pass ran 863 KLayout rules, density; markers in .../drc-L50m08adj/out/drc
 
+The sign-off command's LVS check alone, on the same GDS with clean-7's ECO database and
+synthesized netlist, passed too:
+
+.. code-block:: none
+
+   PASS  lvs          27 of 27 items passed, 1923 s
+
 What was not run
 ----------------
 
-LVS and the other sign-off checks were not run on any of these GDS files, so the setting is in
-no signed-off build yet. The keep-back follows a shape's length, not its net's, so a long net
+The other sign-off checks were not run on any of these GDS files, and DRC and LVS only on the
+chosen one, so the setting is in no signed-off build yet. The keep-back follows a shape's length, not its net's, so a long net
 drawn in short pieces keeps the plain margin. The kit's metal fill after it may still put fill
 over a long route where the gap on the next layer is wide.

@@ -167,5 +167,32 @@ Not checked
   ``A_BIST_MEN`` mutants, although it checks the edge that the first of them drops.
 - ``wen_q`` of the result RAM collar was read from the RTL and not simulated.
 - No run of the ``--seed 3`` draw with ``bist_rerun_tb`` is recorded.
-- The analysis holds for the RTL of release 1.0. It was not repeated on the RTL of release
-  1.1, whose test points change the SRAM wrappers.
+- The examination was made on the RTL of release 1.0 and not repeated on the RTL of release
+  1.1, whose test points change the SRAM wrappers. The draws below show survivors at the same
+  places there.
+
+Release 1.1 RTL
+---------------
+
+On the build of run clean-8 (commit e7f247c) the default draw, in the sign-off run, caught 27
+of 30 and 19 of 20 in control logic, and its survivors are those of the default draw above
+(``last_q`` of the result merge, the test pin of the ``u_map_lo`` capture clock gate,
+``A_BIST_MEN`` of ``u_fringe1`` and ``done_pending_q`` of the timestamper). The ``--seed 3``
+draw, run alone on the same build with ``signoff run signoff/alcove_fpe.toml -j 8 --only
+mutants --seed 3``, still misses its bar with the eight survivors of its list above:
+
+.. code-block:: none
+
+   FAIL  mutants      1 of 2 items passed, 485 s
+        fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+        note: survivor 5 (all): rtl/sram_512x64.sv:54: u_core.u_map_lo.macro_bist_ren stuck at 1 at pin A_BIST_REN of u_core.u_map_lo.u_macro
+        note: survivor 7 (all): rtl/sweep_ctrl.sv:160: the value after 'fringe_fill_q <= !fringe_fill_q;' inverted, in the logic of u_core.u_sweep_ctrl.fringe_fill_q
+        note: survivor 11 (all): rtl/fit_divider.sv:56: the value after 'end else if (running_q) begin' stuck at 1, in the logic of u_core.g_lane[0].u_fit_lane.u_divider.first_q
+        note: survivor 16 (all): rtl/cdc_fifo.sv:144: u_core.u_cdc_fifo.write stuck at 1 in 'write && wr_onehot_q[entry]', in the logic of u_core.u_cdc_fifo.mem_q
+        note: survivor 23 (all): rtl/int_bank_mux.sv:30: u_core.u_sweep_mux.read_busy stuck at 0
+        note: survivor 28 (all): rtl/sram_256x64.sv:40: u_core.u_collar_result.bist_men stuck at 1 in 'bist_men & bist_en', in the logic of u_core.u_result_ram.macro_bist_men
+        note: survivor 91 (control): rtl/bist_collar.sv:70: 'enable_stage_q ^ bist_en_q' stuck at 0, in the logic of u_core.u_collar_map_lo.clock_open_q
+        note: survivor 105 (control): rtl/fit_lane.sv:689: '!level_valid_q' stuck at 1, in the logic of u_core.g_lane[0].u_fit_lane.den_step_q
+
+Control logic gave 18 of 20. The tool's note for survivor 16 does not name the FIFO entry, so
+that it is entry 12, as on release 1.0, was not checked.

@@ -266,6 +266,6 @@ placement parasitics.
      - 0
      - +0.008 ns with the fill (fast)
      - 0
-     - density deck passed on two settings and failed on three; whole deck passed on the chosen one
+     - density deck passed on two settings and failed on three; whole deck and LVS passed on the chosen one
      - as clean-7
      - fill-3.rst

@@ -65,7 +65,8 @@ Open, with no failing sign-off check:
 - No test patterns come with the hand-off.
 - Hold at the fast corner keeps 3.8 ps on one result-RAM read word.
 - Release 1.1's fill stands at 0.42 um from every route. Main keeps it back from long routes
-  (run fill-3: the whole DRC deck passed on clean-7's layout), in no signed-off build yet.
+  (run fill-3: the whole DRC deck and LVS passed on clean-7's layout), in no signed-off build
+  yet.
 
 Every weakness with its figure and run is listed in the guide alcove-fpe integration and test,
 section Limitations and open items.
@@ -120,10 +121,10 @@ checks and scan tests on their bad inputs, the flow through placement with its c
 sign-off run and the gate-level capture simulation of the placed netlist. It prints each step's
 times and ends with a count of passed and failed steps. On a fresh clone of commit 2c05ae0 it
 passed 18 of 18 steps in 12 minutes 56 seconds at 15 threads, beside one DRC thread of another
-run, and on a fresh clone of 1008b68 (later commits change documents and the hand-off fill,
-which CI does not build) 18 of 18 in 27 minutes 56 seconds at 8 threads beside `make release`.
-The longest chain is the flow, placement and the checks on the placed design, and the function
-step (10 minutes) runs beside it.
+run, on a fresh clone of 1008b68 18 of 18 in 27 minutes 56 seconds at 8 threads beside `make
+release`, and on a fresh clone of 9867f13 (later commits change documents only) 18 of 18 in 18
+minutes 20 seconds at 15 threads beside one LVS run. The longest chain is the flow, placement
+and the checks on the placed design, and the function step (10 to 13 minutes) runs beside it.
 
 `make signoff` rebuilds the layout from a clean checkout, then runs `signoff run
 signoff/alcove_fpe.toml` with every check beside the own checks (`scripts/final_checks.sh`)
