@@ -122,9 +122,10 @@ sign-off run and the gate-level capture simulation of the placed netlist. It pri
 times and ends with a count of passed and failed steps. On a fresh clone of commit 2c05ae0 it
 passed 18 of 18 steps in 12 minutes 56 seconds at 15 threads, beside one DRC thread of another
 run, on a fresh clone of 1008b68 18 of 18 in 27 minutes 56 seconds at 8 threads beside `make
-release`, and on a fresh clone of 9867f13 (later commits change documents only) 18 of 18 in 18
-minutes 20 seconds at 15 threads beside one LVS run. The longest chain is the flow, placement
-and the checks on the placed design, and the function step (10 to 13 minutes) runs beside it.
+release`, and on a fresh clone of 9867f13 (later commits change documents and comments only) 18
+of 18 in 18 minutes 20 seconds at 15 threads beside one LVS run. The longest chain is the flow,
+placement and the checks on the placed design, and the function step (10 to 13 minutes) runs
+beside it.
 
 `make signoff` rebuilds the layout from a clean checkout, then runs `signoff run
 signoff/alcove_fpe.toml` with every check beside the own checks (`scripts/final_checks.sh`)
