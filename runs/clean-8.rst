@@ -2,10 +2,10 @@ Release 1.1 sign-off
 ====================
 
 Run clean-8 is ``make signoff`` of commit e7f247c in a fresh clone with an empty build folder,
-on a 15-core machine, started at the beginning of a session and run without a stop. The
-sign-off command gave SIGNOFF PASS with 29 checks in all four modes, every own check passed
-beside it, and ``make release`` on the same build gave SIGNOFF PASS with 30 checks and nothing
-open. It is the layout of release 1.1.
+on a 15-core machine, without a stop. Fill trials of up to seven threads (run fill-3) ran beside
+it. The sign-off command gave SIGNOFF PASS with 29 checks in all four modes, every own check
+passed beside it, and ``make release`` on the same build gave SIGNOFF PASS with 30 checks and
+nothing open. It is the layout of release 1.1.
 
 Stages
 ------
