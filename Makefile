@@ -159,3 +159,4 @@ orfs-%:
 # Hand-off set from the ECO's final database
 FINAL_RESULTS := $(ECO_RESULTS)
 include flow/finish.mk
+include flow/eco1.mk
