@@ -1,6 +1,6 @@
 # Revision 1.2 start and GDS against release 1.1
 
-.PHONY: eco-manifest eco-start-check eco-start-check-bad
+.PHONY: eco-manifest eco-start-check eco-start-check-bad eco-gds-compare eco-gds-compare-bad
 
 ECO_MANIFEST ?= $(CURDIR)/eco/release-1.1.manifest
 ECO_START_DIR := $(CURDIR)/build/eco_start
@@ -58,3 +58,30 @@ eco-start-check-bad:
 	@if grep -q "^release_manifest: FAIL layer" $(ECO_START_DIR)/moved.log; then \
 	  echo "eco-start-check-bad: a GDS layer failed, where only the moved cell differs"; exit 1; fi
 	@echo "eco-start-check-bad: the check failed on the moved cell alone: $$(cat $(ECO_START_DIR)/moved.named)"
+
+# Revision 1.2's hand-off GDS on the held layers, against the manifest and, when REFERENCE_GDS is
+# given, against that file too
+ECO_GDS ?= $(BUILD)/handoff-1.2/alcove_fpe.gds
+REFERENCE_GDS ?=
+
+eco-gds-compare:
+	$(PYTHON) $(CURDIR)/scripts/release_manifest.py check --manifest $(ECO_MANIFEST) --gds $(ECO_GDS) \
+	  $(if $(REFERENCE_GDS),--reference-gds $(REFERENCE_GDS))
+
+# The comparison on a copy of the start's GDS with a TopMetal2 shape, the Activ fill cell's shape
+# and a Metal3 shape moved and every cell renamed. The two held layers alone must fail, against
+# the manifest and against the original.
+eco-gds-compare-bad:
+	@mkdir -p $(ECO_START_DIR)
+	$(PYTHON) tests/cases/eco_gds_moved/move_shapes.py --gds $(START_GDS) --out $(ECO_START_DIR)/moved.gds
+	$(PYTHON) $(CURDIR)/scripts/release_manifest.py check --manifest $(ECO_MANIFEST) \
+	  --gds $(ECO_START_DIR)/moved.gds --reference-gds $(START_GDS) > $(ECO_START_DIR)/moved_gds.log; \
+	  status=$$?; cat $(ECO_START_DIR)/moved_gds.log; \
+	  if [ $$status -ne 1 ]; then echo "eco-gds-compare-bad: the comparison gave status $$status, not a failure"; exit 1; fi
+	@$(call named_failures,$(ECO_START_DIR)/moved_gds.log,layer) > $(ECO_START_DIR)/moved_gds.named
+	@sort tests/cases/eco_gds_moved/expected.txt | diff - $(ECO_START_DIR)/moved_gds.named \
+	  || { echo "eco-gds-compare-bad: the layers named differ from tests/cases/eco_gds_moved/expected.txt"; exit 1; }
+	@test "$$(grep -c '^release_manifest: FAIL layer' $(ECO_START_DIR)/moved_gds.log)" \
+	  -eq "$$(( 2 * $$(wc -l < tests/cases/eco_gds_moved/expected.txt) ))" \
+	  || { echo "eco-gds-compare-bad: a layer did not fail against both the manifest and the original"; exit 1; }
+	@echo "eco-gds-compare-bad: the comparison failed on the moved layers alone:" $$(cat $(ECO_START_DIR)/moved_gds.named)
