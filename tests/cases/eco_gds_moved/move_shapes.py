@@ -1,4 +1,4 @@
-# Hand-off GDS with one held shape moved
+# Hand-off GDS with held shapes moved
 
 import argparse
 import sys

@@ -137,6 +137,10 @@ that layout against the release bars.
 | `make synth` to `make finish`, `make eco` | flow stages under `build/flow`, each from the stage before |
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty, netlist, SPEF, SDC per mode, pad list and scan chain description in `build/flow/handoff` |
 | `make final-checks` | the own checks on the final layout alone |
+| `make eco-start-check` | the revision 1.2 start (`eco/6_final.odb` and the hand-off GDS) against release 1.1's manifest `eco/release-1.1.manifest`, by instance and by held GDS layer; `START_ODB` and `START_GDS` point it at another build |
+| `make eco-gds-compare` | revision 1.2's hand-off GDS (`ECO_GDS`, by default in `build/flow/handoff-1.2`) against the manifest on every layer but Metal1 to TopMetal1 and Via1 to TopVia1, and against `REFERENCE_GDS` when given |
+| `make eco-start-check-bad`, `make eco-gds-compare-bad` | the two checks on a start with one cell moved and on a GDS with held shapes moved, each passing only when the check names them |
+| `make eco-manifest RELEASE_SOURCE=...` | a new manifest from the build that `RELEASE_ODB` and `RELEASE_GDS` name, in `build/eco_start` |
 | `signoff run signoff/alcove_fpe.toml --only design,bench` | the testbench on the RTL |
 
 ## Tools
