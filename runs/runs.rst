@@ -269,3 +269,12 @@ placement parasitics.
      - density deck passed on two settings and failed on three; whole deck and LVS passed on the chosen one
      - as clean-7
      - fill-3.rst
+   * - manifest-1
+     - release 1.1 manifest from clean-8's build; start check and GDS comparison on that build, on their bad inputs and on a rebuild of commit 05f229f, which matched
+     - not judged
+     - not judged
+     - not judged
+     - as clean-8
+     - not run
+     - as clean-8
+     - manifest-1.rst
