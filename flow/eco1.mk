@@ -1,7 +1,6 @@
 # Revision 1.2: metal-only ECO of the register file on release 1.1's database
 
-ECO1_START ?= $(ECO_RESULTS)/6_final.odb
-ECO1_START_GDS ?= $(BUILD)/handoff/alcove_fpe.gds
+ECO1_START ?= $(START_ODB)
 ECO1_RESULTS := $(BUILD)/results/ihp-sg13g2/alcove_fpe/eco1
 ECO1_WORK := $(BUILD)/eco1
 ECO1_HANDOFF := $(BUILD)/handoff-1.2
@@ -25,7 +24,7 @@ eco1: eco1-layout eco1-handoff
 eco1-layout: $(ECO1_RESULTS)/6_final.gds
 
 # Map the change onto spares and reconnect them
-$(ECO1_WORK)/patched.odb: $(ECO1_WORK)/start.ok $(ECO1_SCRIPTS)/patch.py $(ECO1_PYTHON)
+$(ECO1_WORK)/patched.odb: $(ECO_START_OK) $(ECO1_SCRIPTS)/patch.py $(ECO1_PYTHON)
 	@mkdir -p $(ECO1_WORK)
 	$(ECO1_ENV) $(OPENROAD_PYTHON) $(ECO1_SCRIPTS)/patch.py 2>&1 | tee $(ECO1_WORK)/patch.log
 	@grep -q "nets changed" $(ECO1_WORK)/patch.log
@@ -68,8 +67,3 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 eco1-handoff: $(ECO1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff FINAL_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(ECO1_HANDOFF)
 
-# Stop before the ECO unless the rebuilt start is release 1.1's
-$(ECO1_WORK)/start.ok: $(ECO1_START) $(ECO1_START_GDS)
-	@mkdir -p $(ECO1_WORK)
-	$(MAKE) --no-print-directory eco-start-check
-	touch $@
