@@ -67,3 +67,11 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 eco1-handoff: $(ECO1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff FINAL_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(ECO1_HANDOFF)
 
+
+# Small picture of the final layout with the changed nets in red
+.PHONY: eco1-image
+
+eco1-image: $(ECO1_RESULTS)/6_final.gds
+	klayout -zz -rd design=$(ECO1_RESULTS)/6_final.def -rd changed=$(ECO1_WORK)/changed.def \
+	  -rd png=$(BUILD)/alcove_fpe_eco1.png -rd width=800 -rd lefs="$(IMAGE_LEFS)" \
+	  -r $(ECO1_SCRIPTS)/layout_image.py

@@ -71,8 +71,12 @@ check macro_read_paths python3 scripts/macro_read_paths.py --odb "$final/6_final
   --spef "$final/6_final.spef" --build "$out/macro_read_paths"
 
 # Setup and hold with the metal fill extracted as grounded metal
-check fill_timing bash -c "make --no-print-directory fill-timing HANDOFF_DIR=$handoff \
+check fill_timing bash -c "make --no-print-directory fill-timing HANDOFF_DIR=$handoff FINAL_RESULTS=$final \
   && python3 scripts/fill_timing_check.py $handoff/fill_timing"
+
+# Revision 1.2's hand-off GDS against release 1.1's on the layers that must not change
+check gds_compare make --no-print-directory eco-gds-compare ECO_GDS="$handoff/alcove_fpe.gds" \
+  REFERENCE_GDS=build/flow/handoff/alcove_fpe.gds
 
 if [ "$failed" -ne 0 ]; then
   echo "final: failed checks: ${failures[*]}"

@@ -73,3 +73,18 @@ print(f"splice: {len(new_vias)} vias added, {len(changed)} nets changed, {len(re
 if outside:
     print(f"splice: {len(outside)} rerouted nets outside the change: {' '.join(outside[:10])}")
     sys.exit(1)
+
+# Write the changed nets alone, without their pins, for the layout picture
+final_text = head + body + tail
+header = final_text[:final_text.index("\nDIEAREA")]
+die = re.search(r"\nDIEAREA .*?;", final_text).group(0)
+via_begin, via_end = section(final_text, "VIAS")
+changed_text = []
+for name in sorted(changed):
+    entry = final_nets[name]
+    routed = entry.find("+ ROUTED")
+    if routed >= 0:
+        changed_text.append(f"\n    - {name}\n      " + entry[routed:].strip())
+with open(os.path.join(os.path.dirname(out_path), "changed.def"), "w") as result:
+    result.write(header + die + final_text[via_begin:via_end] + "\nEND VIAS"
+                 + f"\nNETS {len(changed_text)} ;" + "".join(changed_text) + "\nEND NETS\nEND DESIGN\n")
