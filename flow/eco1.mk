@@ -11,9 +11,9 @@ ECO1_PYTHON := $(ECO1_SCRIPTS)/logic.py $(ECO1_SCRIPTS)/plan.py $(ECO1_SCRIPTS)/
 ECO1_CORES ?= 4
 ECO1_ROUTE_ITERATIONS ?= 8
 
+ECO1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO1_ENV = ECO1_START=$(ECO1_START) ECO1_OUT=$(ECO1_WORK) ECO1_CORES=$(ECO1_CORES) \
-  ECO1_TECH_LEF=$(IHP_LEF)/sg13g2_tech.lef \
-  ECO1_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  ECO1_TECH_LEF=$(IHP_LEF)/sg13g2_tech.lef ECO1_LIBERTY=$(ECO1_LIBERTY) \
   ECO1_LEFS="$(IMAGE_LEFS)" FLOW_DIR_PROJECT=$(CURDIR)/flow \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
 
@@ -24,10 +24,26 @@ eco1: eco1-layout eco1-handoff
 eco1-layout: $(ECO1_RESULTS)/6_final.gds
 
 # Map the change onto spares and reconnect them
-$(ECO1_WORK)/patched.odb: $(ECO_START_OK) $(ECO1_SCRIPTS)/patch.py $(ECO1_PYTHON)
+$(ECO1_WORK)/patched.odb: $(ECO_START_OK) $(ECO1_SCRIPTS)/patch.py $(ECO1_SCRIPTS)/verify.py $(ECO1_PYTHON)
 	@mkdir -p $(ECO1_WORK)
 	$(ECO1_ENV) $(OPENROAD_PYTHON) $(ECO1_SCRIPTS)/patch.py 2>&1 | tee $(ECO1_WORK)/patch.log
 	@grep -q "nets changed" $(ECO1_WORK)/patch.log
+	$(OPENROAD_PYTHON) $(ECO1_SCRIPTS)/verify.py --start $(ECO1_START) --patched $@ \
+	  --liberty $(ECO1_LIBERTY) 2>&1 | tee $(ECO1_WORK)/verify.log
+	@grep -q "every item passed" $(ECO1_WORK)/verify.log || { rm -f $@; exit 1; }
+
+# The same simulation on a patched database with one bit left out of an all-ones term
+.PHONY: eco1-verify-bad
+
+eco1-verify-bad: $(ECO1_WORK)/patched.odb
+	CASE_IN=$< CASE_OUT=$(ECO1_WORK)/rewired.odb \
+	  openroad -no_splash -no_init -exit tests/cases/eco1_verify_bad/rewire.tcl
+	$(OPENROAD_PYTHON) $(ECO1_SCRIPTS)/verify.py --start $(ECO1_START) --patched $(ECO1_WORK)/rewired.odb \
+	  --liberty $(ECO1_LIBERTY) > $(ECO1_WORK)/rewired.log 2>&1; status=$$?; cat $(ECO1_WORK)/rewired.log; \
+	  if [ $$status -eq 0 ]; then echo "eco1-verify-bad: the simulation passed a wrong counter"; exit 1; fi
+	@sed -n 's/^verify: FAIL \([a-z_]*\):.*/\1/p' $(ECO1_WORK)/rewired.log | sort | diff tests/cases/eco1_verify_bad/expected.txt - \
+	  || { echo "eco1-verify-bad: other items failed than tests/cases/eco1_verify_bad/expected.txt"; exit 1; }
+	@echo "eco1-verify-bad: the simulation failed on the segment counter alone"
 
 # Global routes of the whole patched design
 $(ECO1_WORK)/all.guide: $(ECO1_WORK)/patched.odb $(ECO1_SCRIPTS)/guides.tcl

@@ -358,18 +358,6 @@ for (field, bits, flops, enable, enable_loads), (order, nodes, gate_index) in zi
     for iterm in enable_loads:
         connect(iterm.getInst(), iterm.getMTerm().getName(), gated)
 
-# Record the read bits' next states before the edits
-checker = logic.Simulator(block, functions, width=4096, seed=11)
-before = []
-for flop in read_flops:
-    data = flop.findITerm("D").getNet()
-    _, cone_leaves, _ = logic.cone([data])
-    values = {name: checker.random_word() for name in cone_leaves | set(address_values)}
-    zero = checker.random_word(0.25)
-    for wire in address:
-        values[wire.getName()] &= ~zero & checker.mask
-    before.append((values, checker.value(data, values, {})))
-
 # Make both read-value edits
 connect(gate, term.getMTerm().getName(), sibling.getNet())
 old_term = insertion.getNet()
@@ -382,39 +370,6 @@ connect(mux, "A0", old_term)
 connect(mux, "X", with_id)
 mux.setDoNotTouch(True)
 connect(insertion.getInst(), insertion.getMTerm().getName(), with_id)
-
-# Check the new next states by simulation
-for field, enable_name in counters:
-    bits = [net(f"{prefix}{field}[{bit}]") for bit in range(16)]
-    enable = net(prefix + enable_name)
-    values = {enable.getName(): checker.random_word()}
-    counts = [checker.random.getrandbits(16) for _ in range(checker.width)]
-    for index in range(0, checker.width, 4):
-        counts[index] = 0xFFFF
-    for index in range(1, checker.width, 8):
-        counts[index] = 0xFFFE
-    for bit, wire in enumerate(bits):
-        values[wire.getName()] = sum(1 << index for index, count in enumerate(counts) if count >> bit & 1)
-    memo = {}
-    next_words = [checker.value(flop_of(wire.getName()).findITerm("D").getNet(), values, memo) for wire in bits]
-    for index, count in enumerate(counts):
-        enabled = values[enable.getName()] >> index & 1
-        expected = count if (not enabled or count == 0xFFFF) else count + 1
-        got = sum((next_words[bit] >> index & 1) << bit for bit in range(16))
-        if got != expected:
-            sys.exit(f"eco1: {field} goes from {count:#06x} to {got:#06x}, expected {expected:#06x}")
-    print(f"eco1: {field} saturates at 0xFFFF in {checker.width} random states")
-
-for bit, flop in enumerate(read_flops):
-    values, old = before[bit]
-    data = flop.findITerm("D").getNet()
-    new = checker.value(data, values, {})
-    identity = checker.value(is_id, values, {})
-    loaded = identity & checker.value(net(prefix + "read_strobe_q"), values, {})
-    expected = old & ~loaded if bit == 0 else old | loaded
-    if new != expected:
-        sys.exit(f"eco1: rd_data[{bit}] differs from revision 1.2's read value")
-    print(f"eco1: rd_data[{bit}] loads ID bit {bit} = {bit} at address 0 and is unchanged elsewhere")
 
 # Remove the changed nets' wires and record them
 # A net that only gains a pin is routed again too: the router tears up and replaces the old wire
