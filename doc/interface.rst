@@ -296,7 +296,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0xA1C00F01
+     - 0xA1C00F01 in release 1.1, 0xA1C00F02 in revision 1.2
    * - 0x01
      - ``CTRL``
      - RW
@@ -320,7 +320,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
    * - 0x06
      - ``DROP_COUNT``
      - RO
-     - [15:0] dropped segments, [31:16] dropped sweeps (overrun and FIFO overflow), each wrapping at its width
+     - [15:0] dropped segments, [31:16] dropped sweeps (overrun and FIFO overflow). Each field
+       wraps at its width in release 1.1 and stops at 0xFFFF until ``rst_n`` in revision 1.2.
    * - 0x07
      - ``FIT_MODE``
      - RW
@@ -442,6 +443,37 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
      - ``CTRL.enable`` is 1 and no BIST runs
 
 ``irq`` is high while any of ``STATUS`` bits 2 to 8 is set with its ``IRQ_MASK`` bit.
+
+Revisions
+---------
+
+Release 1.1 and revision 1.2 differ only in ``ID`` and ``DROP_COUNT``. Read ``ID`` after reset
+to know which one you talk to: its last byte is the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Register
+     - Release 1.1
+     - Revision 1.2
+   * - ``ID``
+     - 0xA1C00F01
+     - 0xA1C00F02
+   * - ``DROP_COUNT`` [15:0], dropped segments
+     - wraps at 16 bits
+     - stops at 0xFFFF until ``rst_n``
+   * - ``DROP_COUNT`` [31:16], dropped sweeps
+     - wraps at 16 bits
+     - stops at 0xFFFF until ``rst_n``
+
+A sweep with many short segments can drop thousands of them, so a wrapping field can read low a
+few sweeps after an overload and hide it from a host that polls slowly. In revision 1.2 a field
+that has reached 0xFFFF keeps that value, and 0xFFFF then means 65,535 events or more. Both
+revisions count one per event, keep the counts through ``dp_reset`` and ``adc_reset``, and read
+0 while ``rst_n`` is low. Only a chip reset clears a saturated field, and you must write the
+configuration again after it. To keep an exact total, read ``DROP_COUNT`` before either field
+can gain 65,535 events and add up the differences.
 
 Where requests meet
 -------------------

@@ -645,6 +645,40 @@ stage) go at the head of a chain, capture registers are left out and no chain en
 stage of a synchronizer. To shift, hold ``test_mode`` and ``scan_en`` at 1 and clock ``clk`` at
 up to 25 MHz.
 
+Revision 1.2
+------------
+
+Revision 1.2 changes the register file in two places and nothing else. Its ``ID`` reads
+0xA1C00F02, where release 1.1 reads 0xA1C00F01, so the host can tell the two apart. Each
+16-bit field of ``DROP_COUNT`` stops at 0xFFFF, where release 1.1 wraps, because a sweep with
+many short segments can drop thousands of them, and a wrapping field can then read low a few
+sweeps after an overload and hide it from a host that polls slowly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - In ``reg_file``
+     - Release 1.1
+     - Revision 1.2
+   * - ``CHIP_ID``
+     - 0xA1C00F01
+     - 0xA1C00F02
+   * - Enable of ``segment_drop_count_q``
+     - ``segment_drop_q``
+     - ``segment_drop_q`` and the count not 0xFFFF
+   * - Enable of ``sweep_drop_count_q``
+     - ``sweep_dropped_q``
+     - ``sweep_dropped_q`` and the count not 0xFFFF
+
+Each counter still adds one for every dropped segment or sweep. The counters stay outside the
+datapath and ADC-side resets, and the chip reset alone clears them, as in release 1.1.
+
+Revision 1.2 is made from release 1.1's layout in metal alone. The two enables and the two ID
+bits that change must map onto the spare cells that release 1.1 placed, so only Metal1 to
+TopMetal1 and their vias may change. Ports, pads, modes, the result frame, BIST, the scan
+chains and the test points stay as they are.
+
 Floorplan
 ---------
 
