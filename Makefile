@@ -159,3 +159,6 @@ orfs-%:
 # Hand-off set from the ECO's final database
 FINAL_RESULTS := $(ECO_RESULTS)
 include flow/finish.mk
+
+# Revision 1.2 on a patched copy of the sources
+include eco/eco.mk
