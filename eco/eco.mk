@@ -5,8 +5,9 @@ ECO1_SOURCE := $(ECO1_DIR)/src
 ECO1_PATCH := eco/eco1.patch
 ECO1_INPUTS := design.json eco/design_json.py $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.py) \
                $(shell find tests/cases -type f)
+ECO1_CORES ?= 4
 
-.PHONY: eco-sources
+.PHONY: eco-sources eco-synth eco-synth-count eco-synth-count-bad
 
 # Copy of the sources with the patch applied, and its design description
 eco-sources: $(ECO1_DIR)/design.json
@@ -19,3 +20,26 @@ $(ECO1_DIR)/design.json: $(ECO1_PATCH) $(ECO1_INPUTS)
 	rm -rf $(ECO1_SOURCE)/model/__pycache__
 	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SOURCE) -i $(CURDIR)/$(ECO1_PATCH)
 	$(PYTHON) eco/design_json.py design.json $(ECO1_SOURCE) $@
+
+# The flow's own synthesis of the copy, the equivalence reference of revision 1.2
+ECO1_SYNTH_VARIANT := eco1_synth
+ECO1_SYNTH := $(BUILD)/results/ihp-sg13g2/alcove_fpe/$(ECO1_SYNTH_VARIANT)/1_2_yosys.v
+ECO1_FILES = $$($(PYTHON) -c "import json, sys; print(' '.join('$(CURDIR)/' + name for name in json.load(open(sys.argv[1]))['files']))" $(ECO1_DIR)/design.json)
+
+eco-synth: $(ECO1_SYNTH)
+
+$(ECO1_SYNTH): $(ECO1_DIR)/design.json flow/config.mk
+	rm -rf $(foreach folder,results logs reports objects,$(BUILD)/$(folder)/ihp-sg13g2/alcove_fpe/$(ECO1_SYNTH_VARIANT))
+	$(ORFS) FLOW_VARIANT=$(ECO1_SYNTH_VARIANT) NUM_CORES=$(ECO1_CORES) VERILOG_FILES="$(ECO1_FILES)" synth
+
+# Cells of the copy's synthesis against release 1.1's, and against a netlist far off, which must fail
+RELEASE_SYNTH ?= $(RESULTS)/1_2_yosys.v
+RELEASE_FINAL ?= $(ECO_RESULTS)/6_final.v
+
+eco-synth-count:
+	$(PYTHON) eco/cell_count.py $(RELEASE_SYNTH) $(ECO1_SYNTH)
+
+eco-synth-count-bad:
+	@if $(PYTHON) eco/cell_count.py $(RELEASE_FINAL) $(ECO1_SYNTH); then \
+	  echo "cell_count.py passed a netlist far from the synthesis"; exit 1; fi; \
+	echo "cell_count.py refused a netlist far from the synthesis, as it must"
