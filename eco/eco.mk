@@ -7,7 +7,8 @@ ECO1_INPUTS := design.json eco/design_json.py $(wildcard rtl/*.sv tb/*.sv tb/*.s
                $(shell find tests/cases -type f)
 ECO1_CORES ?= 4
 
-.PHONY: eco-sources eco-synth eco-synth-count eco-synth-count-bad
+.PHONY: eco-sources eco-synth eco-synth-count eco-synth-count-bad eco-bench eco-bench-bad \
+        eco-full-count
 
 # Copy of the sources with the patch applied, and its design description
 eco-sources: $(ECO1_DIR)/design.json
@@ -43,3 +44,20 @@ eco-synth-count-bad:
 	@if $(PYTHON) eco/cell_count.py $(RELEASE_FINAL) $(ECO1_SYNTH); then \
 	  echo "cell_count.py passed a netlist far from the synthesis"; exit 1; fi; \
 	echo "cell_count.py refused a netlist far from the synthesis, as it must"
+
+# Drop counter runs on the patched RTL, preloaded a few counts below 0xFFFF
+ECO1_PRELOADED := drop_segments drop_sweeps drop_both drop_read drop_resets
+ECO1_RUNS := $(foreach test,$(ECO1_PRELOADED),"+test=$(test) +preload") "+test=chip_id"
+ECO1_JOBS ?= 4
+
+eco-bench: $(ECO1_DIR)/design.json
+	bash eco/bench.sh -p -j $(ECO1_JOBS) -o $(ECO1_DIR)/bench_preload $(ECO1_RUNS)
+
+# The same runs with release 1.1's register file must each fail, the ID run on ID and the
+# others on DROP_COUNT
+eco-bench-bad: $(ECO1_DIR)/design.json
+	bash eco/bench.sh -p -x -r rtl/reg_file.sv -j $(ECO1_JOBS) -o $(ECO1_DIR)/bench_bad $(ECO1_RUNS)
+
+# Each field from 0 past 0xFFFF with real events alone, outside CI
+eco-full-count: $(ECO1_DIR)/design.json
+	bash eco/bench.sh -j 1 -o $(ECO1_DIR)/bench +test=drop_full
