@@ -269,3 +269,12 @@ placement parasitics.
      - density deck passed on two settings and failed on three; whole deck and LVS passed on the chosen one
      - as clean-7
      - fill-3.rst
+   * - full-count-1
+     - ``make eco-full-count`` of commit ce235b3 on revision 1.2's patched RTL, both ``DROP_COUNT`` fields from 0 past 0xFFFF with real events; passed in 801,177 cycles
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - RTL only
+     - full-count-1.rst
