@@ -171,6 +171,8 @@ orfs-%:
 FINAL_RESULTS := $(ECO_RESULTS)
 include flow/finish.mk
 
-# Revision 1.2 start against release 1.1's manifest, and the ECO on it
+# Revision 1.2: the patched copy of the sources, the start against release 1.1's manifest, and
+# the ECO on it
+include eco/eco.mk
 include flow/eco_start.mk
 include flow/eco1.mk

@@ -278,3 +278,12 @@ placement parasitics.
      - not run
      - as clean-8
      - manifest-1.rst
+   * - full-count-1
+     - ``make eco-full-count`` of commit ce235b3 on revision 1.2's patched RTL, both ``DROP_COUNT`` fields from 0 past 0xFFFF with real events; passed in 801,177 cycles
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - RTL only
+     - full-count-1.rst
