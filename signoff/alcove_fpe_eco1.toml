@@ -145,3 +145,33 @@ top = "alcove_fpe_tb"
 files = ["build/eco1/src/tb/alcove_fpe_tb.sv"]
 plusargs = ["+test=ppm_overrun", "+test=ppm_underrun", "+test=ppm_burst", "+test=ppm_overrun_sustained", "+test=trig_double",
             "+test=drop_segments", "+test=drop_sweeps", "+test=drop_both", "+test=drop_read", "+test=drop_resets", "+test=chip_id"]
+
+# Revision 1.2 rewires spare cells of release 1.1's routed database and reroutes only the nets
+# that it changes. make checks the rebuilt start against release 1.1's manifest before the ECO.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/alcove_fpe/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopMetal2", "TopVia2"]
+reason = "metal-only change: every layer below Metal1, and TopMetal2 and TopVia2 with their fill, stay as in release 1.1, and only Metal1 to TopMetal1 and Via1 to TopVia1 are rewired"
+
+# No cell is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The ECO stage changes 97 nets (flow/eco1/patch.py prints the count), and only those are routed
+[[goal]]
+figure = "nets_rerouted"
+max = 97
