@@ -191,3 +191,68 @@ sign-off command's ``capture`` mode in runs clean-7 and clean-8.
        integration guide's sequence (section Scan), then reads every register at its reset value
        and writes and reads back each writable one over SPI. With the old sequence ``NU_START``
        reads the residue 0x0aaaaaaa.
+
+Revision 1.2 review
+-------------------
+
+Revision 1.2 changes ``ID`` and makes both ``DROP_COUNT`` fields stop at 0xFFFF, as a
+metal-only ECO with spare cells on release 1.1's routed database. The plan of that change was
+reviewed by the same method before the ECO was written. Run eco1-1 is ``make signoff`` of the
+change, started from run clean-8's release 1.1 stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - make rebuilds the ECO's start from today's scripts, and the frozen check and a GDS
+       comparison both compare with that rebuild. A rebuild that placed one cell differently
+       passes both while the new metal masks no longer fit the released base.
+     - Serious
+     - A committed manifest of release 1.1's instance list and of its hand-off GDS on the held
+       layers, written from run clean-8's build (``eco/release-1.1.manifest``). make checks the
+       rebuilt start against it and stops before the ECO where they differ.
+     - ``make eco-start-check`` passes on clean-8's build, on the rebuild of commit 05f229f and
+       in run eco1-1. ``make eco-start-check-bad`` moves one spare cell by one site and fails
+       naming that cell alone (run manifest-1).
+   * - E2
+     - The incremental router also moves neighbours and clock trunks. With 3.8 ps of hold at
+       the fast corner, a faster neighbour or a moved clock leaf gives a hold miss, and the
+       frozen clock tree item compares cells, places and sinks but not wires.
+     - Serious
+     - Only the changed nets are routed, in a scratch session from the DEF with every other net
+       held as special wiring, and their wiring is spliced back. The rerouted nets are bounded
+       by the nets that the ECO changes (97).
+     - The frozen check's ``nets_rerouted`` goal (97 of at most 97) and the slack check in every
+       mode at every corner, run eco1-1.
+   * - E3
+     - The change's configuration includes a limits file of another name. The lock check was
+       expected to fail without a locked file of its own name.
+     - Not a fault
+     - No change. The configuration ``alcove_fpe_eco1`` includes the locked
+       ``signoff/alcove_fpe.limits.toml``.
+     - The lock check of ``alcove_fpe_eco1`` in CI and in run eco1-1.
+   * - E4
+     - 65,536 dropped sweeps need at least 524,288 cycles, so four saturating runs take over a
+       million cycles, hours on a 60,000-cell netlist and again for every mutant.
+     - Moderate
+     - The netlist runs preload the counter flops by name a few counts below 0xFFFF and cross
+       it with real events. One run on the patched RTL counts each field from 0 past 0xFFFF.
+     - ``make eco-bench`` on the patched RTL and the netlists, and ``make eco-full-count``
+       (run full-count-1).
+   * - E5
+     - The frozen table named the layers that may change, where the check's ``layers`` key
+       names the layers that it holds. Entered as written, every rerouted wire fails the check,
+       and entered the other way nothing holds TopMetal2, TopVia2 or their GDS-only fill.
+     - Minor
+     - ``layers`` holds TopMetal2 and TopVia2, and the GDS comparison holds them with every
+       layer below Metal1, fill included.
+     - The frozen check's layer items and ``make eco-gds-compare``, run eco1-1. ``make
+       eco-gds-compare-bad`` fails on a moved TopMetal2 shape and a moved Activ fill shape
+       (run manifest-1). The frozen check is the sign-off command's own and was not tried on a
+       changed shape.
