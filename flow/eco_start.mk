@@ -5,7 +5,7 @@
 ECO_MANIFEST ?= $(CURDIR)/eco/release-1.1.manifest
 ECO_START_DIR := $(CURDIR)/build/eco_start
 START_ODB ?= $(ECO_RESULTS)/6_final.odb
-START_GDS ?= $(HANDOFF_DIR)/alcove_fpe.gds
+START_GDS ?= $(BUILD)/handoff/alcove_fpe.gds
 MANIFEST_SCRIPTS := $(CURDIR)/scripts/start_instances.py $(CURDIR)/scripts/release_manifest.py
 
 # Instance list of a database: $(1) the database, $(2) the list
