@@ -20,6 +20,39 @@ freeze, the input FIFO's overflow flag and the tail word of a segment cut at the
 Release 1.1 adds the observe-only test points and their ``test_mode`` inputs to the SRAM
 wrappers, and arms the wrappers' idle-edge assertion only after reset.
 
+Revision 1.2
+------------
+
+Revision 1.2 is release 1.1 with two register changes, made as a metal-only ECO. ``ID`` reads
+0xA1C00F02, and both ``DROP_COUNT`` fields stop at 0xFFFF until ``rst_n``. The interface
+document, section Revisions, gives both revisions and the reason. Nothing else changes for you:
+pads and their order, board timing, modes and their constraints, frames, BIST, the scan chains
+and the test points are those of release 1.1, and the chain description of revision 1.2 equals
+release 1.1's line for line.
+
+The ECO rewires 33 of the 504 spare cells that the flow placed for it, next to the register file,
+and routes only the 97 nets that it changes. Every other wire of release 1.1 stays in place,
+the clock tree's included. The masks below change, and every other mask is release 1.1's,
+fill included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - Revision 1.2
+   * - Metal1 to Metal5, TopMetal1, Via1 to Via4, TopVia1
+     - New, with new metal fill
+   * - Every layer below Metal1 (wells, Activ, GatPoly, implants, Cont and the rest), TopVia2,
+       TopMetal2, passivation
+     - Release 1.1's, shape for shape, fill included
+
+The hand-off views of revision 1.2 have the same names as release 1.1's and lie in
+``build/flow/handoff-1.2``, beside release 1.1's in ``build/flow/handoff``. ``make signoff``
+builds both: release 1.1's flow, timing ECO and hand-off set, the check of that start against
+release 1.1's manifest, the ECO (``make eco1``) and revision 1.2's hand-off set, then the
+sign-off of ``alcove_fpe_eco1``. ``make signoff-base`` signs off release 1.1's own layout.
+
 Hand-off views
 --------------
 

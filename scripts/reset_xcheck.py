@@ -206,7 +206,9 @@ design = json.loads(design_path.read_text())
 top = design.get("top")
 reset = design.get("reset", {})
 clocks = {entry["port"]: float(entry["period_ns"]) for entry in design.get("clocks", [])}
-files = [design_path.parent / name for name in design.get("files", [])]
+# A patched copy's description names its files from the project's root
+files = [design_path.parent / name if (design_path.parent / name).exists() else ROOT / name
+         for name in design.get("files", [])]
 sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/verilog"
 kit = [sram / f"{macro}.v" for macro in design.get("macros", [])]

@@ -40,7 +40,6 @@ TIE_CELL = re.compile(r"^sg13g2_tie\w*$")
 CONTROL_INPUTS = {"clk", "rst_n", "test_mode", "scan_en", "spi_cs_n", "adc_dco", "spi_sclk"}
 
 # Half-framed write left by scan: bit 39 commits, and 0x0A is NU_START
-CHIP_ID = 0xA1C00F01
 SPI_FRAME = "u_core.u_spi_slave"
 HALF_FRAMED_COUNT = 38
 HALF_FRAMED_COMMAND = 0x0A
@@ -844,11 +843,11 @@ def word_bits(value, width):
     return [(value >> bit) & 1 for bit in reversed(range(width))]
 
 
-def register_plan():
+def register_plan(chip_id):
     """Address, name, reset value and the bits written of every listed register"""
     defaults = regs.defaults()
     # CTRL is written with adc_reset alone, so that neither the datapath nor BIST starts
-    registers = [(0x00, "ID", CHIP_ID, None), (0x01, "CTRL", 0, 0x4), (0x02, "STATUS", 0, None),
+    registers = [(0x00, "ID", chip_id, None), (0x01, "CTRL", 0, 0x4), (0x02, "STATUS", 0, None),
                  (0x03, "IRQ_MASK", 0, 0x1FC), (0x04, "BIST_RESULT", 0, None), (0x05, "SWEEP_COUNT", 0, None),
                  (0x06, "DROP_COUNT", 0, None)]
     for name in ("fit_mode", "base_shift", "expect", "nu_start", "nu_step", "match_window", "etalon_hyst"):
@@ -860,7 +859,7 @@ def register_plan():
     return registers
 
 
-def exit_program(design, generator, sequence):
+def exit_program(design, generator, sequence, chip_id):
     for name in ("spi_sclk", "spi_mosi", "adc_dco"):
         if name not in design.input_index:
             raise ScanError(f"item c4: input {name} not found")
@@ -902,10 +901,10 @@ def exit_program(design, generator, sequence):
     # first frame starts with spi_cs_n still low from test mode.
     frames = []
     moment = restart + 2000000
-    for address, name, reset, _ in register_plan():
+    for address, name, reset, _ in register_plan(chip_id):
         frames.append(("read", address, name, reset, moment))
         moment += 49 * SCLK_PERIOD + FRAME_GAP
-    for address, name, reset, mask in register_plan():
+    for address, name, reset, mask in register_plan(chip_id):
         if mask is None:
             continue
         value = generator.getrandbits(32) & mask
@@ -1038,6 +1037,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the stitching step")
     parser.add_argument("--netlist", required=True, help="Verilog netlist of the stitched design")
     parser.add_argument("--top", default="alcove_fpe")
+    parser.add_argument("--chip-id", type=lambda text: int(text, 0), default=0xA1C00F01,
+                        help="ID at reset: 0xA1C00F01 in release 1.1, 0xA1C00F02 in revision 1.2")
     parser.add_argument("--build", default="build/dft/capture")
     parser.add_argument("--tests", default="c1,c2,c4", help="items to run, from c1, c2 and c4")
     parser.add_argument("--patterns", type=int, default=16, help="random capture patterns")
@@ -1110,7 +1111,7 @@ def main():
                 for number, (_, _, value, _) in enumerate(faults):
                     runs[f"fault{number}"] = render(program, args.scan_en_window, [(0, 4, number, value)] + cut)
         if "c4" in tests:
-            runs["exit"], exit_plan = exit_program(design, generator, args.exit_sequence)
+            runs["exit"], exit_plan = exit_program(design, generator, args.exit_sequence, args.chip_id)
 
         # Build the tester bench beside the reference
         with ThreadPoolExecutor(max_workers=2) as pool:
