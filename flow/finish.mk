@@ -182,4 +182,5 @@ $(FILL_TIMING_DIR)/%.log: $(FILL_TIMING_DIR)/fill.spef $(FILL_TIMING_DIR)/nofill
 	  FILL_ODB=$(FINAL_ODB) FILL_WORK=$(FILL_TIMING_DIR)/$* FILL_SPEF_DIR=$(FILL_TIMING_DIR) \
 	  FILL_MODE=$(word 1,$(subst _, ,$*)) FILL_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FILL_SCALE=$(fill_scale_$(word 2,$(subst _, ,$*))) \
-	  FILL_SDC=$(CURDIR)/constraints/alcove_fpe_$(word 1,$(subst _, ,$*)).sdc > $@
+	  FILL_SDC=$(CURDIR)/constraints/alcove_fpe_$(word 1,$(subst _, ,$*)).sdc > $@.partial
+	mv $@.partial $@
