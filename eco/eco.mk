@@ -8,7 +8,7 @@ ECO1_INPUTS := design.json eco/design_json.py $(wildcard rtl/*.sv tb/*.sv tb/*.s
 ECO1_CORES ?= 4
 
 .PHONY: eco-sources eco-synth eco-synth-count eco-synth-count-bad eco-bench eco-bench-bad \
-        eco-full-count
+        eco-full-count eco-gates eco-gates-release
 
 # Copy of the sources with the patch applied, and its design description
 eco-sources: $(ECO1_DIR)/design.json
@@ -61,3 +61,17 @@ eco-bench-bad: $(ECO1_DIR)/design.json
 # Each field from 0 past 0xFFFF with real events alone, outside CI
 eco-full-count: $(ECO1_DIR)/design.json
 	bash eco/bench.sh -j 1 -o $(ECO1_DIR)/bench +test=drop_full
+
+# The preloaded runs on a netlist, outside the sign-off command, by default the synthesis of the
+# copy. Release 1.1's two netlists must take the preload and then fail at the limit.
+ECO1_NETLIST ?= $(ECO1_SYNTH)
+ECO1_GATES ?= $(ECO1_DIR)/gates/eco1_synth
+
+eco-gates: $(ECO1_DIR)/design.json
+	bash eco/gates.sh -j $(ECO1_JOBS) -o $(ECO1_GATES) $(ECO1_NETLIST) $(ECO1_RUNS)
+
+eco-gates-release: $(ECO1_DIR)/design.json
+	bash eco/gates.sh -w -j $(ECO1_JOBS) -o $(ECO1_DIR)/gates/release_synth $(RELEASE_SYNTH) \
+	  $(foreach test,$(ECO1_PRELOADED),"+test=$(test) +preload")
+	bash eco/gates.sh -w -j $(ECO1_JOBS) -o $(ECO1_DIR)/gates/release_final $(RELEASE_FINAL) \
+	  $(foreach test,$(ECO1_PRELOADED),"+test=$(test) +preload")
