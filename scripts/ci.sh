@@ -10,6 +10,7 @@ cd "$(dirname "$0")/.."
 budget=${CI_THREADS:-15}
 flow_cores=${CI_FLOW_CORES:-8}
 signoff_jobs=${CI_SIGNOFF_JOBS:-4}
+eco_jobs=${CI_ECO_JOBS:-2}
 
 # Run every tool with the counts given here, whatever make flags the caller had.
 unset MAKEFLAGS MFLAGS MAKELEVEL
@@ -77,6 +78,10 @@ step random_reset_bad 1 random_reset env RESET_JOBS=1 bash tests/bench/random_re
 step fifo_overflow_repeat 3 - env BUILD_DIR=build/bench/fifo_overflow_repeat \
   bash tests/bench/run.sh +test=ppm_overrun_sustained
 step trig_double 3 - env BUILD_DIR=build/bench/trig_double bash tests/bench/run.sh +test=trig_double
+# Revision 1.2: the patched copy, its bench on the sign-off command, then the drop counter runs
+# preloaded on its RTL. Alone at two threads it took 7 min 41 s, beside the flow.
+step eco1 "$eco_jobs" - bash -c "make eco-sources && signoff run signoff/alcove_fpe_eco1.toml -j $eco_jobs \
+  --only lock,design,bench --out build/signoff/ci_eco1 && make eco-bench ECO1_JOBS=$eco_jobs"
 
 if [ "$problems" -ne 0 ]; then
   echo "ci: the schedule does not fit, nothing was run"
@@ -100,7 +105,7 @@ passed=0
 failed=0
 failures=()
 begin=$(date +%s)
-echo "ci: $budget threads, flow NUM_CORES=$flow_cores, function signoff -j $signoff_jobs, logs in $results"
+echo "ci: $budget threads, flow NUM_CORES=$flow_cores, function signoff -j $signoff_jobs, revision 1.2 -j $eco_jobs, logs in $results"
 
 stop_all() {
   local pid
