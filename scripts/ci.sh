@@ -79,7 +79,7 @@ step fifo_overflow_repeat 3 - env BUILD_DIR=build/bench/fifo_overflow_repeat \
   bash tests/bench/run.sh +test=ppm_overrun_sustained
 step trig_double 3 - env BUILD_DIR=build/bench/trig_double bash tests/bench/run.sh +test=trig_double
 # Revision 1.2: the patched copy, its bench on the sign-off command, then the drop counter runs
-# preloaded on its RTL. Alone at two threads it took 7 min 41 s, beside the flow.
+# preloaded on its RTL. It took 7 min 41 s alone at two threads and runs beside the flow.
 step eco1 "$eco_jobs" - bash -c "make eco-sources && signoff run signoff/alcove_fpe_eco1.toml -j $eco_jobs \
   --only lock,design,bench --out build/signoff/ci_eco1 && make eco-bench ECO1_JOBS=$eco_jobs"
 
