@@ -6,12 +6,15 @@ standalone IHP SG13G2 chip at 100 MHz. It takes the board's time-multiplexed ADC
 its position to a wavelength with a map anchored on the etalon's fringes and the gas cell's
 lines, and streams one result per grating to the host over an 8-bit source-synchronous bus.
 The host configures it over SPI. The chip has about 38,000 standard cells, seven SRAM macros
-with memory BIST, eight scan chains and a 64-pad ring.
+with memory BIST, eight scan chains and a 64-pad ring. Revision 1.2 changes two registers of
+release 1.1 as a metal-only ECO with spare cells.
 
-![Final layout](runs/img/alcove_fpe_final.png)
+![Revision 1.2 layout](runs/img/alcove_fpe_eco1.png)
 
-The picture is run clean-8's routed design (Metal3, Metal4 and the top metals), with the pad
-ring, the macro rows on the north and south core edges and the logic between them.
+The picture is run eco1-1's layout of revision 1.2 (TopMetal1, TopMetal2 and the cell
+outlines in grey), with the pad ring, the macro rows on the north and south core edges and the
+logic between them, and the 97 nets that the ECO routed in red. runs/img/alcove_fpe_final.png
+is release 1.1's layout from run clean-8.
 
 ## Targets and results
 
@@ -58,15 +61,26 @@ build gave SIGNOFF PASS with 30 checks and nothing open in 42 minutes, its 19 re
 equal to runs/signoff.csv. Release 1.0 (commit 0240621, runs clean-3 and clean-4) is closed as
 well.
 
+Revision 1.2 is built and passes every check, but it is not yet a release. Run eco1-1,
+`make signoff` of commit dff159f on a build folder that held run clean-8's release 1.1 stages,
+gave SIGNOFF_VERDICT for `alcove_fpe_eco1`. The release needs one `make signoff` from a clean
+checkout with an empty build folder, which rebuilds release 1.1's database as well, and has not
+run. In run eco1-1 the capture simulation and the fill timing check failed on faults of their
+own scripts under revision 1.2 (the ID at reset and a relative path), which commits c0c73ac and
+8ec6c0e mend; both passed when rerun alone on the same build.
+
 Open, with no failing sign-off check:
+- Revision 1.2's clean-checkout sign-off has not run.
 - The design is 38,413 cells against the estimate of 31,000.
 - The mutant draw of `--seed 3` misses its bar. The record of run mutants-1 examines every
-  survivor.
+  survivor. The default draw on revision 1.2 put no mutant into the new saturation logic.
 - No test patterns come with the hand-off.
-- Hold at the fast corner keeps 3.8 ps on one result-RAM read word.
-- Release 1.1's fill stands at 0.42 um from every route. Main keeps it back from long routes
-  (run fill-3: the whole DRC deck and LVS passed on clean-7's layout), in no signed-off build
-  yet.
+- Hold at the fast corner keeps 3.7 ps on one result-RAM read word.
+- The sign-off command's bench and gatesim checks hold twelve main runs, so revision 1.2's drop
+  counter runs are an extra bench there, counting from 0 with real events on the RTL, and their
+  preloaded form runs on the netlists only in the own `make eco-gates`.
+- The frozen check is the sign-off command's own and was not tried on a changed TopMetal2
+  shape. The own GDS comparison was, and failed as it must.
 
 Every weakness with its figure and run is listed in the guide alcove-fpe integration and test,
 section Limitations and open items.
@@ -83,10 +97,42 @@ make signoff
 make release
 ```
 
-`make release` runs `signoff run signoff/alcove_fpe.toml --release` in
+At those commits `make release` runs `signoff run signoff/alcove_fpe.toml --release` in
 `build/signoff-release`. Over 10,000 cells it leaves out the kit's extra DRC rules, which
-`make signoff` runs. runs/signoff.csv holds the figures that clean-8 recorded; release 1.0's
-are in its commit.
+`make signoff` runs. On main, `make signoff` and `make release` sign off revision 1.2
+(`signoff/alcove_fpe_eco1.toml`), and `make signoff-base` and `make release-base` release 1.1's
+own layout. runs/signoff.csv holds the figures that RECORD_RUN recorded; release 1.1's and
+release 1.0's are in their commits.
+
+### Revision 1.2
+
+A sweep with many short segments can drop thousands of them, so a wrapping `DROP_COUNT` field
+could read low a few sweeps after an overload and hide it from a host that polls slowly.
+Revision 1.2 therefore makes both fields stop at 0xFFFF until `rst_n`, and `ID` reads 0xA1C00F02
+so that the host can tell the revisions apart. Nothing else changes. The interface document,
+section Revisions, is the host's view, and the guide's section Revision 1.2 lists the masks that
+change (Metal1 to TopMetal1 and Via1 to TopVia1).
+
+The change is a metal-only ECO on release 1.1's database, made so:
+- The RTL, model and testbench change is the patch `eco/eco1.patch`, which `make eco-sources`
+  applies to a copy under `build/eco1`. `make eco-synth` synthesises the copy with the flow's
+  settings, and that netlist is the equivalence reference.
+- make rebuilds release 1.1's routed database with its timing ECO and checks it against the
+  committed manifest `eco/release-1.1.manifest` (instance list and every held GDS layer, from
+  run clean-8's build) before the ECO. A rebuild of 05f229f matched it exactly (run manifest-1).
+- `flow/eco1/patch.py` finds the counter cones, the ID decode and the spares by query, maps the
+  two all-ones terms and the ID bit onto 33 spare NAND2, NOR2 and MUX2 cells next to the
+  register file, and `flow/eco1/verify.py` simulates the result against the start. No cell is
+  added, removed, moved or resized.
+- Only the 97 changed nets are routed, in a scratch session from the DEF with every other net
+  held as special wiring, and their wiring is spliced back, so every other wire stays as it
+  was.
+- The hand-off set goes to `build/flow/handoff-1.2`, and the own GDS comparison holds its 26
+  layers outside Metal1 to TopMetal1 and Via1 to TopVia1 to release 1.1's.
+
+Run eco1-1 signed it off as the run record eco1-1 describes: the sign-off command with the
+frozen check and the no-change goals, the own checks, and the own gate-level drop counter runs
+on both netlists. What it leaves open is listed above.
 
 ### Release 1.1
 
@@ -118,25 +164,30 @@ The test command is `make ci`, which `.ci/run` calls. It runs its steps side by 
 threads, each with a pinned thread count: the model check, the sign-off command's lock, design,
 bench, coverage and mutant checks, the bench from random starts, the extra bench runs, the own
 checks and scan tests on their bad inputs, the flow through placement with its checks, the early
-sign-off run and the gate-level capture simulation of the placed netlist. It prints each step's
-times and ends with a count of passed and failed steps. On a fresh clone of commit 2c05ae0 it
-passed 18 of 18 steps in 12 minutes 56 seconds at 15 threads, beside one DRC thread of another
-run, on a fresh clone of 1008b68 18 of 18 in 27 minutes 56 seconds at 8 threads beside `make
-release`, and on a fresh clone of 9867f13 (later commits change documents and comments only) 18
-of 18 in 18 minutes 20 seconds at 15 threads beside one LVS run. The longest chain is the flow,
-placement and the checks on the placed design, and the function step (10 to 13 minutes) runs
-beside it.
+sign-off run, the gate-level capture simulation of the placed netlist, and revision 1.2's step
+(the patched copy, the lock, design and bench checks of `alcove_fpe_eco1`, and the preloaded
+drop counter runs on the patched RTL). It prints each step's times and ends with a count of
+passed and failed steps. On a fresh clone of commit cd9ad3b with an empty HOME it passed 19 of 19
+steps in 23 minutes 46 seconds at 12 threads, beside the sign-off command of run eco1-1; the
+revision 1.2 step took 9 minutes 10 seconds at two threads beside the flow. At 15 threads on
+9867f13, before that step, CI took 18 minutes 20 seconds.
 
-`make signoff` rebuilds the layout from a clean checkout, then runs `signoff run
-signoff/alcove_fpe.toml` with every check beside the own checks (`scripts/final_checks.sh`)
-and writes each stage's time to `build/signoff/alcove_fpe.times`. `make release` then checks
-that layout against the release bars.
+`make signoff` rebuilds release 1.1's layout from a clean checkout, checks it against the
+manifest, builds the ECO and runs `signoff run signoff/alcove_fpe_eco1.toml` with every check
+beside the own checks (`scripts/final_checks.sh`, with the GDS comparison), and writes each
+stage's time to `build/signoff/alcove_fpe_eco1.times`. `make release` then checks that layout
+against the release bars.
 
 | Command | What it does |
 |---|---|
 | `make synth` to `make finish`, `make eco` | flow stages under `build/flow`, each from the stage before |
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty, netlist, SPEF, SDC per mode, pad list and scan chain description in `build/flow/handoff` |
-| `make final-checks` | the own checks on the final layout alone |
+| `make final-checks` | the own checks on revision 1.2's final layout alone |
+| `make eco-sources`, `make eco-synth` | revision 1.2's patched copy in `build/eco1` and its synthesis, the equivalence reference |
+| `make eco1` | the ECO on the start (`build/flow/eco1`, results in the flow variant `eco1`) and revision 1.2's hand-off set in `build/flow/handoff-1.2` |
+| `make eco1-verify-bad` | the ECO's simulation on a patched database with one bit left out of an all-ones term, passing only when it fails |
+| `make eco-bench`, `make eco-gates`, `make eco-full-count` | the drop counter and ID runs on the patched RTL, on a netlist (`ECO1_NETLIST`), and one full count of both fields past 0xFFFF |
+| `make eco1-image` | the layout picture with the changed nets |
 | `make eco-start-check` | the revision 1.2 start (`eco/6_final.odb` and the hand-off GDS) against release 1.1's manifest `eco/release-1.1.manifest`, by instance and by held GDS layer; `START_ODB` and `START_GDS` point it at another build |
 | `make eco-gds-compare` | revision 1.2's hand-off GDS (`ECO_GDS`, by default in `build/flow/handoff-1.2`) against the manifest on every layer but Metal1 to TopMetal1 and Via1 to TopVia1, and against `REFERENCE_GDS` when given |
 | `make eco-start-check-bad`, `make eco-gds-compare-bad` | the two checks on a start with one cell moved and on a GDS with held shapes moved, each passing only when the check names them |
