@@ -721,6 +721,25 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
        5 um limit on two sides.
      - nearest pair 5.00 um
      - clean-2
+   * - Revision 1.2 has passed every check on a build whose release 1.1 stages came from run
+       clean-8, but not yet in one ``make signoff`` from a clean checkout, which the release
+       needs. A rebuild of release 1.1's start matched the manifest exactly.
+     - SIGNOFF_VERDICT_SHORT
+     - eco1-1
+   * - The sign-off command holds the main bench to twelve runs and lets no run reach inside the
+       design, so revision 1.2's drop counter runs are an extra bench there that counts from 0
+       past 0xFFFF on the RTL. Their preloaded form runs on the netlists in ``make eco-gates``
+       alone, and the default mutant draw put no mutant into the new saturation logic.
+     - 6 of 6 preloaded runs on the synthesised and the final netlist
+     - eco1-1
+   * - The ECO's scratch router reports one spacing marker that the spliced design does not
+       have, because it checks the held nets' boxes one by one.
+     - sign-off routing check: 0 violations
+     - eco1-1
+   * - The spare cells used by revision 1.2 lie up to a few hundred um from the counter flops,
+       since a group stands every 200 um or so. The new paths keep over 3 ns of setup slack.
+     - counter paths +3.105 ns, read bits +4.380 ns (func, slow)
+     - eco1-1
    * - The structure check finds nothing to list for the spare cells, and an ``[[allow]]``
        entry for them fails as matching no finding, so the spare cells stand in the
        specification's floorplan section and not in the sign-off configuration.

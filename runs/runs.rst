@@ -287,3 +287,12 @@ placement parasitics.
      - not run
      - RTL only
      - full-count-1.rst
+   * - eco1-1
+     - revision 1.2: ``make signoff`` of commit dff159f on run clean-8's release 1.1 stages; start check, ECO of 33 spares and 97 nets, sign-off of ``alcove_fpe_eco1``
+     - +0.150 ns (``res_valid``); counter paths +3.105 ns
+     - 0
+     - +0.004 ns (fast)
+     - not judged (scratch router: 1 marker, sign-off routing 0 violations)
+     - DRC_RESULT
+     - as clean-8 (no cell added, removed, moved or resized)
+     - eco1-1.rst
