@@ -724,7 +724,7 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
    * - Revision 1.2 has passed every check on a build whose release 1.1 stages came from run
        clean-8, but not yet in one ``make signoff`` from a clean checkout, which the release
        needs. A rebuild of release 1.1's start matched the manifest exactly.
-     - SIGNOFF_VERDICT_SHORT
+     - SIGNOFF PASS, 30 checks
      - eco1-1
    * - The sign-off command holds the main bench to twelve runs and lets no run reach inside the
        design, so revision 1.2's drop counter runs are an extra bench there that counts from 0

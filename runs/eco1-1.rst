@@ -1,7 +1,7 @@
 Revision 1.2 metal-only ECO
 ===========================
 
-Run eco1-1 is ``make signoff`` of commit COMMIT in a fresh clone whose build folder held run
+Run eco1-1 is ``make signoff`` of commit dff159f in a fresh clone whose build folder held run
 clean-8's release 1.1 stages (flow, timing ECO and hand-off set of commit e7f247c). make found
 those stages up to date, so the run started at the start check: the rebuilt start against
 release 1.1's manifest, the ECO, revision 1.2's hand-off set, the synthesis of the patched
@@ -111,9 +111,76 @@ method:
 Sign-off
 --------
 
-SIGNOFF
+``build/signoff/alcove_fpe_eco1.times`` of the run (the five stages before the sign-off command
+found their results up to date):
+
+.. code-block:: none
+
+   own_checks             893 s  exit 1
+   signoff_command       6714 s  exit 0
+   own_current            135 s  exit 0
+
+.. code-block:: none
+
+   SIGNOFF PASS alcove_fpe_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every check passed: lock, design, size (98,525 cells, 47,216 logic cells against release 1.1's
+97,747 and 46,785), structure, placement, antenna, bench (17 of 17), grid, equiv (the final
+netlist against the patched sources' synthesis), crossings (15 of 15), parasitics, electrical
+(37 of 37), corners, coverage (lines 98.7%, branches 96.8%), slack (78 of 78), clocks, sdc,
+constrained, exceptions, frozen (9 of 9), macros, gatesim (24 of 24), power (87.3 mW), routing
+(0 violations, 0 of 57,914 nets open), ir (0.774%, 9.29 mV on VDD), rtl, mutants (27 of 30, 19
+of 20 in control), lvs (27 of 27), goals (9 of 9) and drc (863 rules and density, no counted
+marker). The run wrote its figures to ``runs/signoff.csv`` with ``--record``, beside clean-8's
+for ``alcove_fpe``.
+
+The frozen check's figures: ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` 0, ``nets_rerouted`` 97 against the 97 changed nets. Its layer items held
+TopMetal2 and TopVia2, and ``base_layers``, ``placement`` and ``clock_tree`` found no change.
+
+Timing against release 1.1 (sign-off's slack check, worst of every mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-8
+     - eco1-1
+   * - Setup, slow (``res_valid`` against ``res_clk``)
+     - +0.150 ns
+     - +0.150 ns
+   * - Hold, fast (result-RAM read word into the result FIFO)
+     - +0.0038 ns
+     - +0.0037 ns
+   * - Setup with the fill as grounded metal (own check)
+     - +0.082 ns
+     - +0.110 ns
+   * - Hold with the fill (own check)
+     - +0.016 ns
+     - +0.005 ns
+
+An own STA query of the new paths on sign-off's slow extraction, ``func`` mode, gave +3.423 ns
+at the segment counter, +3.105 ns at the sweep counter and +4.380 ns at ``rd_data[1]``. Hold
+moved by 0.02 ps, on a path that the ECO does not touch. The fill now keeps back from long
+routes on Metal2 to Metal5 as main does, which is why the fill costs less setup than in clean-8.
 
 Own checks
 ----------
 
-OWN
+Beside the sign-off command the own checks gave 7 of 9. The capture simulation expected
+release 1.1's ID at reset, and the fill timing check passed a relative path to the flow's make,
+which runs in another folder. Commits c0c73ac and 8ec6c0e mend both scripts (the ID is an
+option, and a failed mode run leaves no log behind), and both checks then passed alone on the
+same build, as did the reset check on the patched sources. The other seven passed in the run:
+floorplan, scan shift (8 chains of 999 to 1,000 flops), scan chains, reset, TopMetal2 spacing,
+macro read paths and the GDS comparison (26 of 26 held layers equal to the manifest and to
+release 1.1's hand-off GDS). The current density check passed after the sign-off command.
+
+``make eco-gates`` ran the six preloaded drop counter and ID runs on the final netlist and
+passed 6 of 6. Revision 1.2's pad list, scan chain description and SDC files equal release
+1.1's, and its LEF holds the same lines in another pin order.
+
+The layout picture ``runs/img/alcove_fpe_eco1.png`` shows the 97 routed nets in red.
+
+Not run here: the rebuild of release 1.1's stages (taken from clean-8, see above) and the
+release bars, which run after this record as ``make release``.

@@ -293,6 +293,6 @@ placement parasitics.
      - 0
      - +0.004 ns (fast)
      - not judged (scratch router: 1 marker, sign-off routing 0 violations)
-     - DRC_RESULT
+     - clean: 863 rules and density, no counted marker; LVS 27 of 27
      - as clean-8 (no cell added, removed, moved or resized)
      - eco1-1.rst

@@ -18,39 +18,42 @@ is release 1.1's layout from run clean-8.
 
 ## Targets and results
 
-The table's figures come from release 1.1, commit e7f247c, and its run clean-8: `make signoff`
-of that commit in a fresh clone, without a stop, then `make release` on its build. Rows naming
-clean-3 were measured on release 1.0 (commit 0240621) and not repeated. runs/runs.rst lists
-every run.
+The table's figures are revision 1.2's, from run eco1-1: `make signoff` of commit dff159f on a
+build folder holding run clean-8's release 1.1 stages, with the own checks' two reruns on the
+same build at commit 8ec6c0e. Rows naming clean-8 (release 1.1, commit e7f247c) or clean-3
+(release 1.0, commit 0240621) were not repeated. runs/runs.rst lists every run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-8 |
-| Results per sweep | at least 72 | 72 | signoff bench, clean-8 |
-| BIST cycles, seven macros | at most 24,000 | 20,496 | signoff bench, clean-8 |
-| Bench runs | all pass | 12 of 12 on the RTL, 24 of 24 on the two netlists | signoff bench and gatesim, clean-8 |
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, eco1-1 |
+| Results per sweep | at least 72 | 72 | signoff bench, eco1-1 |
+| BIST cycles, seven macros | at most 24,000 | 20,496 | signoff bench, eco1-1 |
+| Bench runs | all pass | 17 of 17 on the RTL, 24 of 24 on the two netlists; drop counter runs 6 of 6 preloaded on each netlist | signoff bench and gatesim, `make eco-gates`, eco1-1 |
 | BIST fault detection | faulted macro's fail bit alone | 3 faults in each of 7 macros caught on the RTL and both netlists | signoff bench and `scripts/bist_fault_gls.sh`, clean-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, and 24 of 30 on the `--seed 3` draw | signoff mutants, clean-8, mutants-1 |
-| Coverage, lines and branches | 90% each | 98.7% and 96.8% | signoff coverage, clean-8 |
-| Setup slack, every mode and corner | not negative | +0.150 ns (`res_valid` against `res_clk`, func and bist, slow); capture +3.682 ns | signoff slack, clean-8 |
-| Hold slack, every mode and corner | not negative | +0.004 ns (every mode, fast, `u_result_ram` read data into the result FIFO) | signoff slack, clean-8 |
-| Slack with the fill as grounded metal | not negative | setup +0.082 ns, hold +0.016 ns | own check, clean-8 |
-| Result window against `res_clk` | met | setup +0.150 ns, hold +0.220 ns, slow corner | signoff slack, clean-8 |
-| Slew, capacitance, fanout | Liberty's limits | 37 of 37 items, outputs timed into 8 pF | signoff electrical, clean-8 |
-| Static IR drop | at most 3% | 0.77% (9.3 mV) at 87.3 mW | signoff ir and power, clean-8 |
-| Current density | technology LEF limits | worst 43.9% of the Metal1 limit (VSS) | own check, clean-8 |
-| DRC | kit deck clean | no counted marker in any part, extra rules and density included | signoff drc, clean-8 |
-| LVS | clean | 27 of 27 items | signoff lvs, clean-8 |
-| Equivalence and RTL match | proved | proved in func mode | signoff equiv and rtl, clean-8 |
-| Clock crossings | listed and structured | 15 of 15 items in func, bist and capture | signoff crossings, clean-8 |
-| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, clean-8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw); 24 of 30 on the `--seed 3` draw of release 1.1 | signoff mutants, eco1-1, mutants-1 |
+| Coverage, lines and branches | 90% each | 98.7% and 96.8% | signoff coverage, eco1-1 |
+| Setup slack, every mode and corner | not negative | +0.150 ns (`res_valid` against `res_clk`, func and bist, slow); capture +3.678 ns | signoff slack, eco1-1 |
+| Hold slack, every mode and corner | not negative | +0.004 ns (every mode, fast, `u_result_ram` read data into the result FIFO) | signoff slack, eco1-1 |
+| Slack with the fill as grounded metal | not negative | setup +0.110 ns, hold +0.005 ns | own check, eco1-1 |
+| Result window against `res_clk` | met | setup +0.150 ns, hold +0.220 ns, slow corner | signoff slack, eco1-1 |
+| Slew, capacitance, fanout | Liberty's limits | 37 of 37 items, outputs timed into 8 pF | signoff electrical, eco1-1 |
+| Static IR drop | at most 3% | 0.77% (9.3 mV) at 87.3 mW | signoff ir and power, eco1-1 |
+| Current density | technology LEF limits | every layer within its limit | own check, eco1-1 |
+| DRC | kit deck clean | no counted marker in any part, extra rules and density included | signoff drc, eco1-1 |
+| LVS | clean | 27 of 27 items | signoff lvs, eco1-1 |
+| Equivalence and RTL match | proved | proved in func mode | signoff equiv and rtl, eco1-1 |
+| Clock crossings | listed and structured | 15 of 15 items in func, bist and capture | signoff crossings, eco1-1 |
+| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, eco1-1 |
 | Core utilization | 52% placed | 52.7% placed, 55.7% routed, core 2,650.08 by 1,443.96 um (3,826,610 um2) | own floorplan check and signoff, clean-8 |
-| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, clean-8 |
-| Macro functional inputs seen by scan | all 469 | 451 on their own net, 18 tied low; 7 of 7 stuck-ats seen at scan-out | own capture simulation, clean-8 |
-| Scan chains | 8, balanced within one flop | 8 chains of 999 to 1,000 flops, 32 falling-edge flops at the heads of chains 2 and 3 | own checks, clean-8 |
-| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +2.086 ns (`u_sweep1`) | own checks, clean-8 |
-| Spare cells | about 1% | 504 cells in 84 groups, inputs tied, fixed | flow, clean-8 |
-| Standard cells | about 31,000 | 38,413 in flat synthesis (release 1.0), 46,785 in the flow's synthesis, 59,733 placed after routing | synthesis, signoff size, clean-8 |
+| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, eco1-1 |
+| Macro functional inputs seen by scan | all 469 | 451 on their own net, 18 tied low; 7 of 7 stuck-ats seen at scan-out | own capture simulation, eco1-1 |
+| Scan chains | 8, balanced within one flop | 8 chains of 999 to 1,000 flops, 32 falling-edge flops at the heads of chains 2 and 3 | own checks, eco1-1 |
+| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +2.086 ns (`u_sweep1`) | own checks, eco1-1 |
+| Spare cells | about 1% | 504 cells in 84 groups; revision 1.2 uses 33 NAND2, NOR2 and MUX2 of 16 groups | flow, eco1-1 |
+| Standard cells | about 31,000 | 38,413 in flat synthesis (release 1.0), 47,216 logic cells in revision 1.2's synthesis (46,785 in release 1.1's), 59,733 placed after routing | synthesis, signoff size, eco1-1 |
+| Metal-only change | no cell added, removed, moved or resized; rerouted nets at most the changed nets | 0, 0, 0 and 0; 97 rerouted of 97 changed; TopMetal2, TopVia2, placement, base layers and clock tree unchanged | signoff frozen and goals, eco1-1 |
+| Masks below Metal1, TopVia2 and TopMetal2 | as release 1.1, fill included | 26 of 26 held layers equal to the manifest and to release 1.1's hand-off GDS | own GDS comparison, eco1-1 |
+| Start of the ECO | release 1.1's database | rebuilt start equal to the manifest; a rebuild of 05f229f equal byte for byte | own start check, eco1-1, manifest-1 |
 
 ## What is closed and what is open
 
@@ -63,7 +66,8 @@ well.
 
 Revision 1.2 is built and passes every check, but it is not yet a release. Run eco1-1,
 `make signoff` of commit dff159f on a build folder that held run clean-8's release 1.1 stages,
-gave SIGNOFF_VERDICT for `alcove_fpe_eco1`. The release needs one `make signoff` from a clean
+gave SIGNOFF PASS for `alcove_fpe_eco1` with 30 checks in all four modes, the frozen check
+and its no-change goals among them, and the own checks passed on its build. The release needs one `make signoff` from a clean
 checkout with an empty build folder, which rebuilds release 1.1's database as well, and has not
 run. In run eco1-1 the capture simulation and the fill timing check failed on faults of their
 own scripts under revision 1.2 (the ID at reset and a relative path), which commits c0c73ac and
@@ -101,7 +105,8 @@ At those commits `make release` runs `signoff run signoff/alcove_fpe.toml --rele
 `build/signoff-release`. Over 10,000 cells it leaves out the kit's extra DRC rules, which
 `make signoff` runs. On main, `make signoff` and `make release` sign off revision 1.2
 (`signoff/alcove_fpe_eco1.toml`), and `make signoff-base` and `make release-base` release 1.1's
-own layout. runs/signoff.csv holds the figures that RECORD_RUN recorded; release 1.1's and
+own layout. runs/signoff.csv holds the figures that clean-8 recorded for `alcove_fpe` and eco1-1 for
+`alcove_fpe_eco1`; release 1.1's and
 release 1.0's are in their commits.
 
 ### Revision 1.2
