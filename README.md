@@ -67,7 +67,8 @@ well.
 Revision 1.2 is built and passes every check, but it is not yet a release. Run eco1-1,
 `make signoff` of commit dff159f on a build folder that held run clean-8's release 1.1 stages,
 gave SIGNOFF PASS for `alcove_fpe_eco1` with 30 checks in all four modes, the frozen check
-and its no-change goals among them, and the own checks passed on its build. The release needs one `make signoff` from a clean
+and its no-change goals among them, and the own checks passed on its build. `make release` on that build had passed every check but
+DRC, the record and the goals, which were still running, when this commit was written. The release needs one `make signoff` from a clean
 checkout with an empty build folder, which rebuilds release 1.1's database as well, and has not
 run. In run eco1-1 the capture simulation and the fill timing check failed on faults of their
 own scripts under revision 1.2 (the ID at reset and a relative path), which commits c0c73ac and
