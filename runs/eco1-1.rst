@@ -183,6 +183,6 @@ passed 6 of 6. Revision 1.2's pad list, scan chain description and SDC files equ
 The layout picture ``runs/img/alcove_fpe_eco1.png`` shows the 97 routed nets in red.
 
 Not run here: the rebuild of release 1.1's stages (taken from clean-8, see above). ``make
-release`` on the same build was started after the run and had passed 27 checks (every one but
+release`` on the same build was started after the run and had passed 28 checks (every one but
 drc, record and goals, LVS 27 of 27 included) when this record was written, with DRC still
 running; its verdict is not recorded.
