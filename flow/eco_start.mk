@@ -1,6 +1,6 @@
 # Revision 1.2 start and GDS against release 1.1
 
-.PHONY: eco-manifest eco-start-check eco-start-check-bad eco-gds-compare eco-gds-compare-bad
+.PHONY: eco-manifest eco-start eco-start-check eco-start-check-bad eco-gds-compare eco-gds-compare-bad
 
 ECO_MANIFEST ?= $(CURDIR)/eco/release-1.1.manifest
 ECO_START_DIR := $(CURDIR)/build/eco_start
@@ -41,6 +41,10 @@ eco-start-check:
 
 $(ECO_START_OK): $(START_GDS) $(ECO_MANIFEST) $(MANIFEST_SCRIPTS)
 	$(MAKE) --no-print-directory eco-start-check
+
+# The check through its stamp, repeated only when the start, the manifest or the scripts changed.
+# The stamp's rule names it by its absolute path, so callers use this target, not the path.
+eco-start: $(ECO_START_OK)
 
 # The same check on a copy of the start with one spare cell moved
 eco-start-check-bad:

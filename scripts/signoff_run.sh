@@ -56,7 +56,7 @@ make --no-print-directory orfs-elapsed FLOW_VARIANT=eco >> "$out.flow_elapsed" 2
 
 # Hold the rebuilt start to release 1.1's manifest, then build the ECO and its hand-off set
 if [ "$target" = eco1 ]; then
-  stage start_check make --no-print-directory build/eco_start/start.ok || exit 1
+  stage start_check make --no-print-directory eco-start || exit 1
   stage eco1 make --no-print-directory eco1 || exit 1
   make --no-print-directory orfs-elapsed FLOW_VARIANT=eco1 >> "$out.flow_elapsed" 2>&1
   wait "$synth_job" || { tail -n 30 build/eco1_synth.log; exit 1; }
