@@ -8,7 +8,7 @@ ECO1_INPUTS := design.json eco/design_json.py $(wildcard rtl/*.sv tb/*.sv tb/*.s
 ECO1_CORES ?= 4
 
 .PHONY: eco-sources eco-synth eco-synth-count eco-synth-count-bad eco-bench eco-bench-bad \
-        eco-full-count eco-gates eco-gates-release
+        eco-full-count eco-gates eco-gates-release eco-mutants eco-mutants-bad
 
 # Copy of the sources with the patch applied, and its design description
 eco-sources: $(ECO1_DIR)/design.json
@@ -57,6 +57,27 @@ eco-bench: $(ECO1_DIR)/design.json
 # others on DROP_COUNT
 eco-bench-bad: $(ECO1_DIR)/design.json
 	bash eco/bench.sh -p -x -r rtl/reg_file.sv -j $(ECO1_JOBS) -o $(ECO1_DIR)/bench_bad $(ECO1_RUNS)
+
+# Hand-written mutants of the saturation and the ID against the same runs, outside CI: each must
+# fail a run. The bad list holds a rewrite that changes nothing, which must survive, and a text
+# that the file lacks, which must fail as not applied.
+ECO1_MUTANTS_AT_ONCE ?= 2
+
+eco-mutants: $(ECO1_DIR)/design.json
+	bash eco/mutants.sh -m $(ECO1_MUTANTS_AT_ONCE) -j $(ECO1_JOBS) -o $(ECO1_DIR)/mutants $(ECO1_RUNS)
+
+eco-mutants-bad: $(ECO1_DIR)/design.json
+	bash eco/mutants.sh -l tests/cases/eco_mutants_equivalent/mutants.txt -m $(ECO1_MUTANTS_AT_ONCE) \
+	  -j $(ECO1_JOBS) -o $(ECO1_DIR)/mutants_bad $(ECO1_RUNS) > $(ECO1_DIR)/mutants_bad.log 2>&1; \
+	  status=$$?; cat $(ECO1_DIR)/mutants_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "eco-mutants-bad: the check gave status $$status, not a failure"; exit 1; fi
+	@grep -q "^eco-mutants: SURVIVED segment_limit_decimal:" $(ECO1_DIR)/mutants_bad.log \
+	  || { echo "eco-mutants-bad: the rewrite that changes nothing was not reported as a survivor"; exit 1; }
+	@grep -q "^eco-mutants: FAIL absent_text: not applied" $(ECO1_DIR)/mutants_bad.log \
+	  || { echo "eco-mutants-bad: the text that the file lacks was not reported as not applied"; exit 1; }
+	@if grep -q "^eco-mutants: CAUGHT" $(ECO1_DIR)/mutants_bad.log; then \
+	  echo "eco-mutants-bad: a mutant was caught where none must be"; exit 1; fi
+	@echo "eco-mutants-bad: the check failed on the survivor and on the text not found, as it must"
 
 # Each field from 0 past 0xFFFF with real events alone, outside CI
 eco-full-count: $(ECO1_DIR)/design.json
