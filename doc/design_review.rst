@@ -244,7 +244,8 @@ change, started from run clean-8's release 1.1 stages.
      - The netlist runs preload the counter flops by name a few counts below 0xFFFF and cross
        it with real events. One run on the patched RTL counts each field from 0 past 0xFFFF.
      - ``make eco-bench`` on the patched RTL and the netlists, and ``make eco-full-count``
-       (run full-count-1).
+       (run full-count-1). ``make eco-mutants`` held the preloaded runs to 14 mutants of the
+       saturation guards and the ID, and they caught 14 of 14 (run eco-mutants-1).
    * - E5
      - The frozen table named the layers that may change, where the check's ``layers`` key
        names the layers that it holds. Entered as written, every rerouted wire fails the check,

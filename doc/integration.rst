@@ -729,7 +729,10 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
    * - The sign-off command holds the main bench to twelve runs and lets no run reach inside the
        design, so revision 1.2's drop counter runs are an extra bench there that counts from 0
        past 0xFFFF on the RTL. Their preloaded form runs on the netlists in ``make eco-gates``
-       alone, and the default mutant draw put no mutant into the new saturation logic.
+       alone, and the default mutant draw put no mutant into the new saturation logic. The own
+       ``make eco-mutants`` puts 14 mutants into the saturation guards and the ID, and the
+       preloaded runs caught 14 of 14 on the RTL (run eco-mutants-1); they were not run on
+       the netlists.
      - 6 of 6 preloaded runs on the synthesised and the final netlist
      - eco1-1
    * - The ECO's scratch router reports one spacing marker that the spliced design does not

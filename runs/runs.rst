@@ -296,3 +296,12 @@ placement parasitics.
      - clean: 863 rules and density, no counted marker; LVS 27 of 27
      - as clean-8 (no cell added, removed, moved or resized)
      - eco1-1.rst
+   * - eco-mutants-1
+     - ``make eco-mutants`` and ``make eco-mutants-bad`` of commit 9c29434 on revision 1.2's patched RTL: 14 hand-written mutants of the saturation guards and the ID against the six preloaded runs; 14 of 14 caught, and the rewrite that changes nothing survived as it must
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - RTL only
+     - eco-mutants-1.rst

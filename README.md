@@ -30,7 +30,7 @@ same build at commit 8ec6c0e. Rows naming clean-8 (release 1.1, commit e7f247c) 
 | BIST cycles, seven macros | at most 24,000 | 20,496 | signoff bench, eco1-1 |
 | Bench runs | all pass | 17 of 17 on the RTL, 24 of 24 on the two netlists; drop counter runs 6 of 6 preloaded on each netlist | signoff bench and gatesim, `make eco-gates`, eco1-1 |
 | BIST fault detection | faulted macro's fail bit alone | 3 faults in each of 7 macros caught on the RTL and both netlists | signoff bench and `scripts/bist_fault_gls.sh`, clean-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw); 24 of 30 on the `--seed 3` draw of release 1.1 | signoff mutants, eco1-1, mutants-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw); 24 of 30 on the `--seed 3` draw of release 1.1; 14 of 14 own mutants of the saturation and ID | signoff mutants, eco1-1, mutants-1, own `make eco-mutants`, eco-mutants-1 |
 | Coverage, lines and branches | 90% each | 98.7% and 96.8% | signoff coverage, eco1-1 |
 | Setup slack, every mode and corner | not negative | +0.150 ns (`res_valid` against `res_clk`, func and bist, slow); capture +3.678 ns | signoff slack, eco1-1 |
 | Hold slack, every mode and corner | not negative | +0.004 ns (every mode, fast, `u_result_ram` read data into the result FIFO) | signoff slack, eco1-1 |
@@ -78,7 +78,9 @@ Open, with no failing sign-off check:
 - Revision 1.2's clean-checkout sign-off has not run.
 - The design is 38,413 cells against the estimate of 31,000.
 - The mutant draw of `--seed 3` misses its bar. The record of run mutants-1 examines every
-  survivor. The default draw on revision 1.2 put no mutant into the new saturation logic.
+  survivor. The default draw on revision 1.2 put no mutant into the new saturation logic; the
+  own `make eco-mutants` puts 14 there and into the ID, and the preloaded runs caught 14 of 14
+  on the RTL (run eco-mutants-1), not on the netlists.
 - No test patterns come with the hand-off.
 - Hold at the fast corner keeps 3.7 ps on one result-RAM read word.
 - The sign-off command's bench and gatesim checks hold twelve main runs, so revision 1.2's drop
@@ -193,6 +195,7 @@ against the release bars.
 | `make eco1` | the ECO on the start (`build/flow/eco1`, results in the flow variant `eco1`) and revision 1.2's hand-off set in `build/flow/handoff-1.2` |
 | `make eco1-verify-bad` | the ECO's simulation on a patched database with one bit left out of an all-ones term, passing only when it fails |
 | `make eco-bench`, `make eco-gates`, `make eco-full-count` | the drop counter and ID runs on the patched RTL, on a netlist (`ECO1_NETLIST`), and one full count of both fields past 0xFFFF |
+| `make eco-mutants`, `make eco-mutants-bad` | 14 hand-written mutants of the saturation guards and the ID against the preloaded runs, each of which must fail a run; and the check on a rewrite that changes nothing, passing only when the check fails on it |
 | `make eco1-image` | the layout picture with the changed nets |
 | `make eco-start-check` | the revision 1.2 start (`eco/6_final.odb` and the hand-off GDS) against release 1.1's manifest `eco/release-1.1.manifest`, by instance and by held GDS layer; `START_ODB` and `START_GDS` point it at another build |
 | `make eco-gds-compare` | revision 1.2's hand-off GDS (`ECO_GDS`, by default in `build/flow/handoff-1.2`) against the manifest on every layer but Metal1 to TopMetal1 and Via1 to TopVia1, and against `REFERENCE_GDS` when given |
