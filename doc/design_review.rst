@@ -198,7 +198,9 @@ Revision 1.2 review
 Revision 1.2 changes ``ID`` and makes both ``DROP_COUNT`` fields stop at 0xFFFF, as a
 metal-only ECO with spare cells on release 1.1's routed database. The plan of that change was
 reviewed by the same method before the ECO was written. Run eco1-1 is ``make signoff`` of the
-change, started from run clean-8's release 1.1 stages.
+change, started from run clean-8's release 1.1 stages. Run clean-10 is ``make signoff`` of
+commit b691795 in a fresh clone with an empty build folder, which rebuilt those stages too; it
+passed every check with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +220,7 @@ change, started from run clean-8's release 1.1 stages.
        layers, written from run clean-8's build (``eco/release-1.1.manifest``). make checks the
        rebuilt start against it and stops before the ECO where they differ.
      - ``make eco-start-check`` passes on clean-8's build, on the rebuild of commit 05f229f and
-       in run eco1-1. ``make eco-start-check-bad`` moves one spare cell by one site and fails
+       in runs eco1-1, clean-9 and clean-10. ``make eco-start-check-bad`` moves one spare cell by one site and fails
        naming that cell alone (run manifest-1).
    * - E2
      - The incremental router also moves neighbours and clock trunks. With 3.8 ps of hold at
@@ -229,14 +231,14 @@ change, started from run clean-8's release 1.1 stages.
        held as special wiring, and their wiring is spliced back. The rerouted nets are bounded
        by the nets that the ECO changes (97).
      - The frozen check's ``nets_rerouted`` goal (97 of at most 97) and the slack check in every
-       mode at every corner, run eco1-1.
+       mode at every corner, runs eco1-1 and clean-10.
    * - E3
      - The change's configuration includes a limits file of another name. The lock check was
        expected to fail without a locked file of its own name.
      - Not a fault
      - No change. The configuration ``alcove_fpe_eco1`` includes the locked
        ``signoff/alcove_fpe.limits.toml``.
-     - The lock check of ``alcove_fpe_eco1`` in CI and in run eco1-1.
+     - The lock check of ``alcove_fpe_eco1`` in CI and in runs eco1-1 and clean-10.
    * - E4
      - 65,536 dropped sweeps need at least 524,288 cycles, so four saturating runs take over a
        million cycles, hours on a 60,000-cell netlist and again for every mutant.
@@ -253,7 +255,7 @@ change, started from run clean-8's release 1.1 stages.
      - Minor
      - ``layers`` holds TopMetal2 and TopVia2, and the GDS comparison holds them with every
        layer below Metal1, fill included.
-     - The frozen check's layer items and ``make eco-gds-compare``, run eco1-1. ``make
+     - The frozen check's layer items and ``make eco-gds-compare``, runs eco1-1 and clean-10. ``make
        eco-gds-compare-bad`` fails on a moved TopMetal2 shape and a moved Activ fill shape
        (run manifest-1). The frozen check is the sign-off command's own and was not tried on a
        changed shape.

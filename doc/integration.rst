@@ -9,7 +9,10 @@ registers and the spare flops. This guide is for you if you place the chip on a 
 registers and frames are specified in the interface document, and the inner workings in the
 specification.
 
-Every figure below names the run that made it. Run clean-8 is the final layout of release 1.1
+Every figure below names the run that made it. Run clean-10 is the final layout of release 1.2
+(commit b691795), rebuilt from a clean checkout by one ``make signoff``; its release 1.1
+database and revision 1.2's DEF and netlist equal run eco1-1's byte for byte, so a revision 1.2
+figure that names eco1-1 holds for clean-10. Run clean-8 is the final layout of release 1.1
 (commit e7f247c): the routed design after the timing ECO, with seal ring and fill, rebuilt from
 a clean checkout by one ``make signoff`` without a stop. Run clean-7 was the first such build of
 release 1.1, and its scan chains equal clean-8's flop for flop. Run clean-3 is the final layout
@@ -52,6 +55,12 @@ The hand-off views of revision 1.2 have the same names as release 1.1's and lie 
 builds both: release 1.1's flow, timing ECO and hand-off set, the check of that start against
 release 1.1's manifest, the ECO (``make eco1``) and revision 1.2's hand-off set, then the
 sign-off of ``alcove_fpe_eco1``. ``make signoff-base`` signs off release 1.1's own layout.
+
+Release 1.2 is revision 1.2 at commit b691795. Run clean-10 signed it off from a fresh clone
+with an empty build folder: the rebuilt release 1.1 database equalled the manifest, the sign-off
+command gave SIGNOFF PASS with 30 checks and the own checks passed, in 3 hours 44 minutes. Run
+one sign-off command at a time on a 47 GB machine, since two side by side ran out of memory in
+run clean-9.
 
 Hand-off views
 --------------
@@ -721,11 +730,6 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
        5 um limit on two sides.
      - nearest pair 5.00 um
      - clean-2
-   * - Revision 1.2 has passed every check on a build whose release 1.1 stages came from run
-       clean-8, but not yet in one ``make signoff`` from a clean checkout, which the release
-       needs. A rebuild of release 1.1's start matched the manifest exactly.
-     - SIGNOFF PASS, 30 checks
-     - eco1-1
    * - The sign-off command holds the main bench to twelve runs and lets no run reach inside the
        design, so revision 1.2's drop counter runs are an extra bench there that counts from 0
        past 0xFFFF on the RTL. Their preloaded form runs on the netlists in ``make eco-gates``

@@ -305,3 +305,21 @@ placement parasitics.
      - not run
      - RTL only
      - eco-mutants-1.rst
+   * - clean-9
+     - ``make signoff`` of commit 6e2a7b0 from a fresh clone: release 1.1's stages rebuilt, then stopped at the start check on a make rule; resumed at b691795 on the same build, SIGNOFF PASS for ``alcove_fpe_eco1`` with 30 checks and 9 of 9 own checks; its release run was stopped by the out-of-memory killer
+     - +0.150 ns
+     - 0
+     - +0.004 ns (fast)
+     - 0 router violations
+     - clean: extra rules and density, no counted marker; LVS 27 of 27
+     - as eco1-1 (DEF and netlists equal byte for byte)
+     - clean-9.rst
+   * - clean-10
+     - release 1.2: ``make signoff`` of commit b691795 from a fresh clone with an empty build folder, 3 h 44 min; SIGNOFF PASS for ``alcove_fpe_eco1`` with 30 checks and the own checks; ``make release`` SIGNOFF PASS with 31 checks, nothing open, in 52 min
+     - +0.150 ns
+     - 0
+     - +0.004 ns (fast)
+     - 0 router violations
+     - clean: extra rules and density, no counted marker; LVS 27 of 27
+     - as eco1-1 (DEF and netlists equal byte for byte)
+     - clean-10.rst

@@ -11,49 +11,50 @@ release 1.1 as a metal-only ECO with spare cells.
 
 ![Revision 1.2 layout](runs/img/alcove_fpe_eco1.png)
 
-The picture is run eco1-1's layout of revision 1.2 (TopMetal1, TopMetal2 and the cell
-outlines in grey), with the pad ring, the macro rows on the north and south core edges and the
-logic between them, and the 97 nets that the ECO routed in red. runs/img/alcove_fpe_final.png
-is release 1.1's layout from run clean-8.
+The picture is run eco1-1's layout of revision 1.2, whose DEF run clean-10 rebuilt byte for byte
+(TopMetal1, TopMetal2 and the cell outlines in grey), with the pad ring, the macro rows on the
+north and south core edges and the logic between them, and the 97 nets that the ECO routed in
+red. runs/img/alcove_fpe_final.png is release 1.1's layout from run clean-8.
 
 ## Targets and results
 
-The table's figures are revision 1.2's, from run eco1-1: `make signoff` of commit dff159f on a
-build folder holding run clean-8's release 1.1 stages, with the own checks' two reruns on the
-same build at commit 8ec6c0e. Rows naming clean-8 (release 1.1, commit e7f247c) or clean-3
-(release 1.0, commit 0240621) were not repeated. runs/runs.rst lists every run.
+The table's figures are release 1.2's, from run clean-10: `make signoff` of commit b691795 in a
+fresh clone with an empty build folder, which rebuilt release 1.1's stages as well. Runs eco1-1
+(commit dff159f on run clean-8's release 1.1 stages) and clean-9 gave the same figures. Rows
+naming eco1-1 for `make eco-gates`, clean-8 (release 1.1, commit e7f247c) or clean-3 (release
+1.0, commit 0240621) were not repeated in clean-10. runs/runs.rst lists every run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, eco1-1 |
-| Results per sweep | at least 72 | 72 | signoff bench, eco1-1 |
-| BIST cycles, seven macros | at most 24,000 | 20,496 | signoff bench, eco1-1 |
-| Bench runs | all pass | 17 of 17 on the RTL, 24 of 24 on the two netlists; drop counter runs 6 of 6 preloaded on each netlist | signoff bench and gatesim, `make eco-gates`, eco1-1 |
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-10 |
+| Results per sweep | at least 72 | 72 | signoff bench, clean-10 |
+| BIST cycles, seven macros | at most 24,000 | 20,496 | signoff bench, clean-10 |
+| Bench runs | all pass | 17 of 17 on the RTL, 24 of 24 on the two netlists; drop counter runs 6 of 6 preloaded on each netlist | signoff bench and gatesim, clean-10; `make eco-gates`, eco1-1 |
 | BIST fault detection | faulted macro's fail bit alone | 3 faults in each of 7 macros caught on the RTL and both netlists | signoff bench and `scripts/bist_fault_gls.sh`, clean-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw); 24 of 30 on the `--seed 3` draw of release 1.1; 14 of 14 own mutants of the saturation and ID | signoff mutants, eco1-1, mutants-1, own `make eco-mutants`, eco-mutants-1 |
-| Coverage, lines and branches | 90% each | 98.7% and 96.8% | signoff coverage, eco1-1 |
-| Setup slack, every mode and corner | not negative | +0.150 ns (`res_valid` against `res_clk`, func and bist, slow); capture +3.678 ns | signoff slack, eco1-1 |
-| Hold slack, every mode and corner | not negative | +0.004 ns (every mode, fast, `u_result_ram` read data into the result FIFO) | signoff slack, eco1-1 |
-| Slack with the fill as grounded metal | not negative | setup +0.110 ns, hold +0.005 ns | own check, eco1-1 |
-| Result window against `res_clk` | met | setup +0.150 ns, hold +0.220 ns, slow corner | signoff slack, eco1-1 |
-| Slew, capacitance, fanout | Liberty's limits | 37 of 37 items, outputs timed into 8 pF | signoff electrical, eco1-1 |
-| Static IR drop | at most 3% | 0.77% (9.3 mV) at 87.3 mW | signoff ir and power, eco1-1 |
-| Current density | technology LEF limits | every layer within its limit | own check, eco1-1 |
-| DRC | kit deck clean | no counted marker in any part, extra rules and density included | signoff drc, eco1-1 |
-| LVS | clean | 27 of 27 items | signoff lvs, eco1-1 |
-| Equivalence and RTL match | proved | proved in func mode | signoff equiv and rtl, eco1-1 |
-| Clock crossings | listed and structured | 15 of 15 items in func, bist and capture | signoff crossings, eco1-1 |
-| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, eco1-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw); 24 of 30 on the `--seed 3` draw of release 1.1; 14 of 14 own mutants of the saturation and ID | signoff mutants, clean-10, mutants-1, own `make eco-mutants`, eco-mutants-1 |
+| Coverage, lines and branches | 90% each | 98.7% and 96.8% | signoff coverage, clean-10 |
+| Setup slack, every mode and corner | not negative | +0.150 ns (`res_valid` against `res_clk`, func and bist, slow); capture +3.678 ns | signoff slack, clean-10 |
+| Hold slack, every mode and corner | not negative | +0.004 ns (every mode, fast, `u_result_ram` read data into the result FIFO) | signoff slack, clean-10 |
+| Slack with the fill as grounded metal | not negative | setup +0.110 ns, hold +0.005 ns | own check, clean-10 |
+| Result window against `res_clk` | met | setup +0.150 ns, hold +0.220 ns, slow corner | signoff slack, clean-10 |
+| Slew, capacitance, fanout | Liberty's limits | 37 of 37 items, outputs timed into 8 pF | signoff electrical, clean-10 |
+| Static IR drop | at most 3% | 0.77% (9.3 mV) at 87.3 mW | signoff ir and power, clean-10 |
+| Current density | technology LEF limits | every layer within its limit | own check, clean-10 |
+| DRC | kit deck clean | no counted marker in any part, extra rules and density included | signoff drc, clean-10 |
+| LVS | clean | 27 of 27 items | signoff lvs, clean-10 |
+| Equivalence and RTL match | proved | proved in func mode | signoff equiv and rtl, clean-10 |
+| Clock crossings | listed and structured | 15 of 15 items in func, bist and capture | signoff crossings, clean-10 |
+| Routing and antennas | clean | 0 router violations, no antenna violation | signoff routing and antenna, clean-10 |
 | Core utilization | 52% placed | 52.7% placed, 55.7% routed, core 2,650.08 by 1,443.96 um (3,826,610 um2) | own floorplan check and signoff, clean-8 |
-| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, eco1-1 |
-| Macro functional inputs seen by scan | all 469 | 451 on their own net, 18 tied low; 7 of 7 stuck-ats seen at scan-out | own capture simulation, eco1-1 |
-| Scan chains | 8, balanced within one flop | 8 chains of 999 to 1,000 flops, 32 falling-edge flops at the heads of chains 2 and 3 | own checks, eco1-1 |
-| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +2.086 ns (`u_sweep1`) | own checks, eco1-1 |
-| Spare cells | about 1% | 504 cells in 84 groups; revision 1.2 uses 33 NAND2, NOR2 and MUX2 of 16 groups | flow, eco1-1 |
-| Standard cells | about 31,000 | 38,413 in flat synthesis (release 1.0), 47,216 logic cells in revision 1.2's synthesis (46,785 in release 1.1's), 59,733 placed after routing | synthesis, signoff size, eco1-1 |
-| Metal-only change | no cell added, removed, moved or resized; rerouted nets at most the changed nets | 0, 0, 0 and 0; 97 rerouted of 97 changed; TopMetal2, TopVia2, placement, base layers and clock tree unchanged | signoff frozen and goals, eco1-1 |
-| Masks below Metal1, TopVia2 and TopMetal2 | as release 1.1, fill included | 26 of 26 held layers equal to the manifest and to release 1.1's hand-off GDS | own GDS comparison, eco1-1 |
-| Start of the ECO | release 1.1's database | rebuilt start equal to the manifest; a rebuild of 05f229f equal byte for byte | own start check, eco1-1, manifest-1 |
+| Die area | at most 7,751,000 um2 | 7,751,000 um2 (3,370 by 2,300 um) | signoff goals, clean-10 |
+| Macro functional inputs seen by scan | all 469 | 451 on their own net, 18 tied low; 7 of 7 stuck-ats seen at scan-out | own capture simulation, clean-10 |
+| Scan chains | 8, balanced within one flop | 8 chains of 999 to 1,000 flops, 32 falling-edge flops at the heads of chains 2 and 3 | own checks, clean-10 |
+| Bare capture register behind each macro | all seven | 7 of 7, worst read slack +2.086 ns (`u_sweep1`) | own checks, clean-10 |
+| Spare cells | about 1% | 504 cells in 84 groups; revision 1.2 uses 33 NAND2, NOR2 and MUX2 of 16 groups | flow, clean-10 |
+| Standard cells | about 31,000 | 38,413 in flat synthesis (release 1.0), 47,216 logic cells in revision 1.2's synthesis (46,785 in release 1.1's), 59,733 placed after routing | synthesis, signoff size, clean-10 |
+| Metal-only change | no cell added, removed, moved or resized; rerouted nets at most the changed nets | 0, 0, 0 and 0; 97 rerouted of 97 changed; TopMetal2, TopVia2, placement, base layers and clock tree unchanged | signoff frozen and goals, clean-10 |
+| Masks below Metal1, TopVia2 and TopMetal2 | as release 1.1, fill included | 26 of 26 held layers equal to the manifest and to release 1.1's hand-off GDS | own GDS comparison, clean-10 |
+| Start of the ECO | release 1.1's database | rebuilt start equal to the manifest; a rebuild of 05f229f equal byte for byte | own start check, clean-10, manifest-1 |
 
 ## What is closed and what is open
 
@@ -64,18 +65,20 @@ build gave SIGNOFF PASS with 30 checks and nothing open in 42 minutes, its 19 re
 equal to runs/signoff.csv. Release 1.0 (commit 0240621, runs clean-3 and clean-4) is closed as
 well.
 
-Revision 1.2 is built and passes every check, but it is not yet a release. Run eco1-1,
-`make signoff` of commit dff159f on a build folder that held run clean-8's release 1.1 stages,
-gave SIGNOFF PASS for `alcove_fpe_eco1` with 30 checks in all four modes, the frozen check
-and its no-change goals among them, and the own checks passed on its build. `make release` on that build had passed every check but
-DRC, the record and the goals, which were still running, when this commit was written. The release needs one `make signoff` from a clean
-checkout with an empty build folder, which rebuilds release 1.1's database as well, and has not
-run. In run eco1-1 the capture simulation and the fill timing check failed on faults of their
-own scripts under revision 1.2 (the ID at reset and a relative path), which commits c0c73ac and
-8ec6c0e mend; both passed when rerun alone on the same build.
+Release 1.2, revision 1.2 at commit b691795, is closed. Run clean-10, `make signoff` of that
+commit in a fresh clone with an empty build folder, rebuilt release 1.1's database, found it
+equal to the manifest, made the ECO and gave SIGNOFF PASS for `alcove_fpe_eco1` with 30 checks
+in all four modes, the frozen check and its no-change goals among them; the nine own checks and
+the current density check passed in the same make, which took 3 hours 44 minutes. `make release`
+on its build gave SIGNOFF PASS with 31 checks and nothing open in 52 minutes, its 19 recorded
+figures equal to runs/signoff.csv.
+The first clean-checkout run, clean-9 of commit 6e2a7b0, stopped at the start check, because
+the sign-off script named the check's stamp by a path that no make rule matched (a build that
+already held the stamp hid it); commit b691795 mends it. Earlier, in run eco1-1, the capture
+simulation and the fill timing check had failed on faults of their own scripts under revision
+1.2 (the ID at reset and a relative path), which commits c0c73ac and 8ec6c0e mend.
 
 Open, with no failing sign-off check:
-- Revision 1.2's clean-checkout sign-off has not run.
 - The design is 38,413 cells against the estimate of 31,000.
 - The mutant draw of `--seed 3` misses its bar. The record of run mutants-1 examines every
   survivor. The default draw on revision 1.2 put no mutant into the new saturation logic; the
@@ -99,18 +102,20 @@ folder and run the sign-off, then the release bars in a checkout that has the lo
 beside it:
 
 ```
-git checkout e7f247c     # release 1.1; release 1.0 is 0240621
+git checkout b691795     # release 1.2; release 1.1 is e7f247c, release 1.0 is 0240621
 make signoff
 make release
 ```
 
-At those commits `make release` runs `signoff run signoff/alcove_fpe.toml --release` in
-`build/signoff-release`. Over 10,000 cells it leaves out the kit's extra DRC rules, which
-`make signoff` runs. On main, `make signoff` and `make release` sign off revision 1.2
+At b691795 and on main, `make signoff` and `make release` sign off revision 1.2
 (`signoff/alcove_fpe_eco1.toml`), and `make signoff-base` and `make release-base` release 1.1's
-own layout. runs/signoff.csv holds the figures that clean-8 recorded for `alcove_fpe` and eco1-1 for
-`alcove_fpe_eco1`; release 1.1's and
-release 1.0's are in their commits.
+own layout. At e7f247c and 0240621 `make release` runs `signoff run signoff/alcove_fpe.toml
+--release`. Each writes to `build/signoff-release`. Over 10,000 cells the release run leaves
+out the kit's extra DRC rules, which `make signoff` runs. Run one sign-off command at a time on
+a 47 GB machine: each holds about 15 GB, and with two side by side the out-of-memory killer
+stopped one (run clean-9). runs/signoff.csv holds the figures that clean-8 recorded for
+`alcove_fpe` and eco1-1 for `alcove_fpe_eco1`, which clean-9 and clean-10 measured again;
+release 1.0's are in its commit.
 
 ### Revision 1.2
 
@@ -138,9 +143,11 @@ The change is a metal-only ECO on release 1.1's database, made so:
 - The hand-off set goes to `build/flow/handoff-1.2`, and the own GDS comparison holds its 26
   layers outside Metal1 to TopMetal1 and Via1 to TopVia1 to release 1.1's.
 
-Run eco1-1 signed it off as the run record eco1-1 describes: the sign-off command with the
+Run eco1-1 signed it off first, as its run record describes: the sign-off command with the
 frozen check and the no-change goals, the own checks, and the own gate-level drop counter runs
-on both netlists. What it leaves open is listed above.
+on both netlists. Run clean-10 signed it off from a clean checkout, as the run record
+clean-10 describes, and `make eco-mutants` (run eco-mutants-1) tested the bench on 14 mutants
+of the change. What they leave open is listed above.
 
 ### Release 1.1
 
@@ -175,9 +182,10 @@ checks and scan tests on their bad inputs, the flow through placement with its c
 sign-off run, the gate-level capture simulation of the placed netlist, and revision 1.2's step
 (the patched copy, the lock, design and bench checks of `alcove_fpe_eco1`, and the preloaded
 drop counter runs on the patched RTL). It prints each step's times and ends with a count of
-passed and failed steps. On a fresh clone of commit cd9ad3b with an empty HOME it passed 19 of 19
-steps in 23 minutes 46 seconds at 12 threads, beside the sign-off command of run eco1-1; the
-revision 1.2 step took 9 minutes 10 seconds at two threads beside the flow. At 15 threads on
+passed and failed steps. On a fresh clone of commit ede1011 with an empty HOME it passed 19 of 19
+steps in 39 minutes 33 seconds at 8 threads, beside the sign-off runs clean-9 and clean-10; on
+cd9ad3b, at 12 threads beside one sign-off command, it took 23 minutes 46 seconds, and the
+revision 1.2 step 9 minutes 10 seconds at two threads beside the flow. At 15 threads on
 9867f13, before that step, CI took 18 minutes 20 seconds.
 
 `make signoff` rebuilds release 1.1's layout from a clean checkout, checks it against the
