@@ -1,5 +1,8 @@
 # Register map and reset values
 
+CHIP_ID = 0xA1C00F03
+DROP_LIMIT = 0xFFFF
+
 ADDRESS = {
     "ctrl": 0x01,
     "fit_mode": 0x07,
@@ -78,3 +81,8 @@ def write_list(regs):
         writes.append((ADDRESS["gas_line"] + line, value & MASK["gas_line"]))
     writes.append((ADDRESS["ctrl"], 1))
     return writes
+
+
+def drop_count(segments, sweeps):
+    # DROP_COUNT as read: each field stops at 0xFFFF until rst_n
+    return (min(sweeps, DROP_LIMIT) << 16) | min(segments, DROP_LIMIT)

@@ -15,7 +15,7 @@ from model.fit import (LT, log2_q12, fit_segment, evaluate, pack_map_word, unpac
 from model.map_builder import build_map, C_LAMBDA
 from model.front_end import FrontEnd
 from model.timestamper import Timestamper
-from model.regs import defaults, ADDRESS
+from model.regs import defaults, drop_count, ADDRESS, CHIP_ID
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                          "tests", "cases")
@@ -96,6 +96,9 @@ def test_units():
     result = unpack_result(pack_result(1549000000, 9000, 12, 5, 1, 0, 1, 0, 1, 70))
     check(result["slot"] == 5 and result["index"] == 12 and result["sweep_number"] == 6
           and result["fallback"] == 1 and result["count_mismatch"] == 1, "result fields")
+    check(CHIP_ID == 0xA1C00F03, "ID of revision 1.3")
+    check(drop_count(0xFFFE, 3) == 0x0003FFFE and drop_count(0xFFFF + 9, 0x10000) == 0xFFFFFFFF
+          and drop_count(5, 0xFFFF + 1) == 0xFFFF0005, "DROP_COUNT fields stop at 0xFFFF")
 
     # Fit an ideal Gaussian
     samples = [300 + int(round(4000 * math.exp(-0.5 * ((i - 12.3) / 5.5) ** 2))) for i in range(26)]

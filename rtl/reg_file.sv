@@ -55,7 +55,7 @@ module reg_file (
   localparam logic [6:0] ADDR_NU_STEP = 7'h0B;
   localparam logic [6:0] ADDR_MATCH_WINDOW = 7'h0C;
   localparam logic [6:0] ADDR_ETALON_HYST = 7'h0D;
-  localparam logic [31:0] CHIP_ID = 32'hA1C0_0F01;
+  localparam logic [31:0] CHIP_ID = 32'hA1C0_0F03;
   localparam logic [13:0] THRESH_RESET = 14'd400;
 
   logic             write_toggle_sync;
@@ -268,10 +268,10 @@ module reg_file (
       if (frame_sent_q) begin
         sweep_count_q <= sweep_count_q + 32'd1;
       end
-      if (segment_drop_q) begin
+      if (segment_drop_q && segment_drop_count_q != 16'hFFFF) begin
         segment_drop_count_q <= segment_drop_count_q + 16'd1;
       end
-      if (sweep_dropped_q) begin
+      if (sweep_dropped_q && sweep_drop_count_q != 16'hFFFF) begin
         sweep_drop_count_q <= sweep_drop_count_q + 16'd1;
       end
     end

@@ -717,7 +717,7 @@
 
   task automatic load_cut_segments();
     for (int i = 0; i < CUT_DEPTH; i++) cut_segments[i] = '1;
-    $readmemh({"tests/cases/", case_name, "/cut.hex"}, cut_segments);
+    $readmemh({CASE_ROOT, case_name, "/cut.hex"}, cut_segments);
     cut_count = 0;
     while (cut_count < CUT_DEPTH && cut_segments[cut_count] != '1) cut_count++;
     if (cut_count == 0) fail($sformatf("case %s lists no cut segment", case_name));

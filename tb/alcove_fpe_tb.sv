@@ -59,7 +59,7 @@ module alcove_fpe_tb;
   localparam logic [6:0] REG_THRESH0      = 7'h10;
   localparam logic [6:0] REG_GAS_LINE0    = 7'h20;
 
-  localparam logic [31:0] CHIP_ID = 32'hA1C0_0F01;
+  localparam logic [31:0] CHIP_ID = 32'hA1C0_0F03;
 
   localparam int CTRL_ENABLE     = 0;
   localparam int CTRL_DP_RESET   = 1;
@@ -158,6 +158,9 @@ module alcove_fpe_tb;
   localparam int EXPECT_DEPTH = 1 << 14;
   localparam int FRAME_DEPTH  = 128;
 
+  // Test cases, from the project's root where the bench runs
+  localparam string CASE_ROOT = "tests/cases/";
+
   logic [15:0] case_samples [SAMPLE_DEPTH];
   logic [31:0] case_trig    [TRIG_DEPTH];
   logic [39:0] case_regs    [REG_DEPTH];
@@ -173,7 +176,7 @@ module alcove_fpe_tb;
   task automatic load_case(input string name);
     string dir;
     int index;
-    dir = {"tests/cases/", name, "/"};
+    dir = {CASE_ROOT, name, "/"};
     case_name = name;
     for (int i = 0; i < SAMPLE_DEPTH; i++) case_samples[i] = '1;
     for (int i = 0; i < TRIG_DEPTH; i++) case_trig[i] = '1;
@@ -241,6 +244,26 @@ module alcove_fpe_tb;
   int      adc_raises;
   bit      adc_dark;
 
+  // Level frames stand in for the held frame: each fiber low or high for a whole frame, with
+  // the etalon and the gas cell flat. High fibers of flood frames are counted as dropped
+  // segments once launched.
+  localparam logic [13:0] LEVEL_LOW    = 14'd1000;
+  localparam logic [13:0] LEVEL_HIGH   = 14'd9000;
+  localparam logic [13:0] LEVEL_ETALON = 14'd8000;
+  localparam logic [13:0] LEVEL_GAS    = 14'd12000;
+
+  bit         adc_levels;
+  logic [5:0] adc_high_fibers;
+  bit         adc_flood;
+  logic [5:0] adc_frame_high;
+  bit         adc_frame_flood;
+  int         adc_flood_launched;
+
+  // One-frame sweeps: a trigger in each frame, high from slot 3 to slot 6
+  int adc_burst_left;
+  bit adc_burst_high;
+  int adc_burst_launched;
+
   initial begin
     adc_state = ADC_HOLD;
     adc_slot = 0;
@@ -260,6 +283,15 @@ module alcove_fpe_tb;
     adc_raise_time = 0;
     adc_raises = 0;
     adc_dark = 0;
+    adc_levels = 0;
+    adc_high_fibers = '0;
+    adc_flood = 0;
+    adc_frame_high = '0;
+    adc_frame_flood = 0;
+    adc_flood_launched = 0;
+    adc_burst_left = 0;
+    adc_burst_high = 0;
+    adc_burst_launched = 0;
     adc_data = '0;
     adc_frame = 1'b0;
     sweep_trig = 1'b0;
@@ -307,6 +339,22 @@ module alcove_fpe_tb;
       adc_index++;
     end else begin
       sample = case_samples[adc_hold_base + adc_slot];
+      if (adc_slot == 0) begin
+        adc_frame_high = adc_high_fibers;
+        adc_frame_flood = adc_flood;
+      end
+      if (adc_levels) sample = {2'b00, level_sample(adc_slot)};
+      if (adc_levels && adc_frame_flood && adc_slot < 6 && adc_frame_high[adc_slot]) adc_flood_launched++;
+
+      if (adc_burst_high && adc_slot == 7) begin
+        sweep_trig = 1'b0;
+        adc_burst_high = 0;
+      end else if (adc_burst_left > 0 && adc_slot == 3) begin
+        sweep_trig = 1'b1;
+        adc_burst_high = 1;
+        adc_burst_left--;
+        adc_burst_launched++;
+      end
 
       // Trigger between plays, raised at slot 3 for eight samples
       if (adc_trig_left > 0) begin
@@ -330,6 +378,12 @@ module alcove_fpe_tb;
     adc_frame = (adc_slot == 0);
     adc_slot = (adc_slot + 1) % 8;
   end
+
+  function automatic logic [13:0] level_sample(input int slot);
+    if (slot == 6) return LEVEL_ETALON;
+    if (slot == 7) return LEVEL_GAS;
+    return adc_frame_high[slot] ? LEVEL_HIGH : LEVEL_LOW;
+  endfunction
 
   task automatic adc_play();
     adc_play_request = 1;
@@ -383,6 +437,7 @@ module alcove_fpe_tb;
   int          rx_needed;
   bit          rx_busy;
   bit          rx_quiet;
+  bit          rx_store;
 
   initial begin
     rx_frames = 0;
@@ -392,6 +447,7 @@ module alcove_fpe_tb;
     rx_needed = 0;
     rx_busy = 0;
     rx_quiet = 0;
+    rx_store = 1;
   end
 
   function automatic void rx_finish_frame();
@@ -404,7 +460,7 @@ module alcove_fpe_tb;
       fail($sformatf("frame %0d: trailer 0x%02h, expected 0x5A", rx_frames, rx_buffer[rx_needed - 2]));
     if (rx_buffer[rx_needed - 1] != checksum)
       fail($sformatf("frame %0d: checksum 0x%02h, expected 0x%02h", rx_frames, rx_buffer[rx_needed - 1], checksum));
-    if (rx_frames < RX_FRAME_DEPTH && rx_word_count + count <= RX_WORD_DEPTH) begin
+    if (rx_store && rx_frames < RX_FRAME_DEPTH && rx_word_count + count <= RX_WORD_DEPTH) begin
       rx_header[rx_frames] = {rx_buffer[1], rx_buffer[2], rx_buffer[3]};
       rx_base[rx_frames] = rx_word_count;
       rx_last_cycle[rx_frames] = clk_cycle + 1;
@@ -412,7 +468,7 @@ module alcove_fpe_tb;
         for (int b = 0; b < 8; b++) rx_words[rx_word_count][8*b +: 8] = rx_buffer[4 + 8*r + b];
         rx_word_count++;
       end
-    end else begin
+    end else if (rx_store) begin
       fail("receiver storage exhausted");
     end
     if (!rx_quiet)
@@ -780,6 +836,7 @@ module alcove_fpe_tb;
   endtask
 
   `include "alcove_fpe_runs.svh"
+  `include "alcove_fpe_drop_runs.svh"
 
   initial begin
     $timeformat(-9, 0, " ns", 12);
@@ -807,6 +864,13 @@ module alcove_fpe_tb;
       "ppm_burst":    run_ppm_burst();
       "ppm_overrun_sustained": run_ppm_overrun_sustained();
       "trig_double": run_trig_double();
+      "drop_segments": run_drop_segments();
+      "drop_sweeps":   run_drop_sweeps();
+      "drop_both":     run_drop_both();
+      "drop_read":     run_drop_read();
+      "drop_resets":   run_drop_resets();
+      "chip_id":       run_chip_id();
+      "drop_full":     run_drop_full();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
