@@ -18,7 +18,7 @@ PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci synth floorplan place cts route finish ci-flow ci-global-place ci-flow-checks \
         check-floorplan check-floorplan-bad scan-capture layout-image layout-image-final clean-flow eco \
-        signoff signoff-base final-checks release release-base
+        signoff final-checks release
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -62,37 +62,26 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) do-6_report do-gds
 
-# Sign-off: release 1.1's flow to GDS, its timing ECO and hand-off set, the start check, the
-# revision 1.2 ECO and its hand-off set, the signoff command and the own checks. The run records
-# its figures in runs/signoff.csv, which is committed after it, and each stage's wall time in
-# SIGNOFF_OUT.times. signoff-base signs off release 1.1's own layout.
+# Sign-off: the flow to GDS, its timing ECO and hand-off set, the signoff command and the own
+# checks. The run records its figures in runs/signoff.csv, which is committed after it, and each
+# stage's wall time in SIGNOFF_OUT.times.
 SIGNOFF_JOBS ?= 12
 
 signoff:
-	SIGNOFF_TARGET=eco1 SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff_run.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff_run.sh
 
-signoff-base:
-	SIGNOFF_TARGET=base SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff_run.sh
-
-# Own checks alone on revision 1.2's layout
+# Own checks alone on the final layout
 final-checks:
-	SIGNOFF_OUT=build/signoff/alcove_fpe_eco1 FINAL_RESULTS=build/flow/results/ihp-sg13g2/alcove_fpe/eco1 \
-	  HANDOFF_DIR=build/flow/handoff-1.2 bash scripts/final_checks.sh
+	bash scripts/final_checks.sh
 
 # The release bars on the layout that make signoff built: nothing may be open. Over 10,000 cells
 # the signoff command leaves the kit's extra DRC rules out here; make signoff runs them.
-RELEASE_OUT ?= build/signoff-release/alcove_fpe_eco1
-RELEASE_BASE_OUT ?= build/signoff-release/alcove_fpe
+RELEASE_OUT ?= build/signoff-release/alcove_fpe
 
 release:
 	mkdir -p $(dir $(RELEASE_OUT))
-	signoff run signoff/alcove_fpe_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
+	signoff run signoff/alcove_fpe.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
 	  > $(RELEASE_OUT).log 2>&1; status=$$?; tail -n 60 $(RELEASE_OUT).log; exit $$status
-
-release-base:
-	mkdir -p $(dir $(RELEASE_BASE_OUT))
-	signoff run signoff/alcove_fpe.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_BASE_OUT) \
-	  > $(RELEASE_BASE_OUT).log 2>&1; status=$$?; tail -n 60 $(RELEASE_BASE_OUT).log; exit $$status
 
 # Flow through global placement, held to constraints, macros and supplies
 ci-flow:
@@ -171,8 +160,6 @@ orfs-%:
 FINAL_RESULTS := $(ECO_RESULTS)
 include flow/finish.mk
 
-# Revision 1.2: the patched copy of the sources, the start against release 1.1's manifest, and
-# the ECO on it
-include eco/eco.mk
-include flow/eco_start.mk
-include flow/eco1.mk
+# Own drop counter runs and bench checks on bad inputs
+include tests/drop/drop.mk
+include tests/bench/bench.mk

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 budget=${CI_THREADS:-15}
 flow_cores=${CI_FLOW_CORES:-8}
 signoff_jobs=${CI_SIGNOFF_JOBS:-4}
-eco_jobs=${CI_ECO_JOBS:-2}
+drop_jobs=${CI_DROP_JOBS:-2}
 
 # Run every tool with the counts given here, whatever make flags the caller had.
 unset MAKEFLAGS MFLAGS MAKELEVEL
@@ -78,10 +78,10 @@ step random_reset_bad 1 random_reset env RESET_JOBS=1 bash tests/bench/random_re
 step fifo_overflow_repeat 3 - env BUILD_DIR=build/bench/fifo_overflow_repeat \
   bash tests/bench/run.sh +test=ppm_overrun_sustained
 step trig_double 3 - env BUILD_DIR=build/bench/trig_double bash tests/bench/run.sh +test=trig_double
-# Revision 1.2: the patched copy, its bench on the sign-off command, then the drop counter runs
-# preloaded on its RTL. It took 7 min 41 s alone at two threads and runs beside the flow.
-step eco1 "$eco_jobs" - bash -c "make eco-sources && signoff run signoff/alcove_fpe_eco1.toml -j $eco_jobs \
-  --only lock,design,bench --out build/signoff/ci_eco1 && make eco-bench ECO1_JOBS=$eco_jobs"
+# The drop counter runs preloaded a few counts below the limit, on the RTL
+step drop_bench "$drop_jobs" - make drop-bench DROP_JOBS="$drop_jobs"
+# The workload run against a trace with one result byte a cycle late, which must fail
+step trace_bad 1 - make bench-trace-bad
 
 if [ "$problems" -ne 0 ]; then
   echo "ci: the schedule does not fit, nothing was run"
@@ -105,7 +105,7 @@ passed=0
 failed=0
 failures=()
 begin=$(date +%s)
-echo "ci: $budget threads, flow NUM_CORES=$flow_cores, function signoff -j $signoff_jobs, revision 1.2 -j $eco_jobs, logs in $results"
+echo "ci: $budget threads, flow NUM_CORES=$flow_cores, function signoff -j $signoff_jobs, drop runs -j $drop_jobs, logs in $results"
 
 stop_all() {
   local pid

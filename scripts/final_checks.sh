@@ -48,21 +48,15 @@ check scan_shift python3 scripts/scan_shift_sim.py --chains "$results/scan_chain
   --netlist "$final/6_final.v" --build "$out/scan_shift"
 
 # Scan capture against a four-state reference, macro input test points and test-mode exit
-chip_id=0xA1C00F01
-design=design.json
-if [ "${SIGNOFF_TARGET:-base}" = eco1 ]; then
-  chip_id=0xA1C00F02
-  design=build/eco1/design.json
-fi
 check scan_capture python3 scripts/scan_capture_sim.py --chains "$results/scan_chains.txt" \
-  --netlist "$final/6_final.v" --build "$out/scan_capture" --chip-id "$chip_id"
+  --netlist "$final/6_final.v" --build "$out/scan_capture"
 
 # Tester's chain description against the netlist, the stitching list and the shift
 check scan_chains python3 scripts/scan_chains.py --netlist "$final/6_final.v" --chains "$results/scan_chains.txt" \
   --shift-log "$out/scan_shift.log" --out "$out/alcove_fpe_scan_chains.txt"
 
 # Four-state reset
-check reset_xcheck python3 scripts/reset_xcheck.py --design "$design" --build "$out/reset_xcheck"
+check reset_xcheck python3 scripts/reset_xcheck.py --design design.json --build "$out/reset_xcheck"
 
 # TopMetal2 spacing in the streamed layout
 check tm2_spacing "$python_exe" scripts/tm2_spacing.py "$handoff/alcove_fpe.gds" --top alcove_fpe \
@@ -79,10 +73,6 @@ check macro_read_paths python3 scripts/macro_read_paths.py --odb "$final/6_final
 # Setup and hold with the metal fill extracted as grounded metal
 check fill_timing bash -c "make --no-print-directory fill-timing HANDOFF_DIR=$handoff FINAL_RESULTS=$(cd "$final" && pwd) \
   && python3 scripts/fill_timing_check.py $handoff/fill_timing"
-
-# Revision 1.2's hand-off GDS against release 1.1's on the layers that must not change
-check gds_compare make --no-print-directory eco-gds-compare ECO_GDS="$handoff/alcove_fpe.gds" \
-  REFERENCE_GDS=build/flow/handoff/alcove_fpe.gds
 
 if [ "$failed" -ne 0 ]; then
   echo "final: failed checks: ${failures[*]}"

@@ -1037,8 +1037,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the stitching step")
     parser.add_argument("--netlist", required=True, help="Verilog netlist of the stitched design")
     parser.add_argument("--top", default="alcove_fpe")
-    parser.add_argument("--chip-id", type=lambda text: int(text, 0), default=0xA1C00F01,
-                        help="ID at reset: 0xA1C00F01 in release 1.1, 0xA1C00F02 in revision 1.2")
+    parser.add_argument("--chip-id", type=lambda text: int(text, 0), default=0xA1C00F03,
+                        help="ID at reset: 0xA1C00F01 in release 1.1, 0xA1C00F02 in revision 1.2, 0xA1C00F03 in revision 1.3")
     parser.add_argument("--build", default="build/dft/capture")
     parser.add_argument("--tests", default="c1,c2,c4", help="items to run, from c1, c2 and c4")
     parser.add_argument("--patterns", type=int, default=16, help="random capture patterns")

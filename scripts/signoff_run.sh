@@ -3,27 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# SIGNOFF_TARGET=eco1 signs off revision 1.2 on release 1.1's rebuilt database, and
-# SIGNOFF_TARGET=base signs off release 1.1's own layout.
-target=${SIGNOFF_TARGET:-eco1}
-case $target in
-  eco1)
-    config=signoff/alcove_fpe_eco1.toml
-    out=${SIGNOFF_OUT:-build/signoff/alcove_fpe_eco1}
-    final=build/flow/results/ihp-sg13g2/alcove_fpe/eco1
-    handoff=build/flow/handoff-1.2
-    ;;
-  base)
-    config=signoff/alcove_fpe.toml
-    out=${SIGNOFF_OUT:-build/signoff/alcove_fpe}
-    final=build/flow/results/ihp-sg13g2/alcove_fpe/eco
-    handoff=build/flow/handoff
-    ;;
-  *)
-    echo "signoff_run: unknown SIGNOFF_TARGET $target"
-    exit 1
-    ;;
-esac
+config=signoff/alcove_fpe.toml
+out=${SIGNOFF_OUT:-build/signoff/alcove_fpe}
+final=build/flow/results/ihp-sg13g2/alcove_fpe/eco
+handoff=build/flow/handoff
 jobs=${SIGNOFF_JOBS:-12}
 times=$out.times
 mkdir -p "$(dirname "$out")"
@@ -41,42 +24,27 @@ stage() {
   return "$status"
 }
 
-# Synthesise the patched copy beside the base flow
-if [ "$target" = eco1 ]; then
-  stage eco1_synth make --no-print-directory eco-synth > build/eco1_synth.log 2>&1 &
-  synth_job=$!
-fi
-
-# Build release 1.1's routed layout, its timing ECO and its hand-off set
+# Build the routed layout, its timing ECO and its hand-off set
 stage flow make --no-print-directory finish || exit 1
 stage eco make --no-print-directory eco || exit 1
 stage handoff make --no-print-directory handoff || exit 1
 make --no-print-directory orfs-elapsed > "$out.flow_elapsed" 2>&1
 make --no-print-directory orfs-elapsed FLOW_VARIANT=eco >> "$out.flow_elapsed" 2>&1
 
-# Hold the rebuilt start to release 1.1's manifest, then build the ECO and its hand-off set
-if [ "$target" = eco1 ]; then
-  stage start_check make --no-print-directory eco-start || exit 1
-  stage eco1 make --no-print-directory eco1 || exit 1
-  make --no-print-directory orfs-elapsed FLOW_VARIANT=eco1 >> "$out.flow_elapsed" 2>&1
-  wait "$synth_job" || { tail -n 30 build/eco1_synth.log; exit 1; }
-fi
-
 # Run the sign-off command and the own checks that don't need its results side by side
 stage signoff_command signoff run "$config" -j "$jobs" --record --out "$out" \
   > "$out.log" 2>&1 &
 command_job=$!
 checks=(floorplan scan_shift scan_capture scan_chains reset_xcheck tm2_spacing macro_read_paths fill_timing)
-[ "$target" = eco1 ] && checks+=(gds_compare)
-stage own_checks env SIGNOFF_OUT="$out" FINAL_CHECKS_OUT="build/own/final_$target" FINAL_RESULTS="$final" \
-  HANDOFF_DIR="$handoff" SIGNOFF_TARGET="$target" bash scripts/final_checks.sh "${checks[@]}"
+stage own_checks env SIGNOFF_OUT="$out" FINAL_CHECKS_OUT="build/own/final" FINAL_RESULTS="$final" \
+  HANDOFF_DIR="$handoff" bash scripts/final_checks.sh "${checks[@]}"
 own=$?
 wait "$command_job"
 status=$?
 tail -n 60 "$out.log"
 
 # Check the supply current density on the sign-off command's IR results
-stage own_current env SIGNOFF_OUT="$out" FINAL_CHECKS_OUT="build/own/final_current_$target" \
+stage own_current env SIGNOFF_OUT="$out" FINAL_CHECKS_OUT="build/own/final_current" \
   FINAL_RESULTS="$final" HANDOFF_DIR="$handoff" bash scripts/final_checks.sh current_density
 current=$?
 

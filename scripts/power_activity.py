@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# Register changes in the RTL workload run
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+FIELD = re.compile("\x01([a-z]+)\x02([^\x01']*)")
+TOP = "alcove_fpe_tb."
+
+
+def fail(text):
+    print(f"power_activity: FAIL {text}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("coverage", help="coverage.dat of a toggle-coverage build's workload run")
+    parser.add_argument("--clock", default="alcove_fpe_tb.clk")
+    args = parser.parse_args()
+
+    # Sum toggles by bit, then by register
+    bits = defaultdict(int)
+    seen = 0
+    try:
+        handle = open(args.coverage, encoding="latin-1")
+    except OSError as error:
+        fail(str(error))
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if not line.startswith("C "):
+                if line.startswith("#") or not line.strip():
+                    continue
+                fail(f"{args.coverage}:{number}: unparsed line")
+            match = re.match(r"C '(.*)' (\d+)\s*$", line)
+            if not match:
+                fail(f"{args.coverage}:{number}: unparsed coverage point")
+            fields = dict(FIELD.findall(match.group(1)))
+            if not fields.get("page", "").startswith("v_toggle"):
+                continue
+            if "h" not in fields or "o" not in fields:
+                fail(f"{args.coverage}:{number}: toggle point without hierarchy or name")
+            seen += 1
+            name = fields["o"].split(":")[0]
+            register = re.split(r"[.\[]", name)[0]
+            bits[(f"{fields['h']}.{register}", name)] += int(match.group(2))
+    if not seen:
+        fail(f"{args.coverage}: no toggle points")
+
+    clock = [count for (register, _), count in bits.items() if register == args.clock]
+    if not clock:
+        fail(f"{args.coverage}: no toggles of {args.clock}")
+    cycles = clock[0] // 2
+    print(f"cycles {cycles}")
+
+    registers = defaultdict(lambda: [0, 0, 0])
+    for (register, _), count in bits.items():
+        if not register.startswith(TOP + "dut."):
+            continue
+        entry = registers[register[len(TOP + "dut."):]]
+        entry[0] += 1
+        entry[1] += count
+        entry[2] = max(entry[2], count)
+    print("# register, bits, changes, changes of its busiest bit")
+    for register in sorted(registers):
+        bit_count, changes, busiest = registers[register]
+        print(f"{register} {bit_count} {changes} {busiest}")
+
+
+if __name__ == "__main__":
+    main()

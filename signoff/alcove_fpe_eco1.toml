@@ -1,177 +1,0 @@
-include = "signoff/alcove_fpe.limits.toml"
-design = "build/eco1/design.json"
-patience = 4
-
-# The synthesis of the patched sources is the equivalence reference. The layout is the metal-only
-# change of release 1.1's routed design, with its own hand-off GDS.
-[vars]
-synth = "build/flow/results/ihp-sg13g2/alcove_fpe/eco1_synth/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/alcove_fpe/eco1/6_final.odb"
-gds = "build/flow/handoff-1.2/alcove_fpe.gds"
-
-[files]
-synth = "$synth"
-odb = "$odb"
-gds = "$gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/alcove_fpe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/alcove_fpe_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/alcove_fpe_bist.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/alcove_fpe_capture.sdc"]
-
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# The tester changes scan_en only while clk is low, 2 to 10 ns after a falling edge
-[[timing.port]]
-name = "scan_en"
-modes = ["capture"]
-input_ns = [2.0, 10.0]
-
-# The board load is above the output pads' own capacitance limit but inside their delay tables
-[[timing.macro_pin]]
-name = ["u_pad_res_data_*/pad", "u_pad_res_valid/pad", "u_pad_res_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "8 pF board load on every output pad, above the pad's 2.1 pF Liberty limit and inside its delay tables"
-
-# One fault at a time in each of the seven macros, found by BIST and read in BIST_RESULT
-[[extra_bench]]
-top = "bist_fault_tb"
-files = ["build/eco1/src/tb/bist_fault_site.sv", "build/eco1/src/tb/bist_fault_tb.sv"]
-plusargs = ["+test=bist_fault +fault=stuck +seed=1", "+test=bist_fault +fault=alias +seed=2", "+test=bist_fault +fault=bridge +seed=3"]
-
-# Two BIST runs with a stuck cell moved between them, reading BIST_RESULT while each runs
-[[extra_bench]]
-top = "bist_rerun_tb"
-files = ["build/eco1/src/tb/bist_fault_site.sv", "build/eco1/src/tb/bist_rerun_tb.sv"]
-plusargs = ["+test=bist_rerun +seed=1"]
-
-# Scan is stitched after placement: compare the functional mode only
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "scan replacement and chain stitching are added by the flow after synthesis"
-
-# Clock domain crossings, as the specification's section on clocks and crossings describes them
-[[crossing]]
-scheme = "synchroniser"
-from = ["sweep_trig"]
-reason = "outside pin, two flops in adc_dco"
-
-# In test mode every domain's reset follows rst_n past its synchronizer, and spi_cs_n still
-# resets the SPI frame flops, which then run on clk
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "spi_cs_n"]
-modes = ["capture"]
-reason = "test mode: the tester holds rst_n high and spi_cs_n low through every shift and capture and changes them only with the clocks stopped"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "u_core.u_reg_file.adc_reset_req"]
-modes = ["func", "bist"]
-reason = "chip reset pin and the ADC-side reset request, each released through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_cdc_fifo.wr_gray_q", "u_core.u_cdc_fifo.wr_bin_q[5]", "u_core.u_cdc_fifo.rd_gray_q", "u_core.u_cdc_fifo.overflow_q"]
-reason = "input FIFO Gray pointers (synthesis shares the pointer's top bit with the binary count) and the overflow flag, held until the next sweep's first word is written, each bit through two flops"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_spi_slave.wr_toggle", "u_core.u_spi_slave.rd_toggle"]
-reason = "SPI write and read request toggles, two flops in clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_cdc_fifo.mem_q"]
-to = ["u_core.u_cdc_fifo.rd_word"]
-reason = "FIFO words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi_slave.wr_data", "u_core.u_spi_slave.wr_addr", "u_core.u_spi_slave.rd_addr"]
-reason = "SPI hold flops, taken by the register file on the synchronized request toggle's change"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_reg_file.rd_data"]
-to = ["u_core.u_spi_slave.miso_shift_q"]
-reason = "read-hold register, loaded within four clk cycles of the read request and taken by spi_sclk 800 ns later at the falling edge that starts the data phase; SCLK stops between frames, so the frame protocol qualifies it"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_clock_reset.u_chip_reset_sync.stage2_q"]
-to = ["u_core.u_spi_slave.wr_data", "u_core.u_spi_slave.wr_addr", "u_core.u_spi_slave.rd_addr", "u_core.u_spi_slave.wr_toggle", "u_core.u_spi_slave.rd_toggle"]
-reason = "chip reset of the SPI hold flops; SCLK does not run during a chip reset, since the host starts no frame then"
-
-# Runs beyond the main bench's twelve, with adc_dco far off frequency or two triggers one frame
-# apart, then revision 1.2's drop counter and ID runs. The main bench holds twelve runs at most and
-# reaches nothing inside the design, so these count from 0 past 0xFFFF with real events, about
-# 800,000 cycles where both fields saturate.
-[[extra_bench]]
-top = "alcove_fpe_tb"
-files = ["build/eco1/src/tb/alcove_fpe_tb.sv"]
-plusargs = ["+test=ppm_overrun", "+test=ppm_underrun", "+test=ppm_burst", "+test=ppm_overrun_sustained", "+test=trig_double",
-            "+test=drop_segments", "+test=drop_sweeps", "+test=drop_both", "+test=drop_read", "+test=drop_resets", "+test=chip_id"]
-
-# Revision 1.2 rewires spare cells of release 1.1's routed database and reroutes only the nets
-# that it changes. make checks the rebuilt start against release 1.1's manifest before the ECO.
-[frozen]
-start = "build/flow/results/ihp-sg13g2/alcove_fpe/eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal2", "TopVia2"]
-reason = "metal-only change: every layer below Metal1, and TopMetal2 and TopVia2 with their fill, stay as in release 1.1, and only Metal1 to TopMetal1 and Via1 to TopVia1 are rewired"
-
-# No cell is added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The ECO stage changes 97 nets (flow/eco1/patch.py prints the count), and only those are routed
-[[goal]]
-figure = "nets_rerouted"
-max = 97
