@@ -679,6 +679,365 @@ bits that change must map onto the spare cells that release 1.1 placed, so only 
 TopMetal1 and their vias may change. Ports, pads, modes, the result frame, BIST, the scan
 chains and the test points stay as they are.
 
+Revision 1.3
+------------
+
+Revision 1.3 stops the clock of registers while they hold their value. Its ``ID`` reads
+0xA1C00F03. Everything else that you see at the pads and registers is revision 1.2's, the
+saturating ``DROP_COUNT`` fields included, and so is the cycle timing: every sweep gives the same
+frame in the same cycles. The chip is a new layout from the RTL on release 1.2's floorplan,
+pads, macros, power grid and die.
+
+The gates are written in the RTL. Every gate is an instance of the ``clock_gate`` wrapper
+(``sg13g2_slgcp_1``) with ``scan_en`` on its test enable. Its enable comes from flops of the
+gate's own clock domain, as a register output or a short function of register outputs, because
+the gate's clock pin is earlier than its sinks by the insertion delay of the subtree below it,
+and the gating check must meet the slow corner like any other path. No enable crosses a clock
+domain. A gated register keeps its own load condition in the RTL, so a gate that opens more
+often than needed changes nothing. A gate must be open in every cycle in which a register
+behind it would change in revision 1.2. The 14 macro and capture gates stay as they are.
+
+The flop counts in this section are register bits of the RTL before any gate is added, read
+from a Yosys elaboration of ``alcove_fpe`` (``read_slang`` and ``proc``). Synthesis then drops
+about 180 constant or unread bits: release 1.2's chains hold 7,993 flops, against 8,171 in the
+RTL outside the capture registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Clock
+     - Gates
+     - Flops
+   * - Unit gates
+     - 6
+     - 4,128
+   * - Bank gates
+     - 79
+     - 1,471
+   * - Capture gates of the SRAM wrappers, as in release 1.2
+     - 7
+     - 384
+   * - Ungated
+     - none
+     - 2,572
+   * - Total in revision 1.2's RTL
+     - 92
+     - 8,555
+   * - Added for the unit enables and their reset stretch, ungated
+     - none
+     - 10
+
+Unit gates
+~~~~~~~~~~
+
+A unit gate stops a whole unit between sweeps. The processing side works for about 6,850 cycles
+after each trigger and then waits for the next one, so it is idle for about 86% of a
+50,000-cycle sweep. A unit is active in a cycle when any condition of its row holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - Gate
+     - Sinks (every register of)
+     - Flops
+     - Active when
+   * - ``u_core.u_cg_dispatch``
+     - ``u_fit_dispatch`` (89), ``u_dip_merge`` (25), ``u_result_merge`` (66)
+     - 180
+     - - ``u_sweep_ctrl.state_q`` is not ``IDLE``
+       - ``u_fit_dispatch.state_q`` is neither ``IDLE`` nor ``DONE``
+       - ``u_dip_merge.out_valid_q`` or ``u_result_merge.out_valid_q`` is 1
+   * - ``u_core.g_lane[i].u_cg_lane``, one per lane
+     - ``g_lane[i].u_fit_lane`` with its ``u_divider`` and ``u_mul_step``
+     - 644 each
+     - - the lane's ``state_q`` is not ``IDLE``
+       - the lane's ``wb_valid_q`` is 1
+       - ``u_fit_dispatch.state_q`` is ``OFFER``
+   * - ``u_core.u_cg_map``
+     - ``u_map_builder`` with its matcher, anchor, coefficient unit and seven dividers (679)
+     - 2,196
+     - - ``u_sweep_ctrl.start_q`` is 1
+       - ``u_map_builder.phase_q`` is neither ``IDLE`` nor ``DONE``
+   * - ``u_core.u_cg_output``
+     - ``u_result_fifo`` (166), ``u_output_framer`` (106)
+     - 272
+     - - ``u_sweep_ctrl.start_q`` is 1
+       - ``u_output_framer.state_q`` is not ``IDLE``
+       - ``u_output_framer.valid_q`` or ``done_q`` is 1
+       - ``u_result_fifo.count_q`` is not 0
+       - ``u_result_merge.out_valid_q`` is 1
+   * - ``u_core.u_cg_bist``
+     - ``u_bist_controller`` (51), and in each ``u_collar_*`` every register but the four of the
+       ``A_BIST_EN`` sequence (141)
+     - 192
+     - - ``u_reg_file.bist_start_q`` is 1
+       - ``u_bist_controller.state_q`` is not ``IDLE``
+       - ``u_bist_controller.cmd_valid_q`` is 1
+
+The enable of a unit gate is
+
+.. code-block:: none
+
+   enable = active | active_q | gate_open_q[1]
+
+``active_q`` holds ``active`` for one more cycle (``u_core.dispatch_active_q``,
+``u_core.g_lane[i].lane_active_q``, ``u_core.map_active_q``, ``u_core.output_active_q`` and
+``u_core.bist_active_q``). ``gate_open_q`` is the reset stretch of the gate's domain, a two-flop
+shift register that its reset sets to 11 and that shifts in a 0 on every edge. Every unit gate
+but ``u_cg_bist`` uses ``u_core.dp_gate_open_q`` on ``rst_dp_n``, and ``u_cg_bist`` uses
+``u_core.chip_gate_open_q`` on ``rst_chip_n``. These ten flops are on the ungated ``clk``.
+
+A unit counts as idle only when its state is idle and every output valid, done and pulse
+register is 0, and its gate closes one cycle after that. Several units set a pulse on the edge
+that returns them to idle and clear it one edge later. The framer sets ``valid_q``, the checksum
+byte in ``data_q`` and ``done_q`` on the edge that leaves ``CHECKSUM``, and a lane sets
+``wb_valid_q`` on the edge that leaves ``GAS_DIP`` or ``WB_WRITE``. A gate that closed on the idle
+state alone would hold such a pulse. ``res_valid`` would then stay high with the checksum byte
+repeated, ``SWEEP_COUNT`` would count in every cycle, and sweep control would leave ``RUN`` early
+and swap the banks under working lanes. A held ``wb_valid_q`` would run away with the
+dispatcher's written count. The cycle of ``active_q`` also gives each unit one edge in its idle
+state, which settles the registers that load in every cycle from the unit's own state (the lane
+multiplier's ``sum_q`` and ``carry_q``, for example).
+
+A level that a unit keeps until its next start belongs to its idle state and may stay at 1
+behind a closed gate. These are ``u_map_builder.map_done_q`` with the map's unanchored flag, the
+dispatcher's ``DONE`` state and the BIST controller's ``done_q``, ``pass_q`` and ``fail_q``.
+
+A gate opens no later than the cycle in which its unit must act, so each row includes the pulse
+or request that wakes the unit. Sweep control's ``start_q`` wakes the map builder and the framer,
+the dispatcher's ``OFFER`` state wakes the lanes, and ``bist_start_q`` wakes BIST. The
+dispatcher wakes with sweep control's busy state, which rises at the hand-off, a few cycles
+before ``start_q``.
+
+Note that a register of a gated unit that loads in every cycle from outside the unit (a shared
+read bus or a configuration register, for example) holds a stale value behind a closed gate,
+where revision 1.2 follows its input. Such a register must be reloaded before it is used after a
+wake, or it is moved out of the gate.
+
+Bank gates
+~~~~~~~~~~
+
+A bank gate stops a group of registers that loads only on a known event. Its enable is the
+bank's own load condition, taken from the same registers that drive it in revision 1.2. Gate
+instance names are hierarchical under ``u_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 34 8 10
+
+   * - Group
+     - Gates
+     - Enable
+     - Gates
+     - Flops
+   * - Configuration registers
+     - ``u_reg_file.u_cg_ctrl`` (``enable_q``, ``adc_reset_q``), ``u_cg_irq_mask``,
+       ``u_cg_fit_mode``, ``u_cg_base_shift`` (both shifts), ``u_cg_expect``,
+       ``u_cg_nu_start``, ``u_cg_nu_step``, ``u_cg_match_window``, ``u_cg_etalon_hyst``
+     - ``write_select_q`` bit of the register's address
+     - 9
+     - 132
+   * - Thresholds
+     - ``u_reg_file.g_thresh[i].u_cg_thresh``, 14 bits of ``thresh_q`` each
+     - ``write_select_q[16 + i]``
+     - 8
+     - 112
+   * - Gas lines
+     - ``u_reg_file.g_gas_line[i].u_cg_gas_line``, ``gas_valid_q[i]`` and 28 bits of
+       ``gas_freq_q`` each
+     - ``write_select_q[32 + i]``
+     - 16
+     - 464
+   * - Counters
+     - ``u_reg_file.u_cg_sweep_count``, ``u_cg_segment_drop_count``, ``u_cg_sweep_drop_count``
+     - ``frame_sent_q``, ``segment_drop_q`` and ``sweep_dropped_q``. The saturation guards
+       stay in the counters' own load conditions.
+     - 3
+     - 64
+   * - SPI hand-over
+     - ``u_reg_file.u_cg_write`` (``write_addr_q``, ``write_data_q``, ``write_msb_q``),
+       ``u_cg_read_addr``, ``u_cg_read_hold``
+     - the write toggle's change (``u_write_sync`` output XOR ``write_toggle_seen_q``), the
+       read toggle's change, and ``read_strobe_q``
+     - 3
+     - 75
+   * - Input FIFO words, in ``adc_dco``
+     - ``u_cdc_fifo.g_entry[e].u_cg_entry``, 16 bits of ``mem_q[e]`` each
+     - ``write & wr_onehot_q[e]``, where ``write`` is formed as in revision 1.2 from
+       ``u_adc_capture.wr_valid_q`` and ``wr_word_q`` and the FIFO's ``dropping_q``,
+       ``crowded_q``, ``settled_q`` and ``full_q``
+     - 32
+     - 512
+   * - Pending samples
+     - ``u_front_end.g_pend[s].u_cg_pend``, ``pend_x_q[s]`` (14 bits) each
+     - ``arrive & (in_slot == s)``, from ``u_cdc_fifo.rd_valid_q`` and ``rd_word_q``,
+       ``in_aligned_q``, ``in_slot_q`` and the front end's enable
+     - 8
+     - 112
+
+The bank gates need a ``scan_en`` input on ``reg_file``, ``cdc_fifo`` and ``front_end``. No port of the chip changes.
+
+A bank gate drives at most four flops directly, or it drives one clock buffer placed beside
+it, below which the bank's subtree has at most eight sinks per buffer. Only ``u_cg_ctrl`` drives
+its flops directly. ``sg13g2_slgcp_1`` is the kit's only gate with a test enable and is an X1
+cell, and at the slow corner its output reaches 150 ps at about 21 fF. Eight scan flops
+(``sg13g2_sdfrbpq_1``, 2.75 fF at the clock pin) present 22 fF before any wire. Four flops
+present 11 fF,
+which leaves about 10 fF for their wire, so they are placed beside the gate. A unit gate
+likewise drives one buffer, the root of its subtree. Revision 1.3 limits the slew at every
+clock pin to 150 ps in every mode and at every corner.
+
+Each unit gate is placed at the centre of its sinks, and each bank gate beside its bank. The
+clock tree is built below each gate and balanced above the gates together with the ungated
+sinks, so that paths between a gated and an ungated register see no added skew. The macros'
+clocks stay about 0.3 ns early, and the spare cells stay in the layout.
+
+Modes and resets
+~~~~~~~~~~~~~~~~
+
+In ``shift`` the test enable opens every gate. In ``capture`` every gate follows its functional
+enable, which the flops loaded by the last shift form, so the capture cycle tests the enable
+logic too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Mode or reset
+     - Unit gates
+     - Bank gates
+   * - ``func``
+     - follow their enables
+     - follow their enables
+   * - ``bist``
+     - ``u_cg_bist`` is open from ``bist_start_q`` to one cycle after the controller's return
+       to ``IDLE``. The datapath gates stay closed, since BIST starts only with the datapath
+       idle.
+     - follow their enables
+   * - ``shift``
+     - open
+     - open
+   * - ``capture``
+     - follow their enables
+     - follow their enables
+   * - Chip reset (``rst_n``)
+     - open while the reset is asserted and for two cycles after each domain's release
+     - closed, since each enable comes from flops that the reset clears. The flops take their
+       reset values asynchronously.
+   * - Datapath reset (``CTRL.dp_reset``)
+     - Every unit gate but ``u_cg_bist`` is open while ``rst_dp_n`` is low and for two cycles
+       after. ``u_cg_bist`` follows its enable.
+     - The register file's gates and the FIFO words follow their enables. The pending
+       samples are held in reset.
+   * - ADC-side reset (``CTRL.adc_reset``)
+     - follow their enables
+     - The FIFO word gates are closed, because ``u_adc_capture.wr_valid_q`` is cleared. The
+       pending sample gates are closed, because the front end's enable falls.
+
+The SPI frame reset reaches no gate, since the ``spi_sclk`` domain has none.
+
+Assertions
+~~~~~~~~~~
+
+The RTL checks the gates with assertions outside synthesis, as the SRAM wrappers check their
+``A_BIST_EN`` edges. They are judged while ``test_mode`` is 0, once a reset has acted, and every
+bench run carries them. A gate counts as closed in a cycle when its enable and ``scan_en`` are
+both 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Gate
+     - Fails when this reaches the unit while the gate is closed
+     - Fails when this is 1 while the gate is closed
+   * - ``u_cg_dispatch``
+     - ``u_sweep_ctrl.start_q``, a lane's ``wb_valid``, ``dip_valid`` or ``res_valid``, or a
+       sweep bank grant or read valid for client 0
+     - ``job_valid``, ``bank_req``, ``u_dip_merge.out_valid_q``, ``u_result_merge.out_valid_q``
+   * - ``u_cg_lane``
+     - the lane's ``job_valid``, or a sweep bank or map grant or read valid for the lane
+     - ``wb_valid_q``, ``dip_valid``, ``res_valid``, ``bank_req``, ``map_req``
+   * - ``u_cg_map``
+     - ``u_sweep_ctrl.start_q``, ``dip_valid``, or a fringe table or map grant or read valid
+     - ``fr_req``, ``map_req``, ``dip_ready``
+   * - ``u_cg_output``
+     - ``u_sweep_ctrl.start_q``, or ``u_result_merge.out_valid_q``
+     - ``u_output_framer.valid_q`` or ``done_q``, or the result RAM enable ``ram_men``
+   * - ``u_cg_bist``
+     - ``u_reg_file.bist_start_q``
+     - ``u_bist_controller.cmd_valid_q``, ``busy_q``, and each collar's ``men_q``
+   * - Each bank gate
+     - the bank's own load condition
+     - none
+
+Ungated registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Registers
+     - Flops
+     - Reason
+   * - Front end slot ring (``ring_q[0]`` to ``ring_q[4]``) and record stages (``r0_rec_q``,
+       ``s1_rec_q``, ``s2_rec_q``)
+     - 1,168
+     - Every record of 146 bits moves one stage in every cycle, so no flop holds one slot's
+       state. A ring stage gated by its slot's turn would hold one slot's record twice and
+       lose another with its baseline and open segment.
+   * - Rest of the front end, but for ``pend_x_q``
+     - 437
+     - Its pipeline stages take a new slot in every cycle and move with the ring.
+   * - Timestamper, sweep control
+     - 329, 121
+     - The timestamper follows every etalon sample. Sweep control's state wakes the units.
+   * - Register file strobes, pulse and event registers, ``dp_reset`` countdown, status and
+       interrupt, toggle synchronizers
+     - 77
+     - Each loads in the cycle after an event and must fall back to 0, or loads in every
+       cycle. Gated on the ``CTRL`` write select, the countdown would stop at 15 and hold the
+       datapath in reset until ``rst_n``, and ``bist_start_q`` would stay set and restart BIST
+       after every run.
+   * - SPI shift logic (``u_spi_slave``, 32 on the falling edge)
+     - 125
+     - ``spi_sclk`` stops between frames.
+   * - ADC capture, input FIFO pointers, flags, synchronizers and read register
+     - 42, 136
+     - They load with every ``adc_dco`` or ``clk`` cycle that moves a word.
+   * - Reset synchronizers
+     - 8
+     - They release the resets that open the gates.
+   * - Result output registers ``res_data_q`` and ``res_valid_q``
+     - 9
+     - They stay on the ungated parent of the ``res_clk`` branch, because the result window is
+       met by common-path credit between the two.
+   * - Sweep buffer, fringe table and map arbiters and bank multiplexers
+     - 23
+     - Units behind different gates share them.
+   * - SRAM wrappers' ``read_pending_q`` and test points ``tp_q``
+     - 69
+     - ``read_pending_q`` is the capture gate's own enable, and the test points load in every
+       cycle in test mode.
+   * - Collars' ``A_BIST_EN`` sequence (``enable_stage_q``, ``bist_en_q``,
+       ``enable_settle_q``, ``clock_open_q``)
+     - 28
+     - They frame each ``A_BIST_EN`` change with idle macro edges and mask the functional port
+       with ``bist_en_q``, so they must finish their sequence whatever the BIST gate does.
+
+Rewriting the slot ring as addressed banks per slot would save more, but it changes the front
+end's pipeline and is not part of revision 1.3.
+
+Scan chains
+~~~~~~~~~~~
+
+The gated flops stay in the chains, because ``scan_en`` opens every gate in ``shift``. The ten
+new flops take the chains past 1,000 flops (release 1.2's chains hold 999 or 1,000 flops each),
+so the target is eight chains balanced within one flop with no fixed length.
+
 Floorplan
 ---------
 
