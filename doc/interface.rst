@@ -296,7 +296,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0xA1C00F01 in release 1.1, 0xA1C00F02 in revision 1.2
+     - 0xA1C00F01 in release 1.1, 0xA1C00F02 in revision 1.2, 0xA1C00F03 in revision 1.3
    * - 0x01
      - ``CTRL``
      - RW
@@ -321,7 +321,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
      - ``DROP_COUNT``
      - RO
      - [15:0] dropped segments, [31:16] dropped sweeps (overrun and FIFO overflow). Each field
-       wraps at its width in release 1.1 and stops at 0xFFFF until ``rst_n`` in revision 1.2.
+       wraps at its width in release 1.1 and stops at 0xFFFF until ``rst_n`` from revision 1.2.
    * - 0x07
      - ``FIT_MODE``
      - RW
@@ -447,25 +447,30 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 Revisions
 ---------
 
-Release 1.1 and revision 1.2 differ only in ``ID`` and ``DROP_COUNT``. Read ``ID`` after reset
-to know which one you talk to: its last byte is the revision.
+Release 1.1 and revision 1.2 differ only in ``ID`` and ``DROP_COUNT``. Revision 1.3 differs from
+revision 1.2 only in ``ID``. Read ``ID`` after reset to know which one you talk to: its last byte
+is the revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 28 24 24 24
 
    * - Register
      - Release 1.1
      - Revision 1.2
+     - Revision 1.3
    * - ``ID``
      - 0xA1C00F01
      - 0xA1C00F02
+     - 0xA1C00F03
    * - ``DROP_COUNT`` [15:0], dropped segments
      - wraps at 16 bits
      - stops at 0xFFFF until ``rst_n``
+     - as revision 1.2
    * - ``DROP_COUNT`` [31:16], dropped sweeps
      - wraps at 16 bits
      - stops at 0xFFFF until ``rst_n``
+     - as revision 1.2
 
 A sweep with many short segments can drop thousands of them, so a wrapping field can read low a
 few sweeps after an overload and hide it from a host that polls slowly. In revision 1.2 a field
@@ -474,6 +479,12 @@ revisions count one per event, keep the counts through ``dp_reset`` and ``adc_re
 0 while ``rst_n`` is low. Only a chip reset clears a saturated field, and you must write the
 configuration again after it. To keep an exact total, read ``DROP_COUNT`` before either field
 can gain 65,535 events and add up the differences.
+
+Revision 1.3 stops the clock of idle logic inside the chip. Nothing else changes at the pads or
+in the registers, and the cycle timing is revision 1.2's: a sweep gives the same frame, with
+every byte and ``res_valid`` edge in the same ``clk`` cycle, and register accesses, interrupts
+and BIST behave as in revision 1.2. The scan chains keep their pads, but their lengths come from
+the new layout, so take them from the integration guide (section Scan) of revision 1.3.
 
 Where requests meet
 -------------------
