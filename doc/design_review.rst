@@ -259,3 +259,87 @@ passed every check with the same figures.
        eco-gds-compare-bad`` fails on a moved TopMetal2 shape and a moved Activ fill shape
        (run manifest-1). The frozen check is the sign-off command's own and was not tried on a
        changed shape.
+
+Revision 1.3 review
+-------------------
+
+Revision 1.3 adds clock gating in the RTL and keeps every other target of release 1.2. Its plan
+was reviewed by the same method before any gate was written, and the specification (section
+Revision 1.3) holds the fixes. No gate is in the RTL yet. The last column says which runs
+exist now, on the ungated RTL, and which come with the gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan gated the front end per slot. The eight slot records (146 bits each) move one
+       stage through ``ring_q[0]`` to ``ring_q[4]`` and the record stages in every cycle, so no
+       flop holds one slot's state. With ``ring_q[2]`` gated by its slot's turn, the next edge
+       copies its record into ``ring_q[3]`` while ``ring_q[1]`` is overwritten from
+       ``ring_q[0]``, so one slot's record is held twice and another is lost with its baseline
+       and open segment.
+     - Serious
+     - The ring and the record stages stay ungated (1,168 flops). Only the pending sample
+       registers ``pend_x_q`` (8 by 14 bits) are gated, each by its slot's sample. The bank
+       gates hold 1,471 flops, the input FIFO's 32 words of 16 bits included.
+     - Now: the testbench's runs on the ungated RTL. With the gating: the same runs on the
+       gated RTL and on the synthesised and final gated netlists, and the power record's list
+       of gated and ungated flops per unit.
+   * - L2
+     - Gated on the ``CTRL`` write select, the ``dp_reset`` countdown is set to 15 in the cycle
+       after the write and then never counts down, so the datapath stays in reset until
+       ``rst_n``. ``bist_start_q`` is set once and held, so BIST restarts after every run.
+       ``read_hold_q`` gated on writes returns stale SPI read data.
+     - Serious
+     - Each register file flop is gated by its own load condition: configuration registers by
+       their registered write select, counters by their registered event, the read hold
+       register by ``read_strobe_q`` and the SPI hand-over registers by the toggle's change.
+       Strobes, pulse and event registers, the countdown, status and the synchronizers stay
+       ungated (77 flops).
+     - Now: ``resets`` run (a ``dp_reset`` write in traffic, with traffic after it),
+       ``bist_rerun_tb`` (two BIST runs in a row, each result read), ``spi`` run (every RW
+       register written, then each read back after writes to the others) and the counts read
+       after ``workload``. With the gating: the same runs on the gated RTL and netlists, and
+       the bank gates' assertions.
+   * - L3
+     - A unit gate closed on the idle state alone holds the pulses that a unit sets on the edge
+       that returns it to idle. The framer's ``valid_q``, checksum and ``done_q`` hold, so
+       ``res_valid`` stays high with the checksum byte repeated, ``SWEEP_COUNT`` counts once
+       per cycle, and sweep control leaves ``RUN`` early and swaps banks under working lanes. A
+       lane's ``wb_valid_q`` does the same to the dispatcher's written count.
+     - Serious
+     - A unit is idle only with its state idle and every output valid, done and pulse register
+       at 0, and its gate closes one cycle after that. Each enable includes the pulse or
+       request that wakes the unit. RTL assertions fail when such a register is 1, or a
+       request reaches the unit, while its gate is closed.
+     - With the gating: the assertions, live in every bench run, and ``workload`` on the gated
+       RTL and both netlists with every result byte and ``res_valid`` edge compared cycle for
+       cycle with revision 1.2's. The testbench now checks each frame's bytes and its last
+       byte's cycle, but records no cycle-exact trace, which must be added before it is
+       frozen.
+   * - L4
+     - ``sg13g2_slgcp_1`` rises in 105 ps into 23.4 fF and 167 ps into 39 fF at the typical
+       corner. Eight scan flops (23.5 fF) with 80 to 140 um of wire give about 35 to 44 fF and
+       150 to 187 ps, over the clock-pin slew limit of 150 ps, on about 375 bank gates.
+     - Moderate
+     - A bank gate drives at most four flops directly, or one clock buffer beside it. At the
+       slow corner the gate reaches 150 ps at about 21 fF, so four flops (11 fF) leave about
+       10 fF for wire.
+     - With the gating: the sign-off clocks and electrical checks at every corner, with the
+       constraints limiting the clock-pin slew to 150 ps, and the own clock-tree slew
+       measurement on the final layout in every mode and at every corner. Neither exists now,
+       since release 1.2's constraints set no clock-path slew limit.
+   * - L5
+     - The flops of the reset stretch and the one-cycle hold of the unit enables take the
+       chains past the 999 to 1,000 flops that release 1.2 reached.
+     - Minor
+     - The target is eight chains balanced within one flop, with no fixed length.
+     - Now: the own chain checks (``scan/chains`` of ``scripts/check_floorplan.py`` and
+       ``chains/balance`` of ``scripts/scan_chains.py``) already require lengths within one
+       flop. With the gating: their run on revision 1.3's layout.
