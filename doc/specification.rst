@@ -697,10 +697,10 @@ domain. A gated register keeps its own load condition in the RTL, so a gate that
 often than needed changes nothing. A gate must be open in every cycle in which a register
 behind it would change in revision 1.2. The 14 macro and capture gates stay as they are.
 
-The flop counts in this section are register bits of the RTL before any gate is added, read
-from a Yosys elaboration of ``alcove_fpe`` (``read_slang`` and ``proc``). Synthesis then drops
-about 180 constant or unread bits: release 1.2's chains hold 7,993 flops, against 8,171 in the
-RTL outside the capture registers.
+The flop counts in this section are register bits of the RTL before any gate is added, with
+two lanes, read from a Yosys elaboration of ``alcove_fpe`` (``read_slang`` and ``proc``).
+Synthesis then drops about 180 constant or unread bits, since release 1.2's chains hold 7,993
+flops against 8,171 in the RTL outside the capture registers.
 
 .. list-table::
    :header-rows: 1
@@ -801,9 +801,9 @@ dispatcher's written count. The cycle of ``active_q`` also gives each unit one e
 state, which settles the registers that load in every cycle from the unit's own state (the lane
 multiplier's ``sum_q`` and ``carry_q``, for example).
 
-A level that a unit keeps until its next start belongs to its idle state and may stay at 1
-behind a closed gate. These are ``u_map_builder.map_done_q`` with the map's unanchored flag, the
-dispatcher's ``DONE`` state and the BIST controller's ``done_q``, ``pass_q`` and ``fail_q``.
+A level that a unit keeps until its next start belongs to its idle state and may stay set
+behind a closed gate. These are ``u_map_builder.map_done_q`` and ``u_anchor.unanchored_q``, the
+BIST controller's ``done_q``, ``pass_q`` and ``fail_q``, and the dispatcher's ``DONE`` state.
 
 A gate opens no later than the cycle in which its unit must act, so each row includes the pulse
 or request that wakes the unit. Sweep control's ``start_q`` wakes the map builder and the framer,
@@ -877,17 +877,17 @@ instance names are hierarchical under ``u_core``.
      - 8
      - 112
 
-The bank gates need a ``scan_en`` input on ``reg_file``, ``cdc_fifo`` and ``front_end``. No port of the chip changes.
+The bank gates need a ``scan_en`` input on ``reg_file``, ``cdc_fifo`` and ``front_end``. No
+port of the chip changes.
 
 A bank gate drives at most four flops directly, or it drives one clock buffer placed beside
 it, below which the bank's subtree has at most eight sinks per buffer. Only ``u_cg_ctrl`` drives
 its flops directly. ``sg13g2_slgcp_1`` is the kit's only gate with a test enable and is an X1
 cell, and at the slow corner its output reaches 150 ps at about 21 fF. Eight scan flops
 (``sg13g2_sdfrbpq_1``, 2.75 fF at the clock pin) present 22 fF before any wire. Four flops
-present 11 fF,
-which leaves about 10 fF for their wire, so they are placed beside the gate. A unit gate
-likewise drives one buffer, the root of its subtree. Revision 1.3 limits the slew at every
-clock pin to 150 ps in every mode and at every corner.
+present 11 fF, which leaves about 10 fF for their wire, so they are placed beside the gate. A
+unit gate likewise drives one buffer, the root of its subtree. Revision 1.3 limits the slew at
+every clock pin to 150 ps in every mode and at every corner.
 
 Each unit gate is placed at the centre of its sinks, and each bank gate beside its bank. The
 clock tree is built below each gate and balanced above the gates together with the ungated
