@@ -1,17 +1,17 @@
 #!/usr/bin/env bash
-# Patched bench runs on a gate netlist, with the drop counters preloaded by name
+# Drop counter runs on a gate netlist
 
 set -uo pipefail
-cd "$(dirname "$0")/.."
+cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 
 usage() {
-  echo "usage: eco/gates.sh [-o OUT] [-j JOBS] [-w] NETLIST RUN..." >&2
+  echo "usage: tests/drop/gates.sh [-o OUT] [-j JOBS] [-w] NETLIST RUN..." >&2
   echo "  -w expects each run to take the preload and then fail at the limit (a netlist that wraps)" >&2
   exit 2
 }
 
-out=build/eco1/gates/netlist
+out=build/drop/gates/netlist
 jobs=4
 expect=pass
 while getopts "o:j:w" option; do
@@ -28,7 +28,7 @@ netlist=$1
 shift
 
 say() {
-  echo "eco-gates: $*"
+  echo "drop-gates: $*"
 }
 
 stop() {
@@ -39,7 +39,6 @@ stop() {
 # check the inputs
 [ -n "${FLOW_HOME:-}" ] && [ -n "${PDK_ROOT:-}" ] || stop "FLOW_HOME and PDK_ROOT must be set"
 [ -s "$netlist" ] || stop "netlist $netlist not found"
-[ -s build/eco1/src/tb/alcove_fpe_tb.sv ] || stop "patched bench not found, run make eco-sources"
 for tool in yosys verilator make python3; do
   command -v $tool > /dev/null || stop "$tool not found"
 done
@@ -59,7 +58,7 @@ module sg13g2_slgcp_1 (input wire CLK, input wire GATE, input wire SCE, output w
 endmodule
 EOF
 
-stamp=$( (sha1sum "$netlist" build/eco1/src/tb/*.sv build/eco1/src/tb/*.svh eco/preload_names.py; echo "$0") | sha1sum | cut -c1-40)
+stamp=$( (sha1sum "$netlist" tb/*.sv tb/*.svh tests/drop/preload_names.py "$0") | sha1sum | cut -c1-40)
 if [ -x "$out/obj/bench" ] && [ "$(cat "$out/stamp" 2> /dev/null)" = "$stamp" ]; then
   say "reusing the build in $out"
 else
@@ -85,16 +84,16 @@ else
   grep -E "^ +[0-9]+ +cells$" "$out/flatten.log" | sed 's/^ */  /'
 
   # name the counter flops for the preload
-  python3 eco/preload_names.py "$out/netlist.v" "$out/alcove_fpe_preload_netlist.svh" || stop "no preload for $netlist"
+  python3 tests/drop/preload_names.py "$out/netlist.v" "$out/alcove_fpe_preload_netlist.svh" || stop "no preload for $netlist"
 
   # build the bench around it
   say "building the bench"
   verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
     -Wno-ZERODLY -DFUNCTIONAL '-DDROP_PRELOAD="alcove_fpe_preload_netlist.svh"' --cc --main --exe --prefix Vbench \
     --top-module alcove_fpe_tb -o bench --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
-    --Mdir "$out/obj" -I"$out" -Ibuild/eco1/src/tb \
+    --Mdir "$out/obj" -I"$out" -Itb \
     "$out/netlist.v" "$out/clock_gate_cell.v" "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    $(for macro in $macros; do echo "$sram/verilog/$macro.v"; done) build/eco1/src/tb/alcove_fpe_tb.sv \
+    $(for macro in $macros; do echo "$sram/verilog/$macro.v"; done) tb/alcove_fpe_tb.sv \
     > "$out/build.log" 2>&1 || stop "Verilator could not build the bench, see $out/build.log"
   make -s -C "$out/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 \
     || stop "the bench did not compile, see $out/compile.log"
@@ -109,6 +108,7 @@ run_one() {
   timeout 3600 "$out/obj/bench" +verilator+rand+reset+2 +verilator+seed+$((number + 1)) $args +period_ns=10 > "$log" 2>&1
   code=$?
   last=$(grep -v -E '^(- |$)' "$log" | tail -1)
+
   # a netlist that wraps must read the preloaded counts back and then fail on a later read
   if [ "$expect" = wrap ]; then
     local later
@@ -116,13 +116,14 @@ run_one() {
     if ! grep -q -E ": start: DROP_COUNT 0x" "$log"; then
       say "FAIL $args: the preloaded counts were not read back, see $log"
       return 1
-    elif [ -n "$later" ]; then
+    elif [ $code -ne 124 ] && [ -n "$later" ]; then
       say "PASS $args took the preload and failed after it ($((SECONDS - started)) s): $later"
       return 0
     fi
     say "FAIL $args did not fail after the preload (exit $code), see $log"
     return 1
   fi
+
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error" "$log"; then
     say "PASS $args ($((SECONDS - started)) s)"
   else

@@ -1,18 +1,18 @@
 #!/usr/bin/env bash
-# Bench runs on the patched copy
+# Drop counter runs on the RTL
 
 set -uo pipefail
-cd "$(dirname "$0")/.."
+cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 
 usage() {
-  echo "usage: eco/bench.sh [-o OUT] [-j JOBS] [-p] [-r REG_FILE] [-x] RUN..." >&2
+  echo "usage: tests/drop/bench.sh [-o OUT] [-j JOBS] [-p] [-r REG_FILE] [-x] RUN..." >&2
   echo "  -p builds with the RTL preload of the drop counters, -r takes another reg_file.sv," >&2
   echo "  -x expects every run to fail, the ID run on ID and the others on DROP_COUNT" >&2
   exit 2
 }
 
-out=build/eco1/bench
+out=build/drop/bench
 jobs=4
 preload=no
 reg_file=""
@@ -31,20 +31,25 @@ shift $((OPTIND - 1))
 [ $# -gt 0 ] || usage
 
 say() {
-  echo "eco-bench: $*"
+  echo "drop-bench: $*"
 }
 
 # check the inputs
-design=build/eco1/design.json
-[ -s "$design" ] || { say "FAIL $design not found, run make eco-sources"; exit 1; }
+[ -s design.json ] || { say "FAIL design.json not found"; exit 1; }
 [ -z "$reg_file" ] || [ -s "$reg_file" ] || { say "FAIL $reg_file not found"; exit 1; }
+[ -n "${PDK_ROOT:-}" ] || { say "FAIL PDK_ROOT is not set"; exit 1; }
 command -v verilator > /dev/null || { say "FAIL verilator not found"; exit 1; }
-mapfile -t rtl < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design")
-[ "${#rtl[@]}" -gt 0 ] || { say "FAIL no RTL files in $design"; exit 1; }
+mapfile -t rtl < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" design.json)
+[ "${#rtl[@]}" -gt 1 ] || { say "FAIL no RTL files in design.json"; exit 1; }
 if [ -n "$reg_file" ]; then
+  replaced=0
   for index in "${!rtl[@]}"; do
-    [[ ${rtl[$index]} == */reg_file.sv ]] && rtl[$index]=$reg_file
+    if [[ ${rtl[$index]} == */reg_file.sv ]]; then
+      rtl[$index]=$reg_file
+      replaced=$((replaced + 1))
+    fi
   done
+  [ "$replaced" -eq 1 ] || { say "FAIL design.json names reg_file.sv $replaced times, not once"; exit 1; }
   say "reg_file.sv taken from $reg_file"
 fi
 
@@ -55,7 +60,7 @@ defines=()
 
 # build once for this set of inputs
 mkdir -p "$out"
-stamp=$( (cat "${rtl[@]}" build/eco1/src/tb/*.sv build/eco1/src/tb/*.svh; echo "$preload") | sha1sum | cut -c1-40)
+stamp=$( (cat "${rtl[@]}" tb/*.sv tb/*.svh; echo "$preload") | sha1sum | cut -c1-40)
 if [ -x "$out/obj/Valcove_fpe_tb" ] && [ "$(cat "$out/stamp" 2> /dev/null)" = "$stamp" ]; then
   say "reusing the build in $out"
 else
@@ -63,11 +68,11 @@ else
   say "building alcove_fpe_tb in $out, preload $preload"
   if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-SPECIFYIGN -Wno-ASSIGNIN -DFUNCTIONAL "${defines[@]}" --top-module alcove_fpe_tb \
-      -Ibuild/eco1/src/tb -Mdir "$out/obj" \
+      -Itb -Mdir "$out/obj" \
       "$io" tests/unit/common/kit_cells.sv "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
       "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
       "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-      "${rtl[@]}" build/eco1/src/tb/alcove_fpe_tb.sv > "$out/build.log" 2>&1; then
+      "${rtl[@]}" tb/alcove_fpe_tb.sv > "$out/build.log" 2>&1; then
     say "FAIL build, see $out/build.log"
     exit 1
   fi
@@ -89,11 +94,12 @@ run_one() {
     return 1
   fi
   if [ "$expect" = fail ]; then
-    # the ID run fails on the ID, every other run on a DROP_COUNT read
+    # The ID run must fail on the ID and every other run on a DROP_COUNT read. A run stopped by
+    # the time-out or a crash has no such line, so it fails here.
     local reason="ERROR .*DROP_COUNT"
     [[ $plusargs == *chip_id* ]] && reason="ERROR .*ID .*register 0x00 reads"
-    if grep -q -E "$reason" "$log"; then
-      say "PASS $plusargs failed as it must: $(grep -m1 -E "$reason" "$log" | cut -c1-200)"
+    if [ $code -ne 124 ] && grep -q -E "$reason" "$log"; then
+      say "PASS $plusargs failed as it must ($seconds s): $(grep -m1 -E "$reason" "$log" | cut -c1-200)"
       return 0
     fi
     say "FAIL $plusargs failed for another reason (exit $code), see $log"
