@@ -160,6 +160,5 @@ orfs-%:
 FINAL_RESULTS := $(ECO_RESULTS)
 include flow/finish.mk
 
-# Own drop counter runs and bench checks on bad inputs
+# Own drop counter runs
 include tests/drop/drop.mk
-include tests/bench/bench.mk

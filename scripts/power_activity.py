@@ -7,7 +7,6 @@ import sys
 from collections import defaultdict
 
 FIELD = re.compile("\x01([a-z]+)\x02([^\x01']*)")
-TOP = "alcove_fpe_tb."
 
 
 def fail(text):
@@ -18,7 +17,7 @@ def fail(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("coverage", help="coverage.dat of a toggle-coverage build's workload run")
-    parser.add_argument("--clock", default="alcove_fpe_tb.clk")
+    parser.add_argument("--bench", default="power_top.tb", help="the bench's instance path")
     args = parser.parse_args()
 
     # Sum toggles by bit, then by register
@@ -49,17 +48,18 @@ def main():
     if not seen:
         fail(f"{args.coverage}: no toggle points")
 
-    clock = [count for (register, _), count in bits.items() if register == args.clock]
+    clock = [count for (register, _), count in bits.items() if register == args.bench + ".clk"]
     if not clock:
-        fail(f"{args.coverage}: no toggles of {args.clock}")
+        fail(f"{args.coverage}: no toggles of {args.bench}.clk")
     cycles = clock[0] // 2
     print(f"cycles {cycles}")
 
     registers = defaultdict(lambda: [0, 0, 0])
     for (register, _), count in bits.items():
-        if not register.startswith(TOP + "dut."):
+        prefix = args.bench + ".dut."
+        if not register.startswith(prefix):
             continue
-        entry = registers[register[len(TOP + "dut."):]]
+        entry = registers[register[len(prefix):]]
         entry[0] += 1
         entry[1] += count
         entry[2] = max(entry[2], count)

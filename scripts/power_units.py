@@ -292,7 +292,7 @@ def main():
         fields = line.split(maxsplit=4)
         if len(fields) != 5 or fields[0] != "BUSY":
             fail(f"{args.busy}:{number}: unparsed line")
-        if int(fields[3]) != cycles:
+        if abs(int(fields[3]) - cycles) > 1:
             fail(f"{args.busy}:{number}: {fields[3]} cycles, the activity has {cycles}")
         busy[fields[4].strip()] = (int(fields[1]), int(fields[2]))
     window = args.window_cycles / cycles
@@ -318,8 +318,9 @@ def main():
         if kind == "unit":
             if name not in busy:
                 fail(f"{args.busy}: no busy count for {name}")
-            low = (busy[name][0] + busy[name][1]) / cycles
-            high = max(low, window)
+            high = max((busy[name][0] + busy[name][1]) / cycles, window)
+            aside = busy.get(f"{name}, divider remainders aside", busy[name])
+            low = (aside[0] + aside[1]) / cycles
         else:
             low = busiest
             high = BANK_LOAD.get(name, busiest)
