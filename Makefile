@@ -18,7 +18,7 @@ PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci synth floorplan place cts route finish ci-flow ci-global-place ci-flow-checks \
         check-floorplan check-floorplan-bad scan-capture layout-image layout-image-final clean-flow eco \
-        signoff final-checks release
+        signoff final-checks release power-record
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -82,6 +82,21 @@ release:
 	mkdir -p $(dir $(RELEASE_OUT))
 	signoff run signoff/alcove_fpe.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
 	  > $(RELEASE_OUT).log 2>&1; status=$$?; tail -n 60 $(RELEASE_OUT).log; exit $$status
+
+# Power by unit and plan group on a signed-off layout, with the register activity of the RTL
+# workload run and the estimate for the planned clock gates. Run power-1 used release 1.2's
+# layout from run clean-10.
+POWER_SIGNOFF ?= build/signoff/alcove_fpe
+POWER_NETLIST ?= $(ECO_RESULTS)/6_final.v
+POWER_DIR := build/power
+POWER_GATES ?= 85
+
+power-record:
+	bash scripts/power_activity.sh $(POWER_NETLIST) $(POWER_DIR)
+	python3 scripts/power_units.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
+	  --activity $(POWER_DIR)/activity.tsv --plan scripts/power_plan.tsv --busy $(POWER_DIR)/busy.txt \
+	  --window-cycles $$(awk '/latency [0-9]+ cycles/ { sum += $$(NF - 1) } END { print sum + 0 }' \
+	    $(POWER_DIR)/workload.log) --gates $(POWER_GATES) | tee $(POWER_DIR)/units.txt
 
 # Flow through global placement, held to constraints, macros and supplies
 ci-flow:

@@ -14,6 +14,7 @@ NO_POWER = re.compile(r"^(sg13g2_fill|sg13g2_decap|sg13g2_antenna|sg13g2_Filler|
 # Loads of a bank gate's registers per cycle, by design: a FIFO word in one adc_dco cycle of 32, a
 # pending sample register in one of eight
 BANK_LOAD = {"input FIFO words": 1 / 32, "front-end pending samples": 1 / 8}
+PROCESSING = ("dispatcher and result merges", "lane 0", "lane 1", "map builder", "result FIFO and framer")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
 
@@ -278,6 +279,19 @@ def main():
         internal, switching, leakage, summed = row["power"]
         print(f"  {key:40s} {row['cells']:7d} {row['flops']:6d} {internal:9.3f} {switching:9.3f} "
               f"{leakage:8.4f} {summed:9.3f} {row['clock']:9.3f}")
+    print("power_units: pads over 0.01 mW (mW): internal, switching, total")
+    for name, (cell, power) in sorted(instances.items(), key=lambda item: -item[1][1][3]):
+        if name.startswith("u_pad_") and power[3] > 0.01:
+            print(f"  {name:40s} {power[0]:9.3f} {power[1]:9.3f} {power[3]:9.3f}")
+    leaf_cells = [name for name in clock_cells if name.startswith(("clkbuf_leaf_", "clkload"))]
+    print(f"power_units: clock cells: {len(clock_cells)}, of which {len(leaf_cells)} leaf, "
+          f"{sum(instances[name][1][3] for name in leaf_cells):.3f} mW in the leaf cells; by cell type:")
+    by_cell = defaultdict(lambda: [0, 0.0])
+    for name in clock_cells:
+        by_cell[instances[name][0]][0] += 1
+        by_cell[instances[name][0]][1] += instances[name][1][3]
+    for cell, (count, power) in sorted(by_cell.items(), key=lambda item: -item[1][1]):
+        print(f"  {cell:24s} {count:6d} {power:9.3f}")
     print("power_units: by plan group (mW): unit, flops, flop power, clock cells below, bits in RTL, "
           "mean change fraction, busiest register's change fraction")
     for key, group in sorted(groups.items(), key=lambda item: (item[0][2], item[0][0], item[0][1])):
@@ -295,6 +309,8 @@ def main():
         if abs(int(fields[3]) - cycles) > 1:
             fail(f"{args.busy}:{number}: {fields[3]} cycles, the activity has {cycles}")
         busy[fields[4].strip()] = (int(fields[1]), int(fields[2]))
+    if args.window_cycles <= 0:
+        fail("no processing window: the workload run printed no sweep latency")
     window = args.window_cycles / cycles
 
     # Revision 1.3 on the same workload
@@ -318,7 +334,9 @@ def main():
         if kind == "unit":
             if name not in busy:
                 fail(f"{args.busy}: no busy count for {name}")
-            high = max((busy[name][0] + busy[name][1]) / cycles, window)
+            high = (busy[name][0] + busy[name][1]) / cycles
+            if name in PROCESSING:
+                high = max(high, window)
             aside = busy.get(f"{name}, divider remainders aside", busy[name])
             low = (aside[0] + aside[1]) / cycles
         else:

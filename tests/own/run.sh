@@ -156,6 +156,27 @@ expect_pass fill_timing_good python3 scripts/fill_timing_check.py "$cases/good"
 expect_fail fill_timing_negative 'FAIL func slow setup' python3 scripts/fill_timing_check.py "$cases/negative"
 expect_fail fill_timing_missing 'FAIL bist fast hold: .* is missing' python3 scripts/fill_timing_check.py "$cases/missing"
 
+# power_units
+cases=tests/cases/power_units
+power_units() {
+  local folder=$1
+  python3 scripts/power_units.py --signoff "$folder/signoff" --netlist "$folder/netlist.v" \
+    --activity "$folder/activity.tsv" --plan scripts/power_plan.tsv --busy "$folder/busy.txt" --window-cycles 11 --gates 2
+}
+expect_pass power_units_good power_units "$cases"
+echo "own: making power inputs with an unparsed line, no report and a register without activity"
+for case in unparsed no_report no_activity; do
+  rm -rf "$build/power_$case"
+  cp -r "$cases" "$build/power_$case"
+done
+sed -i '3s/4e-6/four/' "$build/power_unparsed/signoff/power/instances.tsv"
+rm "$build/power_no_report/signoff/report.json"
+sed -i '/ring_q/d' "$build/power_no_activity/activity.tsv"
+expect_fail power_units_unparsed 'FAIL .*instances.tsv:3: unparsed power figures' power_units "$build/power_unparsed"
+expect_fail power_units_no_report 'FAIL .*report.json: no power figures' power_units "$build/power_no_report"
+expect_fail power_units_no_activity 'FAIL 1 registers of the netlist not in the RTL activity: u_core.u_front_end.ring_q' \
+  power_units "$build/power_no_activity"
+
 # bist_fault_gls
 gate_netlist=""
 for candidate in build/flow/results/ihp-sg13g2/alcove_fpe/eco/6_final.v build/flow/results/ihp-sg13g2/alcove_fpe/base/6_final.v \
