@@ -323,3 +323,12 @@ placement parasitics.
      - clean: extra rules and density, no counted marker; LVS 27 of 27
      - as eco1-1 (DEF and netlists equal byte for byte)
      - clean-10.rst
+   * - drop-1
+     - revision 1.3: the drop counter and ID targets of commit b4b8a20 on the source tree; 6 of 6 preloaded runs on the RTL and on the synthesis netlist, each run failed on the bad register file and its netlist, 14 of 14 mutants caught
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - RTL and synthesis only
+     - drop-1.rst
