@@ -51,6 +51,10 @@ Results
      - the flow's synthesis of the bad register file (variant ``drop_bad``)
      - 5 of 5 preloaded runs read the preload back and then failed at the limit
      - 6 min 6 s at 4 threads, synthesis included
+   * - ``make drop-full-count``
+     - RTL without the preload, ``+test=drop_full``
+     - passed in 801,177 cycles, both fields counted from 0 past 0xFFFF with real events, as in run full-count-1
+     - 11 min 47 s at 1 thread, the run itself 12 s
 
 The bad register file is ``rtl/reg_file.sv`` with the three edits of
 ``tests/cases/drop_bench_bad/edits.txt``, and it equals release 1.1's register file line for

@@ -324,7 +324,7 @@ placement parasitics.
      - as eco1-1 (DEF and netlists equal byte for byte)
      - clean-10.rst
    * - drop-1
-     - revision 1.3: the drop counter and ID targets of commit b4b8a20 on the source tree; 6 of 6 preloaded runs on the RTL and on the synthesis netlist, each run failed on the bad register file and its netlist, 14 of 14 mutants caught
+     - revision 1.3: the drop counter and ID targets of commit b4b8a20 on the source tree; 6 of 6 preloaded runs on the RTL and on the synthesis netlist, each run failed on the bad register file and its netlist, 14 of 14 mutants caught, the full count passed in 801,177 cycles
      - not judged
      - not judged
      - not judged
