@@ -103,11 +103,12 @@ def process_sweep(segments, fringe, counts, drops, overflow, regs, sweep_number,
     }
 
 
-def run(samples, trig_indices, regs, overrun=(500, 1500), resets=()):
+def run(samples, trig_indices, regs, overrun=(500, 1500), resets=(), totals=None):
     # Processing time is not modelled. A marker less than overrun[0] frames after the last
     # hand-off finds the lanes busy and drops its sweep, and a gap up to overrun[1] frames
     # could go either way, so it is refused. A reset in resets is a datapath reset released
-    # at that sample index, which keeps the registers.
+    # at that sample index, which keeps the registers. A dict passed as totals receives the
+    # counters and sticky flags that the register file holds after the stream.
     regs = complete(regs)
     drop_gap, busy_gap = overrun
     markers = {marker_frame(index) for index in trig_indices}
@@ -126,6 +127,8 @@ def run(samples, trig_indices, regs, overrun=(500, 1500), resets=()):
     last_handoff = None
     overrun_pending = False
     dropped_sweeps = 0
+    dropped_segments = 0
+    fringe_overflow = False
 
     # The part of a sweep before the first marker is captured like any other and then
     # discarded, with n counted from the stream start or the reset release
@@ -133,6 +136,8 @@ def run(samples, trig_indices, regs, overrun=(500, 1500), resets=()):
         if frame in reset_frames:
             if last_handoff is not None and frame - last_handoff < busy_gap:
                 raise ValueError("reset at frame %d may cut a frame in progress" % frame)
+            dropped_segments += front_end.drops
+            fringe_overflow = fringe_overflow or timestamper.overflow
             front_end.reset()
             timestamper.reset()
             started = False
@@ -144,6 +149,8 @@ def run(samples, trig_indices, regs, overrun=(500, 1500), resets=()):
         if frame in markers:
             segments = front_end.end_sweep()
             fringe = timestamper.end_sweep()
+            dropped_segments += front_end.last_drops
+            fringe_overflow = fringe_overflow or timestamper.last_overflow
             if started:
                 gap = None if last_handoff is None else frame - last_handoff
                 if gap is not None and gap < drop_gap:
@@ -174,7 +181,28 @@ def run(samples, trig_indices, regs, overrun=(500, 1500), resets=()):
             else:
                 front_end.sample(x, slot, n)
 
+    if totals is not None:
+        last_flags = sweeps[-1]["flags"] if sweeps else 0
+        totals.update({
+            "sweep_count": len(sweeps),
+            "dropped_sweeps": dropped_sweeps,
+            "dropped_segments": dropped_segments + front_end.drops,
+            "overrun": dropped_sweeps > 0,
+            "segment_drop": dropped_segments + front_end.drops > 0,
+            "fringe_overflow": fringe_overflow or timestamper.overflow,
+            "frame_sent": len(sweeps) > 0,
+            "unanchored": bool(last_flags & FLAG_UNANCHORED),
+            "count_mismatch": bool(last_flags & FLAG_COUNT_MISMATCH),
+        })
     return sweeps
+
+
+def status_word(totals, enabled=True):
+    # STATUS with the datapath enabled and idle, no BIST run and no FIFO overflow
+    bits = {4: "overrun", 6: "segment_drop", 7: "fringe_overflow", 8: "frame_sent",
+            9: "unanchored", 10: "count_mismatch"}
+    word = sum(1 << bit for bit, name in bits.items() if totals[name])
+    return word | (1 << 11 if enabled else 0)
 
 
 def expect_words(sweeps):

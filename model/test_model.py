@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import gen_cases
-from model.chip import run, expect_words, frame_bytes, END_WORD
+from model.chip import run, expect_words, frame_bytes, status_word, END_WORD
 from model.fit import (LT, log2_q12, fit_segment, evaluate, pack_map_word, unpack_map_word,
                        pack_header, unpack_header, pack_writeback, unpack_writeback,
                        pack_result, unpack_result)
@@ -220,6 +220,31 @@ def test_flags(frames):
           "mid_reset: sweep numbers restart after the reset")
 
 
+def case_totals(name):
+    folder = os.path.join(CASES_DIR, name)
+    totals = {}
+    run(read_hex(os.path.join(folder, "samples.hex")), read_hex(os.path.join(folder, "trig.hex")),
+        read_regs(os.path.join(folder, "regs.hex")), resets=read_resets(os.path.join(folder, "info.txt")),
+        totals=totals)
+    return totals
+
+
+def test_totals():
+    print("counters and status after a case")
+    workload = case_totals("workload")
+    words = read_hex(os.path.join(CASES_DIR, "workload", "status.hex"))
+    check(words == [3, 0, 0x900], "workload: 3 sweeps, no drop, STATUS frame_sent and enable_active "
+          "(status.hex %s)" % " ".join("%08x" % word for word in words))
+    check(words == [workload["sweep_count"],
+                    drop_count(workload["dropped_segments"], workload["dropped_sweeps"]),
+                    status_word(workload)], "workload: status.hex matches the model")
+    limits = case_totals("limits")
+    check(limits["sweep_count"] == 4 and limits["dropped_sweeps"] == 1
+          and limits["dropped_segments"] > 0 and status_word(limits) & 0x1D0 == 0x1D0,
+          "limits: one dropped sweep, %d dropped segments, overrun, segment drop and fringe "
+          "overflow (STATUS 0x%03x)" % (limits["dropped_segments"], status_word(limits)))
+
+
 def test_wrong_inputs():
     print("deliberate faults")
     folder = os.path.join(CASES_DIR, "workload")
@@ -262,6 +287,7 @@ def main():
     if all(frames.values()):
         test_accuracy()
         test_flags(frames)
+        test_totals()
         test_wrong_inputs()
     test_determinism()
     total = sum(os.path.getsize(os.path.join(root, file_name))

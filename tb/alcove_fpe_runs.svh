@@ -141,7 +141,9 @@
     longint latency;
     longint worst;
     int fewest;
+    trace_start("workload");
     run_case("workload", 0);
+    trace_finish();
 
     worst = 0;
     fewest = 1 << 30;
@@ -157,6 +159,7 @@
       $display("FIGURE result_latency_cycles %0d", worst);
       $display("FIGURE results_per_sweep %0d", fewest);
     end
+    check_model_status();
     check_case_status(0);
   endtask
 

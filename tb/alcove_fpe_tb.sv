@@ -835,6 +835,7 @@ module alcove_fpe_tb;
     $finish;
   endtask
 
+  `include "alcove_fpe_trace.svh"
   `include "alcove_fpe_runs.svh"
   `include "alcove_fpe_drop_runs.svh"
 
