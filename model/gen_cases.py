@@ -170,6 +170,31 @@ def case_mid_reset():
     }
 
 
+def case_dp_reset():
+    etalon = stimulus.nominal_etalon()
+    length = EDGE_SWEEP
+    scene = dict(stimulus.base_scene(SCENE_SEED), sweep_samples=length)
+    markers = regular_markers(4, length)
+    scenes = strained(scene, 1200, 4)
+    reset_frame = quiet_frame(scenes, markers, 0, length // 8, margin=25)
+    return {
+        "summary": ("Short sweeps of %d samples per slot with a datapath reset (a CTRL write) "
+                    "released at sample %d of the first sweep, at stream sample index %d; the "
+                    "next trigger only starts a sweep, and the two after it are processed. Compared "
+                    "with tolerance."
+                    % (length, reset_frame - markers[0], 8 * reset_frame)),
+        "markers": markers,
+        "scenes": scenes,
+        "regs": registers(etalon, stimulus.gas_lines(), range(16)),
+        "noise_seed": 12,
+        "strain_seed": 1200,
+        "resets": [8 * reset_frame],
+        "tail_frames": 150,
+        "status_file": True,
+        "reset_file": True,
+    }
+
+
 def case_limits():
     etalon = stimulus.nominal_etalon()
     base = stimulus.base_scene(SCENE_SEED)
@@ -386,6 +411,7 @@ CASES = {
     "extra_dip": case_extra_dip,
     "missing_line": case_missing_line,
     "mid_reset": case_mid_reset,
+    "dp_reset": case_dp_reset,
     "limits": case_limits,
     "faded": case_faded,
     "short": case_short,
@@ -551,6 +577,8 @@ def build(name):
         files["cut.hex"] = hex_file(cut_words(sweeps, markers), 7)
     if case.get("status_file"):
         files["status.hex"] = status_file(totals)
+    if case.get("reset_file"):
+        files["reset.hex"] = hex_file(resets, 8)
     return files, sweeps, errors
 
 

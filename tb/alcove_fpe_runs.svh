@@ -233,9 +233,58 @@
     if (status[3:1] != 0) fail($sformatf("STATUS 0x%08h after clearing the BIST bits", status));
     expect_reg(REG_BIST_RESULT, 32'h0001_7F7F, 32'h0001_007F, "BIST_RESULT after clearing STATUS");
 
+    // A second run straight after, of the same length and result
+    bist_again(bist_cycles);
+
     // The datapath works on the tested memories
     write_case_regs();
     replay_first(64, 0, 0, "first sweep after BIST");
+  endtask
+
+  // Second BIST run after the first, then no third one: STATUS stays done and idle, BIST_RESULT
+  // keeps its done bit and irq does not rise again over more than a BIST run's length
+  task automatic bist_again(input longint first_cycles);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint start_cycle;
+    longint done_cycle;
+    int polls;
+    irq_rises = 0;
+    spi_write(REG_CTRL, 32'h1 << CTRL_BIST_START);
+    start_cycle = spi_last_edge_cycle;
+    read_status(status);
+    if (!status[ST_BIST_BUSY] || status[ST_BIST_DONE] || status[ST_BIST_REFUSED])
+      fail($sformatf("STATUS 0x%08h: second BIST run not started", status));
+    polls = 0;
+    do begin
+      repeat (200) @(posedge clk);
+      read_status(status);
+      polls++;
+    end while (!status[ST_BIST_DONE] && polls < 100);
+    if (!status[ST_BIST_DONE] || status[ST_BIST_BUSY]) fail($sformatf("STATUS 0x%08h: second BIST run not done", status));
+    expect_reg(REG_BIST_RESULT, '1, 32'h0001_007F, "BIST_RESULT after the second run");
+    if (irq_rises != 1) fail($sformatf("irq rose %0d times during the second BIST run, expected once", irq_rises));
+    done_cycle = irq_rise_cycle;
+    if (done_cycle - start_cycle != first_cycles)
+      fail($sformatf("second BIST run took %0d cycles, the first %0d", done_cycle - start_cycle, first_cycles));
+    else
+      note($sformatf("second BIST run passed in %0d cycles, as the first", done_cycle - start_cycle));
+
+    for (int k = 0; k < 12; k++) begin
+      repeat (2000) @(posedge clk);
+      read_status(status);
+      if (status[3:0] != 4'b0100) fail($sformatf("STATUS 0x%08h %0d cycles after the second BIST run: busy or done changed",
+                                                 status, clk_cycle - done_cycle));
+      spi_read(REG_BIST_RESULT, value);
+      if (value != 32'h0001_007F) fail($sformatf("BIST_RESULT 0x%08h %0d cycles after the second BIST run", value, clk_cycle - done_cycle));
+    end
+    if (irq_rises != 1 || irq_rise_cycle != done_cycle || !irq)
+      fail($sformatf("irq rose %0d times, last at cycle %0d, after the second BIST run ended at cycle %0d", irq_rises, irq_rise_cycle, done_cycle));
+    note($sformatf("no third BIST run in %0d cycles", clk_cycle - done_cycle));
+
+    spi_write(REG_STATUS, 32'h1 << ST_BIST_DONE);
+    read_status(status);
+    if (status[3:0] != 0) fail($sformatf("STATUS 0x%08h after clearing bist_done", status));
   endtask
 
   // Host interface
@@ -318,6 +367,108 @@
     @(negedge adc_dco);
     test_mode = 1'b0;
     spi_release_time = $realtime;
+  endtask
+
+  // Read every register right after a write to another one. A read-hold register that loads
+  // on anything but the read strobe returns the register read before, so each register in the
+  // list holds another value than the one before it, and every write is a fresh value.
+  localparam int READ_ORDER_COUNT = 38;
+
+  function automatic logic [6:0] read_order(input int i);
+    logic [6:0] first [14] = '{REG_ID, REG_SWEEP_COUNT, REG_IRQ_MASK, REG_DROP_COUNT, REG_FIT_MODE,
+                               REG_BIST_RESULT, REG_BASE_SHIFT, REG_STATUS, REG_EXPECT, REG_CTRL,
+                               REG_NU_START, REG_NU_STEP, REG_MATCH_WINDOW, REG_ETALON_HYST};
+    if (i < 14) return first[i];
+    if (i < 22) return 7'(REG_THRESH0 + i - 14);
+    return 7'(REG_GAS_LINE0 + i - 22);
+  endfunction
+
+  task automatic read_mask(input logic [6:0] address, output logic [31:0] mask);
+    case (address)
+      REG_CTRL:   mask = 32'hF;
+      REG_STATUS: mask = 32'hFFF;
+      REG_ID, REG_BIST_RESULT, REG_SWEEP_COUNT, REG_DROP_COUNT: mask = '1;
+      default:    spi_random_field(address, mask);
+    endcase
+  endtask
+
+  task automatic spi_read_after_write();
+    logic [31:0] shadow [128];
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [6:0]  target;
+    logic [6:0]  other;
+
+    // Start from known values in every RW register
+    for (int a = 0; a < 128; a++) shadow[a] = reset_value(7'(a));
+    shadow[REG_CTRL] = 32'h0;
+    shadow[REG_STATUS] = 32'h0;
+    shadow[REG_BIST_RESULT] = 32'h0;
+    shadow[REG_SWEEP_COUNT] = 32'h0;
+    shadow[REG_DROP_COUNT] = 32'h0;
+    for (int i = 0; i < RW_COUNT; i++) begin
+      spi_random_field(rw_address(i), mask);
+      shadow[rw_address(i)] = ($urandom() & mask) | (mask & -mask);
+      spi_write(rw_address(i), shadow[rw_address(i)]);
+    end
+    shadow[REG_ETALON_HYST] = ($urandom() & 32'h3FFF) | 32'h1;
+    spi_write(REG_ETALON_HYST, shadow[REG_ETALON_HYST]);
+
+    for (int i = 0; i < READ_ORDER_COUNT; i++) begin
+      target = read_order(i);
+      other = rw_address((i * 7 + 3) % RW_COUNT);
+      if (other == target) other = rw_address((i * 7 + 4) % RW_COUNT);
+      spi_random_field(other, mask);
+      do value = ($urandom() & mask) | (mask & -mask); while (value == shadow[other]);
+      shadow[other] = value;
+      spi_write(other, value);
+      spi_read(target, value);
+      read_mask(target, mask);
+      if ((value & mask) != (shadow[target] & mask))
+        fail($sformatf("read of 0x%02h right after a write to 0x%02h: 0x%08h, expected 0x%08h (mask 0x%08h)",
+                       target, other, value, shadow[target], mask));
+    end
+    for (int i = 0; i < RW_COUNT; i++) begin
+      read_mask(rw_address(i), mask);
+      expect_reg(rw_address(i), mask, shadow[rw_address(i)], "register after the reads between writes");
+    end
+    note($sformatf("%0d registers read right after a write to another", READ_ORDER_COUNT));
+  endtask
+
+  // Drop counter and ID with real events: dropped segments and sweeps, a datapath and an
+  // ADC-side reset that keep the counts, a chip reset that clears them. The ID read after the
+  // datapath reset write comes at the SPI's minimum gap, about 90 cycles after the reset ends.
+  task automatic drop_count_short();
+    drop_start();
+    flood_sweep(3, '1);
+    sweep_burst(6);
+    check_drop_count("dropped segments and sweeps");
+    spi_write(REG_ID, 32'h0000_0001);
+    expect_reg(REG_ID, '1, CHIP_ID, "ID after a write to it");
+    write_ctrl((32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_DP_RESET));
+    expect_reg(REG_ID, '1, CHIP_ID, "ID right after a datapath reset");
+    check_drop_count("right after a datapath reset");
+    repeat (40) @(posedge clk);
+    drop_marker();
+    wait_idle("datapath reset");
+    flood_sweep(2, 6'b000011);
+    check_drop_count("dropped segments after a datapath reset");
+    drop_side_resets("real drops");
+
+    // Chip reset clears both fields
+    rst_n = 1'b0;
+    rx_flush();
+    repeat (20) @(posedge clk);
+    expect_reg(REG_DROP_COUNT, '1, 32'h0, "DROP_COUNT while rst_n is low");
+    #1;
+    rst_n = 1'b1;
+    segment_tally = 0;
+    sweep_tally = 0;
+    check_drop_count("after a chip reset");
+    expect_reg(REG_ID, '1, CHIP_ID, "ID after a chip reset");
+    adc_levels = 0;
+    rx_store = 1;
+    rx_quiet = 0;
   endtask
 
   task automatic run_spi();
@@ -438,6 +589,11 @@
     spi_write_test_mode(REG_NU_START, ~data & 32'h0FFF_FFFF);
     expect_reg(REG_NU_START, 32'h0FFF_FFFF, ~data & 32'h0FFF_FFFF, "write in test mode");
     note("writes in test mode checked");
+
+    spi_read_after_write();
+    watchdog_ns = $realtime + 2.0e6;
+    drop_count_short();
+    note("drop counter and ID checked");
   endtask
 
   // ADC clock off by 200 ppm
@@ -849,6 +1005,37 @@
     void'(check_frames(0, 1, play_rx_first, 0, 0, "sweep before the reset"));
     void'(check_frames(1, frame_total - 1, play_rx_first + 1, 1, 0, "sweeps after the reset"));
     expect_frame_total(play_rx_first, frame_total, "mid_reset");
+
+    mid_datapath_reset();
+  endtask
+
+  // Datapath reset by a CTRL write while a sweep is captured. Its countdown must run out, so
+  // that the sweeps after the next trigger are processed. They are compared within tolerance,
+  // as after the chip reset above: the model restarts the front end at a frame, not in the
+  // cycle of the release, and the first sweep's wavelengths differ from it in the last few
+  // femtometres. The write starts 56 frames ahead of the case's reset point, so that the reset is released
+  // there: about 51 frames of SPI frame and 3 frames through the register file and the
+  // synchronizer.
+  task automatic mid_datapath_reset();
+    logic [31:0] reset_index [2];
+    reset_index[0] = '1;
+    start_case("dp_reset");
+    watchdog_ns = $realtime + case_time_ns(40000);
+    $readmemh({CASE_ROOT, case_name, "/reset.hex"}, reset_index);
+    if (reset_index[0] === '1) begin
+      fail("case dp_reset: reset.hex is missing");
+      return;
+    end
+    wait_sample(int'(reset_index[0]) - 8 * 56);
+    write_ctrl(case_ctrl | (32'h1 << CTRL_DP_RESET));
+    note($sformatf("datapath reset written at stream sample %0d, case reset point %0d", adc_index, reset_index[0]));
+    expect_reg(REG_CTRL, 32'hF, case_ctrl, "CTRL after a datapath reset");
+    wait_case_frames(frame_total, 30000);
+    worst_wavelength_error = 0.0;
+    void'(check_frames(0, frame_total, play_rx_first, 1, 0, "sweeps after a datapath reset"));
+    note($sformatf("largest wavelength difference %0.0f fm", worst_wavelength_error));
+    expect_frame_total(play_rx_first, frame_total, "dp_reset");
+    check_model_status();
   endtask
 
   // BIST start during processing
