@@ -1,21 +1,32 @@
 # Bench targets of the frozen testbench
 
 BENCH_DIR := build/bench
+BENCH_JOBS ?= 3
 
-.PHONY: bench-trace bench-trace-bad
+.PHONY: bench-trace bench-trace-bad bench-mutants
 
 # Workload run against its result trace
 bench-trace:
-	BUILD_DIR=$(BENCH_DIR)/trace bash tests/bench/run.sh +test=workload
+	bash tests/bench/build.sh rtl $(BENCH_DIR)/trace $(BENCH_JOBS)
+	$(BENCH_DIR)/trace/obj/Valcove_fpe_tb +test=workload +period_ns=10 > $(BENCH_DIR)/trace/workload.log 2>&1; \
+	  grep -E "ERROR|trace" $(BENCH_DIR)/trace/workload.log; grep -v "^- " $(BENCH_DIR)/trace/workload.log | tail -n 1 | grep -qx "BENCH PASS"
 
 # The workload run on a trace with one byte moved by one cycle must fail on that byte
 bench-trace-bad:
-	@mkdir -p $(BENCH_DIR)/trace
-	BUILD_DIR=$(BENCH_DIR)/trace bash tests/bench/run.sh "+test=workload +trace_case=workload_trace_moved"; \
-	  if [ $$? -eq 0 ]; then echo "bench-trace-bad: the run passed on the moved trace"; exit 1; fi
-	@log=$(BENCH_DIR)/trace/_test-workload__trace_case-workload_trace_moved.log; \
+	bash tests/bench/build.sh rtl $(BENCH_DIR)/trace $(BENCH_JOBS)
+	@log=$(BENCH_DIR)/trace/workload_moved.log; \
+	  $(BENCH_DIR)/trace/obj/Valcove_fpe_tb +test=workload +trace_case=workload_trace_moved +period_ns=10 > $$log 2>&1; \
+	  grep -E "ERROR|BENCH" $$log; \
+	  if grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS"; then echo "bench-trace-bad: the run passed on the moved trace"; exit 1; fi; \
 	  expected=$$(cat tests/cases/workload_trace_moved/expected.txt); \
 	  [ -n "$$expected" ] || { echo "bench-trace-bad: tests/cases/workload_trace_moved/expected.txt is empty"; exit 1; }; \
 	  grep -qF "ERROR workload: $$expected" $$log \
 	    || { echo "bench-trace-bad: the run did not fail on the moved byte ($$expected)"; exit 1; }; \
 	  echo "bench-trace-bad: the run failed on the moved byte, as it must"
+
+# Hand-written mutants of the clock gating faults, each against the run that must catch it
+BENCH_MUTANTS_AT_ONCE ?= 2
+BENCH_MUTANT_JOBS ?= 1
+
+bench-mutants:
+	bash tests/bench/mutants.sh -m $(BENCH_MUTANTS_AT_ONCE) -j $(BENCH_MUTANT_JOBS) -o $(BENCH_DIR)/mutants
