@@ -3,7 +3,7 @@
 BENCH_DIR := build/bench
 BENCH_JOBS ?= 3
 
-.PHONY: bench-trace bench-trace-bad bench-mutants
+.PHONY: bench-trace bench-trace-bad bench-mutants bench-mutants-bad
 
 # Workload run against its result trace
 bench-trace:
@@ -30,3 +30,17 @@ BENCH_MUTANT_JOBS ?= 1
 
 bench-mutants:
 	bash tests/bench/mutants.sh -m $(BENCH_MUTANTS_AT_ONCE) -j $(BENCH_MUTANT_JOBS) -o $(BENCH_DIR)/mutants
+
+# A mutant that changes nothing must survive and a text that the file lacks must fail, so the
+# check fails
+bench-mutants-bad:
+	@mkdir -p $(BENCH_DIR)
+	bash tests/bench/mutants.sh -l tests/cases/bench_mutants_equivalent/mutants.txt -m $(BENCH_MUTANTS_AT_ONCE) \
+	  -j $(BENCH_MUTANT_JOBS) -o $(BENCH_DIR)/mutants_bad > $(BENCH_DIR)/mutants_bad.log 2>&1; \
+	  status=$$?; cat $(BENCH_DIR)/mutants_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "bench-mutants-bad: the check gave status $$status, not a failure"; exit 1; fi
+	@grep -q "^bench-mutants: SURVIVED framer_start_one_cycle_late:" $(BENCH_DIR)/mutants_bad.log \
+	  || { echo "bench-mutants-bad: the mutant that changes nothing was not reported as a survivor"; exit 1; }
+	@grep -q "^bench-mutants: FAIL absent_text: not applied" $(BENCH_DIR)/mutants_bad.log \
+	  || { echo "bench-mutants-bad: the text that the file lacks was not reported as not applied"; exit 1; }
+	@echo "bench-mutants-bad: the check failed on the survivor and on the text not found, as it must"

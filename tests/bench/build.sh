@@ -2,7 +2,7 @@
 # Quick build of the top-level bench
 
 # usage: tests/bench/build.sh RTL_DIR OUT [JOBS]. RTL_DIR stands in for rtl/ in design.json's
-# file list. The bench's main process is one function of about 150,000 lines, which takes the
+# file list, and BENCH_BUILD_FLAGS adds Verilator options. The bench's main process is one function of about 150,000 lines, which takes the
 # compiler minutes at -O1, so that file alone is compiled at -O0; the design keeps -O1.
 set -u
 cd "$(dirname "$0")/../.."
@@ -16,6 +16,7 @@ mkdir -p "$out"
 log=$out/build.log
 
 # verilate
+read -ra extra <<< "${BENCH_BUILD_FLAGS:-}"
 mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" \
   | sed "s|^rtl/|$source_dir/|")
 for file in "${rtl[@]}"; do
@@ -23,7 +24,7 @@ for file in "${rtl[@]}"; do
 done
 rm -rf "$out/obj"
 if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-SPECIFYIGN -Wno-ASSIGNIN -DFUNCTIONAL --top-module alcove_fpe_tb -Itb \
+    -Wno-SPECIFYIGN -Wno-ASSIGNIN -DFUNCTIONAL "${extra[@]}" --top-module alcove_fpe_tb -Itb \
     --output-groups 4 --output-split-cfuncs 1000 -Mdir "$out/obj" -o Valcove_fpe_tb \
     "$io" tests/unit/common/kit_cells.sv "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
