@@ -3,8 +3,10 @@
   // Every byte of the result bus and every res_valid edge, with the clk cycle it is seen in,
   // is compared with the trace that the RTL before clock gating sent, tests/cases/NAME/trace.hex.
   // Each entry is {cycle[31:0], 4'(res_valid), res_data}, taken at the receiver's sampling edge
-  // in every cycle where res_valid is high or has just fallen. +trace_print prints the entries
-  // and compares nothing, for the trace generator.
+  // in every cycle where res_valid is high or has just fallen. The cycle counts from the rise of
+  // the play's first sweep_trig, because the bench's own start moves by a cycle with the
+  // simulator's initial values. +trace_print prints the entries and compares nothing, for the
+  // trace generator.
   localparam int TRACE_DEPTH = 4096;
 
   logic [43:0] trace_expect [TRACE_DEPTH];
@@ -39,18 +41,20 @@
   function automatic void trace_entry(input logic valid, input logic [7:0] data);
     logic [43:0] seen;
     logic [43:0] want;
-    seen = {32'(clk_cycle), 4'(valid), data};
+    longint      cycle;
+    cycle = clk_cycle - trig_cycle[0];
+    seen = {32'(cycle), 4'(valid), data};
     if (trace_print) begin
       $display("TRACE %011h", seen);
     end else if (!trace_failed) begin
       if (trace_index >= trace_total) begin
         fail($sformatf("result trace entry %0d: cycle %0d res_valid %0d res_data 0x%02h, beyond the %0d entries of the trace",
-                       trace_index, clk_cycle, valid, data, trace_total));
+                       trace_index, cycle, valid, data, trace_total));
         trace_failed = 1;
       end else if (seen !== trace_expect[trace_index]) begin
         want = trace_expect[trace_index];
         fail($sformatf("result trace entry %0d: cycle %0d res_valid %0d res_data 0x%02h, expected cycle %0d res_valid %0d res_data 0x%02h",
-                       trace_index, clk_cycle, valid, data, want[43:12], want[11:8], want[7:0]));
+                       trace_index, cycle, valid, data, want[43:12], want[11:8], want[7:0]));
         trace_failed = 1;
       end
     end
