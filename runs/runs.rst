@@ -323,3 +323,12 @@ placement parasitics.
      - clean: extra rules and density, no counted marker; LVS 27 of 27
      - as eco1-1 (DEF and netlists equal byte for byte)
      - clean-10.rst
+   * - bench-1
+     - revision 1.3's frozen testbench on the ungated RTL: the sign-off command's lock, design, bench, coverage and mutant checks pass, the workload matches its result trace cycle for cycle, and 10 of 10 hand-written mutants of the gating faults are caught
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - RTL only
+     - bench-1.rst

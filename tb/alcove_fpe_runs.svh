@@ -1012,10 +1012,9 @@
   // Datapath reset by a CTRL write while a sweep is captured. Its countdown must run out, so
   // that the sweeps after the next trigger are processed. They are compared within tolerance,
   // as after the chip reset above: the model restarts the front end at a frame, not in the
-  // cycle of the release, and the first sweep's wavelengths differ from it in the last few
-  // femtometres. The write starts 56 frames ahead of the case's reset point, so that the reset is released
-  // there: about 51 frames of SPI frame and 3 frames through the register file and the
-  // synchronizer.
+  // cycle of the release, and the wavelengths differ from it by up to 100 fm. The write starts
+  // 56 frames ahead of the case's reset point, so that the reset is released there: about 51
+  // frames of SPI frame and 3 frames through the register file and the synchronizer.
   task automatic mid_datapath_reset();
     logic [31:0] reset_index [2];
     reset_index[0] = '1;
