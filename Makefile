@@ -175,5 +175,6 @@ orfs-%:
 FINAL_RESULTS := $(ECO_RESULTS)
 include flow/finish.mk
 
-# Own drop counter runs
+# Own drop counter runs and bench checks on bad inputs
 include tests/drop/drop.mk
+include tests/bench/bench.mk
