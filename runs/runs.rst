@@ -325,8 +325,6 @@ placement parasitics.
      - clean-10.rst
    * - drop-1
      - revision 1.3: the drop counter and ID targets of commit b4b8a20 on the source tree; 6 of 6 preloaded runs on the RTL and on the synthesis netlist, each run failed on the bad register file and its netlist, 14 of 14 mutants caught, the full count passed in 801,177 cycles
-   * - bench-1
-     - revision 1.3's frozen testbench on the ungated RTL: the sign-off command's lock, design, bench, coverage and mutant checks pass, the workload matches its result trace cycle for cycle, and 10 of 10 hand-written mutants of the gating faults are caught
      - not judged
      - not judged
      - not judged
@@ -334,5 +332,22 @@ placement parasitics.
      - not run
      - RTL and synthesis only
      - drop-1.rst
+     - clean-10.rst
+   * - bench-1
+     - revision 1.3's frozen testbench on the ungated RTL: the sign-off command's lock, design, bench, coverage and mutant checks pass, the workload matches its result trace cycle for cycle, and 10 of 10 hand-written mutants of the gating faults are caught
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
      - RTL only
      - bench-1.rst
+   * - power-1
+     - release 1.2's sign-off power figure from run clean-10 summed by unit and by the clock gating plan's groups, with the RTL workload run's register activity; revision 1.3 estimated at 53.2 to 60.7 mW against 87.3 mW
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - as clean-10
+     - power-1.rst
