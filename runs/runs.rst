@@ -332,7 +332,6 @@ placement parasitics.
      - not run
      - RTL and synthesis only
      - drop-1.rst
-     - clean-10.rst
    * - bench-1
      - revision 1.3's frozen testbench on the ungated RTL: the sign-off command's lock, design, bench, coverage and mutant checks pass, the workload matches its result trace cycle for cycle, and 10 of 10 hand-written mutants of the gating faults are caught
      - not judged
