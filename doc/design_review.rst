@@ -200,7 +200,9 @@ metal-only ECO with spare cells on release 1.1's routed database. The plan of th
 reviewed by the same method before the ECO was written. Run eco1-1 is ``make signoff`` of the
 change, started from run clean-8's release 1.1 stages. Run clean-10 is ``make signoff`` of
 commit b691795 in a fresh clone with an empty build folder, which rebuilt those stages too; it
-passed every check with the same figures.
+passed every check with the same figures. The ``make eco-*`` targets below are those of commit
+b691795, where release 1.2 is built. On main the drop counter and ID runs are the
+``make drop-*`` targets on the merged sources (run drop-1).
 
 .. list-table::
    :header-rows: 1
@@ -302,11 +304,14 @@ exist now, on the ungated RTL, and which come with the gating.
        register by ``read_strobe_q`` and the SPI hand-over registers by the toggle's change.
        Strobes, pulse and event registers, the countdown, status and the synchronizers stay
        ungated (77 flops).
-     - Now: ``resets`` run (a ``dp_reset`` write in traffic, with traffic after it),
-       ``bist_rerun_tb`` (two BIST runs in a row, each result read), ``spi`` run (every RW
-       register written, then each read back after writes to the others) and the counts read
-       after ``workload``. With the gating: the same runs on the gated RTL and netlists, and
-       the bank gates' assertions.
+     - Now (run bench-1): the ``mid_reset`` run writes ``CTRL.dp_reset`` while the
+       ``dp_reset`` case is captured and checks its two sweeps after the next trigger and the
+       model's counters; the ``bist`` run makes two BIST runs in a row, each with its pass bits
+       and its 20,496 cycles, and then 24,000 cycles with no third start; the ``spi`` run reads
+       each of 38 registers right after a write to another. ``make bench-mutants`` saw each
+       check fail on a hand-written mutant (countdown stuck, BIST start held, stale read
+       hold). With the gating: the same runs on the gated RTL and netlists, and the bank gates'
+       assertions.
    * - L3
      - A unit gate closed on the idle state alone holds the pulses that a unit sets on the edge
        that returns it to idle. The framer's ``valid_q``, checksum and ``done_q`` hold, so
@@ -318,11 +323,13 @@ exist now, on the ungated RTL, and which come with the gating.
        at 0, and its gate closes one cycle after that. Each enable includes the pulse or
        request that wakes the unit. RTL assertions fail when such a register is 1, or a
        request reaches the unit, while its gate is closed.
-     - With the gating: the assertions, live in every bench run, and ``workload`` on the gated
-       RTL and both netlists with every result byte and ``res_valid`` edge compared cycle for
-       cycle with revision 1.2's. The testbench now checks each frame's bytes and its last
-       byte's cycle, but records no cycle-exact trace, which must be added before it is
-       frozen.
+     - Now (run bench-1): the ``workload`` run checks every result byte and ``res_valid`` fall
+       in value and ``clk`` cycle against ``tests/cases/workload/trace.hex``, taken once from
+       the ungated RTL by ``scripts/gen_workload_trace.py``, and reads ``SWEEP_COUNT``,
+       ``DROP_COUNT`` and ``STATUS`` against the model. ``make bench-trace-bad`` sees it fail on
+       a trace with one byte a cycle late, and ``make bench-mutants`` on held framer valid and
+       done, late result bytes and a doubled sweep count. With the gating: the assertions, live
+       in every bench run, and the same runs on the gated RTL and both netlists.
    * - L4
      - ``sg13g2_slgcp_1`` rises in 105 ps into 23.4 fF and 167 ps into 39 fF at the typical
        corner. Eight scan flops (23.5 fF) with 80 to 140 um of wire give about 35 to 44 fF and
