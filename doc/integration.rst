@@ -9,7 +9,8 @@ registers and the spare flops. This guide is for you if you place the chip on a 
 registers and frames are specified in the interface document, and the inner workings in the
 specification.
 
-Every figure below names the run that made it. Run clean-10 is the final layout of release 1.2
+Every figure below names the run that made it. The figures are those of release 1.2, since
+revision 1.3 on main has not been laid out. Run clean-10 is the final layout of release 1.2
 (commit b691795), rebuilt from a clean checkout by one ``make signoff``; its release 1.1
 database and revision 1.2's DEF and netlist equal run eco1-1's byte for byte, so a revision 1.2
 figure that names eco1-1 holds for clean-10. Run clean-8 is the final layout of release 1.1
@@ -50,17 +51,42 @@ fill included:
        TopMetal2, passivation
      - Release 1.1's, shape for shape, fill included
 
-The hand-off views of revision 1.2 have the same names as release 1.1's and lie in
-``build/flow/handoff-1.2``, beside release 1.1's in ``build/flow/handoff``. ``make signoff``
-builds both: release 1.1's flow, timing ECO and hand-off set, the check of that start against
-release 1.1's manifest, the ECO (``make eco1``) and revision 1.2's hand-off set, then the
-sign-off of ``alcove_fpe_eco1``. ``make signoff-base`` signs off release 1.1's own layout.
+Release 1.2 is revision 1.2 at commit b691795, and its hand-off views lie in
+``build/flow/handoff-1.2`` of a build of that commit, beside release 1.1's in
+``build/flow/handoff``. There ``make signoff`` builds release 1.1's flow, timing ECO and
+hand-off set, checks that start against release 1.1's manifest, makes the ECO and revision
+1.2's hand-off set, and signs off ``alcove_fpe_eco1``. Run clean-10 signed it off from a fresh
+clone with an empty build folder: the rebuilt release 1.1 database equalled the manifest, the
+sign-off command gave SIGNOFF PASS with 30 checks and the own checks passed, in 3 hours 44
+minutes. Run one sign-off command at a time on a 47 GB machine, since two side by side ran out
+of memory in run clean-9. The metal-only method (the patch applied to a copy, the manifest of
+the start, the spare-cell rewiring and the splice of the changed nets) is described in the run
+record eco1-1 and stays buildable at b691795 only.
 
-Release 1.2 is revision 1.2 at commit b691795. Run clean-10 signed it off from a fresh clone
-with an empty build folder: the rebuilt release 1.1 database equalled the manifest, the sign-off
-command gave SIGNOFF PASS with 30 checks and the own checks passed, in 3 hours 44 minutes. Run
-one sign-off command at a time on a 47 GB machine, since two side by side ran out of memory in
-run clean-9.
+Revision 1.3
+------------
+
+Revision 1.3 is a low-power respin from RTL. On main the sources are revision 1.2's, merged into
+one tree, with ``ID`` 0xA1C00F03. No clock gate has been added yet, and revision 1.3 has not
+been laid out or signed off. The specification, section Revision 1.3, gives every planned gate
+with its sinks, enable, modes and resets, and what stays ungated and why. Everything at the pads
+and registers other than ``ID`` stays revision 1.2's, with the same cycle timing, and the
+frozen testbench holds it to that: its ``workload`` run compares every result byte and
+``res_valid`` fall with the cycle at which the ungated RTL sent it (run bench-1).
+
+On main ``make signoff`` builds the layout from ``rtl/`` with the release flow (the flow, its
+timing ECO and the hand-off set in ``build/flow/handoff``), runs ``signoff run
+signoff/alcove_fpe.toml`` with every check beside the own checks, and ``make release`` checks
+that layout against the release bars. The drop counter and ID runs with the counters preloaded
+are own make targets (``make drop-bench`` on the RTL, ``make drop-gates`` and ``make
+drop-gates-final`` on the flow's two netlists, ``make drop-mutants``), and ``make
+drop-full-count`` counts both fields past 0xFFFF with real events (run drop-1).
+
+Run power-1 shows where release 1.2's 87.3 mW go on the sustained workload: 38.2 mW in the
+clock tree, whose 1,961 ``sg13g2_buf_16`` cells take 37.5 mW, 35.8 mW in the flops, 10.5 mW in
+the pads (10.3 mW of it the ``res_clk`` pad driving 8 pF) and 2.4 mW in the combinational
+logic. It estimates 53.2 to 60.7 mW for revision 1.3 on the same workload. The map builder's
+matcher works through the whole acquisition, so its unit gate is open in 63.5% of the cycles.
 
 Hand-off views
 --------------
@@ -731,14 +757,15 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
      - nearest pair 5.00 um
      - clean-2
    * - The sign-off command holds the main bench to twelve runs and lets no run reach inside the
-       design, so revision 1.2's drop counter runs are an extra bench there that counts from 0
-       past 0xFFFF on the RTL. Their preloaded form runs on the netlists in ``make eco-gates``
-       alone, and the default mutant draw put no mutant into the new saturation logic. The own
-       ``make eco-mutants`` puts 14 mutants into the saturation guards and the ID, and the
-       preloaded runs caught 14 of 14 on the RTL (run eco-mutants-1); they were not run on
-       the netlists.
-     - 6 of 6 preloaded runs on the synthesised and the final netlist
-     - eco1-1
+       design, so the main bench counts drops with real events only, well below 0xFFFF, in its
+       ``spi`` run. The saturation itself runs preloaded in the own ``make drop-bench`` and
+       ``make drop-gates`` and counted from 0 in ``make drop-full-count``; the default mutant
+       draw put no mutant into the saturation logic, and the own ``make drop-mutants`` puts 14
+       there and into the ID. On main the preloaded runs have not run on a final netlist, which
+       revision 1.3 has not built yet.
+     - 6 of 6 preloaded runs on the RTL and the synthesis netlist, 14 of 14 mutants caught
+       (drop-1); 6 of 6 on release 1.2's two netlists (eco1-1)
+     - drop-1, eco1-1
    * - The ECO's scratch router reports one spacing marker that the spliced design does not
        have, because it checks the held nets' boxes one by one.
      - sign-off routing check: 0 violations
@@ -766,10 +793,22 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
        both decks run, so a whole sign-off run was stopped to leave memory to the release run.
      - 43 GB held by both runs, 13 to 14 GB by each sign-off process
      - clean-4
-   * - The main bench's runs take longer than the 40 s that sign-off notes, which slows the
+   * - The main bench's runs take about as long as the 40 s that sign-off notes, which slows the
        gate-level and mutant checks. The four SRAM wrappers repeat about 85 lines each.
-     - 42.9 s for the twelve runs (44.5 s in clean-3)
-     - ``tests/bench/run.sh`` at commit 0005e7c
+     - 39.3 s for the twelve runs of the frozen bench, 38.1 s for the bench before it, back to
+       back; 33.1 to 36.4 s in other runs
+     - bench-1
+   * - After a ``CTRL.dp_reset`` write in traffic the ``mid_reset`` run compares the next two
+       sweeps with the model within tolerance, not exactly, because the model restarts the front
+       end at a frame boundary and not at the release cycle. The ``ID`` read after a datapath
+       reset comes about 90 cycles after the 16-cycle reset, since no SPI read at the 100 ns
+       SCLK fits inside it.
+     - largest difference 100 fm
+     - bench-1
+   * - The power estimate for revision 1.3 rests on the RTL's register activity and release
+       1.2's clock tree, not on a gated layout.
+     - 53.2 to 60.7 mW against 87.3 mW
+     - power-1
 
 The cell counts per unit come from flat synthesis with the slow Liberty, macros and pads as
 black boxes and two fit lanes. The flow's own synthesis maps for area with ABC and gives 46,586
