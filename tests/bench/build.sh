@@ -37,12 +37,12 @@ fi
 # compile the bench's big file at -O0 beside the rest at -O1, then link
 cd "$out/obj" || exit 1
 options=(-f Valcove_fpe_tb.mk OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1)
-make -s "${options[@]}" Valcove_fpe_tb__pch.h.fast.gch Valcove_fpe_tb__pch.h.slow.gch >> ../build.log 2>&1 \
+make -s --no-print-directory "${options[@]}" Valcove_fpe_tb__pch.h.fast.gch Valcove_fpe_tb__pch.h.slow.gch >> ../build.log 2>&1 \
   || { echo "build: header failed, see $log"; exit 1; }
 mapfile -t big < <(find . -maxdepth 1 -name '*.cpp' -size +4M | sed 's|^\./||')
 pids=()
 for file in "${big[@]}"; do
-  command=$(make -n -B "${options[@]}" OPT_FAST=-O0 "${file%.cpp}.o" | tail -n 1 \
+  command=$(make --no-print-directory -n -B "${options[@]}" OPT_FAST=-O0 "${file%.cpp}.o" | tail -n 1 \
             | sed 's/-include Valcove_fpe_tb__pch.h.fast /-include Valcove_fpe_tb__pch.h /')
   bash -c "$command" >> ../build.log 2>&1 &
   pids+=($!)
