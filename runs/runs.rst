@@ -350,3 +350,12 @@ placement parasitics.
      - not run
      - as clean-10
      - power-1.rst
+   * - flow-13-1
+     - main at ff9631c (revision 1.2's function, ``ID`` 0xA1C00F03, no clock gate): ``make finish``, ``make eco`` and ``make handoff`` from an empty build folder; no sign-off command
+     - +0.52 ns (flow's report)
+     - 0
+     - not judged
+     - routed
+     - not run
+     - 56% utilization
+     - flow-13-1.rst

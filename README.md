@@ -6,8 +6,13 @@ standalone IHP SG13G2 chip at 100 MHz. It takes the board's time-multiplexed ADC
 its position to a wavelength with a map anchored on the etalon's fringes and the gas cell's
 lines, and streams one result per grating to the host over an 8-bit source-synchronous bus.
 The host configures it over SPI. The chip has about 38,000 standard cells, seven SRAM macros
-with memory BIST, eight scan chains and a 64-pad ring. Revision 1.2 changes two registers of
-release 1.1 as a metal-only ECO with spare cells.
+with memory BIST, eight scan chains and a 64-pad ring.
+
+Release 1.2 (commit b691795) is the signed-off release: revision 1.2, which changed two registers
+of release 1.1 as a metal-only ECO with spare cells. Main holds the sources of revision 1.3, a
+low-power respin from RTL: revision 1.2's change merged into one source tree, with `ID`
+0xA1C00F03, and the testbench that will hold the clock gating to revision 1.2's function cycle
+for cycle. No clock gate has been added yet, and revision 1.3 has not been laid out.
 
 ![Revision 1.2 layout](runs/img/alcove_fpe_eco1.png)
 
@@ -19,7 +24,9 @@ red. runs/img/alcove_fpe_final.png is release 1.1's layout from run clean-8.
 ## Targets and results
 
 The table's figures are release 1.2's, from run clean-10: `make signoff` of commit b691795 in a
-fresh clone with an empty build folder, which rebuilt release 1.1's stages as well. Runs eco1-1
+fresh clone with an empty build folder, which rebuilt release 1.1's stages as well. Revision 1.3
+on main has no layout yet, so none of them is a figure of main's sources. Make targets named
+below with `eco` are those of commit b691795. Runs eco1-1
 (commit dff159f on run clean-8's release 1.1 stages) and clean-9 gave the same figures. Rows
 naming eco1-1 for `make eco-gates`, clean-8 (release 1.1, commit e7f247c) or clean-3 (release
 1.0, commit 0240621) were not repeated in clean-10. runs/runs.rst lists every run.
@@ -32,6 +39,7 @@ naming eco1-1 for `make eco-gates`, clean-8 (release 1.1, commit e7f247c) or cle
 | Bench runs | all pass | 17 of 17 on the RTL, 24 of 24 on the two netlists; drop counter runs 6 of 6 preloaded on each netlist | signoff bench and gatesim, clean-10; `make eco-gates`, eco1-1 |
 | BIST fault detection | faulted macro's fail bit alone | 3 faults in each of 7 macros caught on the RTL and both netlists | signoff bench and `scripts/bist_fault_gls.sh`, clean-3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (default draw); 24 of 30 on the `--seed 3` draw of release 1.1; 14 of 14 own mutants of the saturation and ID | signoff mutants, clean-10, mutants-1, own `make eco-mutants`, eco-mutants-1 |
+| Power, sustained workload | none yet; revision 1.3 adds a goal | 87.3 mW, of which 38.2 mW clock tree, 35.8 mW flops, 10.5 mW pads; revision 1.3 estimated at 53.2 to 60.7 mW | signoff power, clean-10; own `make power-record`, power-1 |
 | Coverage, lines and branches | 90% each | 98.7% and 96.8% | signoff coverage, clean-10 |
 | Setup slack, every mode and corner | not negative | +0.150 ns (`res_valid` against `res_clk`, func and bist, slow); capture +3.678 ns | signoff slack, clean-10 |
 | Hold slack, every mode and corner | not negative | +0.004 ns (every mode, fast, `u_result_ram` read data into the result FIFO) | signoff slack, clean-10 |
@@ -78,19 +86,47 @@ already held the stamp hid it); commit b691795 mends it. Earlier, in run eco1-1,
 simulation and the fill timing check had failed on faults of their own scripts under revision
 1.2 (the ID at reset and a relative path), which commits c0c73ac and 8ec6c0e mend.
 
+Revision 1.3 on main (not a release):
+- The sources are one tree: revision 1.2's patch is merged into `rtl/`, `model/`, `tb/` and
+  the test cases, and `ID` reads 0xA1C00F03. No clock gate is in the RTL. The specification,
+  section Revision 1.3, describes every planned gate, and the design review table gives rows L1
+  to L5 with what covers each now and what comes with the gating.
+- The testbench to be frozen passes on the RTL (run bench-1): the sign-off command's lock,
+  design, bench, coverage (98.7% and 96.8%) and mutant checks (27 of 30, 19 of 20, default
+  draw), with the `workload` run checking every result byte and `res_valid` fall against the
+  cycle at which the ungated RTL sent it, the counts read after it against the model, two BIST
+  runs in a row with no third, a `CTRL.dp_reset` write in traffic and an SPI read of every
+  register right after a write to another. `make bench-trace-bad` and `make bench-mutants`
+  saw each new check fail, 10 of 10 hand-written mutants caught.
+- The drop counter and ID runs with the counters preloaded run on the RTL and on the flow's
+  synthesis netlist (`make drop-bench`, `make drop-gates`), fail on release 1.1's register
+  file and its netlist, and catch 14 of 14 own mutants; the full count from 0 passes 0xFFFF
+  (run drop-1). They have not run on a final netlist of revision 1.3, which does not exist yet.
+- Run power-1 gives release 1.2's power by class, by unit and by the gating plan's groups, with
+  each group's activity in the RTL workload run, and estimates revision 1.3 at 53.2 to 60.7 mW.
+  The map builder is busy in 63.5% of the cycles, not the 14% that the plan assumed for the
+  processing side, and 1,961 X16 clock buffers take 37.5 mW, which no gate reduces.
+- `make signoff` and `make release` on main build and sign off revision 1.3 from `rtl/` with
+  the release flow. The flow, its timing ECO and the hand-off set were built once on commit
+  ff9631c (same RTL, run flow-13-1, worst setup slack +0.52 ns in the flow's own report), but
+  the sign-off command has not run on them, so no figure of main is signed off.
+
 Open, with no failing sign-off check:
 - The design is 38,413 cells against the estimate of 31,000.
 - The mutant draw of `--seed 3` misses its bar. The record of run mutants-1 examines every
-  survivor. The default draw on revision 1.2 put no mutant into the new saturation logic; the
-  own `make eco-mutants` puts 14 there and into the ID, and the preloaded runs caught 14 of 14
-  on the RTL (run eco-mutants-1), not on the netlists.
+  survivor.
 - No test patterns come with the hand-off.
-- Hold at the fast corner keeps 3.7 ps on one result-RAM read word.
-- The sign-off command's bench and gatesim checks hold twelve main runs, so revision 1.2's drop
-  counter runs are an extra bench there, counting from 0 with real events on the RTL, and their
-  preloaded form runs on the netlists only in the own `make eco-gates`.
-- The frozen check is the sign-off command's own and was not tried on a changed TopMetal2
-  shape. The own GDS comparison was, and failed as it must.
+- Hold at the fast corner keeps 3.7 ps on one result-RAM read word (release 1.2).
+- The main bench counts drops with real events only, well below 0xFFFF; the saturation runs
+  preloaded in the own `make drop-*` targets, outside the sign-off command.
+- After the `CTRL.dp_reset` write in traffic the next two sweeps match the model within
+  tolerance (up to 100 fm), not exactly, because the model restarts the front end at a frame
+  boundary (run bench-1).
+- The frozen check of release 1.2 was not tried on a changed TopMetal2 shape; the own GDS
+  comparison was, and failed as it must.
+- The power estimate of revision 1.3 rests on the RTL's activity and release 1.2's clock tree,
+  not on a gated layout, and the frozen bench's `workload` run is longer than clean-10's by its
+  register reads after the last frame.
 
 Every weakness with its figure and run is listed in the guide alcove-fpe integration and test,
 section Limitations and open items.
@@ -107,15 +143,15 @@ make signoff
 make release
 ```
 
-At b691795 and on main, `make signoff` and `make release` sign off revision 1.2
+At b691795 `make signoff` and `make release` sign off revision 1.2
 (`signoff/alcove_fpe_eco1.toml`), and `make signoff-base` and `make release-base` release 1.1's
 own layout. At e7f247c and 0240621 `make release` runs `signoff run signoff/alcove_fpe.toml
---release`. Each writes to `build/signoff-release`. Over 10,000 cells the release run leaves
-out the kit's extra DRC rules, which `make signoff` runs. Run one sign-off command at a time on
-a 47 GB machine: each holds about 15 GB, and with two side by side the out-of-memory killer
-stopped one (run clean-9). runs/signoff.csv holds the figures that clean-8 recorded for
-`alcove_fpe` and eco1-1 for `alcove_fpe_eco1`, which clean-9 and clean-10 measured again;
-release 1.0's are in its commit.
+--release`. On main both build revision 1.3 from `rtl/` and sign off `alcove_fpe`. Each writes
+to `build/signoff-release`. Over 10,000 cells the release run leaves out the kit's extra DRC
+rules, which `make signoff` runs. Run one sign-off command at a time on a 47 GB machine: each
+holds about 15 GB, and with two side by side the out-of-memory killer stopped one (run clean-9).
+runs/signoff.csv holds the figures that clean-8 recorded for `alcove_fpe` and eco1-1 for
+`alcove_fpe_eco1`, which clean-9 and clean-10 measured again; release 1.0's are in its commit.
 
 ### Revision 1.2
 
@@ -126,7 +162,8 @@ so that the host can tell the revisions apart. Nothing else changes. The interfa
 section Revisions, is the host's view, and the guide's section Revision 1.2 lists the masks that
 change (Metal1 to TopMetal1 and Via1 to TopVia1).
 
-The change is a metal-only ECO on release 1.1's database, made so:
+The change is a metal-only ECO on release 1.1's database, made so at b691795 (main no longer
+holds these scripts):
 - The RTL, model and testbench change is the patch `eco/eco1.patch`, which `make eco-sources`
   applies to a copy under `build/eco1`. `make eco-synth` synthesises the copy with the flow's
   settings, and that netlist is the equivalence reference.
@@ -177,38 +214,29 @@ fill-3 chose.
 
 The test command is `make ci`, which `.ci/run` calls. It runs its steps side by side within 15
 threads, each with a pinned thread count: the model check, the sign-off command's lock, design,
-bench, coverage and mutant checks, the bench from random starts, the extra bench runs, the own
-checks and scan tests on their bad inputs, the flow through placement with its checks, the early
-sign-off run, the gate-level capture simulation of the placed netlist, and revision 1.2's step
-(the patched copy, the lock, design and bench checks of `alcove_fpe_eco1`, and the preloaded
-drop counter runs on the patched RTL). It prints each step's times and ends with a count of
-passed and failed steps. On a fresh clone of commit ede1011 with an empty HOME it passed 19 of 19
-steps in 39 minutes 33 seconds at 8 threads, beside the sign-off runs clean-9 and clean-10; on
-cd9ad3b, at 12 threads beside one sign-off command, it took 23 minutes 46 seconds, and the
-revision 1.2 step 9 minutes 10 seconds at two threads beside the flow. At 15 threads on
-9867f13, before that step, CI took 18 minutes 20 seconds.
+bench, coverage and mutant checks, the bench from random starts, the extra bench runs, the
+preloaded drop counter runs on the RTL, the workload run on a trace with one byte moved (which
+must fail), the own checks and scan tests on their bad inputs, the flow through placement with
+its checks, the early sign-off run and the gate-level capture simulation of the placed netlist.
+It prints each step's times and ends with a count of passed and failed steps. CI_FIGURE
 
-`make signoff` rebuilds release 1.1's layout from a clean checkout, checks it against the
-manifest, builds the ECO and runs `signoff run signoff/alcove_fpe_eco1.toml` with every check
-beside the own checks (`scripts/final_checks.sh`, with the GDS comparison), and writes each
-stage's time to `build/signoff/alcove_fpe_eco1.times`. `make release` then checks that layout
-against the release bars.
+`make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database and
+the hand-off set), runs `signoff run signoff/alcove_fpe.toml` with every check beside the own
+checks (`scripts/final_checks.sh`), and writes each stage's time to
+`build/signoff/alcove_fpe.times`. `make release` then checks that layout against the release
+bars.
 
 | Command | What it does |
 |---|---|
-| `make synth` to `make finish`, `make eco` | flow stages under `build/flow`, each from the stage before |
+| `make synth` to `make finish`, `make eco` | flow stages under `build/flow`, each from the stage before, and the timing ECO on the routed design |
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty, netlist, SPEF, SDC per mode, pad list and scan chain description in `build/flow/handoff` |
-| `make final-checks` | the own checks on revision 1.2's final layout alone |
-| `make eco-sources`, `make eco-synth` | revision 1.2's patched copy in `build/eco1` and its synthesis, the equivalence reference |
-| `make eco1` | the ECO on the start (`build/flow/eco1`, results in the flow variant `eco1`) and revision 1.2's hand-off set in `build/flow/handoff-1.2` |
-| `make eco1-verify-bad` | the ECO's simulation on a patched database with one bit left out of an all-ones term, passing only when it fails |
-| `make eco-bench`, `make eco-gates`, `make eco-full-count` | the drop counter and ID runs on the patched RTL, on a netlist (`ECO1_NETLIST`), and one full count of both fields past 0xFFFF |
-| `make eco-mutants`, `make eco-mutants-bad` | 14 hand-written mutants of the saturation guards and the ID against the preloaded runs, each of which must fail a run; and the check on a rewrite that changes nothing, passing only when the check fails on it |
-| `make eco1-image` | the layout picture with the changed nets |
-| `make eco-start-check` | the revision 1.2 start (`eco/6_final.odb` and the hand-off GDS) against release 1.1's manifest `eco/release-1.1.manifest`, by instance and by held GDS layer; `START_ODB` and `START_GDS` point it at another build |
-| `make eco-gds-compare` | revision 1.2's hand-off GDS (`ECO_GDS`, by default in `build/flow/handoff-1.2`) against the manifest on every layer but Metal1 to TopMetal1 and Via1 to TopVia1, and against `REFERENCE_GDS` when given |
-| `make eco-start-check-bad`, `make eco-gds-compare-bad` | the two checks on a start with one cell moved and on a GDS with held shapes moved, each passing only when the check names them |
-| `make eco-manifest RELEASE_SOURCE=...` | a new manifest from the build that `RELEASE_ODB` and `RELEASE_GDS` name, in `build/eco_start` |
+| `make final-checks` | the own checks on the final layout alone |
+| `make bench-trace`, `make bench-trace-bad` | the workload run against its result trace, and against a trace with one byte a cycle late, which must fail |
+| `make bench-mutants`, `make bench-mutants-bad` | ten hand-written mutants of clock gating faults, each of which must fail its run; and the check on a mutant that changes nothing, which must survive |
+| `make drop-bench`, `make drop-bench-bad` | the drop counter and ID runs preloaded on the RTL, and on release 1.1's register file, where each must fail |
+| `make drop-gates`, `make drop-gates-final`, `make drop-gates-bad` | the same runs on the flow's synthesis and final netlists, and on the bad register file's netlist |
+| `make drop-mutants`, `make drop-mutants-bad`, `make drop-full-count` | 14 mutants of the saturation and the ID against the preloaded runs, the check on a rewrite that changes nothing, and one full count of both fields past 0xFFFF |
+| `make power-record` | power by unit and clock gating group on a sign-off output (`POWER_SIGNOFF`, `POWER_NETLIST`), with the RTL workload's activity and the estimate for the planned gates |
 | `signoff run signoff/alcove_fpe.toml --only design,bench` | the testbench on the RTL |
 
 ## Tools
