@@ -430,7 +430,7 @@ module ctl_tb;
 
   function automatic logic [31:0] reset_value(input logic [6:0] addr);
     case (addr)
-      7'h00: return 32'hA1C0_0F01;
+      7'h00: return 32'hA1C0_0F03;
       7'h08: return 32'h0000_0086;
       7'h09: return 32'h00CC_CCCC;
       7'h0C: return 32'h0000_0800;

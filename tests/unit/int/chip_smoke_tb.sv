@@ -390,7 +390,7 @@ module chip_smoke_tb;
     // check the SPI link
     spi_read(7'h00, value);
     $display("ID %08x", value);
-    if (value != 32'hA1C0_0F01) begin
+    if (value != 32'hA1C0_0F03) begin
       $display("ERROR ID read %08x", value);
       errors++;
     end
