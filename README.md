@@ -12,7 +12,8 @@ Release 1.2 (commit b691795) is the signed-off release: revision 1.2, which chan
 of release 1.1 as a metal-only ECO with spare cells. Main holds the sources of revision 1.3, a
 low-power respin from RTL: revision 1.2's change merged into one source tree, with `ID`
 0xA1C00F03, and the testbench that will hold the clock gating to revision 1.2's function cycle
-for cycle. No clock gate has been added yet, and revision 1.3 has not been laid out.
+for cycle. No clock gate has been added yet, and revision 1.3 has no layout of its own: run
+flow-13-1 laid out the ungated merged sources once, with no sign-off.
 
 ![Revision 1.2 layout](runs/img/alcove_fpe_eco1.png)
 
