@@ -761,8 +761,8 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
        ``spi`` run. The saturation itself runs preloaded in the own ``make drop-bench`` and
        ``make drop-gates`` and counted from 0 in ``make drop-full-count``; the default mutant
        draw put no mutant into the saturation logic, and the own ``make drop-mutants`` puts 14
-       there and into the ID. On main the preloaded runs have not run on a final netlist, which
-       revision 1.3 has not built yet.
+       there and into the ID. On main they passed on the final netlist of run flow-13-1, the
+       ungated merged sources, and not yet on a gated netlist.
      - 6 of 6 preloaded runs on the RTL and the synthesis netlist, 14 of 14 mutants caught
        (drop-1); 6 of 6 on release 1.2's two netlists (eco1-1)
      - drop-1, eco1-1

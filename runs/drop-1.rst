@@ -86,3 +86,15 @@ Not run
 must, with ``netlist .../eco/6_final.v not found``. The runs on the final netlist need the
 flow's layout, which was not built here. The runs were not repeated on a netlist of the
 placed or routed design.
+
+Final netlist of run flow-13-1
+------------------------------
+
+``make drop-gates-final DROP_JOBS=2 DROP_FINAL_NETLIST=...`` on the final netlist of run
+flow-13-1 (main's merged sources at ff9631c, after the timing ECO, 198,833 cells flattened) passed
+6 of 6 in 6 min 5 s, the five preloaded runs and ``chip_id``.
+
+.. code-block:: none
+
+   preload_names: 32 counter flops named in .../alcove_fpe_preload_netlist.svh
+   drop-gates: 6 of 6 passed

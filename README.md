@@ -102,7 +102,7 @@ Revision 1.3 on main (not a release):
 - The drop counter and ID runs with the counters preloaded run on the RTL and on the flow's
   synthesis netlist (`make drop-bench`, `make drop-gates`), fail on release 1.1's register
   file and its netlist, and catch 14 of 14 own mutants; the full count from 0 passes 0xFFFF
-  (run drop-1). They have not run on a final netlist of revision 1.3, which does not exist yet.
+  (run drop-1), and pass 6 of 6 on the final netlist of run flow-13-1 as well.
 - Run power-1 gives release 1.2's power by class, by unit and by the gating plan's groups, with
   each group's activity in the RTL workload run, and estimates revision 1.3 at 53.2 to 60.7 mW.
   The map builder is busy in 63.5% of the cycles, not the 14% that the plan assumed for the
