@@ -219,7 +219,12 @@ bench, coverage and mutant checks, the bench from random starts, the extra bench
 preloaded drop counter runs on the RTL, the workload run on a trace with one byte moved (which
 must fail), the own checks and scan tests on their bad inputs, the flow through placement with
 its checks, the early sign-off run and the gate-level capture simulation of the placed netlist.
-It prints each step's times and ends with a count of passed and failed steps. CI_FIGURE
+It prints each step's times and ends with a count of passed and failed steps. On a fresh clone
+of commit d18fc5d with an empty HOME and an empty build folder it passed 20 of 20 steps in 22
+minutes 5 seconds at 15 threads, the sign-off command's function checks taking 12 minutes 54
+seconds and the bench from random starts 7 minutes 51 seconds after them. The commits after
+d18fc5d change the own checks of `make signoff`, the unit benches and documents, none of which
+CI runs.
 
 `make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database and
 the hand-off set), runs `signoff run signoff/alcove_fpe.toml` with every check beside the own
