@@ -124,3 +124,16 @@ min = 72
 [[goal]]
 figure = "die_area_um2"
 max = 7751000
+
+# Revision 1.3: power on the whole sustained workload run, functional mode, typical corner.
+# Release 1.2 takes 87.3 mW there; clock gating, the map builder gated from its start to map
+# done and a clock buffer list sized for the slew limit give an estimate of 40 to 50 mW.
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
+from_ns = 0
+
+[[goal]]
+figure = "power_mw"
+max = 50
