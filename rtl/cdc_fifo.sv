@@ -6,6 +6,7 @@ module cdc_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             scan_en,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_word,
   input  logic             rd_clk,
@@ -41,6 +42,7 @@ module cdc_fifo #(
   logic                take;
   logic                write;
   logic [WIDTH-1:0]    write_word;
+  logic [DEPTH-1:0]    load_entry;
   logic                overflow_q;
 
   // read side
@@ -137,11 +139,23 @@ module cdc_fifo #(
     end
   end
 
+  // one gated word per entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    logic clk_entry;
+
+    assign load_entry[entry] = write && wr_onehot_q[entry];
+
+    clock_gate u_cg_entry (
+      .clk_in     (wr_clk),
+      .enable     (load_entry[entry]),
+      .test_enable(scan_en),
+      .clk_out    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge wr_rst_n) begin
       if (!wr_rst_n) begin
         mem_q[entry] <= '0;
-      end else if (write && wr_onehot_q[entry]) begin
+      end else if (load_entry[entry]) begin
         mem_q[entry] <= write_word;
       end
     end
@@ -187,5 +201,24 @@ module cdc_fifo #(
 
   assign rd_valid = rd_valid_q;
   assign rd_word = rd_word_q;
+
+`ifndef SYNTHESIS
+  // Check that every word gate is open when its word loads, once a reset has acted
+  bit reset_acted = 1'b0;
+
+  always @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry_check
+    always @(posedge wr_clk) begin
+      if (wr_rst_n && reset_acted) begin
+        entry_gate_open: assert (!load_entry[entry] || g_entry[entry].u_cg_entry.enable || scan_en);
+      end
+    end
+  end
+`endif
 
 endmodule

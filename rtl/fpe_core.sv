@@ -278,6 +278,7 @@ module fpe_core #(
   reg_file u_reg_file (
     .clk            (clk_core),
     .rst_n          (rst_chip_n),
+    .scan_en        (scan_en),
     .wr_toggle      (spi_wr_toggle),
     .wr_addr        (spi_wr_addr),
     .wr_data        (spi_wr_data),
@@ -333,6 +334,7 @@ module fpe_core #(
   ) u_cdc_fifo (
     .wr_clk  (adc_clk),
     .wr_rst_n(rst_adc_n),
+    .scan_en (scan_en),
     .wr_valid(adc_wr_valid),
     .wr_word (adc_wr_word),
     .rd_clk  (clk_core),
@@ -350,6 +352,7 @@ module fpe_core #(
   front_end u_front_end (
     .clk          (clk_core),
     .rst_n        (rst_dp_n),
+    .scan_en      (scan_en),
     .in_valid     (fifo_rd_valid),
     .in_word      (fifo_rd_word),
     .enable       (fe_enable),

@@ -3,6 +3,7 @@
 module front_end (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            in_valid,
   input  logic [15:0]     in_word,
   input  logic            enable,
@@ -70,6 +71,7 @@ module front_end (
   logic [7:0]       pend_valid_q;
   logic             pend_marker_q;
   logic [7:0][13:0] pend_x_q;
+  logic [7:0]       load_pend;
 
   // take the pending sample of the slot about to be visited
   logic [7:0]  next_onehot_q;
@@ -213,13 +215,33 @@ module front_end (
 
   // Park each sample in its slot's entry until the ring brings the slot round. Samples
   // arrive in slot order, so an entry is always taken before the next sample of its slot.
+  for (genvar slot = 0; slot < 8; slot++) begin : g_pend
+    logic clk_pend;
+
+    assign load_pend[slot] = arrive && (in_slot == 3'(slot));
+
+    clock_gate u_cg_pend (
+      .clk_in     (clk),
+      .enable     (load_pend[slot]),
+      .test_enable(scan_en),
+      .clk_out    (clk_pend)
+    );
+
+    always_ff @(posedge clk_pend or negedge rst_n) begin
+      if (!rst_n) begin
+        pend_x_q[slot] <= '0;
+      end else if (load_pend[slot]) begin
+        pend_x_q[slot] <= in_x;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_slot_q <= 3'd7;
       in_aligned_q <= 1'b0;
       pend_valid_q <= '0;
       pend_marker_q <= 1'b0;
-      pend_x_q <= '0;
     end else begin
       if (in_valid) begin
         in_slot_q <= in_slot;
@@ -232,9 +254,8 @@ module front_end (
       for (int slot = 0; slot < 8; slot++) begin
         if (!enable) begin
           pend_valid_q[slot] <= 1'b0;
-        end else if (arrive && (in_slot == 3'(slot))) begin
+        end else if (load_pend[slot]) begin
           pend_valid_q[slot] <= 1'b1;
-          pend_x_q[slot] <= in_x;
         end else if (next_onehot_q[slot]) begin
           pend_valid_q[slot] <= 1'b0;
         end
@@ -676,5 +697,24 @@ module front_end (
   assign gas_count = gas_count_q;
   assign seg_dropped = seg_dropped_q;
   assign too_long = too_long_q;
+
+`ifndef SYNTHESIS
+  // Check that every pending sample gate is open when its sample loads, once a reset has acted
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_pend_check
+    always @(posedge clk) begin
+      if (rst_n && reset_acted) begin
+        pend_gate_open: assert (!load_pend[slot] || g_pend[slot].u_cg_pend.enable || scan_en);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -3,6 +3,7 @@
 module reg_file (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             wr_toggle,
   input  logic [6:0]       wr_addr,
   input  logic [31:0]      wr_data,
@@ -111,6 +112,39 @@ module reg_file (
   logic [13:0]      thresh_selected;
   logic [31:0]      gas_selected;
 
+  logic             load_write;
+  logic             load_read_addr;
+  logic             load_read_hold;
+  logic             load_irq_mask;
+  logic             load_fit_mode;
+  logic             load_base_shift;
+  logic             load_expect;
+  logic             load_nu_start;
+  logic             load_nu_step;
+  logic             load_match_window;
+  logic             load_etalon_hyst;
+  logic [7:0]       load_thresh;
+  logic [15:0]      load_gas_line;
+  logic             load_sweep_count;
+  logic             load_segment_drop_count;
+  logic             load_sweep_drop_count;
+
+  logic             clk_write;
+  logic             clk_read_addr;
+  logic             clk_read_hold;
+  logic             clk_ctrl;
+  logic             clk_irq_mask;
+  logic             clk_fit_mode;
+  logic             clk_base_shift;
+  logic             clk_expect;
+  logic             clk_nu_start;
+  logic             clk_nu_step;
+  logic             clk_match_window;
+  logic             clk_etalon_hyst;
+  logic             clk_sweep_count;
+  logic             clk_segment_drop_count;
+  logic             clk_sweep_drop_count;
+
   // synchronize the request toggles
   sync_bit u_write_sync (
     .clk  (clk),
@@ -143,22 +177,39 @@ module reg_file (
 
   // Take address and data from the SCLK hold flops when the toggle arrives. They have
   // been stable since before the toggle changed and stay so until the next frame commits.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign load_write = write_toggle_sync ^ write_toggle_seen_q;
+  assign load_read_addr = read_toggle_sync ^ read_toggle_seen_q;
+
+  clock_gate u_cg_write (
+    .clk_in     (clk),
+    .enable     (load_write),
+    .test_enable(scan_en),
+    .clk_out    (clk_write)
+  );
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
       write_addr_q <= 7'd0;
       write_data_q <= 28'd0;
       write_msb_q <= 1'b0;
-    end else if (write_toggle_sync ^ write_toggle_seen_q) begin
+    end else if (load_write) begin
       write_addr_q <= wr_addr;
       write_data_q <= wr_data[27:0];
       write_msb_q <= wr_data[31];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_read_addr (
+    .clk_in     (clk),
+    .enable     (load_read_addr),
+    .test_enable(scan_en),
+    .clk_out    (clk_read_addr)
+  );
+
+  always_ff @(posedge clk_read_addr or negedge rst_n) begin
     if (!rst_n) begin
       read_addr_q <= 7'd0;
-    end else if (read_toggle_sync ^ read_toggle_seen_q) begin
+    end else if (load_read_addr) begin
       read_addr_q <= rd_addr;
     end
   end
@@ -180,15 +231,26 @@ module reg_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q <= 1'b0;
-      adc_reset_q <= 1'b0;
       bist_start_q <= 1'b0;
     end else begin
       bist_start_q <= write_ctrl & write_data_q[3] & bist_accept;
-      if (write_ctrl) begin
-        enable_q <= write_data_q[0];
-        adc_reset_q <= write_data_q[2];
-      end
+    end
+  end
+
+  clock_gate u_cg_ctrl (
+    .clk_in     (clk),
+    .enable     (write_ctrl),
+    .test_enable(scan_en),
+    .clk_out    (clk_ctrl)
+  );
+
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      adc_reset_q <= 1'b0;
+    end else if (write_ctrl) begin
+      enable_q <= write_data_q[0];
+      adc_reset_q <= write_data_q[2];
     end
   end
 
@@ -258,90 +320,230 @@ module reg_file (
     end
   end
 
-  // event counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // event counters, the saturation guards in their own load conditions
+  assign load_sweep_count = frame_sent_q;
+  assign load_segment_drop_count = segment_drop_q;
+  assign load_sweep_drop_count = sweep_dropped_q;
+
+  clock_gate u_cg_sweep_count (
+    .clk_in     (clk),
+    .enable     (load_sweep_count),
+    .test_enable(scan_en),
+    .clk_out    (clk_sweep_count)
+  );
+
+  always_ff @(posedge clk_sweep_count or negedge rst_n) begin
     if (!rst_n) begin
       sweep_count_q <= 32'd0;
+    end else if (load_sweep_count) begin
+      sweep_count_q <= sweep_count_q + 32'd1;
+    end
+  end
+
+  clock_gate u_cg_segment_drop_count (
+    .clk_in     (clk),
+    .enable     (load_segment_drop_count),
+    .test_enable(scan_en),
+    .clk_out    (clk_segment_drop_count)
+  );
+
+  always_ff @(posedge clk_segment_drop_count or negedge rst_n) begin
+    if (!rst_n) begin
       segment_drop_count_q <= 16'd0;
+    end else if (load_segment_drop_count && segment_drop_count_q != 16'hFFFF) begin
+      segment_drop_count_q <= segment_drop_count_q + 16'd1;
+    end
+  end
+
+  clock_gate u_cg_sweep_drop_count (
+    .clk_in     (clk),
+    .enable     (load_sweep_drop_count),
+    .test_enable(scan_en),
+    .clk_out    (clk_sweep_drop_count)
+  );
+
+  always_ff @(posedge clk_sweep_drop_count or negedge rst_n) begin
+    if (!rst_n) begin
       sweep_drop_count_q <= 16'd0;
-    end else begin
-      if (frame_sent_q) begin
-        sweep_count_q <= sweep_count_q + 32'd1;
-      end
-      if (segment_drop_q && segment_drop_count_q != 16'hFFFF) begin
-        segment_drop_count_q <= segment_drop_count_q + 16'd1;
-      end
-      if (sweep_dropped_q && sweep_drop_count_q != 16'hFFFF) begin
-        sweep_drop_count_q <= sweep_drop_count_q + 16'd1;
-      end
+    end else if (load_sweep_drop_count && sweep_drop_count_q != 16'hFFFF) begin
+      sweep_drop_count_q <= sweep_drop_count_q + 16'd1;
     end
   end
 
   // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign load_irq_mask = write_select_q[ADDR_IRQ_MASK[5:0]];
+  assign load_fit_mode = write_select_q[ADDR_FIT_MODE[5:0]];
+  assign load_base_shift = write_select_q[ADDR_BASE_SHIFT[5:0]];
+  assign load_expect = write_select_q[ADDR_EXPECT[5:0]];
+  assign load_nu_start = write_select_q[ADDR_NU_START[5:0]];
+  assign load_nu_step = write_select_q[ADDR_NU_STEP[5:0]];
+  assign load_match_window = write_select_q[ADDR_MATCH_WINDOW[5:0]];
+  assign load_etalon_hyst = write_select_q[ADDR_ETALON_HYST[5:0]];
+
+  clock_gate u_cg_irq_mask (
+    .clk_in     (clk),
+    .enable     (load_irq_mask),
+    .test_enable(scan_en),
+    .clk_out    (clk_irq_mask)
+  );
+
+  always_ff @(posedge clk_irq_mask or negedge rst_n) begin
     if (!rst_n) begin
       irq_mask_q <= 12'd0;
+    end else if (load_irq_mask) begin
+      irq_mask_q <= write_data_q[11:0];
+    end
+  end
+
+  clock_gate u_cg_fit_mode (
+    .clk_in     (clk),
+    .enable     (load_fit_mode),
+    .test_enable(scan_en),
+    .clk_out    (clk_fit_mode)
+  );
+
+  always_ff @(posedge clk_fit_mode or negedge rst_n) begin
+    if (!rst_n) begin
       fit_mode_q <= 8'd0;
+    end else if (load_fit_mode) begin
+      fit_mode_q <= write_data_q[7:0];
+    end
+  end
+
+  clock_gate u_cg_base_shift (
+    .clk_in     (clk),
+    .enable     (load_base_shift),
+    .test_enable(scan_en),
+    .clk_out    (clk_base_shift)
+  );
+
+  always_ff @(posedge clk_base_shift or negedge rst_n) begin
+    if (!rst_n) begin
       base_shift_q <= 4'd6;
       etalon_shift_q <= 4'd8;
+    end else if (load_base_shift) begin
+      base_shift_q <= write_data_q[3:0];
+      etalon_shift_q <= write_data_q[7:4];
+    end
+  end
+
+  clock_gate u_cg_expect (
+    .clk_in     (clk),
+    .enable     (load_expect),
+    .test_enable(scan_en),
+    .clk_out    (clk_expect)
+  );
+
+  always_ff @(posedge clk_expect or negedge rst_n) begin
+    if (!rst_n) begin
       expect_q <= 24'hCCCCCC;
+    end else if (load_expect) begin
+      expect_q <= write_data_q[23:0];
+    end
+  end
+
+  clock_gate u_cg_nu_start (
+    .clk_in     (clk),
+    .enable     (load_nu_start),
+    .test_enable(scan_en),
+    .clk_out    (clk_nu_start)
+  );
+
+  always_ff @(posedge clk_nu_start or negedge rst_n) begin
+    if (!rst_n) begin
       nu_start_q <= 28'd0;
+    end else if (load_nu_start) begin
+      nu_start_q <= write_data_q[27:0];
+    end
+  end
+
+  clock_gate u_cg_nu_step (
+    .clk_in     (clk),
+    .enable     (load_nu_step),
+    .test_enable(scan_en),
+    .clk_out    (clk_nu_step)
+  );
+
+  always_ff @(posedge clk_nu_step or negedge rst_n) begin
+    if (!rst_n) begin
       nu_step_q <= 20'd0;
+    end else if (load_nu_step) begin
+      nu_step_q <= write_data_q[19:0];
+    end
+  end
+
+  clock_gate u_cg_match_window (
+    .clk_in     (clk),
+    .enable     (load_match_window),
+    .test_enable(scan_en),
+    .clk_out    (clk_match_window)
+  );
+
+  always_ff @(posedge clk_match_window or negedge rst_n) begin
+    if (!rst_n) begin
       match_window_q <= 16'h0800;
+    end else if (load_match_window) begin
+      match_window_q <= write_data_q[15:0];
+    end
+  end
+
+  clock_gate u_cg_etalon_hyst (
+    .clk_in     (clk),
+    .enable     (load_etalon_hyst),
+    .test_enable(scan_en),
+    .clk_out    (clk_etalon_hyst)
+  );
+
+  always_ff @(posedge clk_etalon_hyst or negedge rst_n) begin
+    if (!rst_n) begin
       etalon_hyst_q <= 14'd64;
-    end else begin
-      if (write_select_q[ADDR_IRQ_MASK[5:0]]) begin
-        irq_mask_q <= write_data_q[11:0];
-      end
-      if (write_select_q[ADDR_FIT_MODE[5:0]]) begin
-        fit_mode_q <= write_data_q[7:0];
-      end
-      if (write_select_q[ADDR_BASE_SHIFT[5:0]]) begin
-        base_shift_q <= write_data_q[3:0];
-        etalon_shift_q <= write_data_q[7:4];
-      end
-      if (write_select_q[ADDR_EXPECT[5:0]]) begin
-        expect_q <= write_data_q[23:0];
-      end
-      if (write_select_q[ADDR_NU_START[5:0]]) begin
-        nu_start_q <= write_data_q[27:0];
-      end
-      if (write_select_q[ADDR_NU_STEP[5:0]]) begin
-        nu_step_q <= write_data_q[19:0];
-      end
-      if (write_select_q[ADDR_MATCH_WINDOW[5:0]]) begin
-        match_window_q <= write_data_q[15:0];
-      end
-      if (write_select_q[ADDR_ETALON_HYST[5:0]]) begin
-        etalon_hyst_q <= write_data_q[13:0];
-      end
+    end else if (load_etalon_hyst) begin
+      etalon_hyst_q <= write_data_q[13:0];
     end
   end
 
   // thresholds at 0x10..0x17
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      thresh_q <= {8{THRESH_RESET}};
-    end else begin
-      for (int index = 0; index < 8; index++) begin
-        if (write_select_q[16 + index]) begin
-          thresh_q[index*14 +: 14] <= write_data_q[13:0];
-        end
+  for (genvar index = 0; index < 8; index++) begin : g_thresh
+    logic clk_thresh;
+
+    assign load_thresh[index] = write_select_q[16 + index];
+
+    clock_gate u_cg_thresh (
+      .clk_in     (clk),
+      .enable     (load_thresh[index]),
+      .test_enable(scan_en),
+      .clk_out    (clk_thresh)
+    );
+
+    always_ff @(posedge clk_thresh or negedge rst_n) begin
+      if (!rst_n) begin
+        thresh_q[index*14 +: 14] <= THRESH_RESET;
+      end else if (load_thresh[index]) begin
+        thresh_q[index*14 +: 14] <= write_data_q[13:0];
       end
     end
   end
 
   // gas lines at 0x20..0x2F
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gas_valid_q <= 16'd0;
-      gas_freq_q <= '0;
-    end else begin
-      for (int index = 0; index < 16; index++) begin
-        if (write_select_q[32 + index]) begin
-          gas_valid_q[index] <= write_msb_q;
-          gas_freq_q[index*28 +: 28] <= write_data_q[27:0];
-        end
+  for (genvar index = 0; index < 16; index++) begin : g_gas_line
+    logic clk_gas_line;
+
+    assign load_gas_line[index] = write_select_q[32 + index];
+
+    clock_gate u_cg_gas_line (
+      .clk_in     (clk),
+      .enable     (load_gas_line[index]),
+      .test_enable(scan_en),
+      .clk_out    (clk_gas_line)
+    );
+
+    always_ff @(posedge clk_gas_line or negedge rst_n) begin
+      if (!rst_n) begin
+        gas_valid_q[index] <= 1'b0;
+        gas_freq_q[index*28 +: 28] <= 28'd0;
+      end else if (load_gas_line[index]) begin
+        gas_valid_q[index] <= write_msb_q;
+        gas_freq_q[index*28 +: 28] <= write_data_q[27:0];
       end
     end
   end
@@ -409,10 +611,19 @@ module reg_file (
   end
 
   // load the read-hold register for the SCLK domain
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign load_read_hold = read_strobe_q;
+
+  clock_gate u_cg_read_hold (
+    .clk_in     (clk),
+    .enable     (load_read_hold),
+    .test_enable(scan_en),
+    .clk_out    (clk_read_hold)
+  );
+
+  always_ff @(posedge clk_read_hold or negedge rst_n) begin
     if (!rst_n) begin
       read_hold_q <= 32'd0;
-    end else if (read_strobe_q) begin
+    end else if (load_read_hold) begin
       read_hold_q <= read_value;
     end
   end
@@ -440,5 +651,49 @@ module reg_file (
       gas_line[line*32 +: 32] = {gas_valid_q[line], 3'd0, gas_freq_q[line*28 +: 28]};
     end
   end
+
+`ifndef SYNTHESIS
+  // Check that every bank gate is open when its registers load. Judge only the cycles after a
+  // reset has acted, since under a random start rst_n can be low from time zero without an edge.
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end else if (reset_acted) begin
+      ctrl_gate_open: assert (!write_ctrl || u_cg_ctrl.enable || scan_en);
+      irq_mask_gate_open: assert (!load_irq_mask || u_cg_irq_mask.enable || scan_en);
+      fit_mode_gate_open: assert (!load_fit_mode || u_cg_fit_mode.enable || scan_en);
+      base_shift_gate_open: assert (!load_base_shift || u_cg_base_shift.enable || scan_en);
+      expect_gate_open: assert (!load_expect || u_cg_expect.enable || scan_en);
+      nu_start_gate_open: assert (!load_nu_start || u_cg_nu_start.enable || scan_en);
+      nu_step_gate_open: assert (!load_nu_step || u_cg_nu_step.enable || scan_en);
+      match_window_gate_open: assert (!load_match_window || u_cg_match_window.enable || scan_en);
+      etalon_hyst_gate_open: assert (!load_etalon_hyst || u_cg_etalon_hyst.enable || scan_en);
+      sweep_count_gate_open: assert (!load_sweep_count || u_cg_sweep_count.enable || scan_en);
+      segment_drop_count_gate_open: assert (!load_segment_drop_count || u_cg_segment_drop_count.enable || scan_en);
+      sweep_drop_count_gate_open: assert (!load_sweep_drop_count || u_cg_sweep_drop_count.enable || scan_en);
+      write_gate_open: assert (!load_write || u_cg_write.enable || scan_en);
+      read_addr_gate_open: assert (!load_read_addr || u_cg_read_addr.enable || scan_en);
+      read_hold_gate_open: assert (!load_read_hold || u_cg_read_hold.enable || scan_en);
+    end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_thresh_check
+    always @(posedge clk) begin
+      if (rst_n && reset_acted) begin
+        thresh_gate_open: assert (!load_thresh[index] || g_thresh[index].u_cg_thresh.enable || scan_en);
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_gas_line_check
+    always @(posedge clk) begin
+      if (rst_n && reset_acted) begin
+        gas_line_gate_open: assert (!load_gas_line[index] || g_gas_line[index].u_cg_gas_line.enable || scan_en);
+      end
+    end
+  end
+`endif
 
 endmodule
