@@ -80,6 +80,7 @@ module cdc_fifo_tb;
   ) u_fifo (
     .wr_clk  (wr_clk),
     .wr_rst_n(wr_rst_n),
+    .scan_en (1'b0),
     .wr_valid(wr_valid),
     .wr_word (wr_word),
     .rd_clk  (rd_clk),

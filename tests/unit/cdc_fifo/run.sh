@@ -9,7 +9,7 @@ build=$(cd "$build" && pwd)
 seed=${2:-1}
 mkdir -p "$build"
 
-files=("$root/tests/unit/common/kit_cells.sv" "$root/rtl/sync_bit.sv" "$root/rtl/sync_reset.sv" \
+files=("$root/tests/unit/common/kit_cells.sv" "$root/rtl/sync_bit.sv" "$root/rtl/sync_reset.sv" "$root/rtl/clock_gate.sv" \
        "$root/rtl/adc_capture.sv" "$root/rtl/cdc_fifo.sv" "$here/cdc_fifo_tb.sv")
 
 # Verilator by default, Icarus with SIM=icarus

@@ -77,6 +77,7 @@ module front_end_tb;
   front_end u_front_end (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .in_valid     (in_valid),
     .in_word      (in_word),
     .enable       (enable),
@@ -290,11 +291,15 @@ module front_end_tb;
     etalon_hyst = config_word[0][13:0];
     $display("front end bench: %0d words, %0d markers, gaps %0d%%, seed %0d", words, markers, gap_percent, seed);
 
-    // reset, then play the stream with random gaps; disable as soon as the last marker is taken
+    // Reset, then play the stream with random gaps, and disable as soon as the last marker is
+    // taken. Inputs change 1 ns after the edge because Verilator commits this process's
+    // assignments before the edge reaches the flops behind the pending sample gates.
     repeat (5) @(posedge clk);
+    #1;
     rst_n <= 1'b1;
     enable <= 1'b1;
     repeat (3) @(posedge clk);
+    #1;
     index = 0;
     seen = 0;
     while (index < words) begin
@@ -302,8 +307,10 @@ module front_end_tb;
       if (index == int'(pause_word[0])) begin
         in_valid <= 1'b0;
         repeat (12) @(posedge clk);
+        #1;
         enable <= 1'b0;
         repeat (40) @(posedge clk);
+        #1;
         enable <= 1'b1;
         index = int'(pause_word[1]);
         $display("  enable low from word %0d to %0d", pause_word[0], pause_word[1]);
@@ -319,6 +326,7 @@ module front_end_tb;
         index++;
       end
       @(posedge clk);
+      #1;
       if (seen == markers && starts == markers) begin
         break;
       end

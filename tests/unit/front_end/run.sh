@@ -13,7 +13,7 @@ mkdir -p "$build"
 echo "generating vectors (seed $seed)"
 python3 "$here/gen_vectors.py" "$build/vectors" "$seed"
 
-files=("$root/rtl/front_end.sv" "$root/rtl/fringe_timestamper.sv" "$here/front_end_tb.sv")
+files=("$root/tests/unit/common/kit_cells.sv" "$root/rtl/clock_gate.sv" "$root/rtl/front_end.sv" "$root/rtl/fringe_timestamper.sv" "$here/front_end_tb.sv")
 
 # Verilator by default, Icarus with SIM=icarus
 if [ "${SIM:-verilator}" = icarus ]; then
