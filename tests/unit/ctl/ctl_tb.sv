@@ -126,6 +126,7 @@ module ctl_tb;
   reg_file u_reg_file (
     .clk            (clk_core),
     .rst_n          (rst_chip_n_clk),
+    .scan_en        (scan_en),
     .wr_toggle      (wr_toggle),
     .wr_addr        (wr_addr),
     .wr_data        (wr_data),
@@ -586,10 +587,16 @@ module ctl_tb;
     end
 
     // Start both asynchronous resets from X, so that an edge reaches every flop in a
-    // four-state simulator.
+    // four-state simulator. Verilator starts them at 0 with no edge, and a flop behind a
+    // bank gate sees no clock in reset, so test_mode is held for the first 2 ns to pass
+    // rst_n to the internal reset nets with an edge.
+    rst_n = 1'b1;
+    test_mode = 1'b1;
     #1;
     rst_n = 1'b0;
     spi_cs_n = 1'b1;
+    #1;
+    test_mode = 1'b0;
 
     // chip reset, longer than 16 cycles of both clocks
     $display("[%0t] chip reset", $time);
