@@ -5,6 +5,7 @@ module bist_collar #(
   parameter int DATA_BITS = 64
 ) (
   input  logic                 clk,
+  input  logic                 gated_clk,
   input  logic                 rst_n,
   input  logic                 start,
   input  logic                 bist_en_req,
@@ -56,7 +57,8 @@ module bist_collar #(
   assign even_bit = cmd_data_one ^ (cmd_checker & !cmd_addr[0]);
   assign odd_bit = cmd_data_one ^ (cmd_checker & cmd_addr[0]);
 
-  // hold the macro clock open around each A_BIST_EN change
+  // Hold the macro clock open around each A_BIST_EN change. These four flops run on the
+  // ungated clock, so that every A_BIST_EN sequence ends whatever the BIST gate does.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_stage_q <= 1'b0;
@@ -72,7 +74,7 @@ module bist_collar #(
   end
 
   // register the operation at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q <= 1'b0;
       wen_q <= 1'b0;
@@ -96,7 +98,7 @@ module bist_collar #(
   assign clock_open = clock_open_q;
 
   // delay the expected word to the capture register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay_q <= 1'b0;
       even_delay_q <= 1'b0;
@@ -119,7 +121,7 @@ module bist_collar #(
   assign mismatch = compare_q & (rdata != expected);
 
   // keep a failure until the next start
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= 1'b0;
     end else if (start) begin

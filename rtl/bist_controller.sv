@@ -5,6 +5,7 @@ module bist_controller (
   input  logic       rst_n,
   input  logic       start,
   output logic       busy,
+  output logic       running,
   output logic       done,
   output logic [6:0] pass,
   output logic [6:0] fail,
@@ -154,6 +155,7 @@ module bist_controller (
   end
 
   assign busy = busy_q;
+  assign running = state_q != IDLE;
   assign done = done_q;
   assign pass = pass_q;
   assign fail = fail_q;

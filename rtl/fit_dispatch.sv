@@ -38,6 +38,7 @@ module fit_dispatch #(
   output logic [4:0]             gas_count,
   output logic [6:0]             result_count,
   output logic                   all_results_done,
+  output logic                   offering,
   output logic                   busy
 );
 
@@ -263,6 +264,7 @@ module fit_dispatch #(
   assign gas_count = gas_issued_q[4:0];
   assign result_count = results_q;
   assign all_results_done = fiber_scanned_q && (results_q == fiber_issued_q);
+  assign offering = state_q == OFFER;
   assign busy = (state_q != IDLE) && (state_q != DONE);
 
 endmodule

@@ -180,6 +180,7 @@ module fpe_core #(
   logic [6:0]  dispatch_result_count;
   logic        all_results_done;
   logic        dispatch_busy;
+  logic        dispatch_offering;
   logic        dip_valid;
   logic        dip_ready;
   logic [22:0] dip_pos;
@@ -209,6 +210,7 @@ module fpe_core #(
 
   // BIST
   logic        bist_busy;
+  logic        bist_running;
   logic        bist_done;
   logic [6:0]  bist_pass;
   logic [6:0]  bist_fail;
@@ -237,6 +239,26 @@ module fpe_core #(
   logic [63:0] bist_din_map_lo;
   logic [63:0] bist_din_map_hi;
   logic [63:0] bist_din_result;
+
+  // unit gates
+  logic        dispatch_clk;
+  logic        map_clk;
+  logic        output_clk;
+  logic        bist_clk;
+  logic        dispatch_active;
+  logic        map_active;
+  logic        output_active;
+  logic        bist_active;
+  logic        dispatch_active_q;
+  logic        map_active_q;
+  logic        output_active_q;
+  logic        bist_active_q;
+  logic [1:0]  dp_gate_open_q;
+  logic [1:0]  chip_gate_open_q;
+  logic        dispatch_enable;
+  logic        map_enable;
+  logic        output_enable;
+  logic        bist_enable;
 
   // clocks and resets
   clock_reset u_clock_reset (
@@ -541,9 +563,107 @@ module fpe_core #(
     .mem_din (map_mem_din)
   );
 
+  // unit gates
+  // Each enable is the unit's activity, held one more cycle, or the two cycles of the reset
+  // stretch. The extra cycle lets a pulse that is set on the return to idle fall again.
+  assign dispatch_active = sweep_busy || dispatch_busy || dip_valid || result_valid;
+  assign map_active = proc_start || map_busy;
+  assign output_active = proc_start || framer_busy || framer_valid || frame_done || !result_empty || result_valid;
+  assign bist_active = bist_start || bist_running || cmd_valid;
+
+  always_ff @(posedge clk_core or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      dp_gate_open_q <= 2'b11;
+      dispatch_active_q <= 1'b0;
+      map_active_q <= 1'b0;
+      output_active_q <= 1'b0;
+    end else begin
+      dp_gate_open_q <= {dp_gate_open_q[0], 1'b0};
+      dispatch_active_q <= dispatch_active;
+      map_active_q <= map_active;
+      output_active_q <= output_active;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      chip_gate_open_q <= 2'b11;
+      bist_active_q <= 1'b0;
+    end else begin
+      chip_gate_open_q <= {chip_gate_open_q[0], 1'b0};
+      bist_active_q <= bist_active;
+    end
+  end
+
+  assign dispatch_enable = dispatch_active || dispatch_active_q || dp_gate_open_q[1];
+  assign map_enable = map_active || map_active_q || dp_gate_open_q[1];
+  assign output_enable = output_active || output_active_q || dp_gate_open_q[1];
+  assign bist_enable = bist_active || bist_active_q || chip_gate_open_q[1];
+
+  clock_gate u_cg_dispatch (
+    .clk_in     (clk_core),
+    .enable     (dispatch_enable),
+    .test_enable(scan_en),
+    .clk_out    (dispatch_clk)
+  );
+
+  clock_gate u_cg_map (
+    .clk_in     (clk_core),
+    .enable     (map_enable),
+    .test_enable(scan_en),
+    .clk_out    (map_clk)
+  );
+
+  clock_gate u_cg_output (
+    .clk_in     (clk_core),
+    .enable     (output_enable),
+    .test_enable(scan_en),
+    .clk_out    (output_clk)
+  );
+
+  clock_gate u_cg_bist (
+    .clk_in     (clk_core),
+    .enable     (bist_enable),
+    .test_enable(scan_en),
+    .clk_out    (bist_clk)
+  );
+
+`ifndef SYNTHESIS
+  // A closed gate must see no request, write or valid that its unit has to take, and its
+  // unit must hold no output valid, done or pulse. A gate counts as closed when neither its
+  // enable nor scan_en is set. Judge only after a reset has acted and outside test mode.
+  bit   gates_reset_acted = 1'b0;
+  logic dispatch_closed;
+  logic map_closed;
+  logic output_closed;
+  logic bist_closed;
+
+  assign dispatch_closed = !dispatch_enable && !scan_en;
+  assign map_closed = !map_enable && !scan_en;
+  assign output_closed = !output_enable && !scan_en;
+  assign bist_closed = !bist_enable && !scan_en;
+
+  always @(posedge clk_core or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      gates_reset_acted <= 1'b1;
+    end else if (gates_reset_acted && !test_mode) begin
+      dispatch_gate_input: assert (!(dispatch_closed && (proc_start || wb_valid != '0 || lane_dip_valid != '0
+                                     || lane_res_valid != '0 || sweep_gnt[0] || sweep_rvalid[0])));
+      dispatch_gate_output: assert (!(dispatch_closed && (job_valid != '0 || sweep_req[0] || dip_valid || result_valid)));
+      map_gate_input: assert (!(map_closed && (proc_start || dip_valid || fringe_gnt || fringe_rvalid || map_gnt[0]
+                                || map_rvalid[0])));
+      map_gate_output: assert (!(map_closed && (fringe_req || map_req[0] || dip_ready)));
+      output_gate_input: assert (!(output_closed && (proc_start || result_valid)));
+      output_gate_output: assert (!(output_closed && (framer_valid || frame_done || result_men)));
+      bist_gate_input: assert (!(bist_closed && bist_start));
+      bist_gate_output: assert (!(bist_closed && (cmd_valid || bist_busy || bist_men != '0)));
+    end
+  end
+`endif
+
   // map builder
   map_builder u_map_builder (
-    .clk          (clk_core),
+    .clk          (map_clk),
     .rst_n        (rst_dp_n),
     .start        (proc_start),
     .fringe_count (start_fringe_count),
@@ -575,7 +695,7 @@ module fpe_core #(
   fit_dispatch #(
     .FIT_LANES(FIT_LANES)
   ) u_fit_dispatch (
-    .clk             (clk_core),
+    .clk             (dispatch_clk),
     .rst_n           (rst_dp_n),
     .start           (proc_start),
     .seg_count       (start_seg_count),
@@ -600,15 +720,56 @@ module fpe_core #(
     .gas_count       (dispatch_gas_count),
     .result_count    (dispatch_result_count),
     .all_results_done(all_results_done),
+    .offering        (dispatch_offering),
     .busy            (dispatch_busy)
   );
 
   // fit lanes
   for (genvar lane = 0; lane < FIT_LANES; lane++) begin : g_lane
+    logic lane_active;
+    logic lane_active_q;
+    logic lane_enable;
+    logic lane_clk;
+
+    // the dispatcher's offer wakes the lane
+    assign lane_active = lane_busy[lane] || wb_valid[lane] || dispatch_offering;
+
+    always_ff @(posedge clk_core or negedge rst_dp_n) begin
+      if (!rst_dp_n) begin
+        lane_active_q <= 1'b0;
+      end else begin
+        lane_active_q <= lane_active;
+      end
+    end
+
+    assign lane_enable = lane_active || lane_active_q || dp_gate_open_q[1];
+
+    clock_gate u_cg_lane (
+      .clk_in     (clk_core),
+      .enable     (lane_enable),
+      .test_enable(scan_en),
+      .clk_out    (lane_clk)
+    );
+
+`ifndef SYNTHESIS
+    logic lane_closed;
+
+    assign lane_closed = !lane_enable && !scan_en;
+
+    always @(posedge clk_core) begin
+      if (gates_reset_acted && rst_chip_n && !test_mode) begin
+        lane_gate_input: assert (!(lane_closed && (job_valid[lane] || sweep_gnt[lane+1] || sweep_rvalid[lane+1]
+                                   || map_gnt[lane+1] || map_rvalid[lane+1])));
+        lane_gate_output: assert (!(lane_closed && (wb_valid[lane] || lane_dip_valid[lane] || lane_res_valid[lane]
+                                    || sweep_req[lane+1] || map_req[lane+1])));
+      end
+    end
+`endif
+
     fit_lane #(
       .LANE_ID(lane)
     ) u_fit_lane (
-      .clk           (clk_core),
+      .clk           (lane_clk),
       .rst_n         (rst_dp_n),
       .job_valid     (job_valid[lane]),
       .job_ready     (job_ready[lane]),
@@ -653,7 +814,7 @@ module fpe_core #(
     .INPUTS(FIT_LANES),
     .WIDTH (23)
   ) u_dip_merge (
-    .clk      (clk_core),
+    .clk      (dispatch_clk),
     .rst_n    (rst_dp_n),
     .in_valid (lane_dip_valid),
     .in_data  (lane_dip_pos),
@@ -667,7 +828,7 @@ module fpe_core #(
     .INPUTS(FIT_LANES),
     .WIDTH (64)
   ) u_result_merge (
-    .clk      (clk_core),
+    .clk      (dispatch_clk),
     .rst_n    (rst_dp_n),
     .in_valid (lane_res_valid),
     .in_data  (lane_res_word),
@@ -679,7 +840,7 @@ module fpe_core #(
 
   // result FIFO and framer
   result_fifo u_result_fifo (
-    .clk      (clk_core),
+    .clk      (output_clk),
     .rst_n    (rst_dp_n),
     .wr_valid (result_valid),
     .wr_word  (result_word),
@@ -697,7 +858,7 @@ module fpe_core #(
   );
 
   output_framer u_output_framer (
-    .clk         (clk_core),
+    .clk         (output_clk),
     .rst_n       (rst_dp_n),
     .start       (proc_start),
     .sweep_number(sweep_number),
@@ -754,10 +915,11 @@ module fpe_core #(
 
   // memory BIST
   bist_controller u_bist_controller (
-    .clk         (clk_core),
+    .clk         (bist_clk),
     .rst_n       (rst_chip_n),
     .start       (bist_start),
     .busy        (bist_busy),
+    .running     (bist_running),
     .done        (bist_done),
     .pass        (bist_pass),
     .fail        (bist_fail),
@@ -775,6 +937,7 @@ module fpe_core #(
     .DATA_BITS(64)
   ) u_collar_sweep0 (
     .clk         (clk_core),
+    .gated_clk   (bist_clk),
     .rst_n       (rst_chip_n),
     .start       (bist_start),
     .bist_en_req (bist_en_req),
@@ -798,6 +961,7 @@ module fpe_core #(
     .DATA_BITS(64)
   ) u_collar_sweep1 (
     .clk         (clk_core),
+    .gated_clk   (bist_clk),
     .rst_n       (rst_chip_n),
     .start       (bist_start),
     .bist_en_req (bist_en_req),
@@ -821,6 +985,7 @@ module fpe_core #(
     .DATA_BITS(32)
   ) u_collar_fringe0 (
     .clk         (clk_core),
+    .gated_clk   (bist_clk),
     .rst_n       (rst_chip_n),
     .start       (bist_start),
     .bist_en_req (bist_en_req),
@@ -844,6 +1009,7 @@ module fpe_core #(
     .DATA_BITS(32)
   ) u_collar_fringe1 (
     .clk         (clk_core),
+    .gated_clk   (bist_clk),
     .rst_n       (rst_chip_n),
     .start       (bist_start),
     .bist_en_req (bist_en_req),
@@ -867,6 +1033,7 @@ module fpe_core #(
     .DATA_BITS(64)
   ) u_collar_map_lo (
     .clk         (clk_core),
+    .gated_clk   (bist_clk),
     .rst_n       (rst_chip_n),
     .start       (bist_start),
     .bist_en_req (bist_en_req),
@@ -890,6 +1057,7 @@ module fpe_core #(
     .DATA_BITS(64)
   ) u_collar_map_hi (
     .clk         (clk_core),
+    .gated_clk   (bist_clk),
     .rst_n       (rst_chip_n),
     .start       (bist_start),
     .bist_en_req (bist_en_req),
@@ -913,6 +1081,7 @@ module fpe_core #(
     .DATA_BITS(64)
   ) u_collar_result (
     .clk         (clk_core),
+    .gated_clk   (bist_clk),
     .rst_n       (rst_chip_n),
     .start       (bist_start),
     .bist_en_req (bist_en_req),

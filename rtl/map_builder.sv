@@ -624,4 +624,23 @@ module map_builder #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The map gate stops the dividers between sweeps, where their remainders would keep
+  // stepping without the gate. A stale remainder is harmless only while every quotient is
+  // read after its own divider was loaded in this sweep, and full_q is set only by that load.
+  bit                  reset_acted = 1'b0;
+  logic [DIVIDERS-1:0] div_loaded_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+      div_loaded_q <= '0;
+    end else if (reset_acted) begin
+      div_loaded_q <= start ? '0 : (div_loaded_q | div_load);
+      full_after_load: assert ((full_q & ~div_loaded_q) == '0);
+      quotient_after_load: assert (!(lam_take && !full_q[take_slot_q]) && !((push || scan_start) && !div_loaded_q[0]));
+    end
+  end
+`endif
+
 endmodule

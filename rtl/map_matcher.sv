@@ -125,4 +125,23 @@ module map_matcher (
     end
   end
 
+`ifndef SYNTHESIS
+  // The map gate stops the store between sweeps, where it would keep rotating without the
+  // gate, so the stored counts and the pipeline behind them are stale after a wake. This is
+  // harmless only while a count is read at a valid position and the start empties the store.
+  bit   reset_acted = 1'b0;
+  logic clear_seen_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+      clear_seen_q <= 1'b0;
+    end else if (reset_acted) begin
+      clear_seen_q <= clear;
+      count_read_valid: assert (!stage3_q || valid_q[1]);
+      clear_empties_store: assert (!clear_seen_q || valid_q == '0);
+    end
+  end
+`endif
+
 endmodule

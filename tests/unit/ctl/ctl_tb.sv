@@ -169,6 +169,7 @@ module ctl_tb;
     .rst_n       (rst_chip_n_clk),
     .start       (bist_start),
     .busy        (bist_busy),
+    .running     (),
     .done        (bist_done),
     .pass        (bist_pass),
     .fail        (bist_fail),
@@ -203,6 +204,7 @@ module ctl_tb;
       .DATA_BITS(COLLAR_DATA_BITS)
     ) u_collar (
       .clk         (clk_core),
+      .gated_clk   (clk_core),
       .rst_n       (rst_chip_n_clk),
       .start       (bist_start),
       .bist_en_req (bist_en_req),

@@ -107,6 +107,7 @@ module tb_fit_lane;
     .gas_count       (gas_count),
     .result_count    (result_count),
     .all_results_done(all_results_done),
+    .offering        (),
     .busy            (disp_busy)
   );
 
