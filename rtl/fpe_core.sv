@@ -647,16 +647,16 @@ module fpe_core #(
     if (!rst_chip_n) begin
       gates_reset_acted <= 1'b1;
     end else if (gates_reset_acted && !test_mode) begin
+      dispatch_gate_output: assert (!(dispatch_closed && (job_valid != '0 || sweep_req[0] || dip_valid || result_valid)));
       dispatch_gate_input: assert (!(dispatch_closed && (proc_start || wb_valid != '0 || lane_dip_valid != '0
                                      || lane_res_valid != '0 || sweep_gnt[0] || sweep_rvalid[0])));
-      dispatch_gate_output: assert (!(dispatch_closed && (job_valid != '0 || sweep_req[0] || dip_valid || result_valid)));
+      map_gate_output: assert (!(map_closed && (fringe_req || map_req[0] || dip_ready)));
       map_gate_input: assert (!(map_closed && (proc_start || dip_valid || fringe_gnt || fringe_rvalid || map_gnt[0]
                                 || map_rvalid[0])));
-      map_gate_output: assert (!(map_closed && (fringe_req || map_req[0] || dip_ready)));
-      output_gate_input: assert (!(output_closed && (proc_start || result_valid)));
       output_gate_output: assert (!(output_closed && (framer_valid || frame_done || result_men)));
-      bist_gate_input: assert (!(bist_closed && bist_start));
+      output_gate_input: assert (!(output_closed && (proc_start || result_valid)));
       bist_gate_output: assert (!(bist_closed && (cmd_valid || bist_busy || bist_men != '0)));
+      bist_gate_input: assert (!(bist_closed && bist_start));
     end
   end
 `endif
@@ -758,10 +758,10 @@ module fpe_core #(
 
     always @(posedge clk_core) begin
       if (gates_reset_acted && rst_chip_n && !test_mode) begin
-        lane_gate_input: assert (!(lane_closed && (job_valid[lane] || sweep_gnt[lane+1] || sweep_rvalid[lane+1]
-                                   || map_gnt[lane+1] || map_rvalid[lane+1])));
         lane_gate_output: assert (!(lane_closed && (wb_valid[lane] || lane_dip_valid[lane] || lane_res_valid[lane]
                                     || sweep_req[lane+1] || map_req[lane+1])));
+        lane_gate_input: assert (!(lane_closed && (job_valid[lane] || sweep_gnt[lane+1] || sweep_rvalid[lane+1]
+                                   || map_gnt[lane+1] || map_rvalid[lane+1])));
       end
     end
 `endif
