@@ -170,6 +170,7 @@ module ctl_tb;
     .rst_n       (rst_chip_n_clk),
     .start       (bist_start),
     .busy        (bist_busy),
+    .running     (),
     .done        (bist_done),
     .pass        (bist_pass),
     .fail        (bist_fail),
@@ -204,6 +205,7 @@ module ctl_tb;
       .DATA_BITS(COLLAR_DATA_BITS)
     ) u_collar (
       .clk         (clk_core),
+      .gated_clk   (clk_core),
       .rst_n       (rst_chip_n_clk),
       .start       (bist_start),
       .bist_en_req (bist_en_req),
