@@ -9,6 +9,9 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
 set clk_period 10.0
 source [file join $constraints_dir alcove_fpe_core.sdc]
 
+# Clock slew of 150 ps at every clock pin, res_clk left out for its 8 pF board load
+set_max_transition 0.15 -clock_path [get_clocks {clk adc_dco spi_sclk}]
+
 # Crossings after scan replacement
 # scan_replace rebuilds every register, which would leave exceptions on deleted objects, so the
 # crossings wait until the registers are scan flops. The scan hook reads them right after.

@@ -10,6 +10,10 @@ create_generated_clock -name res_clk -source [get_ports clk] -divide_by 1 [get_p
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock slew of 150 ps at every clock pin. res_clk is left out, because its only pin is the
+# pad's board side with the 8 pF load.
+set_max_transition 0.15 -clock_path [get_clocks clk]
+
 # Shift mode: test mode with the scan enable held on
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
