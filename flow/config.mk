@@ -70,6 +70,8 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/corner_rc.tcl
 export PLACE_DENSITY = 0.60
 export FLOW_DIR_PROJECT = $(FLOW_DIR)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# The place stage drops VERILOG_FILES, and the gate placement counts the gates in the RTL
+export GATE_PLACE_SOURCES = $(VERILOG_FILES)
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # Routing
