@@ -79,8 +79,23 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Clock tree and repair
+# Liberty's fanout limit of 8 binds every clock net, the leaves too
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Root: two 100 um trunk segments and two buf_8 inputs, 48 fF, in 60 ps at the slow corner
+export CTS_BUF_CELL = sg13g2_buf_8
+# Leaves: eight sdfrbpq_1 clock pins (22 fF) and up to 21 fF of leaf wire in 95 ps at the slow
+# corner, where buf_2 would reach 150 ps
+export CTS_SINK_BUF = sg13g2_buf_4
+# Trunk: buf_8 at branch points with long segments, buf_4 on the short ones. buf_16 goes only on
+# the SRAM gates' leaves, set by the hook after the tree.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# CTS_ARGS replaces the stock argument list, so the cluster size and buffer distance come again.
+# The tree builder balances the tree above each gate against the gate's own insertion delay,
+# with the ungated sinks (this OpenROAD has made -balance_levels obsolete).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_BUF_CELL) \
+  -sink_clustering_buffer $(CTS_SINK_BUF)
 export HOLD_SLACK_MARGIN = 0.05
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

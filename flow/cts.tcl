@@ -1,5 +1,29 @@
 # Timing repair after the tree
 
+# Drive the SRAM gates from the strongest buffer
+# The macro tree clusters the 14 SRAM gates four at a time over up to 1,600 um. From buf_4
+# leaves the u_sweep1 gates saw 0.45 ns of slew at the slow corner and their macro clock came
+# only 0.12 ns ahead of the flops, where the read paths need about 0.3 ns.
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getMaster] eq $strong} {
+    continue
+  }
+  set out [$inst findITerm X]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    continue
+  }
+  foreach term [[$out getNet] getITerms] {
+    if {[regexp {\.u_(macro|capture)_gate\.u_gate$} [[$term getInst] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+      $inst swapMaster $strong
+      incr upsized
+      break
+    }
+  }
+}
+puts "cts: $upsized buffers that drive SRAM gates set to sg13g2_buf_16"
+
 # Keep the forwarded clock's buffer out of repair again, on its planned branch
 set_dont_touch [get_cells -hierarchical *u_res_clk_buf.u_buf]
 source $::env(FLOW_DIR_PROJECT)/res_clk_branch.tcl

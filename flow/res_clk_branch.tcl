@@ -1,7 +1,7 @@
 # Forwarded clock branch
 #
 # The nine result output registers and the res_clk buffer share one clock branch (design review
-# R6): two leaf buffers of the tree's own kind, both fed from the net that feeds the leaf of the
+# R6): two leaf buffers, both fed from the net that feeds the leaf of the
 # middle register, each driving half of the registers by position along the pads. The res_clk
 # buffer hangs on the second leaf through a delay cell that stands for the flops' clock-to-output
 # and the test-mode mux, so that the forwarded edge and the data leave from one point of the tree.
@@ -84,7 +84,8 @@ set loads [lmap load [lsort -integer -index 1 $loads] {lindex $load 0}]
 set middle [lindex [lsort -integer -index 1 [lmap r $registers {list $r [lindex [$r getLocation] 1]}]] 4 0]
 set leaf_driver [[[[$middle findITerm CLK] getNet] getFirstOutput] getInst]
 set feed [[$leaf_driver findITerm A] getNet]
-set master [$leaf_driver getMaster]
+# The two leaves run along nine pads, so they take a buf_8 whatever the tree's leaves are
+set master [[ord::get_db] findMaster sg13g2_buf_8]
 
 set half [expr {([llength $loads] + 1) / 2}]
 foreach k {0 1} group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
