@@ -18,7 +18,7 @@ PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci synth floorplan place cts route finish ci-flow ci-global-place ci-flow-checks \
         check-floorplan check-floorplan-bad scan-capture layout-image layout-image-final clean-flow eco \
-        signoff final-checks release power-record
+        signoff final-checks release power-record cts-report
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -110,6 +110,22 @@ ci-global-place:
 ci-flow-checks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_grid.tcl RUN_LOG_NAME_STEM=ci_grid CI_ODB=$(RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check CI_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# Clock tree report on a database after the tree, one OpenSTA session a corner
+CTS_REPORT_ODB ?= $(RESULTS)/4_cts.odb
+CTS_REPORT_DIR ?= $(BUILD)/cts_report
+CTS_REPORT_CORNERS ?= slow typ fast
+
+cts-report:
+	@mkdir -p $(CTS_REPORT_DIR)
+	@for corner in $(CTS_REPORT_CORNERS); do \
+	  echo "cts-report: $(CTS_REPORT_ODB) at $$corner"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_report.tcl RUN_LOG_NAME_STEM=cts_report_$$corner \
+	    CTS_REPORT_ODB=$(abspath $(CTS_REPORT_ODB)) CTS_REPORT_CORNER=$$corner \
+	    > $(CTS_REPORT_DIR)/$$corner.log 2>&1 || { tail -n 20 $(CTS_REPORT_DIR)/$$corner.log; exit 1; }; \
+	  grep -q '^cts report: done' $(CTS_REPORT_DIR)/$$corner.log || { echo "cts-report: $$corner did not finish"; exit 1; }; \
+	  sed -n '/^cts report: /,$$p' $(CTS_REPORT_DIR)/$$corner.log | grep -v '^\[WARNING STA-1212\]'; \
+	done
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
