@@ -1,13 +1,12 @@
-# Timing repair after the tree
-
-# Drive the SRAM gates from the strongest buffer
+# Drive the SRAM gates from buf_8 leaves
 # The macro tree clusters the 14 SRAM gates four at a time over up to 1,600 um. From buf_4
 # leaves the u_sweep1 gates saw 0.45 ns of slew at the slow corner and their macro clock came
-# only 0.12 ns ahead of the flops, where the read paths need about 0.3 ns.
-set strong [[ord::get_db] findMaster sg13g2_buf_16]
+# only 0.12 ns ahead of the flops, where the read paths need about 0.3 ns. buf_16 leaves gave
+# 0.41 to 0.55 ns, buf_8 leaves 0.34 to 0.50 ns, as release 1.2's tree.
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
 set upsized 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getMaster] eq $strong} {
+  if {![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
     continue
   }
   set out [$inst findITerm X]
@@ -22,7 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts "cts: $upsized buffers that drive SRAM gates set to sg13g2_buf_16"
+puts "cts: $upsized buffers that drive SRAM gates set to [$strong getName]"
 
 # Keep the forwarded clock's buffer out of repair again, on its planned branch
 set_dont_touch [get_cells -hierarchical *u_res_clk_buf.u_buf]
