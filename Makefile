@@ -18,7 +18,8 @@ PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci synth floorplan place cts route finish ci-flow ci-global-place ci-flow-checks \
         check-floorplan check-floorplan-bad scan-capture layout-image layout-image-final clean-flow eco \
-        signoff final-checks release power-record cts-report
+        signoff final-checks release power-record cts-report \
+        gate-place-bad gate-place-synthetic
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -126,6 +127,36 @@ cts-report:
 	  grep -q '^cts report: done' $(CTS_REPORT_DIR)/$$corner.log || { echo "cts-report: $$corner did not finish"; exit 1; }; \
 	  sed -n '/^cts report: /,$$p' $(CTS_REPORT_DIR)/$$corner.log | grep -v '^\[WARNING STA-1212\]'; \
 	done
+
+# Gate placement on a globally placed database whose RTL, as the hook is told, has a u_cg_ gate
+# that the design lacks: the hook must stop
+GATE_PLACE_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+gate-place-bad:
+	@mkdir -p $(CHECKS)
+	CASE_IN=$(GATE_PLACE_ODB) FLOW_DIR_PROJECT=$(CURDIR)/flow \
+	  GATE_PLACE_SOURCES=$(CURDIR)/tests/cases/gate_place_bad/gated_unit.sv \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/gate_place_bad/run.tcl \
+	  > $(CHECKS)/gate_place_bad.log 2>&1; status=$$?; cat $(CHECKS)/gate_place_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "gate-place-bad: the hook passed a design without its gates"; exit 1; fi
+	@grep -q "found 0 unit gates and 0 bank gates" $(CHECKS)/gate_place_bad.log && \
+	  grep -q "RTL instantiates 1 u_cg_ clock gates" $(CHECKS)/gate_place_bad.log && \
+	  echo "gate-place-bad: the hook stopped on the missing gate"
+
+# Gate placement on the same database with two synthetic unit gates and a bank gate added far
+# from their flops: the hook must find and move all three
+gate-place-synthetic:
+	@mkdir -p $(CHECKS)
+	CASE_IN=$(GATE_PLACE_ODB) CASE_OUT=$(CHECKS)/gate_place_synthetic.odb \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/gate_place_synthetic/add_gates.tcl
+	CASE_IN=$(CHECKS)/gate_place_synthetic.odb FLOW_DIR_PROJECT=$(CURDIR)/flow \
+	  GATE_PLACE_SOURCES=$(CURDIR)/tests/cases/gate_place_bad/gated_unit.sv \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/gate_place_bad/run.tcl \
+	  > $(CHECKS)/gate_place_synthetic.log 2>&1 || { cat $(CHECKS)/gate_place_synthetic.log; exit 1; }
+	@cat $(CHECKS)/gate_place_synthetic.log
+	@grep -q "found 2 unit gates and 1 bank gates" $(CHECKS)/gate_place_synthetic.log && \
+	  grep -q "moved 3 of 3 gates" $(CHECKS)/gate_place_synthetic.log && \
+	  echo "gate-place-synthetic: every gate found and moved"
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

@@ -36,7 +36,7 @@ proc ::clock_tree::pin_name {term} {
 
 # Sort a gate by its place in the design
 proc ::clock_tree::gate_class {name} {
-  if {[regexp {^u_core\.(g_lane\[\d+\]\.)?u_cg_[A-Za-z0-9_]+\.} $name]} {
+  if {[regexp {^u_core\.(g_lane\\?\[\d+\\?\]\.)?u_cg_[A-Za-z0-9_]+\.} $name]} {
     return unit
   }
   if {[string match *.u_cg_* $name]} {

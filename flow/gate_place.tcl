@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match *u_cg_* $name]} {
     continue
   }
-  if {[regexp {^u_core\.(g_lane\[\d+\]\.)?u_cg_[A-Za-z0-9_]+\.} $name]} {
+  if {[regexp {^u_core\.(g_lane\\?\[\d+\\?\]\.)?u_cg_[A-Za-z0-9_]+\.} $name]} {
     lappend unit_gates $inst
   } else {
     lappend bank_gates $inst
