@@ -19,7 +19,7 @@ PLACED_ODB ?= $(RESULTS)/3_place.odb
 .PHONY: ci synth floorplan place cts route finish ci-flow ci-global-place ci-flow-checks \
         check-floorplan check-floorplan-bad scan-capture layout-image layout-image-final clean-flow eco \
         signoff final-checks release power-record cts-report \
-        gate-place-bad gate-place-synthetic
+        clock-slew clock-slew-bad gate-place-bad gate-place-synthetic
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -127,6 +127,28 @@ cts-report:
 	  grep -q '^cts report: done' $(CTS_REPORT_DIR)/$$corner.log || { echo "cts-report: $$corner did not finish"; exit 1; }; \
 	  sed -n '/^cts report: /,$$p' $(CTS_REPORT_DIR)/$$corner.log | grep -v '^\[WARNING STA-1212\]'; \
 	done
+
+# Clock slew at every clock tree pin of the final layout, each mode and corner in its own session
+CLOCK_SLEW_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_SLEW_BAD := $(CHECKS)/clock_slew_bad
+
+clock-slew:
+	bash scripts/clock_slew_check.sh $(CLOCK_SLEW_ODB)
+
+# The same check on a copy with one leaf buffer of the register tree downsized to sg13g2_buf_1,
+# read with the original's parasitics, since the nets are the same
+clock-slew-bad:
+	@mkdir -p $(CLOCK_SLEW_BAD)
+	CASE_IN=$(CLOCK_SLEW_ODB) CASE_OUT=$(CLOCK_SLEW_BAD)/6_final.odb \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/clock_slew_bad/downsize.tcl
+	for spef in 6_final.spef 6_final_slow.spef 6_final_fast.spef; do \
+	  ln -sf $(abspath $(dir $(CLOCK_SLEW_ODB)))/$$spef $(CLOCK_SLEW_BAD)/$$spef; done
+	CLOCK_SLEW_OUT=$(CLOCK_SLEW_BAD)/check bash scripts/clock_slew_check.sh $(CLOCK_SLEW_BAD)/6_final.odb \
+	  > $(CLOCK_SLEW_BAD)/check.log 2>&1; status=$$?; cat $(CLOCK_SLEW_BAD)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "clock-slew-bad: the check passed a downsized leaf"; exit 1; fi
+	@leaf=$$(cat $(CLOCK_SLEW_BAD)/6_final.odb.leaf); \
+	  grep -q "^  $$leaf/X " $(CLOCK_SLEW_BAD)/check.log || { echo "clock-slew-bad: $$leaf/X is not among the failing pins"; exit 1; }; \
+	  echo "clock-slew-bad: caught the downsized leaf $$leaf"
 
 # Gate placement on a globally placed database whose RTL, as the hook is told, has a u_cg_ gate
 # that the design lacks: the hook must stop

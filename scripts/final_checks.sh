@@ -74,6 +74,9 @@ check macro_read_paths python3 scripts/macro_read_paths.py --odb "$final/6_final
 check fill_timing bash -c "make --no-print-directory fill-timing HANDOFF_DIR=$handoff FINAL_RESULTS=$(cd "$final" && pwd) \
   && python3 scripts/fill_timing_check.py $handoff/fill_timing"
 
+# Clock slew at every clock tree pin, each mode and corner on the flow's parasitics
+check clock_slew env CLOCK_SLEW_OUT="$out/clock_slew" bash scripts/clock_slew_check.sh "$final/6_final.odb"
+
 # Drop counter and ID runs, preloaded, on the synthesis and the final netlist
 check drop_gates make --no-print-directory drop-gates DROP_JOBS=2 DROP_NETLIST="$results/1_2_yosys.v"
 check drop_gates_final make --no-print-directory drop-gates-final DROP_JOBS=2 DROP_FINAL_NETLIST="$final/6_final.v"
