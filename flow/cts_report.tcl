@@ -195,6 +195,10 @@ foreach name [::clock_tree::pins] {
 foreach item [lrange [lsort -real -decreasing -index 1 $slews] 0 9] {
   puts [format "  %-60s %6.3f" {*}$item]
 }
+set sink_slews [lmap name [concat $register_pins $macro_pins] {list $name [get_property [get_pins $name] slew_max]}]
+foreach item [lrange [lsort -real -decreasing -index 1 $sink_slews] 0 2] {
+  puts [format "  register or macro clock pin %-32s %6.3f" {*}$item]
+}
 
 # Clock network power at the typical corner
 if {$corner eq "typ"} {
