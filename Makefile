@@ -18,7 +18,8 @@ PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci synth floorplan place cts route finish ci-flow ci-global-place ci-flow-checks \
         check-floorplan check-floorplan-bad scan-capture layout-image layout-image-final clean-flow eco \
-        signoff final-checks release power-record
+        signoff final-checks release power-record cts-report \
+        clock-slew clock-slew-bad gate-place-bad gate-place-synthetic
 
 # Test command: model, bench with mutants, own checks, flow through global placement and its checks
 ci:
@@ -110,6 +111,74 @@ ci-global-place:
 ci-flow-checks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_grid.tcl RUN_LOG_NAME_STEM=ci_grid CI_ODB=$(RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check CI_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# Clock tree report on a database after the tree, one OpenSTA session a corner
+CTS_REPORT_ODB ?= $(RESULTS)/4_cts.odb
+CTS_REPORT_DIR ?= $(BUILD)/cts_report
+CTS_REPORT_CORNERS ?= slow typ fast
+
+cts-report:
+	@mkdir -p $(CTS_REPORT_DIR)
+	@for corner in $(CTS_REPORT_CORNERS); do \
+	  echo "cts-report: $(CTS_REPORT_ODB) at $$corner"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_report.tcl RUN_LOG_NAME_STEM=cts_report_$$corner \
+	    CTS_REPORT_ODB=$(abspath $(CTS_REPORT_ODB)) CTS_REPORT_CORNER=$$corner \
+	    > $(CTS_REPORT_DIR)/$$corner.log 2>&1 || { tail -n 20 $(CTS_REPORT_DIR)/$$corner.log; exit 1; }; \
+	  grep -q '^cts report: done' $(CTS_REPORT_DIR)/$$corner.log || { echo "cts-report: $$corner did not finish"; exit 1; }; \
+	  sed -n '/^cts report: /,$$p' $(CTS_REPORT_DIR)/$$corner.log | grep -v '^\[WARNING STA-1212\]'; \
+	done
+
+# Clock slew at every clock tree pin of the final layout, each mode and corner in its own session
+CLOCK_SLEW_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_SLEW_BAD := $(CHECKS)/clock_slew_bad
+
+clock-slew:
+	bash scripts/clock_slew_check.sh $(CLOCK_SLEW_ODB)
+
+# The same check on a copy with one leaf buffer of the register tree downsized to sg13g2_buf_1,
+# read with the original's parasitics, since the nets are the same
+clock-slew-bad:
+	@mkdir -p $(CLOCK_SLEW_BAD)
+	CASE_IN=$(CLOCK_SLEW_ODB) CASE_OUT=$(CLOCK_SLEW_BAD)/6_final.odb \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/clock_slew_bad/downsize.tcl
+	for spef in 6_final.spef 6_final_slow.spef 6_final_fast.spef; do \
+	  ln -sf $(abspath $(dir $(CLOCK_SLEW_ODB)))/$$spef $(CLOCK_SLEW_BAD)/$$spef; done
+	CLOCK_SLEW_OUT=$(CLOCK_SLEW_BAD)/check bash scripts/clock_slew_check.sh $(CLOCK_SLEW_BAD)/6_final.odb \
+	  > $(CLOCK_SLEW_BAD)/check.log 2>&1; status=$$?; cat $(CLOCK_SLEW_BAD)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "clock-slew-bad: the check passed a downsized leaf"; exit 1; fi
+	@leaf=$$(cat $(CLOCK_SLEW_BAD)/6_final.odb.leaf); \
+	  grep -q "^  $$leaf/X " $(CLOCK_SLEW_BAD)/check.log || { echo "clock-slew-bad: $$leaf/X is not among the failing pins"; exit 1; }; \
+	  echo "clock-slew-bad: caught the downsized leaf $$leaf"
+
+# Gate placement on a globally placed database whose RTL, as the hook is told, has a u_cg_ gate
+# that the design lacks: the hook must stop
+GATE_PLACE_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+gate-place-bad:
+	@mkdir -p $(CHECKS)
+	CASE_IN=$(GATE_PLACE_ODB) FLOW_DIR_PROJECT=$(CURDIR)/flow \
+	  GATE_PLACE_SOURCES=$(CURDIR)/tests/cases/gate_place_bad/gated_unit.sv \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/gate_place_bad/run.tcl \
+	  > $(CHECKS)/gate_place_bad.log 2>&1; status=$$?; cat $(CHECKS)/gate_place_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "gate-place-bad: the hook passed a design without its gates"; exit 1; fi
+	@grep -q "found 0 unit gates and 0 bank gates" $(CHECKS)/gate_place_bad.log && \
+	  grep -q "RTL instantiates 1 u_cg_ clock gates" $(CHECKS)/gate_place_bad.log && \
+	  echo "gate-place-bad: the hook stopped on the missing gate"
+
+# Gate placement on the same database with two synthetic unit gates and a bank gate added far
+# from their flops: the hook must find and move all three
+gate-place-synthetic:
+	@mkdir -p $(CHECKS)
+	CASE_IN=$(GATE_PLACE_ODB) CASE_OUT=$(CHECKS)/gate_place_synthetic.odb \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/gate_place_synthetic/add_gates.tcl
+	CASE_IN=$(CHECKS)/gate_place_synthetic.odb FLOW_DIR_PROJECT=$(CURDIR)/flow \
+	  GATE_PLACE_SOURCES=$(CURDIR)/tests/cases/gate_place_bad/gated_unit.sv \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/gate_place_bad/run.tcl \
+	  > $(CHECKS)/gate_place_synthetic.log 2>&1 || { cat $(CHECKS)/gate_place_synthetic.log; exit 1; }
+	@cat $(CHECKS)/gate_place_synthetic.log
+	@grep -q "found 2 unit gates and 1 bank gates" $(CHECKS)/gate_place_synthetic.log && \
+	  grep -q "moved 3 of 3 gates" $(CHECKS)/gate_place_synthetic.log && \
+	  echo "gate-place-synthetic: every gate found and moved"
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
