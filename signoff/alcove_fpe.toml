@@ -104,8 +104,8 @@ reason = "chip reset pin and the ADC-side reset request, each released through a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_cdc_fifo.wr_gray_q", "u_core.u_cdc_fifo.wr_bin_q[5]", "u_core.u_cdc_fifo.rd_gray_q", "u_core.u_cdc_fifo.overflow_q"]
-reason = "input FIFO Gray pointers (synthesis shares the pointer's top bit with the binary count) and the overflow flag, held until the next sweep's first word is written, each bit through two flops"
+from = ["u_core.u_cdc_fifo.wr_gray_q", "u_core.u_cdc_fifo.wr_bin_q[5]", "u_core.u_cdc_fifo.rd_gray_q", "u_core.u_cdc_fifo.rd_bin_q[5]", "u_core.u_cdc_fifo.overflow_q"]
+reason = "input FIFO Gray pointers (synthesis shares each pointer's top bit with its binary count, on either side) and the overflow flag, held until the next sweep's first word is written, each bit through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
