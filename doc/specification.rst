@@ -1127,3 +1127,61 @@ the byte with edge ``k+1``, so it needs the data settled within 1.0 ns after edg
 until 1.0 ns before it. A default single-cycle check would compare the data with edge ``k+1``,
 10 ns later, which the window forbids. Both paths start at the ``clk`` root, so the arrivals
 differ only by the branch delays that the check measures.
+
+Clock tree of revision 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's tree was built from the tree builder's default cell, ``sg13g2_buf_16``, at every
+level. Revision 1.3 gives the builder a list derived for this tree, at the slow corner, where
+the 150 ps limit binds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Level
+     - Cell
+     - Load and slew at the slow corner
+   * - Leaf
+     - ``sg13g2_buf_4``
+     - Eight ``sg13g2_sdfrbpq_1`` clock pins (8 x 2.75 fF = 22 fF) and 16.5 to 21 fF of leaf
+       wire, 38 to 43 fF in all. ``sg13g2_buf_4`` reaches 90 to 95 ps there, ``sg13g2_buf_2``
+       150 ps at 43 fF.
+   * - Trunk and root
+     - ``sg13g2_buf_8``
+     - A branch point drives two 100 um segments (the buffer distance) and two ``sg13g2_buf_8``
+       inputs, about 48 fF, in 60 ps. ``sg13g2_buf_4`` serves the short segments.
+   * - Leaves of the SRAM gates
+     - ``sg13g2_buf_8``
+     - The macro tree clusters the 14 SRAM gates four at a time over up to 1,600 um. From
+       ``sg13g2_buf_4`` the ``u_sweep1`` gates saw 0.45 ns of slew and their macro clock came
+       only 0.12 ns ahead of the flops.
+   * - ``res_clk`` leaves
+     - ``sg13g2_buf_8``
+     - Each runs along four or five pads to its registers and the ``res_clk`` buffer.
+   * - Beside each clock pad
+     - ``sg13g2_buf_16``
+     - It drives 700 to 1,100 um of wire to the tree root or the clock multiplexer.
+
+No ``sg13g2_buf_16`` stands at a leaf. The cluster size is 8, the Liberty's fanout limit.
+
+After the builder, the flow makes four edits, each found by query:
+
+- A ``sg13g2_buf_16`` beside each clock pad's core pin drives the pad's net, which the pad cell
+  drove alone over 700 to 1,100 um (0.55 to 0.71 ns of slew at the slow corner).
+- Each unit gate's clock pin is fed from early in the tree through a chain of ``sg13g2_buf_8``
+  cells at most 300 um apart, so that the mean clock arrival of the registers below the gate
+  equals that of the ungated ``clk`` registers. The builder hangs the gates on leaves of the
+  macro tree and does not count the 0.8 to 1.8 ns below each gate, which put the gated units'
+  registers 1.08 ns after the ungated ones on average.
+- Each spare flop's clock pin moves to the nearest buffer of the register tree with room under
+  the fanout limit. The builder hangs the spare flops, each alone on the spare grid, on trunk
+  buffers up to 600 um away. A spare flop has no timed path, so its arrival does not matter.
+- One ``sg13g2_buf_8`` beside the two ``res_clk`` leaves feeds both from the tree, so that the
+  long run to the east pads is driven from one point and both leaves keep a common parent.
+
+The slew limit of 150 ps holds at every pin of the clock trees in every mode and at every
+corner, with one exception. The pad cell's core-side output (``p2c`` of ``sg13g2_IOPadIn``) falls
+in at least 208 ps at the slow corner at its smallest load in the Liberty, so no layout meets
+150 ps at the pad's core pin and at the buffer input beside it. These two pins of each clock pad
+are held to 250 ps.

@@ -87,8 +87,8 @@ export CTS_BUF_CELL = sg13g2_buf_8
 # Leaves: eight sdfrbpq_1 clock pins (22 fF) and up to 21 fF of leaf wire in 95 ps at the slow
 # corner, where buf_2 would reach 150 ps
 export CTS_SINK_BUF = sg13g2_buf_4
-# Trunk: buf_8 at branch points with long segments, buf_4 on the short ones. buf_16 goes only on
-# the SRAM gates' leaves, set by the hook after the tree.
+# Trunk: buf_8 at branch points with long segments, buf_4 on the short ones. The hook after the
+# tree sets the SRAM gates' leaves to buf_8 (flow/cts.tcl gives the reason).
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 # CTS_ARGS replaces the stock argument list, so the cluster size and buffer distance come again.
 # The tree builder balances the tree above each gate against the gate's own insertion delay,

@@ -27,6 +27,13 @@ puts "cts: $upsized buffers that drive SRAM gates set to [$strong getName]"
 set_dont_touch [get_cells -hierarchical *u_res_clk_buf.u_buf]
 source $::env(FLOW_DIR_PROJECT)/res_clk_branch.tcl
 
+# Pad buffers, spare flops and the res_clk feed (flow/clock_balance.tcl gives the reasons)
+source $::env(FLOW_DIR_PROJECT)/clock_tree.tcl
+source $::env(FLOW_DIR_PROJECT)/clock_balance.tcl
+::clock_pad_buffers
+::clock_spare_flops
+::clock_res_clk_feed
+
 # Split the pad-driven nets and clock nets above the library's fanout limit
 source $::env(FLOW_DIR_PROJECT)/fanout_fix.tcl
 fanout_fix
@@ -37,6 +44,11 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/alcove_fpe_flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR_PROJECT)/corner_rc.tcl
+estimate_parasitics -placement
+
+# Unit gates fed from early in the tree, timed with the placement parasitics
+::clock_unit_gates
+source $::env(FLOW_DIR_PROJECT)/connect.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

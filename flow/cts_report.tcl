@@ -52,17 +52,22 @@ proc stat_line {label values} {
 }
 
 # Sort the register and macro clock pins by clock and by the gate above them
+# The spare flops are left out: they have no timing path, and the tree edits hang them on the
+# nearest tree buffer, trunk or leaf
 set register_pins {}
 set macro_pins {}
+set spare_pins 0
 foreach name [::clock_tree::clock_pins] {
   set inst [$block findInst [file dirname $name]]
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
+  if {[string match spare_*_flop [$inst getName]]} {
+    incr spare_pins
+  } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
     lappend macro_pins $name
   } else {
     lappend register_pins $name
   }
 }
-puts "cts report: [llength $register_pins] register and [llength $macro_pins] macro clock pins"
+puts "cts report: [llength $register_pins] register and [llength $macro_pins] macro clock pins, $spare_pins spare flops left out"
 
 # Levels: clock cells from the pad to each sink
 puts "\nlevels (clock cells between pad and register or macro clock pin)"
@@ -192,7 +197,11 @@ foreach name [::clock_tree::pins] {
     lappend slews [list $name [get_property $pin slew_max]]
   }
 }
-foreach item [lrange [lsort -real -decreasing -index 1 $slews] 0 9] {
+# every pin over the 150 ps limit, or the ten worst when none is
+set slews [lsort -real -decreasing -index 1 $slews]
+set over [llength [lmap item $slews {expr {[lindex $item 1] > 0.15 ? 1 : [continue]}}]]
+puts "  [llength $slews] clock tree pins, $over over 0.150 ns (placement parasitics)"
+foreach item [lrange $slews 0 [expr {max($over, 10) - 1}]] {
   puts [format "  %-60s %6.3f" {*}$item]
 }
 set sink_slews [lmap name [concat $register_pins $macro_pins] {list $name [get_property [get_pins $name] slew_max]}]
