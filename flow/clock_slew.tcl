@@ -27,6 +27,22 @@ if {$pin_count == 0 || ![llength $names]} {
   error "clock slew: no clock tree pins found"
 }
 
+# The pins on each clock pad's core net: the pad's core pin and the buffer input beside it
+# The pad cell's core-side fall transition is at least 0.208 ns at the slow corner at its
+# smallest load (its Liberty table), so these pins take the pad limit, SLEW_PAD_LIMIT.
+set pad_limit $::env(SLEW_PAD_LIMIT)
+set block [ord::get_db_block]
+array set pad_pin {}
+foreach {clock pad_name} $::clock_tree::roots {
+  set out [::clock_tree::output [$block findInst $pad_name]]
+  foreach term [[$out getNet] getITerms] {
+    set pad_pin([::clock_tree::pin_name $term]) 1
+  }
+}
+if {[array size pad_pin] < 6} {
+  error "clock slew: found only [array size pad_pin] pins on the clock pads' core nets"
+}
+
 # Measure each pin that a clock of this mode reaches
 # A pin that no clock reaches in this mode (the ADC root behind its mux in shift, for example)
 # carries no clock edge, so it is counted apart and not judged.
@@ -50,13 +66,34 @@ foreach name $names {
 if {![llength $slews]} {
   error "clock slew: no clocked pin"
 }
-# Print every pin over the limit, or the ten worst when none is
-set slews [lsort -real -decreasing -index 1 $slews]
-set over [llength [lmap item $slews {expr {[lindex $item 1] > $limit ? 1 : [continue]}}]]
-foreach item [lrange $slews 0 [expr {max($over, 10) - 1}]] {
+# Print every pin over its limit, or the ten worst when none is, the pad nets' pins apart
+set tree {}
+set pads {}
+foreach item $slews {
+  if {[info exists pad_pin([lindex $item 0])]} {
+    lappend pads $item
+  } else {
+    lappend tree $item
+  }
+}
+set tree [lsort -real -decreasing -index 1 $tree]
+set pads [lsort -real -decreasing -index 1 $pads]
+if {![llength $tree] || ![llength $pads]} {
+  error "clock slew: [llength $tree] tree pins and [llength $pads] pad net pins clocked"
+}
+set over [llength [lmap item $tree {expr {[lindex $item 1] > $limit ? 1 : [continue]}}]]
+foreach item [lrange $tree 0 [expr {max($over, 10) - 1}]] {
   lassign $item name slew
   puts [format "clock slew: pin %s %.4f" $name $slew]
 }
-lassign [lindex $slews 0] worst_pin worst
+set pad_over [llength [lmap item $pads {expr {[lindex $item 1] > $pad_limit ? 1 : [continue]}}]]
+foreach item $pads {
+  lassign $item name slew
+  puts [format "clock slew: pad pin %s %.4f" $name $slew]
+}
+lassign [lindex $tree 0] worst_pin worst
+lassign [lindex $pads 0] pad_worst_pin pad_worst
 puts [format "clock slew: result %s %s pins %d unclocked %d over %d worst %.4f at %s" \
-  $mode $corner [llength $slews] $unclocked $over $worst $worst_pin]
+  $mode $corner [llength $tree] $unclocked $over $worst $worst_pin]
+puts [format "clock slew: pads %s %s pins %d over %d worst %.4f at %s" \
+  $mode $corner [llength $pads] $pad_over $pad_worst $pad_worst_pin]

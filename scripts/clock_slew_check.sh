@@ -8,6 +8,9 @@ spef_dir=${2:-$(dirname "$odb")}
 out=${CLOCK_SLEW_OUT:-build/own/clock_slew}
 jobs=${CLOCK_SLEW_JOBS:-4}
 limit=${CLOCK_SLEW_LIMIT:-0.150}
+# The clock pads' core pins and the buffer inputs beside them: the pad cell's own core-side fall
+# transition is at least 0.208 ns at the slow corner (its Liberty table, at 24 fF)
+pad_limit=${CLOCK_SLEW_PAD_LIMIT:-0.250}
 timeout=${CLOCK_SLEW_TIMEOUT:-900}
 modes=${CLOCK_SLEW_MODES:-func shift bist capture}
 corners=${CLOCK_SLEW_CORNERS:-slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
@@ -55,14 +58,14 @@ done
 # Run one session for each mode and corner
 run_one() {
   local mode=$1 corner=$2
-  SLEW_MODE=$mode SLEW_CORNER=$corner SLEW_LIMIT=$limit SLEW_ODB=$odb SLEW_SPEF=$(spef_of "$corner") \
+  SLEW_MODE=$mode SLEW_CORNER=$corner SLEW_LIMIT=$limit SLEW_PAD_LIMIT=$pad_limit SLEW_ODB=$odb SLEW_SPEF=$(spef_of "$corner") \
     SLEW_SDC=constraints/alcove_fpe_$mode.sdc SLEW_LIBS="${libs[$corner]}" SLEW_TREE_TCL=flow/clock_tree.tcl \
     timeout "$timeout" openroad -no_splash -no_init -threads 1 -exit flow/clock_slew.tcl \
     > "$out/${mode}_$corner.log" 2>&1
   echo $? > "$out/${mode}_$corner.rc"
 }
 
-echo "clock slew: $odb, limit $limit ns, $jobs sessions at a time"
+echo "clock slew: $odb, limit $limit ns, $pad_limit ns on the clock pads' core nets, $jobs sessions at a time"
 running=0
 for mode in $modes; do
   for corner in $corners; do
@@ -85,7 +88,9 @@ for mode in $modes; do
     log=$out/${mode}_$corner.log
     rc=$(cat "$out/${mode}_$corner.rc" 2>/dev/null || echo missing)
     result=$(grep '^clock slew: result ' "$log" || true)
-    if [ "$rc" != 0 ] || [ "$(printf '%s\n' "$result" | grep -c .)" != 1 ]; then
+    pads=$(grep '^clock slew: pads ' "$log" || true)
+    if [ "$rc" != 0 ] || [ "$(printf '%s\n' "$result" | grep -c .)" != 1 ] \
+        || [ "$(printf '%s\n' "$pads" | grep -c .)" != 1 ]; then
       echo "clock slew: FAIL $mode $corner: session exit $rc, last lines:"
       grep -v 'STA-1212' "$log" | tail -n 5
       status=1
@@ -98,6 +103,18 @@ for mode in $modes; do
     fi
     pins=${BASH_REMATCH[3]} over=${BASH_REMATCH[5]} worst=${BASH_REMATCH[6]} pin=${BASH_REMATCH[7]}
     printf '%-8s %-18s %6d %6d %6.3f  %s\n' "$mode" "$corner" "$pins" "$over" "$worst" "$pin"
+    if ! [[ $pads =~ ^clock\ slew:\ pads\ ([a-z]+)\ ([A-Za-z0-9_]+)\ pins\ ([0-9]+)\ over\ ([0-9]+)\ worst\ ([0-9.]+)\ at\ (.+)$ ]]; then
+      echo "clock slew: FAIL $mode $corner: unparsed line: $pads"
+      status=1
+      continue
+    fi
+    pad_pins=${BASH_REMATCH[3]} pad_over=${BASH_REMATCH[4]} pad_worst=${BASH_REMATCH[5]} pad_pin=${BASH_REMATCH[6]}
+    printf '%-8s %-18s %6d %6d %6.3f  %s (pad nets)\n' "$mode" "$corner" "$pad_pins" "$pad_over" "$pad_worst" "$pad_pin"
+    if [ "$pad_over" -ne 0 ]; then
+      echo "clock slew: FAIL $mode $corner: $pad_over pad net pins over $pad_limit ns:"
+      grep '^clock slew: pad pin ' "$log" | awk -v limit="$pad_limit" '$6 > limit { print "  " $5, $6 }'
+      status=1
+    fi
     if [ "$pins" -eq 0 ]; then
       echo "clock slew: FAIL $mode $corner: no pins measured"
       status=1
@@ -109,7 +126,7 @@ for mode in $modes; do
   done
 done
 if [ "$status" -eq 0 ]; then
-  echo "clock slew: PASS every clock tree pin at most $limit ns in every mode and corner"
+  echo "clock slew: PASS every clock tree pin at most $limit ns, and every pin of a clock pad's core net at most $pad_limit ns, in every mode and corner"
 else
   echo "clock slew: FAIL"
 fi
