@@ -86,7 +86,7 @@ module sg13g2_slgcp_1 (input wire CLK, input wire GATE, input wire SCE, output w
 endmodule
 EOF
 
-stamp=$( (sha1sum "$netlist" $bench_files "$out/clock_gate_cell.v"; echo "$0") | sha1sum | cut -c1-40)
+stamp=$( (sha1sum "$netlist" $bench_files "$out/clock_gate_cell.v" "$0") | sha1sum | cut -c1-40)
 if [ -x "$out/obj/bench" ] && [ "$(cat "$out/stamp" 2> /dev/null)" = "$stamp" ]; then
   say "reusing the build in $out"
 else
@@ -113,9 +113,12 @@ else
 
   # build the bench around it
   say "building the bench"
+  # --x-initial-edge: a reset net that powers up at 0 falls from X, as an event-driven simulator
+  # and the level-sensitive reset of the silicon take it. Without it, a flop behind a clock gate that
+  # is closed through reset sees neither a reset edge nor a clock edge and keeps its random start.
   verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
     -Wno-ZERODLY -DFUNCTIONAL --cc --main --exe --prefix Vbench --top-module bist_fault_tb -o bench \
-    --x-initial unique --x-assign unique --output-split-cfuncs 1000 --Mdir "$out/obj" \
+    --x-initial unique --x-initial-edge --x-assign unique --output-split-cfuncs 1000 --Mdir "$out/obj" \
     "$out/netlist.v" "$out/clock_gate_cell.v" "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     $(for macro in $macros; do echo "$sram/verilog/$macro.v"; done) $bench_files > "$out/build.log" 2>&1 \
     || stop "Verilator could not build the bench, see $out/build.log"

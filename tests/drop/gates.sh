@@ -88,9 +88,12 @@ else
 
   # build the bench around it
   say "building the bench"
+  # --x-initial-edge: a reset net that powers up at 0 falls from X, as an event-driven simulator
+  # and the level-sensitive reset of the silicon take it. Without it, a flop behind a clock gate that
+  # is closed through reset sees neither a reset edge nor a clock edge and keeps its random start.
   verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
     -Wno-ZERODLY -DFUNCTIONAL '-DDROP_PRELOAD="alcove_fpe_preload_netlist.svh"' --cc --main --exe --prefix Vbench \
-    --top-module alcove_fpe_tb -o bench --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+    --top-module alcove_fpe_tb -o bench --x-initial unique --x-initial-edge --x-assign unique --output-split-cfuncs 1000 \
     --Mdir "$out/obj" -I"$out" -Itb \
     "$out/netlist.v" "$out/clock_gate_cell.v" "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     $(for macro in $macros; do echo "$sram/verilog/$macro.v"; done) tb/alcove_fpe_tb.sv \
