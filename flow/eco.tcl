@@ -68,6 +68,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Repair the clock slew on the routed wires first, so that the repairs below time the new tree
+# (flow/eco_clock_slew.tcl gives the reasons)
+source $::env(FLOW_DIR_PROJECT)/clock_tree.tcl
+source $::env(FLOW_DIR_PROJECT)/clock_balance.tcl
+source $::env(FLOW_DIR_PROJECT)/eco_clock_slew.tcl
+::eco_clock_slew 0.140
+
 # Keep the SRAM read data bare
 # Each read data pin drives its capture register alone. Run eco-2 buffered three of them.
 set read_data {}

@@ -1,0 +1,120 @@
+# Clock slew repair on the routed design
+#
+# Clock tree synthesis sizes the tree against placement estimates of the wires. On the routed
+# wires at the slow corner the trunk of the SRAM gates' tree and a few leaves break the 150 ps
+# clock-pin limit (77 pins in func mode, worst 0.355 ns at a leaf input below a buf_8 that
+# drives 2,240 um; trial run cts-g2 after its timing ECO). Each buffer of the clock trees whose
+# net has a pin over the target is resized one step up, sg13g2_buf_4 to sg13g2_buf_8 to
+# sg13g2_buf_16, with the routed parasitics kept, until no pin is over or the buffer is at
+# sg13g2_buf_16. The driven wires are unchanged, so the extracted parasitics stay valid for
+# the judgement; the ECO then reroutes each resized buffer's nets as it does every changed net.
+#
+# A buffer already at sg13g2_buf_16 whose far loads stay over the target drives them through a
+# repeater each: the macro tree's trunk buffers drive four or five leaves up to 1,300 um away in
+# a star, where the wire's own delay leaves 0.16 to 0.24 ns at the far leaves after resizing.
+# The repeater, an sg13g2_buf_8, stands halfway between the driver and its load, which quarters
+# the wire's part of the slew on each half. The new nets have no extracted parasitics, so they
+# are judged on the final layout by make clock-slew.
+#
+# The pins on a clock pad's core net are left to the pad cell: its core-side fall is at least
+# 208 ps at the slow corner, so no size of the buffer after it meets 150 ps there.
+#
+# Needs ::clock_tree (flow/clock_tree.tcl), the helpers of flow/clock_balance.tcl, a propagated
+# clock and parasitics of the slow corner.
+
+proc ::eco_clock_slew {target} {
+  set block [ord::get_db_block]
+  set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized {}
+  array unset far
+  for {set round 1} {$round <= 4} {incr round} {
+    ::clock_tree::walk
+    # the pins on each clock pad's core net
+    array unset pad_pin
+    foreach {clock pad_name} $::clock_tree::roots {
+      set out [::clock_tree::output [$block findInst $pad_name]]
+      foreach term [[$out getNet] getITerms] {
+        set pad_pin([::clock_tree::pin_name $term]) 1
+      }
+    }
+    # the drivers of every net with a pin over the target
+    array unset drivers
+    set over 0
+    foreach name [::clock_tree::pins] {
+      if {[info exists pad_pin($name)]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $target} {
+        continue
+      }
+      incr over
+      set inst [$block findInst [file dirname $name]]
+      set term [$inst findITerm [file tail $name]]
+      foreach driver_term [[$term getNet] getITerms] {
+        if {[$driver_term getIoType] eq "OUTPUT"} {
+          set driver [[$driver_term getInst] getName]
+          if {![info exists drivers($driver)] || $drivers($driver) < $slew} {
+            set drivers($driver) $slew
+          }
+        }
+      }
+    }
+    puts "eco clock slew: round $round, $over clock pins over $target ns, [array size drivers] drivers"
+    if {!$over} {
+      break
+    }
+    set changed 0
+    foreach name [lsort [array names drivers]] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $steps $master]
+      if {[::clock_tree::kind $inst] eq "buffer" && $index == [llength $steps] - 1} {
+        set far($name) 1
+        continue
+      }
+      if {[::clock_tree::kind $inst] ne "buffer" || $index < 0} {
+        puts [format "eco clock slew: %s (%s) cannot be resized, worst load pin %.3f ns" $name $master $drivers($name)]
+        continue
+      }
+      set bigger [lindex $steps [expr {$index + 1}]]
+      replace_cell [get_cells $name] $bigger
+      puts [format "eco clock slew: %s %s -> %s, worst pin %.3f ns" $name $master $bigger $drivers($name)]
+      lappend resized $inst
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  # Repeaters for the far loads of the buffers at the largest size
+  set repeaters 0
+  foreach name [lsort [array names far]] {
+    set inst [$block findInst $name]
+    set out [[$inst findITerm X] getNet]
+    set from [::clock_balance_center $inst]
+    foreach term [::clock_balance_loads $out] {
+      set pin_name [::clock_tree::pin_name $term]
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin slew_max] <= $target} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set to [::clock_balance_center [$term getInst]]
+      set point [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+      set repeater_net [::clock_balance_buffer "eco_clock_repeater_$repeaters" sg13g2_buf_8 $point $out]
+      ::clock_balance_move $term $repeater_net
+      puts [format "eco clock slew: repeater eco_clock_repeater_%d at (%.1f, %.1f) um for %s from %s, %.3f ns before" \
+        $repeaters [expr {[lindex $point 0] / double($::clock_balance_dbu)}] [expr {[lindex $point 1] / double($::clock_balance_dbu)}] \
+        $pin_name $name $slew]
+      lappend resized [$block findInst "eco_clock_repeater_$repeaters"]
+      incr repeaters
+    }
+  }
+  puts "eco clock slew: [llength [lsort -unique $resized]] buffers resized or added, $repeaters of them repeaters"
+  return [lsort -unique $resized]
+}
