@@ -41,10 +41,7 @@ fi
 # build once with random initial values, through run.sh with no runs
 echo "random reset: building for random initial values in $build"
 mkdir -p "$build"
-# --x-initial-edge: a reset net that powers up at 0 falls from X, as an event-driven simulator
-# and the level-sensitive reset of the silicon take it. Without it, a flop behind a clock gate that
-# is closed through reset sees neither a reset edge nor a clock edge and keeps its random start.
-if ! BUILD_DIR=$build BENCH_BUILD_FLAGS="--x-assign unique --x-initial unique --x-initial-edge" bash tests/bench/run.sh > "$build/run.log" 2>&1; then
+if ! BUILD_DIR=$build BENCH_BUILD_FLAGS="--x-assign unique --x-initial unique" bash tests/bench/run.sh > "$build/run.log" 2>&1; then
   cat "$build/run.log"
   echo "random reset: build failed"
   exit 1
