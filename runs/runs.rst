@@ -359,3 +359,21 @@ placement parasitics.
      - not run
      - 56% utilization
      - flow-13-1.rst
+   * - bench-2
+     - revision 1.3's gated RTL: the sign-off command's lock, design, bench, coverage and mutant checks pass (27 of 30, 19 of 20, default draw, no enable survivor); 27 of 37 hand-written mutants caught, every gate assertion seen failing, 10 enable mutants survive; the BIST fault runs on the gated synthesis pass 8 of 8 with ``--x-initial-edge`` after one hung without it
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - RTL and synthesis only
+     - bench-2.rst
+   * - gated-1
+     - the first gated synthesis (99 clock gates), placement and clock tree with the buffer list alone: unit gates' registers 1.084 ns after the ungated ones, 165 clock pins over 150 ps on placement parasitics; routed once to read the tree
+     - +0.033 ns (after CTS repair)
+     - not judged
+     - not judged
+     - 0 router violations
+     - not run
+     - 53% placed
+     - gated-1.rst
