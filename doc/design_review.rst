@@ -266,9 +266,10 @@ Revision 1.3 review
 -------------------
 
 Revision 1.3 adds clock gating in the RTL and keeps every other target of release 1.2. Its plan
-was reviewed by the same method before any gate was written, and the specification (section
-Revision 1.3) holds the fixes. No gate is in the RTL yet. The last column says which runs
-exist now, on the ungated RTL, and which come with the gating.
+was reviewed by the same method before any gate was written (items L1 to L5), and the
+specification (section Revision 1.3) holds the fixes. A second review read the gated plan with
+its power goal and the specification (items G1 to G4). The last column names the runs that
+cover each item on the gated RTL and on revision 1.3's layout.
 
 .. list-table::
    :header-rows: 1
@@ -290,9 +291,11 @@ exist now, on the ungated RTL, and which come with the gating.
      - The ring and the record stages stay ungated (1,168 flops). Only the pending sample
        registers ``pend_x_q`` (8 by 14 bits) are gated, each by its slot's sample. The bank
        gates hold 1,471 flops, the input FIFO's 32 words of 16 bits included.
-     - Now: the testbench's runs on the ungated RTL. With the gating: the same runs on the
-       gated RTL and on the synthesised and final gated netlists, and the power record's list
-       of gated and ungated flops per unit.
+     - The twelve bench runs on the gated RTL (run bench-2) and on the final gated netlist
+       (the sign-off command's gatesim check, run clean-11), the ``workload`` run cycle for
+       cycle against its trace; the preloaded drop counter runs on the synthesis and final
+       netlists (own checks ``drop_gates`` and ``drop_gates_final``, run clean-11); the gated
+       and ungated flops per unit in run power-2.
    * - L2
      - Gated on the ``CTRL`` write select, the ``dp_reset`` countdown is set to 15 in the cycle
        after the write and then never counts down, so the datapath stays in reset until
@@ -310,8 +313,9 @@ exist now, on the ungated RTL, and which come with the gating.
        and its 20,496 cycles, and then 24,000 cycles with no third start; the ``spi`` run reads
        each of 38 registers right after a write to another. ``make bench-mutants`` saw each
        check fail on a hand-written mutant (countdown stuck, BIST start held, stale read
-       hold). With the gating: the same runs on the gated RTL and netlists, and the bank gates'
-       assertions.
+       hold). With the gating (runs bench-2 and clean-11): the same runs on the gated RTL and
+       on the final netlist, the same three mutants caught again on the gated RTL, and each bank
+       gate group's assertion seen failing on a mutant of its enable.
    * - L3
      - A unit gate closed on the idle state alone holds the pulses that a unit sets on the edge
        that returns it to idle. The framer's ``valid_q``, checksum and ``done_q`` hold, so
@@ -328,8 +332,11 @@ exist now, on the ungated RTL, and which come with the gating.
        the ungated RTL by ``scripts/gen_workload_trace.py``, and reads ``SWEEP_COUNT``,
        ``DROP_COUNT`` and ``STATUS`` against the model. ``make bench-trace-bad`` sees it fail on
        a trace with one byte a cycle late, and ``make bench-mutants`` on held framer valid and
-       done, late result bytes and a doubled sweep count. With the gating: the assertions, live
-       in every bench run, and the same runs on the gated RTL and both netlists.
+       done, late result bytes and a doubled sweep count. With the gating (run bench-2): the
+       assertions, live in every bench run, the input and output assertions of all five unit
+       gates each seen failing on a mutant of its enable, and the same runs on the gated RTL
+       and the final netlist. Ten enable mutants survived, with the reasons read from the RTL
+       (listed in bench-2).
    * - L4
      - ``sg13g2_slgcp_1`` rises in 105 ps into 23.4 fF and 167 ps into 39 fF at the typical
        corner. Eight scan flops (23.5 fF) with 80 to 140 um of wire give about 35 to 44 fF and
@@ -338,15 +345,63 @@ exist now, on the ungated RTL, and which come with the gating.
      - A bank gate drives at most four flops directly, or one clock buffer beside it. At the
        slow corner the gate reaches 150 ps at about 21 fF, so four flops (11 fF) leave about
        10 fF for wire.
-     - With the gating: the sign-off clocks and electrical checks at every corner, with the
-       constraints limiting the clock-pin slew to 150 ps, and the own clock-tree slew
-       measurement on the final layout in every mode and at every corner. Neither exists now,
-       since release 1.2's constraints set no clock-path slew limit.
+     - The sign-off clocks and electrical checks at every corner with the constraints' 150 ps
+       clock-path limit, and ``make clock-slew`` on the final layout in every mode and at every
+       corner (run clean-11). ``make clock-slew-bad`` fails on a leaf buffer downsized to
+       ``sg13g2_buf_1``. The clock pads' core nets are waived and stay open: the pad cell's own
+       fall is over 150 ps.
    * - L5
      - The flops of the reset stretch and the one-cycle hold of the unit enables take the
        chains past the 999 to 1,000 flops that release 1.2 reached.
      - Minor
      - The target is eight chains balanced within one flop, with no fixed length.
-     - Now: the own chain checks (``scan/chains`` of ``scripts/check_floorplan.py`` and
-       ``chains/balance`` of ``scripts/scan_chains.py``) already require lengths within one
-       flop. With the gating: their run on revision 1.3's layout.
+     - The own chain checks (``scan/chains`` of ``scripts/check_floorplan.py`` and
+       ``chains/balance`` of ``scripts/scan_chains.py``) and the scan shift simulation on
+       revision 1.3's layout (run clean-11).
+
+   * - G1
+     - An enable stuck at 1 (the OR of ``active``, ``active_q`` and the reset stretch, an
+       ``active_q`` flop, a ``gate_open_q`` bit, or a bank enable formed apart from its
+       registers' load condition) opens the gate in every cycle, and every register still loads
+       by its own condition, so no port changes and no test can catch it. The sign-off command
+       replaces such a mutant only when its proof finishes.
+     - Serious
+     - Each bank gate is driven from the same net as its registers' load condition, so that a
+       mutant on it also changes what they load. The default draw runs on the gated RTL before
+       the layout and is recorded; an enable survivor is listed with its reason.
+     - Run bench-2: the default draw on the gated RTL caught 27 of 30 and 19 of 20 control
+       mutants; it drew one enable mutant (``output_active`` stuck at 0), which was caught, and
+       none of the three survivors is in the gating. The same check in run clean-11.
+   * - G2
+     - The map builder's exception had a false reason: a divider loads only in
+       ``SEARCH_DIVIDE`` or when ``issue`` reaches its slot, so in the ``edges`` case a sweep
+       loads no divider and an assertion of a reload after each wake fails. The specification
+       listed none of the frozen registers.
+     - Moderate
+     - The specification (section Revision 1.3, Map builder exception) lists the frozen
+       registers by name: the matcher's ``valid_q``, ``count_q``, ``offset_q`` and
+       ``distance_q`` and the seven dividers' ``rem_q``. Assertions check the read conditions:
+       ``count_read_valid``, ``clear_empties_store``, ``full_after_load`` and
+       ``quotient_after_load``. No reload after a wake is asserted.
+     - The four assertions in every bench run, and the ``workload`` run cycle for cycle against
+       its trace (runs bench-2 and clean-11).
+   * - G3
+     - Balancing the ``adc_dco`` tree to the 32 FIFO word gates can delay
+       ``u_adc_capture.data_q`` by about 0.1 ns at the fast corner, where it already loses
+       62 ps of hold to the fill.
+     - Minor
+     - Read that register's hold at the fast corner with the fill grounded after CTS.
+     - ``make cts-report`` after CTS (hold of ``data_q`` 0.377 ns at the slow corner with
+       placement parasitics in the balanced trial tree, run gated-2), the sign-off slack check
+       at the fast corner and the own ``fill_timing`` check on the final layout (run clean-11).
+   * - G4
+     - The result window has about 0.15 ns on each side, and the ``res_clk`` branch drives the
+       pad's 37 fF input, so a buffer list that changes the branch or the leaves of ``res_data``
+       and ``res_valid`` moves the window.
+     - Minor
+     - The branch keeps its structure from ``flow/res_clk_branch.tcl``, and one
+       ``sg13g2_buf_8`` beside the two ``res_clk`` leaves feeds both, so that both keep a common
+       parent. The window is read after CTS.
+     - ``make cts-report`` after CTS (window setup 0.052 ns and hold 0.193 ns in the balanced
+       trial tree, run gated-2) and the sign-off slack check of ``res_data`` and ``res_valid``
+       against ``res_clk`` (run clean-11).

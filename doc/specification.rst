@@ -695,7 +695,9 @@ the gate's clock pin is earlier than its sinks by the insertion delay of the sub
 and the gating check must meet the slow corner like any other path. No enable crosses a clock
 domain. A gated register keeps its own load condition in the RTL, so a gate that opens more
 often than needed changes nothing. A gate must be open in every cycle in which a register
-behind it would change in revision 1.2. The 14 macro and capture gates stay as they are.
+behind it would change in revision 1.2, with one exception: the map builder's registers listed
+under Map builder exception, which ``u_cg_map`` freezes while the builder is idle. The 14 macro
+and capture gates stay as they are.
 
 The flop counts in this section are register bits of the RTL before any gate is added, with
 two lanes, read from a Yosys elaboration of ``alcove_fpe`` (``read_slang`` and ``proc``).
@@ -815,6 +817,58 @@ Note that a register of a gated unit that loads in every cycle from outside the 
 read bus or a configuration register, for example) holds a stale value behind a closed gate,
 where revision 1.2 follows its input. Such a register must be reloaded before it is used after a
 wake, or it is moved out of the gate.
+
+Map builder exception
+~~~~~~~~~~~~~~~~~~~~~
+
+Behind ``u_cg_map`` some registers change in every cycle in revision 1.2 while the builder is
+idle (``phase_q`` ``IDLE`` or ``DONE``, no start, no dip and no grant or read valid). The closed
+gate freezes them. No output of the builder depends on their idle values, for the reasons in the
+table, so these are the one exception to the rule that a gate is open whenever a register behind
+it would change. The list comes from every register assignment of ``map_builder``,
+``map_matcher``, ``map_divider``, ``map_anchor`` and ``map_coeff``, and from a bench build with
+``u_cg_map``'s enable tied to 1 and a monitor on all 142 register names of the builder through
+the ``workload``, ``gas``, ``edges``, ``limits``, ``faded`` and ``mid_reset`` runs. Only the
+registers below, named under ``u_core.u_map_builder``, changed on idle edges outside the two
+cycles of the reset stretch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 34 30
+
+   * - Register
+     - Bits
+     - Why it changes while idle in revision 1.2
+     - Why its frozen value is harmless, and its check
+   * - ``u_matcher.valid_q``
+     - 16
+     - The matcher's store rotates on every edge. A partly full store keeps rotating.
+     - It is read as empty, which rotation does not change, and only in phase ``LINES``. The
+       start clears it on the first gated edge of a wake. Assertion ``clear_empties_store``.
+   * - ``u_matcher.count_q``
+     - 19 x 16
+     - It rotates with the store.
+     - It is read only at positions whose ``valid_q`` bit is set, which the start clears, so
+       stale counts stay in empty slots. Assertion ``count_read_valid``.
+   * - ``u_matcher.offset_q``
+     - 22
+     - It loads in every cycle from the rotating ``count_q``.
+     - It is read only by ``distance_q``. No assertion of its own.
+   * - ``u_matcher.distance_q``
+     - 22
+     - It loads in every cycle from ``offset_q``.
+     - It acts only under ``stage3_q``, which is 0 while idle and is set two edges after an
+       examine cycle, when ``offset_q`` and ``distance_q`` hold that entry. Not asserted:
+       ``count_read_valid`` covers the validity of the entry that they come from.
+   * - ``g_divider[i].u_divider.rem_q``, i = 0 to 6
+     - 30 x 7
+     - It steps in every cycle while the divider is not loaded, busy or not.
+     - It reaches the quotient only while the divider is busy, and only a load, which
+       overwrites it, makes it busy. A quotient is used only through its divider's ``full_q``.
+       Assertions ``full_after_load`` and ``quotient_after_load``.
+
+The bench asserts no reload after each wake, since a sweep with fewer than two crossings loads
+no divider (the ``edges`` case). Every other register of the chip keeps the rule.
 
 Bank gates
 ~~~~~~~~~~
@@ -1180,8 +1234,17 @@ After the builder, the flow makes four edits, each found by query:
 - One ``sg13g2_buf_8`` beside the two ``res_clk`` leaves feeds both from the tree, so that the
   long run to the east pads is driven from one point and both leaves keep a common parent.
 
+The timing ECO repairs the slew on the routed wires before its other repairs. Every clock
+buffer whose net has a pin over 140 ps at the slow corner, with the extracted parasitics of the
+routed wires, goes up one size (``sg13g2_buf_4`` to ``sg13g2_buf_8`` to ``sg13g2_buf_16``), and a
+``sg13g2_buf_16`` whose far loads stay over drives each of them through a ``sg13g2_buf_8``
+halfway. The macro tree needs it: its trunk buffers drive four or five leaves up to 1,300 um away
+in a star, which the tree builder sized on placement estimates.
+
 The slew limit of 150 ps holds at every pin of the clock trees in every mode and at every
-corner, with one exception. The pad cell's core-side output (``p2c`` of ``sg13g2_IOPadIn``) falls
-in at least 208 ps at the slow corner at its smallest load in the Liberty, so no layout meets
-150 ps at the pad's core pin and at the buffer input beside it. These two pins of each clock pad
-are held to 250 ps.
+corner, with one exception, which stays open. The pad cell's core-side output (``p2c`` of
+``sg13g2_IOPadIn``) falls in at least 208 ps at the slow corner at its smallest load in the
+Liberty, so no layout meets 150 ps on a clock pad's core net: at the pad's core pin and at the
+buffer input on the same net. Release 1.2's floorplan, which revision 1.3 keeps, puts the first
+row 330 um from the ``clk`` and ``spi_sclk`` pads, below the map SRAMs. ``make clock-slew``
+reports these pins apart and does not fail on them.
