@@ -3,7 +3,7 @@
 # Clock tree synthesis sizes the tree against placement estimates of the wires. On the routed
 # wires at the slow corner the trunk of the SRAM gates' tree and a few leaves break the 150 ps
 # clock-pin limit (77 pins in func mode, worst 0.355 ns at a leaf input below a buf_8 that
-# drives 2,240 um; trial run cts-g2 after its timing ECO). Each buffer of the clock trees whose
+# drives 2,240 um; run gated-2 before its timing ECO). Each buffer of the clock trees whose
 # net has a pin over the target is resized one step up, sg13g2_buf_4 to sg13g2_buf_8 to
 # sg13g2_buf_16, with the routed parasitics kept, until no pin is over or the buffer is at
 # sg13g2_buf_16. The driven wires are unchanged, so the extracted parasitics stay valid for
@@ -12,15 +12,20 @@
 # A buffer already at sg13g2_buf_16 whose far loads stay over the target drives them through a
 # repeater each: the macro tree's trunk buffers drive four or five leaves up to 1,300 um away in
 # a star, where the wire's own delay leaves 0.16 to 0.24 ns at the far leaves after resizing.
-# The repeater, an sg13g2_buf_8, stands halfway between the driver and its load, which quarters
-# the wire's part of the slew on each half. The new nets have no extracted parasitics, so they
-# are judged on the final layout by make clock-slew.
+# The repeaters, sg13g2_buf_8, stand evenly on the line from the driver to the load, as many as
+# keep each segment within 450 um, and at least one. With one halfway repeater per far load, the
+# trial tree's farthest leaf (1,293 um from its trunk buffer) still saw 0.154 ns at its repeater's
+# input (run gated-2). The new nets have no extracted parasitics, so they are judged on the final
+# layout by make clock-slew.
 #
 # The pins on a clock pad's core net are left to the pad cell: its core-side fall is at least
 # 208 ps at the slow corner, so no size of the buffer after it meets 150 ps there.
 #
 # Needs ::clock_tree (flow/clock_tree.tcl), the helpers of flow/clock_balance.tcl, a propagated
 # clock and parasitics of the slow corner.
+
+# The longest wire that one repeater drives
+set ::eco_clock_segment 450.0
 
 proc ::eco_clock_slew {target} {
   set block [ord::get_db_block]
@@ -92,28 +97,38 @@ proc ::eco_clock_slew {target} {
     }
   }
   # Repeaters for the far loads of the buffers at the largest size
-  set repeaters 0
+  # The loads are chosen before any is moved, since a moved pin leaves its net's extracted
+  # parasitics behind.
+  set far_loads {}
   foreach name [lsort [array names far]] {
     set inst [$block findInst $name]
-    set out [[$inst findITerm X] getNet]
-    set from [::clock_balance_center $inst]
-    foreach term [::clock_balance_loads $out] {
-      set pin_name [::clock_tree::pin_name $term]
-      set pin [get_pins -quiet $pin_name]
-      if {$pin eq "" || [get_property $pin slew_max] <= $target} {
-        continue
+    foreach term [::clock_balance_loads [[$inst findITerm X] getNet]] {
+      set pin [get_pins -quiet [::clock_tree::pin_name $term]]
+      if {$pin ne "" && [get_property $pin slew_max] > $target} {
+        lappend far_loads [list $name $term [get_property $pin slew_max]]
       }
-      set slew [get_property $pin slew_max]
-      set to [::clock_balance_center [$term getInst]]
-      set point [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
-      set repeater_net [::clock_balance_buffer "eco_clock_repeater_$repeaters" sg13g2_buf_8 $point $out]
-      ::clock_balance_move $term $repeater_net
-      puts [format "eco clock slew: repeater eco_clock_repeater_%d at (%.1f, %.1f) um for %s from %s, %.3f ns before" \
-        $repeaters [expr {[lindex $point 0] / double($::clock_balance_dbu)}] [expr {[lindex $point 1] / double($::clock_balance_dbu)}] \
-        $pin_name $name $slew]
+    }
+  }
+  set repeaters 0
+  foreach item $far_loads {
+    lassign $item name term slew
+    set inst [$block findInst $name]
+    set net [[$inst findITerm X] getNet]
+    set from [::clock_balance_center $inst]
+    set to [::clock_balance_center [$term getInst]]
+    set length [expr {[::clock_balance_distance $from $to] / double($::clock_balance_dbu)}]
+    set count [expr {max(1, int(ceil($length / $::eco_clock_segment)) - 1)}]
+    for {set k 1} {$k <= $count} {incr k} {
+      set f [expr {double($k) / ($count + 1)}]
+      set point [list [expr {int([lindex $from 0] + $f * ([lindex $to 0] - [lindex $from 0]))}] \
+                      [expr {int([lindex $from 1] + $f * ([lindex $to 1] - [lindex $from 1]))}]]
+      set net [::clock_balance_buffer "eco_clock_repeater_$repeaters" sg13g2_buf_8 $point $net]
       lappend resized [$block findInst "eco_clock_repeater_$repeaters"]
       incr repeaters
     }
+    ::clock_balance_move $term $net
+    puts [format "eco clock slew: %d repeaters over %.0f um for %s from %s, %.3f ns before" \
+      $count $length [::clock_tree::pin_name $term] $name $slew]
   }
   puts "eco clock slew: [llength [lsort -unique $resized]] buffers resized or added, $repeaters of them repeaters"
   return [lsort -unique $resized]

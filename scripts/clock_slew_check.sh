@@ -39,11 +39,21 @@ views() {
     WORK_HOME="$PWD/build/flow" "print-$1" | sed -n "s/^$1: //p"
 }
 
-# Flow parasitics of each corner: slow and fast have their own file, typical the plain one
+# Parasitics of each corner: the final extraction, its capacitance scaled for the slow and fast
+# corners as flow/corner_rc.tcl scales it. The timing ECO's 6_final_slow.spef and
+# 6_final_fast.spef are copies of the parasitics from before the ECO, which miss every net that
+# the ECO rerouted, so they are not read.
+[ -f "$spef_dir/6_final.spef" ] || fail "no parasitics $spef_dir/6_final.spef"
+[ "$(grep -c '^\*C_UNIT 1 PF$' "$spef_dir/6_final.spef")" = 1 ] || fail "$spef_dir/6_final.spef: no single *C_UNIT 1 PF line"
+for scaled in slow fast; do
+  scale=$(sed -n 's/^set corner_rc_scales {\(.*\)}$/\1/p' flow/corner_rc.tcl | awk -v corner=$scaled '{ for (i = 1; i < NF; i += 2) if ($i == corner) print $(i + 1) }')
+  [[ $scale =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no $scaled scale in flow/corner_rc.tcl"
+  sed "s/^\*C_UNIT 1 PF$/*C_UNIT $scale PF/" "$spef_dir/6_final.spef" > "$out/6_final_$scaled.spef"
+done
 spef_of() {
   case $1 in
-    slow_*) echo "$spef_dir/6_final_slow.spef" ;;
-    fast_*) echo "$spef_dir/6_final_fast.spef" ;;
+    slow_*) echo "$out/6_final_slow.spef" ;;
+    fast_*) echo "$out/6_final_fast.spef" ;;
     typ_*) echo "$spef_dir/6_final.spef" ;;
   esac
 }
