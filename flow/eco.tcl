@@ -68,13 +68,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair the clock slew on the routed wires first, so that the repairs below time the new tree
-# (flow/eco_clock_slew.tcl gives the reasons)
-source $::env(FLOW_DIR_PROJECT)/clock_tree.tcl
-source $::env(FLOW_DIR_PROJECT)/clock_balance.tcl
-source $::env(FLOW_DIR_PROJECT)/eco_clock_slew.tcl
-::eco_clock_slew 0.140
-
 # Keep the SRAM read data bare
 # Each read data pin drives its capture register alone. Run eco-2 buffered three of them.
 set read_data {}
@@ -98,6 +91,16 @@ source $::env(FLOW_DIR_PROJECT)/eco_macro_pins.tcl
 # ones. The first ECO round (run eco-1), sized against pin loads alone, left 0.89 ns of slew at
 # an SRAM pin.
 global_route -start_incremental
+
+# Repair the clock slew on the routed wires first, so that the repairs below time the new tree
+# (flow/eco_clock_slew.tcl gives the reasons). It runs after the incremental global route has
+# started, so that the router sees its new nets: run clean-11 called it before, and 4 of its 9
+# repeater nets got no route guide and stayed open.
+source $::env(FLOW_DIR_PROJECT)/clock_tree.tcl
+source $::env(FLOW_DIR_PROJECT)/clock_balance.tcl
+source $::env(FLOW_DIR_PROJECT)/eco_clock_slew.tcl
+::eco_clock_slew 0.140
+
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
