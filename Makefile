@@ -91,13 +91,18 @@ POWER_SIGNOFF ?= build/signoff/alcove_fpe
 POWER_NETLIST ?= $(ECO_RESULTS)/6_final.v
 POWER_DIR := build/power
 POWER_GATES ?= 85
+# clock gates in the netlist: 6 unit, 79 bank and the 14 of the SRAM wrappers
+POWER_GATES_BUILT ?= 99
 
 power-record:
 	bash scripts/power_activity.sh $(POWER_NETLIST) $(POWER_DIR)
 	python3 scripts/power_units.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
 	  --activity $(POWER_DIR)/activity.tsv --plan scripts/power_plan.tsv --busy $(POWER_DIR)/busy.txt \
 	  --window-cycles $$(awk '/latency [0-9]+ cycles/ { sum += $$(NF - 1) } END { print sum + 0 }' \
-	    $(POWER_DIR)/workload.log) --gates $(POWER_GATES) | tee $(POWER_DIR)/units.txt
+	    $(POWER_DIR)/workload.log) --gates $(POWER_GATES) > $(POWER_DIR)/units.txt; \
+	  status=$$?; cat $(POWER_DIR)/units.txt; exit $$status
+	python3 scripts/gate_open.py $(POWER_SIGNOFF)/activity/activity.tcl --expect $(POWER_GATES_BUILT) \
+	  > $(POWER_DIR)/gates.txt; status=$$?; cat $(POWER_DIR)/gates.txt; exit $$status
 
 # Flow through global placement, held to constraints, macros and supplies
 ci-flow:

@@ -43,7 +43,13 @@ def main():
                 fail(f"{args.coverage}:{number}: toggle point without hierarchy or name")
             seen += 1
             name = fields["o"].split(":")[0]
-            register = re.split(r"[.\[]", name)[0]
+            # A register declared in a generate block (g_lane[0].lane_active_q) keeps the block's
+            # scope in its name. A struct member (ring_q[2].base) belongs to its register.
+            scope = re.match(r"(g_\w+\[\d+\])\.(.*)$", name)
+            if scope:
+                register = scope.group(1) + "." + re.split(r"[.\[]", scope.group(2))[0]
+            else:
+                register = re.split(r"[.\[]", name)[0]
             bits[(f"{fields['h']}.{register}", name)] += int(match.group(2))
     if not seen:
         fail(f"{args.coverage}: no toggle points")

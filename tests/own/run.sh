@@ -177,6 +177,13 @@ expect_fail power_units_no_report 'FAIL .*report.json: no power figures' power_u
 expect_fail power_units_no_activity 'FAIL 1 registers of the netlist not in the RTL activity: u_core.u_front_end.ring_q' \
   power_units "$build/power_no_activity"
 
+# gate_open: open fractions from the power check's activity table
+expect_pass gate_open_good python3 scripts/gate_open.py tests/cases/gate_open/good.tcl --expect 2
+expect_fail gate_open_missing_gclk 'FAIL u_core.g_lane\[0\].u_cg_lane.u_gate: no activity of GCLK' \
+  python3 scripts/gate_open.py tests/cases/gate_open/missing_gclk.tcl --expect 2
+expect_fail gate_open_count 'FAIL 2 clock gates in the activity, expected 99' \
+  python3 scripts/gate_open.py tests/cases/gate_open/good.tcl --expect 99
+
 # bist_fault_gls
 gate_netlist=""
 for candidate in build/flow/results/ihp-sg13g2/alcove_fpe/eco/6_final.v build/flow/results/ihp-sg13g2/alcove_fpe/base/6_final.v \
