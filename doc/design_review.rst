@@ -391,8 +391,8 @@ cover each item on the gated RTL and on revision 1.3's layout.
        62 ps of hold to the fill.
      - Minor
      - Read that register's hold at the fast corner with the fill grounded after CTS.
-     - ``make cts-report`` after CTS (hold of ``data_q`` 0.377 ns at the slow corner with
-       placement parasitics in the balanced trial tree, run gated-2), the sign-off slack check
+     - ``make cts-report`` after CTS (hold of ``data_q`` 0.585 ns at the fast corner, 0.377 ns
+       at the slow corner, placement parasitics and no fill, balanced trial tree, run gated-2), the sign-off slack check
        at the fast corner and the own ``fill_timing`` check on the final layout (run clean-11).
    * - G4
      - The result window has about 0.15 ns on each side, and the ``res_clk`` branch drives the
