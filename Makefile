@@ -229,9 +229,11 @@ layout-image:
 	@mkdir -p $(CHECKS)
 	echo "read_db $(IMAGE_ODB); write_def $(CHECKS)/alcove_fpe_$(IMAGE_STAGE).def" > $(CHECKS)/write_def.tcl
 	openroad -no_splash -no_init -exit $(CHECKS)/write_def.tcl
+	CASE_IN=$(IMAGE_ODB) CASE_OUT=$(CHECKS)/gates_$(IMAGE_STAGE).txt \
+	  openroad -no_splash -no_init -exit flow/gate_marks.tcl
 	klayout -zz -rd design=$(CHECKS)/alcove_fpe_$(IMAGE_STAGE).def -rd png=$(BUILD)/alcove_fpe_$(IMAGE_STAGE).png \
 	  -rd width=800 -rd lefs="$(IMAGE_LEFS)" -rd layers="$(IMAGE_LAYERS)" \
-	  -r flow/layout_image.py
+	  -rd marks=$(CHECKS)/gates_$(IMAGE_STAGE).txt -r flow/layout_image.py
 
 # Small picture of the final layout
 layout-image-final:
