@@ -60,7 +60,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 	  RUN_LOG_NAME_STEM=eco_route ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+# The hold repair on the extracted parasitics of the ECO's result (flow/eco_hold.tcl) writes
+# 6_1_fill.odb again, and the report and GDS follow from it
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/eco_hold.tcl
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=eco_hold ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) do-6_report do-gds
 
 # Sign-off: the flow to GDS, its timing ECO and hand-off set, the signoff command and the own
