@@ -65,7 +65,8 @@ foreach mode {func shift bist capture} {
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                       -slack_max $margin] {
     set pin [get_full_name [$path_end pin]]
-    set slack [get_property $path_end slack]
+    # the path end gives its slack in seconds
+    set slack [expr {[$path_end slack] * 1e9}]
     # An output port's hold is the result window's, which the ECO leaves to the tree
     if {[string first / $pin] < 0} {
       continue
