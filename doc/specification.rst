@@ -1217,7 +1217,10 @@ the 150 ps limit binds.
      - ``sg13g2_buf_16``
      - It drives 700 to 1,100 um of wire to the tree root or the clock multiplexer.
 
-No ``sg13g2_buf_16`` stands at a leaf. The cluster size is 8, the Liberty's fanout limit.
+The tree builder puts no ``sg13g2_buf_16`` at a leaf. The cluster size is 8, the Liberty's
+fanout limit. The timing ECO's slew repair (below) sets four leaves of the macro tree to
+``sg13g2_buf_16`` (``clkbuf_leaf_0``, ``_10``, ``_13`` and ``_16_core_clk`` in run clean-11),
+each for a load pin that it measured at 155 to 235 ps on the routed wires.
 
 After the builder, the flow makes four edits, each found by query:
 
