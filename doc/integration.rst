@@ -9,8 +9,9 @@ registers and the spare flops. This guide is for you if you place the chip on a 
 registers and frames are specified in the interface document, and the inner workings in the
 specification.
 
-Every figure below names the run that made it. The figures are those of release 1.2, since
-revision 1.3 on main has not been laid out. Run clean-10 is the final layout of release 1.2
+Every figure below names the run that made it. Figures of revision 1.3 come from run clean-11,
+its layout built from a clean checkout by one ``make signoff`` (section Revision 1.3). The
+others are those of release 1.2. Run clean-10 is the final layout of release 1.2
 (commit b691795), rebuilt from a clean checkout by one ``make signoff``; its release 1.1
 database and revision 1.2's DEF and netlist equal run eco1-1's byte for byte, so a revision 1.2
 figure that names eco1-1 holds for clean-10. Run clean-8 is the final layout of release 1.1
@@ -66,27 +67,44 @@ record eco1-1 and stays buildable at b691795 only.
 Revision 1.3
 ------------
 
-Revision 1.3 is a low-power respin from RTL. On main the sources are revision 1.2's, merged into
-one tree, with ``ID`` 0xA1C00F03. No clock gate has been added yet, and revision 1.3 has not
-been laid out or signed off. The specification, section Revision 1.3, gives every planned gate
-with its sinks, enable, modes and resets, and what stays ungated and why. Everything at the pads
-and registers other than ``ID`` stays revision 1.2's, with the same cycle timing, and the
-frozen testbench holds it to that: its ``workload`` run compares every result byte and
-``res_valid`` fall with the cycle at which the ungated RTL sent it (run bench-1).
+Revision 1.3 is a low-power respin from RTL: revision 1.2's function with clock gates written in
+the RTL, laid out anew on release 1.2's floorplan, pads, macros, power grid and die. ``ID`` reads
+0xA1C00F03. Everything at the pads and registers other than ``ID`` stays revision 1.2's, with
+the same cycle timing: the frozen testbench's ``workload`` run compares every result byte and
+``res_valid`` fall with the cycle at which the ungated RTL sent it, and it passes on the gated
+RTL and on the final netlist (runs bench-2 and clean-11). The specification, section Revision
+1.3, gives every gate with its sinks, enable, modes and resets, what stays ungated and why, and
+the map builder's registers that a closed gate freezes.
 
-On main ``make signoff`` builds the layout from ``rtl/`` with the release flow (the flow, its
-timing ECO and the hand-off set in ``build/flow/handoff``), runs ``signoff run
-signoff/alcove_fpe.toml`` with every check beside the own checks, and ``make release`` checks
-that layout against the release bars. The drop counter and ID runs with the counters preloaded
-are own make targets (``make drop-bench`` on the RTL, ``make drop-gates`` and ``make
-drop-gates-final`` on the flow's two netlists, ``make drop-mutants``), and ``make
-drop-full-count`` counts both fields past 0xFFFF with real events (run drop-1).
+.. list-table:: Clock gates of revision 1.3
+   :header-rows: 1
+   :widths: 24 10 66
 
-Run power-1 shows where release 1.2's 87.3 mW go on the sustained workload: 38.2 mW in the
-clock tree, whose 1,961 ``sg13g2_buf_16`` cells take 37.5 mW, 35.8 mW in the flops, 10.5 mW in
-the pads (10.3 mW of it the ``res_clk`` pad driving 8 pF) and 2.4 mW in the combinational
-logic. It estimates 53.2 to 60.7 mW for revision 1.3 on the same workload. The map builder's
-matcher works through the whole acquisition, so its unit gate is open in 63.5% of the cycles.
+   * - Gates
+     - Count
+     - Open in the workload run (gated clock toggles over clock input toggles, run clean-11)
+   * - Unit gates: dispatcher, two fit lanes, map builder, output, BIST
+     - 6
+     - 10.4% and 10.2% (lanes 0 and 1), 11.3% (dispatcher), 11.3% (output), 7.4% (map
+       builder), 0.01% (BIST)
+   * - Bank gates: configuration registers, thresholds, gas lines, counters, SPI hand-over,
+       input FIFO words, pending samples
+     - 79
+     - 11.6% for each pending sample gate, 3.1% for each FIFO word gate (of ``adc_dco``
+       cycles), 0.02% or less for the register file's gates
+   * - SRAM wrappers' macro and capture gates, as in release 1.2
+     - 14
+     - 0.2% to 2.1% for the macro gates, 0.1% to 1.2% for the capture gates
+
+For test, nothing changes in how you drive the chip: ``scan_en`` opens every gate in shift, and
+in capture every gate follows its functional enable, which the shifted flops form. The eight
+chains hold 8,003 flops (section Scan). The gates' own latches are not in the chains.
+
+Power on the sustained workload (the bench's ``workload`` run, typical corner, ``func`` mode) is
+35.916 mW (run clean-11) against release 1.2's 87.3 mW, run power-2 gives it by class, by unit and by gate,
+and the goal is at most 50 mW. The clock tree is built from ``sg13g2_buf_4`` leaves and
+``sg13g2_buf_8`` trunks, where release 1.2's had 1,961 ``sg13g2_buf_16``. The ``res_clk`` pad
+driving the board's 8 pF takes about 10 mW of it, as in release 1.2.
 
 Hand-off views
 --------------
@@ -443,8 +461,9 @@ so a fail bit covers the macro and that register together.
 Scan
 ----
 
-Scan reaches the 7,993 scan flops of runs clean-7 and clean-8 in eight chains, the 62 observe-
-only test points described below among them. Chain ``i`` enters on ``adc_data[i]`` and leaves on
+Scan reaches the 8,003 scan flops of revision 1.3 (run clean-11; 7,993 in release 1.1 and 1.2,
+runs clean-7 and clean-8) in eight chains, the 62 observe-only test points described below among
+them. Chain ``i`` enters on ``adc_data[i]`` and leaves on
 ``res_data[i]``. Shift and capture at up to 25 MHz on ``clk``, which is the only clock in test
 mode.
 
@@ -486,8 +505,9 @@ To enter test mode and run the patterns:
    edge, and shift the result out while the next pattern shifts in.
 
 The rising-edge flops capture on the rising edge of the capture pulse, and the 32 falling-edge
-flops of the SPI output stage on its falling edge. In run clean-8 they stand at the heads of
-chains 2 (3 flops) and 3 (29 flops). ``scan_en`` must stay still across both
+flops of the SPI output stage on its falling edge. In revision 1.3 (run clean-11) all 32 stand
+at the head of chain 3; in release 1.2 (run clean-8) at the heads of chains 2 (3 flops) and 3
+(29 flops). ``scan_en`` must stay still across both
 edges, which is why it changes only while ``clk`` is low. Changed after a rising edge like the
 other inputs, it would fall before the falling edge of the last shift pulse and rise before that
 of the capture pulse, so the falling-edge flops would miss their last shift and capture one pulse
@@ -511,7 +531,32 @@ clocks are stopped. A ``rst_n`` pulse in test mode clears every register but the
 flops, which ``spi_cs_n`` resets. The register file's datapath and ADC resets are blocked in
 test mode, so shifting through them resets nothing.
 
-.. list-table:: Chains in runs clean-7 and clean-8
+.. list-table:: Chains of revision 1.3, run clean-11
+   :header-rows: 1
+   :widths: 10 18 18 14 40
+
+   * - Chain
+     - Scan-in
+     - Scan-out
+     - Flops
+     - Falling-edge flops at the head
+   * - 0 to 2
+     - ``adc_data[0]`` to ``adc_data[2]``
+     - ``res_data[0]`` to ``res_data[2]``
+     - 1,001 each
+     - 0
+   * - 3
+     - ``adc_data[3]``
+     - ``res_data[3]``
+     - 1,000
+     - 32
+   * - 4 to 7
+     - ``adc_data[4]`` to ``adc_data[7]``
+     - ``res_data[4]`` to ``res_data[7]``
+     - 1,000 each
+     - 0
+
+.. list-table:: Chains of releases 1.1 and 1.2, runs clean-7 and clean-8
    :header-rows: 1
    :widths: 10 18 18 14 40
 
@@ -546,9 +591,9 @@ test mode, so shifting through them resets nothing.
      - 999 each
      - 0
 
-The falling-edge flops are the SPI output stage. On chains 2 and 3 a bit applied at scan-in
-reaches scan-out after one rising edge fewer than the chain's length, and on the others after
-as many rising edges as the length. Each chain ends on the output register of its result pad
+The falling-edge flops are the SPI output stage. On a chain that holds them (chain 3 in revision
+1.3, chains 2 and 3 before) a bit applied at scan-in reaches scan-out after one rising edge fewer
+than the chain's length, and on the others after as many rising edges as the length. Each chain ends on the output register of its result pad
 and reaches the pad through the test-mode multiplexer in front of it. The shift simulation of
 the final netlist in runs clean-7 and clean-8 moved its pattern through all eight chains with
 these lengths.
@@ -805,10 +850,18 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
        SCLK fits inside it.
      - largest difference 100 fm
      - bench-1
-   * - The power estimate for revision 1.3 rests on the RTL's register activity and release
-       1.2's clock tree, not on a gated layout.
-     - 53.2 to 60.7 mW against 87.3 mW
-     - power-1
+   * - The power estimate of run power-1 for revision 1.3 (53.2 to 60.7 mW) rested on the RTL's
+       register activity and release 1.2's clock tree; the gated layout takes less (run power-2
+       says why).
+     - 35.916 mW (run clean-11) against the estimate's 53.2 to 60.7 mW
+     - power-1, power-2
+   * - The clock-pin slew limit of 150 ps is not met on the three clock pads' core nets: the pad
+       cell's core-side fall alone is over 208 ps at the slow corner, and the floorplan puts the
+       first row 330 um from the north pads. ``make clock-slew`` reports these pins and does not
+       fail on them.
+     - 0.436 ns at ``u_pad_spi_sclk/p2c``, 0.257 ns at ``u_pad_clk/p2c``, 0.216 ns at
+       ``u_pad_adc_dco/p2c``, slow corner; every other clock tree pin at most 0.137 ns
+     - clean-11
 
 The cell counts per unit come from flat synthesis with the slow Liberty, macros and pads as
 black boxes and two fit lanes. The flow's own synthesis maps for area with ABC and gives 46,586

@@ -377,3 +377,30 @@ placement parasitics.
      - not run
      - 53% placed
      - gated-1.rst
+   * - gated-2
+     - trial of the balanced clock tree on gated-1's placement, routed and finished, with the timing ECO without and with its clock slew repair: unit gates' registers -0.043 ns against the ungated ones, 35.681 mW on the trial layout, 77 clock pins over 150 ps before the slew repair and 1 after it; not signed off
+     - +0.004 ns (after CTS repair)
+     - not judged
+     - not judged
+     - 0 router violations
+     - not run
+     - as gated-1
+     - gated-2.rst
+   * - clean-11
+     - revision 1.3: ``make signoff`` from a fresh clone, three attempts on one build folder; at 5728c5f every sign-off check but ``slack`` passed (hold missed at 4 endpoints, worst -0.119 ns), power 35.916 mW against the goal of 50 mW, 10 of 11 own checks; the hold repair of 20c0879 on that layout passed the slack, routing, parasitics and electrical checks (hold +0.029 ns), no whole sign-off
+     - +0.168 ns
+     - 0
+     - -0.119 ns (slow, ``func``)
+     - 0 router violations
+     - clean (3 of 3), LVS 27 of 27
+     - 52.9% placed
+     - clean-11.rst
+   * - power-2
+     - revision 1.3's power from run clean-11 by class, by unit and plan group with the clock tree, and each gate's open fraction from the gate-level workload activity, against power-1
+     - not judged
+     - not judged
+     - not judged
+     - as clean-11
+     - not run
+     - as clean-11
+     - power-2.rst

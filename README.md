@@ -8,25 +8,63 @@ lines, and streams one result per grating to the host over an 8-bit source-synch
 The host configures it over SPI. The chip has about 38,000 standard cells, seven SRAM macros
 with memory BIST, eight scan chains and a 64-pad ring.
 
-Release 1.2 (commit b691795) is the signed-off release: revision 1.2, which changed two registers
-of release 1.1 as a metal-only ECO with spare cells. Main holds the sources of revision 1.3, a
-low-power respin from RTL: revision 1.2's change merged into one source tree, with `ID`
-0xA1C00F03, and the testbench that will hold the clock gating to revision 1.2's function cycle
-for cycle. No clock gate has been added yet, and revision 1.3 has no layout of its own: run
-flow-13-1 laid out the ungated merged sources once, with no sign-off.
+Release 1.3 is not made yet. Main holds revision 1.3, a low-power respin from RTL: revision
+1.2's function, cycle for cycle, with 85 clock gates written in the RTL (6 unit gates and 79
+bank gates, beside the SRAM wrappers' 14), a clock tree built from a buffer list designed for
+it, and a new layout on release 1.2's floorplan, pads, macros, power grid and die. Run clean-11
+signed its layout off from a clean checkout: at commit 5728c5f the sign-off command passed every
+check but `slack`, which failed on hold at four endpoints (worst -0.119 ns), and power is
+35.916 mW against the goal of 50 mW (87.3 mW in release 1.2). Commit 20c0879 adds the hold
+repair that closes them: on that layout it placed 18 delay cells and rerouted 36 nets, and the
+sign-off command's slack, routing, parasitics and electrical checks then passed (worst setup
++0.168 ns, worst hold +0.029 ns; run clean-11, third attempt, those four checks only). No whole `make signoff` has run at that commit, so
+revision 1.3 is not signed off and `make release` was not run. Release 1.2 (commit b691795)
+stays the signed-off release.
 
-![Revision 1.2 layout](runs/img/alcove_fpe_eco1.png)
+![Revision 1.3 layout](runs/img/alcove_fpe_13.png)
 
-The picture is run eco1-1's layout of revision 1.2, whose DEF run clean-10 rebuilt byte for byte
-(TopMetal1, TopMetal2 and the cell outlines in grey), with the pad ring, the macro rows on the
-north and south core edges and the logic between them, and the 97 nets that the ECO routed in
-red. runs/img/alcove_fpe_final.png is release 1.1's layout from run clean-8.
+The picture is run clean-11's layout of revision 1.3 (TopMetal1, TopMetal2, Metal4, Metal3 and
+the cell outlines), with the pad ring, the macro rows on the north and south core edges, the 6
+unit clock gates as red squares and the 79 bank gates as amber squares. The bank gates gather
+west of centre, beside the register file, the input FIFO and the front end.
+runs/img/alcove_fpe_eco1.png is release 1.2's layout (run eco1-1, rebuilt by clean-10).
 
 ## Targets and results
 
+### Revision 1.3 (main, not signed off)
+
+The figures are run clean-11's second attempt: `make signoff` in a fresh clone of commit 5728c5f,
+on the build folder of its first attempt, whose flow stage (synthesis to routing) came from an
+empty build folder; the timing ECO, hand-off set, own checks and sign-off command ran at
+5728c5f. The run record clean-11 gives all three attempts.
+
+| Target | Required | Revision 1.3 | Run, commit | Release 1.2 (clean-10) |
+|---|---|---|---|---|
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-11 at 5728c5f | 6,847 |
+| Results per sweep | at least 72 | 72 | signoff bench, clean-11 at 5728c5f | 72 |
+| BIST cycles | at most 24,000 | 20,496 | signoff bench, clean-11 at 5728c5f | 20,496 |
+| Bench runs | all pass | 17 of 17 on the RTL, 24 of 24 on the netlists; drop counter runs on both netlists | signoff bench and gatesim, own checks, clean-11 at 5728c5f | same |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, clean-11 at 5728c5f (and bench-2) | 27 of 30, 19 of 20 |
+| Coverage | 90% each | 98.7% lines, 95.1% branches | signoff coverage, clean-11 at 5728c5f | 98.7%, 96.8% |
+| Power, sustained workload | at most 50 mW | 35.916 mW (clock 8.602, sequential 14.574, pads 10.486) | signoff power, clean-11 at 5728c5f; power-2 | 87.305 mW |
+| Setup slack | not negative | +0.168 ns | signoff slack, clean-11 at 5728c5f | +0.150 ns |
+| Hold slack | not negative | -0.119 ns, 4 endpoints (fails); +0.029 ns after the hold repair of 20c0879 (slack check only) | signoff slack, clean-11 at 5728c5f and third attempt | +0.004 ns |
+| Clock-pin slew | 150 ps | at most 0.137 ns in the trees; the three clock pads' core nets 0.16 to 0.44 ns, waived | own clock slew, clean-11 at 5728c5f | not limited |
+| Electrical, clocks, crossings | pass | 37 of 37, 32 of 32, 15 of 15 | signoff, clean-11 at 5728c5f | pass |
+| Static IR drop | at most 3% | passed (2 of 2) | signoff ir, clean-11 at 5728c5f | 0.77% |
+| DRC, LVS | clean | 3 of 3, 27 of 27 | signoff drc and lvs, clean-11 at 5728c5f | clean |
+| Routing, antennas | clean | 6 of 6, 1 of 1 | signoff, clean-11 at 5728c5f | clean |
+| Equivalence, RTL match | proved | 6 of 6, 6 of 6 | signoff equiv and rtl, clean-11 at 5728c5f | proved |
+| Die area | at most 7,751,000 um2 | 7,751,000 um2 | signoff goals, clean-11 at 5728c5f | same |
+| Utilization | 52% placed | 52.9% placed | own floorplan check, clean-11 at 5728c5f | 52.7% |
+| Scan chains | 8, within one flop | 8 chains of 1,000 to 1,001 flops, 8,003 in all | own checks, clean-11 at 5728c5f | 999 to 1,000 |
+| Bare capture register per macro | all seven | 7 of 7, worst read slack +2.122 ns | own checks, clean-11 at 5728c5f | 7 of 7 |
+
+### Release 1.2
+
 The table's figures are release 1.2's, from run clean-10: `make signoff` of commit b691795 in a
-fresh clone with an empty build folder, which rebuilt release 1.1's stages as well. Revision 1.3
-on main has no layout yet, so none of them is a figure of main's sources. Make targets named
+fresh clone with an empty build folder, which rebuilt release 1.1's stages as well. None of them
+is a figure of main's sources. Make targets named
 below with `eco` are those of commit b691795. Runs eco1-1
 (commit dff159f on run clean-8's release 1.1 stages) and clean-9 gave the same figures. Rows
 naming eco1-1 for `make eco-gates`, clean-8 (release 1.1, commit e7f247c) or clean-3 (release
@@ -87,30 +125,39 @@ already held the stamp hid it); commit b691795 mends it. Earlier, in run eco1-1,
 simulation and the fill timing check had failed on faults of their own scripts under revision
 1.2 (the ID at reset and a relative path), which commits c0c73ac and 8ec6c0e mend.
 
-Revision 1.3 on main (not a release):
-- The sources are one tree: revision 1.2's patch is merged into `rtl/`, `model/`, `tb/` and
-  the test cases, and `ID` reads 0xA1C00F03. No clock gate is in the RTL. The specification,
-  section Revision 1.3, describes every planned gate, and the design review table gives rows L1
-  to L5 with what covers each now and what comes with the gating.
-- The testbench to be frozen passes on the RTL (run bench-1): the sign-off command's lock,
-  design, bench, coverage (98.7% and 96.8%) and mutant checks (27 of 30, 19 of 20, default
-  draw), with the `workload` run checking every result byte and `res_valid` fall against the
-  cycle at which the ungated RTL sent it, the counts read after it against the model, two BIST
-  runs in a row with no third, a `CTRL.dp_reset` write in traffic and an SPI read of every
-  register right after a write to another. `make bench-trace-bad` and `make bench-mutants`
-  saw each new check fail, 10 of 10 hand-written mutants caught.
-- The drop counter and ID runs with the counters preloaded run on the RTL and on the flow's
-  synthesis netlist (`make drop-bench`, `make drop-gates`), fail on release 1.1's register
-  file and its netlist, and catch 14 of 14 own mutants; the full count from 0 passes 0xFFFF
-  (run drop-1), and pass 6 of 6 on the final netlist of run flow-13-1 as well.
-- Run power-1 gives release 1.2's power by class, by unit and by the gating plan's groups, with
-  each group's activity in the RTL workload run, and estimates revision 1.3 at 53.2 to 60.7 mW.
-  The map builder is busy in 63.5% of the cycles, not the 14% that the plan assumed for the
-  processing side, and 1,961 X16 clock buffers take 37.5 mW, which no gate reduces.
-- `make signoff` and `make release` on main build and sign off revision 1.3 from `rtl/` with
-  the release flow. The flow, its timing ECO and the hand-off set were built once on commit
-  ff9631c (same RTL, run flow-13-1, worst setup slack +0.52 ns in the flow's own report), but
-  the sign-off command has not run on them, so no figure of main is signed off.
+Revision 1.3 on main is open: not signed off, no release.
+- Closed on revision 1.3's RTL (run bench-2): the frozen testbench's twelve runs with every
+  result byte and `res_valid` edge in the cycle of the ungated RTL's trace; the sign-off
+  command's lock, design, bench, coverage (98.7% lines, 95.1% branches) and mutant checks (27 of
+  30 and 19 of 20, default draw, no clock enable among the survivors); every gate assertion seen
+  failing on a mutant of its enable; the drop counter runs on the RTL and both netlists.
+- Closed on revision 1.3's layout (run clean-11, second attempt, commit 5728c5f): every check of
+  the sign-off command but `slack`, among them equivalence, gate-level bench (24 of 24),
+  crossings, electrical, clocks, routing, LVS, IR drop and power 35.916 mW against the goal
+  of 50 mW; the own checks passed 10 of 11 (floorplan, scan shift and capture simulations, scan chains, reset X-check,
+  TopMetal2 spacing, macro read paths, clock slew and the drop counter runs on both netlists),
+  and `fill_timing` failed on the same hold misses (-0.050 ns without the fill, -0.041 ns with
+  it, fast corner).
+- Open: the sign-off `slack` check failed on hold at four endpoints, worst -0.119 ns (scan
+  inputs in the map builder from register file flops, chain 7's first scan input and one BIST
+  address pin). Commit 20c0879 adds `flow/eco_hold.tcl`, a hold repair on the ECO's result with
+  its extracted parasitics; on clean-11's layout it placed 18 delay cells and rerouted 36 nets
+  to 0 violations, and the sign-off command's slack check then passed 78 of 78 items (worst
+  hold +0.029 ns), with its routing, parasitics and electrical checks; its other checks, the own
+  checks and the hand-off set were not run on that layout. A whole `make signoff` at 20c0879 or later, then `make
+  release`, has not run.
+- Open, waived in the own check: the clock-pin slew limit of 150 ps cannot hold on the three
+  clock pads' core nets (the pad cell's core-side fall is at least 208 ps at the slow corner,
+  and the first row lies 330 um from the north pads). `make clock-slew` reports these pins and
+  does not fail on them: 0.436 ns at
+  `u_pad_spi_sclk/p2c`, 0.342 ns at the buffer input on that net, 0.257 ns at `u_pad_clk/p2c`
+  and 0.216 ns at `u_pad_adc_dco/p2c`, slow corner (run clean-11). Every other clock tree pin
+  is within 150 ps in every mode and at every corner, worst 0.137 ns.
+- Open: the macros' clocks come after the ungated registers' mean at four of the seven SRAMs in
+  the clock tree report after CTS (0.21 to 0.29 ns, placement parasitics), not 0.3 ns before it
+  as the plan asks; the own macro read path check passed on the layout.
+- Open: ten hand-written enable mutants survive (run bench-2), each with its reason, none with a
+  proof of equivalence.
 
 Open, with no failing sign-off check:
 - The design is 38,413 cells against the estimate of 31,000.
@@ -125,9 +172,6 @@ Open, with no failing sign-off check:
   boundary (run bench-1).
 - The frozen check of release 1.2 was not tried on a changed TopMetal2 shape; the own GDS
   comparison was, and failed as it must.
-- The power estimate of revision 1.3 rests on the RTL's activity and release 1.2's clock tree,
-  not on a gated layout, and the frozen bench's `workload` run is longer than clean-10's by its
-  register reads after the last frame.
 
 Every weakness with its figure and run is listed in the guide alcove-fpe integration and test,
 section Limitations and open items.
@@ -220,14 +264,14 @@ preloaded drop counter runs on the RTL, the workload run on a trace with one byt
 must fail), the own checks and scan tests on their bad inputs, the flow through placement with
 its checks, the early sign-off run and the gate-level capture simulation of the placed netlist.
 It prints each step's times and ends with a count of passed and failed steps. On a fresh clone
-of commit d18fc5d with an empty HOME and an empty build folder it passed 20 of 20 steps in 22
-minutes 5 seconds at 15 threads, the sign-off command's function checks taking 12 minutes 54
-seconds and the bench from random starts 7 minutes 51 seconds after them. The commits after
-d18fc5d change the own checks of `make signoff`, the unit benches and documents, none of which
-CI runs.
+of commit 9019c04 (revision 1.3's gated RTL) with an empty HOME and an empty build folder it
+passed 20 of 20 steps in 22 minutes 29 seconds at 15 threads, niced beside a flow run; on
+c4967c2 it passed 20 of 20 in 32 minutes 29 seconds beside the sign-off run's ECO and hand-off.
+The commits after c4967c2 change the timing ECO's hold stage and documents, which CI does not
+run.
 
-`make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database and
-the hand-off set), runs `signoff run signoff/alcove_fpe.toml` with every check beside the own
+`make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database
+with its clock slew repair and its hold repair on the extracted parasitics, and the hand-off set), runs `signoff run signoff/alcove_fpe.toml` with every check beside the own
 checks (`scripts/final_checks.sh`), and writes each stage's time to
 `build/signoff/alcove_fpe.times`. `make release` then checks that layout against the release
 bars.
@@ -238,11 +282,14 @@ bars.
 | `make handoff` | GDS with seal ring and fill, LEF, Liberty, netlist, SPEF, SDC per mode, pad list and scan chain description in `build/flow/handoff` |
 | `make final-checks` | the own checks on the final layout alone |
 | `make bench-trace`, `make bench-trace-bad` | the workload run against its result trace, and against a trace with one byte a cycle late, which must fail |
-| `make bench-mutants`, `make bench-mutants-bad` | ten hand-written mutants of clock gating faults, each of which must fail its run; and the check on a mutant that changes nothing, which must survive |
+| `make bench-mutants`, `make bench-mutants-bad` | 37 hand-written mutants of clock gating faults and gate enables, each of which must fail its run, and the check on a mutant that changes nothing, which must survive; 10 enable mutants survive (run bench-2), so `make bench-mutants` fails, as listed above |
 | `make drop-bench`, `make drop-bench-bad` | the drop counter and ID runs preloaded on the RTL, and on release 1.1's register file, where each must fail |
 | `make drop-gates`, `make drop-gates-final`, `make drop-gates-bad` | the same runs on the flow's synthesis and final netlists, and on the bad register file's netlist |
 | `make drop-mutants`, `make drop-mutants-bad`, `make drop-full-count` | 14 mutants of the saturation and the ID against the preloaded runs, the check on a rewrite that changes nothing, and one full count of both fields past 0xFFFF |
-| `make power-record` | power by unit and clock gating group on a sign-off output (`POWER_SIGNOFF`, `POWER_NETLIST`), with the RTL workload's activity and the estimate for the planned gates |
+| `make power-record` | power by unit and clock gating group on a sign-off output (`POWER_SIGNOFF`, `POWER_NETLIST`), with the RTL workload's activity, and each clock gate's open fraction from the sign-off power check's gate-level activity |
+| `make cts-report` | the clock tree after CTS: levels, cells by size, insertion below each gate, gated against ungated arrival, macro clocks, the result window and the ADC capture hold |
+| `make clock-slew`, `make clock-slew-bad` | the slew at every clock tree pin of the final layout in each mode and corner, failing over 150 ps (the clock pads' core nets reported and waived); and the same on a copy with one leaf buffer downsized, which must fail |
+| `make layout-image-final` | a small picture of the final layout with the unit and bank clock gates marked |
 | `signoff run signoff/alcove_fpe.toml --only design,bench` | the testbench on the RTL |
 
 ## Tools
