@@ -44,9 +44,12 @@ set_multicycle_path -setup 0 -from [get_clocks clk] -to $res_outputs
 set_multicycle_path -hold -1 -from [get_clocks clk] -to $res_outputs
 
 # SPI interface
+# In mode 0 the host changes MOSI on the falling edge, so its delay counts from that edge.
 set sclk_budget [expr {0.4 * $sclk_period}]
-set_input_delay -clock spi_sclk -min $sclk_budget [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sclk -max $sclk_budget [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -clock_fall -min $sclk_budget [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -clock_fall -max $sclk_budget [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -min $sclk_budget [get_ports spi_cs_n]
+set_input_delay -clock spi_sclk -max $sclk_budget [get_ports spi_cs_n]
 set_output_delay -clock spi_sclk -min $sclk_budget [get_ports spi_miso]
 set_output_delay -clock spi_sclk -max $sclk_budget [get_ports spi_miso]
 

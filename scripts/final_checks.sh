@@ -70,6 +70,9 @@ check current_density python3 scripts/current_density.py --ir "$signoff_out/ir" 
 check macro_read_paths python3 scripts/macro_read_paths.py --odb "$final/6_final.odb" \
   --spef "$final/6_final.spef" --build "$out/macro_read_paths"
 
+# SPI input delays against the host's edges
+check spi_input_edges python3 scripts/spi_input_edges.py --odb "$final/6_final.odb" --build "$out/spi_input_edges"
+
 # Setup and hold with the metal fill extracted as grounded metal
 check fill_timing bash -c "make --no-print-directory fill-timing HANDOFF_DIR=$handoff FINAL_RESULTS=$(cd "$final" && pwd) \
   && python3 scripts/fill_timing_check.py $handoff/fill_timing"

@@ -115,6 +115,25 @@ fi
 expect_fail tm2_spacing_no_layout 'FAIL inputs' \
   "$python_exe" scripts/tm2_spacing.py "$build/missing.odb" --build "$build/tm2_missing"
 
+# spi_input_edges
+if placed=$(layout 3_place.odb 3_3_place_gp.odb); then
+  expect_pass spi_input_edges_placed python3 scripts/spi_input_edges.py --odb "$placed" --build "$build/spi_edges_placed"
+  echo "own: making a constraint copy with spi_mosi timed from the rising edge"
+  mkdir -p "$build/spi_rising"
+  cp constraints/*.sdc "$build/spi_rising/"
+  sed -i 's/-clock spi_sclk -clock_fall /-clock spi_sclk /' "$build/spi_rising/alcove_fpe_core.sdc"
+  if cmp -s constraints/alcove_fpe_core.sdc "$build/spi_rising/alcove_fpe_core.sdc"; then
+    fail "spi_input_edges_rising: no falling-edge input delay found in constraints/alcove_fpe_core.sdc"
+  else
+    expect_fail spi_input_edges_rising 'FAIL func/spi_mosi: launched on the rise edge' \
+      python3 scripts/spi_input_edges.py --odb "$placed" --constraints "$build/spi_rising" --build "$build/spi_edges_rising"
+  fi
+else
+  fail "spi_input_edges_placed: no placed database found"
+fi
+expect_fail spi_input_edges_no_layout 'FAIL inputs' \
+  python3 scripts/spi_input_edges.py --odb "$build/missing.odb" --build "$build/spi_edges_missing"
+
 # macro_read_paths
 if placed=$(layout 3_place.odb 3_3_place_gp.odb); then
   expect_pass macro_read_paths_placed python3 scripts/macro_read_paths.py --odb "$placed" --build "$build/read_paths_placed"
