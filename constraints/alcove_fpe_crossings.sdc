@@ -23,8 +23,10 @@ set_false_path -hold -from $read_hold_flops -to [get_clocks spi_sclk]
 
 # Reset crossings
 # Resets assert asynchronously in the domain they enter and are released there through a
-# synchronizer, or, for the SPI hold flops, long before the next frame. Each path is bounded
-# with no hold check.
+# synchronizer. SCLK idles between frames, so the chip reset reaches the SPI flops released on
+# clk instead: the frame enable may leave it at a frame's first edge, where either value is
+# right, and the hold flops load only in a frame that it enabled, seven or more SCLK periods
+# after the release. Each path is bounded with no hold check.
 set reset_sources [get_cells -hierarchical {*u_clock_reset.u_chip_reset_sync.stage2_q* *u_reg_file.adc_reset*}]
 set_max_delay 10.0 -ignore_clock_latency -from $reset_sources -to [get_clocks {adc_dco spi_sclk}]
 set_false_path -hold -from $reset_sources -to [get_clocks {adc_dco spi_sclk}]

@@ -24,6 +24,7 @@ module spi_slave (
   logic [30:0] shift_q;
   logic [7:0]  command_q;
   logic [31:0] miso_shift_q;
+  logic        frame_enable_q;
   logic        wr_toggle_q;
   logic [6:0]  wr_addr_q;
   logic [31:0] wr_data_q;
@@ -61,10 +62,23 @@ module spi_slave (
     end
   end
 
+  // The frame enable is set at a frame's first edge and cleared only by the chip reset, so a
+  // frame that began in the reset or saw it assert has no effect. That reset is released on clk,
+  // so the flop may leave it at the first edge itself; either value is right there, and it is
+  // first read seven SCLK periods later.
+  always_ff @(posedge spi_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_enable_q <= 1'b0;
+    end else if (bit_count_q == 6'd0) begin
+      frame_enable_q <= 1'b1;
+    end
+  end
+
   // Hand-over flops keep their value between frames and are cleared by the chip reset
-  // only, so that the clock domain can still sample them after spi_cs_n has risen.
-  assign read_command = command_edge & shift_q[6];
-  assign write_commit = (bit_count_q == WRITE_DONE) & !command_q[7];
+  // only, so that the clock domain can still sample them after spi_cs_n has risen. They
+  // load only in an enabled frame, long after the reset's release.
+  assign read_command = command_edge & shift_q[6] & frame_enable_q;
+  assign write_commit = (bit_count_q == WRITE_DONE) & !command_q[7] & frame_enable_q;
 
   always_ff @(posedge spi_sclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,9 +109,12 @@ module spi_slave (
   assign rd_addr = rd_addr_q;
 
   // Load the read data on the falling edge that starts the data phase and shift it out on
-  // falling edges. The clock domain has held rd_data stable since the dummy byte.
+  // falling edges. The clock domain has held rd_data stable since the dummy byte. A frame
+  // without its enable shifts out zeros.
   always_ff @(negedge spi_sclk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
+      miso_shift_q <= 32'd0;
+    end else if (!frame_enable_q) begin
       miso_shift_q <= 32'd0;
     end else if ((bit_count_q == READ_LOAD) && command_q[7]) begin
       miso_shift_q <= rd_data;

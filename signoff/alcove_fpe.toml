@@ -133,10 +133,22 @@ reason = "read-hold register, loaded within four clk cycles of the read request 
 scheme = "other"
 from = ["u_core.u_clock_reset.u_chip_reset_sync.stage2_q"]
 to = ["u_core.u_spi_slave.wr_data", "u_core.u_spi_slave.wr_addr", "u_core.u_spi_slave.rd_addr", "u_core.u_spi_slave.wr_toggle", "u_core.u_spi_slave.rd_toggle"]
-reason = "chip reset of the SPI hold flops; SCLK does not run during a chip reset, since the host starts no frame then"
+reason = "chip reset of the SPI hold flops, released on clk; they load only in a frame that the frame enable took at its first SCLK edge, so the release comes seven or more SCLK periods before any edge at which they load, and at every other edge they hold their reset value"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_chip_reset_sync.stage2_q"]
+to = ["u_core.u_spi_slave.frame_enable_q"]
+reason = "chip reset of the SPI frame enable, released on clk; the enable loads only at a frame's first SCLK edge, where a release in the same window leaves the frame either taken or ignored whole, both right for a frame that starts as the reset ends, and it is first read seven SCLK periods later"
 
 # Runs beyond the main bench's twelve, with adc_dco far off frequency or two triggers one frame apart
 [[extra_bench]]
 top = "alcove_fpe_tb"
 files = ["tb/alcove_fpe_tb.sv"]
 plusargs = ["+test=ppm_overrun", "+test=ppm_underrun", "+test=ppm_burst", "+test=ppm_overrun_sustained", "+test=trig_double"]
+
+# SPI frames that overlap a chip reset, and frames that begin as it ends
+[[extra_bench]]
+top = "repair_spi_tb"
+files = ["tests/repair/spi_tb.sv"]
+plusargs = ["+test=reset_write", "+test=reset_read", "+test=reset_data", "+test=after_reset"]
