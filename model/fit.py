@@ -33,29 +33,28 @@ def centroid_q10(y):
     return floor_div(moment * 1024, total)
 
 
+def vertex_offset(y):
+    # Log-parabola over seven samples around the maximum; no offset without peak curvature
+    centre = min(max(y.index(max(y)), 3), len(y) - 4)
+    window = [log2_q12(y[centre + j]) for j in range(-3, 4)]
+    t0 = sum(window)
+    t1 = sum(j * w for j, w in zip(range(-3, 4), window))
+    t2 = sum(j * j * w for j, w in zip(range(-3, 4), window))
+    den = 2 * (t2 - 4 * t0)
+    if den >= 0:
+        return centre, None
+    return centre, floor_div(-3 * t1 * 1024, den)
+
+
 def fit_segment(samples, baseline, slot, n0, clipped, cut, centroid):
     y = levels(samples, baseline, slot)
-    length = len(y)
     amplitude = sat_unsigned(max(y), 14)
-    peak = y.index(max(y))
     flags = FLAG_CLIPPED if (clipped or cut) else 0
 
-    # Log-parabola over seven samples around the maximum
-    fallback = centroid or length < 7
-    if not fallback:
-        centre = min(max(peak, 3), length - 4)
-        window = [log2_q12(y[centre + j]) for j in range(-3, 4)]
-        t0 = sum(window)
-        t1 = sum(j * w for j, w in zip(range(-3, 4), window))
-        t2 = sum(j * j * w for j, w in zip(range(-3, 4), window))
-        den = 2 * (t2 - 4 * t0)
-        if den >= 0:
-            fallback = True
-        else:
-            delta = floor_div(-3 * t1 * 1024, den)
-            if delta < -DELTA_LIMIT or delta > DELTA_LIMIT:
-                flags |= FLAG_FALLBACK
-                delta = clamp(delta, -DELTA_LIMIT, DELTA_LIMIT)
+    # Gaussian fit, kept only with an offset within its limit
+    if not centroid and len(y) >= 7:
+        centre, delta = vertex_offset(y)
+        if delta is not None and -DELTA_LIMIT <= delta <= DELTA_LIMIT:
             position = (n0 + centre) * 1024 + delta + slot * 128
             return clamp(position, 0, POSITION_MAX), amplitude, flags
 

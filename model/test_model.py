@@ -108,6 +108,17 @@ def test_units():
     position, _, flags = fit_segment(samples[:6], 300, 2, 100, False, False, False)
     check(flags == 1, "short segment falls back to the centroid")
 
+    # Fall back to the centroid when the offset is limited
+    flank = [600, 917, 1031, 1274, 1715, 2389, 3237, 4080, 4660, 4769, 4364, 3598, 2723, 1964,
+             1427] + [16383] * 9 + [16239, 16239, 600, 600]
+    position, _, flags = fit_segment(flank, 604, 0, 59, False, False, False)
+    check((position, flags) == (79163, 1), "limited offset at a clipped top takes the centroid "
+          "(%d, flags %d)" % (position, flags))
+    ramp = [650, 650] + [1150 + 100 * i for i in range(38)]
+    position, _, flags = fit_segment(ramp, 650, 1, 118, True, False, False)
+    check((position, flags) == (147191, 3), "limited offset on a clipped ramp takes the centroid "
+          "(%d, flags %d)" % (position, flags))
+
     # Evaluate a map of equally spaced crossings
     regs = defaults()
     regs.update(nu_start=195000000, nu_step=10000)
@@ -270,7 +281,7 @@ def test_wrong_inputs():
 
 def test_determinism():
     print("generator determinism")
-    for name in gen_cases.CASES:
+    for name in list(gen_cases.CASES) + list(gen_cases.EDGE_CASES):
         files, _, _ = gen_cases.build(name)
         same = True
         for file_name, text in files.items():

@@ -144,6 +144,8 @@ module fit_lane #(
   logic [3:0]  den_step_q;
   logic        gpos_q;
   logic [1:0]  div_source_q;
+  logic        centroid_start_q;
+  logic        centroid_busy_q;
 
   // window
   logic [5:0]  centre_q;
@@ -178,6 +180,7 @@ module fit_lane #(
   logic [13:0] pos_base;
   logic [24:0] pos_offset;
   logic [24:0] pos_sum;
+  logic [22:0] centroid_pos;
 
   // divider
   logic        div_start;
@@ -514,6 +517,9 @@ module fit_lane #(
   always_comb begin
     div_start = 1'b0;
     case (state_q)
+      FIT_WINDOW: begin
+        div_start = centroid_start_q;
+      end
       FIT_GSTART: begin
         div_start = !square_q[23] && (square_q != 24'd0);
       end
@@ -568,7 +574,7 @@ module fit_lane #(
     .remainder_zero(div_remainder_zero)
   );
 
-  // round the Gaussian offset down and limit it to 3.5 samples
+  // round the Gaussian offset down and check its limit of 3.5 samples
   always_comb begin
     delta_magnitude = {1'b0, div_quotient[11:0]};
     if (moment_q[23] && !div_remainder_zero) begin
@@ -581,6 +587,7 @@ module fit_lane #(
   assign pos_base = gpos_q ? 14'(start_q) + 14'(centre_q) : 14'(start_q);
   assign pos_offset = gpos_q ? 25'(delta_q) : 25'(div_quotient);
   assign pos_sum = {1'b0, pos_base, 10'd0} + pos_offset + 25'({slot_q, 7'd0});
+  assign centroid_pos = (pos_sum[23] || div_overflow) ? '1 : pos_sum[22:0];
 
   // map search: the last compare is registered, so the next candidate is a mux of registers
   assign k_next = passed_q ? probe_q : k_q;
@@ -632,11 +639,21 @@ module fit_lane #(
       den_step_q <= '0;
       gpos_q <= 1'b0;
       div_source_q <= SOURCE_GAUSS;
+      centroid_start_q <= 1'b0;
+      centroid_busy_q <= 1'b0;
       scan_q <= 1'b0;
       window_q <= 1'b0;
       wb_valid_q <= 1'b0;
     end else begin
       wb_valid_q <= 1'b0;
+      centroid_start_q <= 1'b0;
+
+      // take the centroid divided during the window
+      if (centroid_busy_q && div_done) begin
+        centroid_busy_q <= 1'b0;
+        pos_q <= centroid_pos;
+      end
+
       case (state_q)
         IDLE: begin
           if (job_valid) begin
@@ -675,12 +692,17 @@ module fit_lane #(
           // keep sum(y) and sum(i*y) for the centroid while the window reuses the sums
           c0_q <= 32'(sum_q);
           c1_q <= moment_q;
+          div_source_q <= SOURCE_CENTROID;
           if (gaussian) begin
+            // A Gaussian fit divides the centroid during the window, so that a fallback
+            // costs no cycles. The division ends 18 cycles after this state, and
+            // FIT_GSTART, which reuses the divider, comes 27 cycles or more after it.
             window_q <= 1'b1;
+            centroid_start_q <= 1'b1;
+            centroid_busy_q <= 1'b1;
             state_q <= FIT_WINDOW;
           end else begin
             fallback_q <= !centroid_q;
-            div_source_q <= SOURCE_CENTROID;
             state_q <= FIT_CSTART;
           end
         end
@@ -706,8 +728,7 @@ module fit_lane #(
             state_q <= FIT_GDIV;
           end else begin
             fallback_q <= 1'b1;
-            div_source_q <= SOURCE_CENTROID;
-            state_q <= FIT_CSTART;
+            state_q <= FIT_DONE;
           end
         end
 
@@ -718,14 +739,15 @@ module fit_lane #(
         end
 
         FIT_GDELTA: begin
-          gpos_q <= 1'b1;
+          // a limited delta keeps the centroid in pos_q
           if (delta_clamped) begin
             fallback_q <= 1'b1;
-            delta_q <= moment_q[23] ? -13'sd3584 : 13'sd3584;
+            state_q <= FIT_DONE;
           end else begin
+            gpos_q <= 1'b1;
             delta_q <= moment_q[23] ? -signed'(delta_magnitude) : signed'(delta_magnitude);
+            state_q <= FIT_GPOS;
           end
-          state_q <= FIT_GPOS;
         end
 
         FIT_GPOS: begin
@@ -751,11 +773,7 @@ module fit_lane #(
         end
 
         FIT_CPOS: begin
-          if (pos_sum[23] || div_overflow) begin
-            pos_q <= '1;
-          end else begin
-            pos_q <= pos_sum[22:0];
-          end
+          pos_q <= centroid_pos;
           state_q <= FIT_DONE;
         end
 
@@ -944,5 +962,18 @@ module fit_lane #(
 
   assign wb_valid = wb_valid_q;
   assign wb_seg = seg_q;
+
+`ifndef SYNTHESIS
+  // The Gaussian division must not start while the centroid division of the window runs
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end else if (reset_acted) begin
+      centroid_before_gauss: assert (!(state_q == FIT_GSTART && centroid_busy_q));
+    end
+  end
+`endif
 
 endmodule

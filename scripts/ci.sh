@@ -65,6 +65,7 @@ step floorplan_bad 1 place make check-floorplan-bad PLACED_ODB="$placed"
 step scan_capture 4 place make scan-capture PLACED_ODB="$placed"
 
 step model 1 - python3 model/test_model.py
+step repair_cases 1 - python3 tests/repair/gen_fit_cases.py --check
 step pad_list 1 - bash tests/pads/run.sh
 step exception_endpoints 1 - bash tests/exceptions/run.sh
 step scan_tests 2 - bash tests/scan/run.sh

@@ -147,6 +147,12 @@ top = "alcove_fpe_tb"
 files = ["tb/alcove_fpe_tb.sv"]
 plusargs = ["+test=ppm_overrun", "+test=ppm_underrun", "+test=ppm_burst", "+test=ppm_overrun_sustained", "+test=trig_double"]
 
+# Gaussian fits whose delta is limited, which take the centroid
+[[extra_bench]]
+top = "repair_fit_tb"
+files = ["tests/repair/fit_tb.sv"]
+plusargs = ["+case=repair_fit"]
+
 # SPI frames that overlap a chip reset, and frames that begin as it ends
 [[extra_bench]]
 top = "repair_spi_tb"

@@ -153,7 +153,12 @@ def scenario(rng, number, out):
     mismatch = rng.randint(0, 63)
     sweep = rng.randint(0, 63)
     stall = 0 if typical else rng.choice([0, 0, 20, 60])
+    settings = (fit_mode, intervals, map_words, map_delay, unanchored, mismatch, sweep, stall)
+    return write_scenario(out, segments, settings)
 
+
+def write_scenario(out, segments, settings):
+    fit_mode, intervals, map_words, map_delay, unanchored, mismatch, sweep, stall = settings
     bank = {}
     dips = []
     results = []
@@ -198,11 +203,98 @@ def scenario(rng, number, out):
     return len(segments), len(dips), len(results)
 
 
+def ramp_samples(rng, length, baseline, sign):
+    # a flank that rises to the last sample, or falls from the first
+    rise = rng.uniform(40.0, 400.0)
+    growth = rng.uniform(1.0, 1.25)
+    levels = [min(15000, int(rise * (growth ** i - 1.0) / max(growth - 1.0, 1e-3)) + rng.randint(0, 20))
+              for i in range(length)]
+    if rng.random() < 0.5:
+        levels.reverse()
+    return [max(0, min(16383, baseline + sign * level)) for level in levels]
+
+
+def clipped_top_samples(rng, length, baseline, sign):
+    # a small peak, then a jump to the ADC limit held over several samples
+    room = baseline if sign < 0 else 16383 - baseline
+    flat_start = rng.randint(4, max(4, length - 8))
+    flat_length = rng.randint(4, 12)
+    lead = rng.uniform(0.05, 0.3)
+    width = rng.uniform(2.0, 5.0)
+    samples = []
+    for i in range(length):
+        if flat_start <= i < flat_start + flat_length:
+            level = room
+        elif i < flat_start:
+            level = int(room * lead * math.exp(-((i - flat_start + 5) ** 2) / (2.0 * width * width)))
+        else:
+            level = int(room * 0.6 * math.exp(-((i - flat_start - flat_length) ** 2) / (2.0 * width * width)))
+        samples.append(max(0, min(16383, baseline + sign * level)))
+    return samples
+
+
+def fit_class(seg):
+    # name the path the lane takes for a Gaussian fit: fitted, no curvature or limited offset
+    y = fit.levels(seg["samples"], seg["baseline"], seg["slot"])
+    if len(y) < 7:
+        return "short"
+    _, delta = fit.vertex_offset(y)
+    if delta is None:
+        return "no curvature"
+    return "fitted" if abs(delta) <= fit.DELTA_LIMIT else "limited"
+
+
+def limit_scenario(out, seed):
+    # Fits that fall back from the Gaussian: the limited offsets of a flank at the segment end
+    # and of an ADC-clipped top, and whole-length peaks with the window at every place
+    rng = random.Random(seed)
+    segments = [
+        {"slot": 0, "index": 0, "start": 59, "length": 28, "clipped": 0, "cut": 0, "baseline": 604,
+         "samples": [600, 917, 1031, 1274, 1715, 2389, 3237, 4080, 4660, 4769, 4364, 3598, 2723,
+                     1964, 1427] + [16383] * 9 + [16239, 16239, 600, 600]},
+        {"slot": 1, "index": 0, "start": 118, "length": 40, "clipped": 1, "cut": 0, "baseline": 650,
+         "samples": [650, 650] + [1150 + 100 * i for i in range(38)]},
+    ]
+    peak_centres = list(range(40))
+    for slot in list(range(6)) + [fit.GAS_SLOT]:
+        gas = slot == fit.GAS_SLOT
+        first = 1 if slot < 2 else 0
+        for index in range(first, 16 if gas else 12):
+            start = 150 + 480 * index + 37 * slot
+            baseline = rng.choice([300, 650, 2000, 8000]) if not gas else rng.choice([9000, 14000, 16000])
+            sign = -1 if gas else 1
+            shape = rng.random()
+            if peak_centres and index % 2 == 0:
+                length = 40
+                centre = peak_centres.pop(0) + rng.uniform(-0.4, 0.4)
+                samples = gaussian_samples(rng, length, baseline, sign, 0.6 * (baseline if gas else 16383 - baseline),
+                                           centre, rng.uniform(1.5, 4.0), 3.0)
+            elif shape < 0.5:
+                length = rng.choice([40, 40, rng.randint(7, 40)])
+                samples = ramp_samples(rng, length, baseline, sign)
+            else:
+                length = rng.choice([40, rng.randint(14, 40)])
+                samples = clipped_top_samples(rng, length, baseline, sign)
+            segments.append({"slot": slot, "index": index, "start": start, "length": length,
+                             "clipped": int(length == 40), "cut": 0, "baseline": baseline,
+                             "samples": samples})
+    segments.sort(key=lambda seg: (seg["start"], seg["slot"]))
+    classes = {}
+    for seg in segments:
+        name = fit_class(seg)
+        classes[name] = classes.get(name, 0) + 1
+    map_words = make_map(rng, 50, 0, 1024 * 200)
+    settings = (0, 50, map_words, 20000, 0, 0, 5, 0)
+    counts = write_scenario(out, segments, settings)
+    return counts, classes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--scenarios", type=int, default=40)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--limit-seed", type=int, default=7)
     args = parser.parse_args()
     rng = random.Random(args.seed)
     totals = [0, 0, 0]
@@ -210,8 +302,13 @@ def main():
         for number in range(args.scenarios):
             counts = scenario(rng, number, out)
             totals = [a + b for a, b in zip(totals, counts)]
+
+        # end with the fallback scenario
+        counts, classes = limit_scenario(out, args.limit_seed)
+        totals = [a + b for a, b in zip(totals, counts)]
         out.write("E\n")
     print(f"gen_vectors: {args.scenarios} scenarios, {totals[0]} segments, {totals[1]} dips, {totals[2]} results")
+    print("gen_vectors: fallback scenario " + ", ".join(f"{count} {name}" for name, count in sorted(classes.items())))
 
 
 if __name__ == "__main__":

@@ -20,7 +20,7 @@ if [ "$simulator" = iverilog ]; then
   iverilog -g2012 -o "$build/tb_fit_lane.vvp" $sources > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; echo "FAIL: compile"; exit 1; }
   run="vvp -n $build/tb_fit_lane.vvp"
 else
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_fit_lane \
+  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_fit_lane \
     -Mdir "$build/obj" -o tb_fit_lane $sources > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; echo "FAIL: compile"; exit 1; }
   run="$build/obj/tb_fit_lane"
 fi

@@ -6,6 +6,7 @@ module tb_fit_lane;
 
   localparam int LANES = 2;
   localparam int TIMEOUT = 400000;
+  localparam int FIT_LIMIT = 100;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -505,6 +506,7 @@ module tb_fit_lane;
     logic finished;
     int number;
     int total_results;
+    longint worst_fit;
 
     start = 1'b0;
     seg_count = '0;
@@ -557,10 +559,18 @@ module tb_fit_lane;
     $display("  fiber fit to write-back %0d %0d %0d", time_count[1], time_count[1] ? time_sum[1] / time_count[1] : 0, time_max[1]);
     $display("  fiber fit and evaluate  %0d %0d %0d", time_count[2], time_count[2] ? time_sum[2] / time_count[2] : 0, time_max[2]);
     $display("  evaluate write-back     %0d %0d %0d", time_count[3], time_count[3] ? time_sum[3] / time_count[3] : 0, time_max[3]);
+
+    // check the longest fit against the limit
+    worst_fit = (time_max[0] > time_max[1]) ? time_max[0] : time_max[1];
+    $display("worst fit %0d cycles, limit %0d", worst_fit, FIT_LIMIT);
     if (number == 0) begin
       $display("FAIL: no scenarios read");
     end else if (errors != 0) begin
       $display("FAIL: %0d scenarios, %0d checked outputs, %0d errors", number, total_results, errors);
+    end else if (time_count[0] + time_count[1] == 0) begin
+      $display("FAIL: no fit measured");
+    end else if (worst_fit > FIT_LIMIT) begin
+      $display("FAIL: a fit took %0d cycles, over the limit of %0d", worst_fit, FIT_LIMIT);
     end else begin
       $display("PASS: %0d scenarios, %0d checked outputs", number, total_results);
     end
