@@ -39,6 +39,9 @@ module cdc_fifo #(
   logic                marker_word;
   logic                frame_word;
   logic                dropping_q;
+  logic [1:0]          owed_q;
+  logic                marker_in;
+  logic                marker_out;
   logic                take;
   logic                write;
   logic [WIDTH-1:0]    write_word;
@@ -86,8 +89,9 @@ module cdc_fifo #(
   assign level_stay = wr_bin_q - rd_bin_sync;
   assign level_step = wr_bin_next - rd_bin_sync;
 
-  // Drop whole frames at a sweep start while the FIFO runs more than half full, then
-  // move the marker to the first frame written
+  // Drop whole frames at a sweep start while the FIFO runs more than half full. Each marker
+  // refused meanwhile is owed and goes out on the next frame written, one marker a frame, so
+  // a sweep whose frames were all dropped still ends on its own marker.
   assign marker_word = wr_word[WIDTH-1] && wr_word[WIDTH-2];
   assign frame_word = wr_word[WIDTH-2];
 
@@ -96,8 +100,10 @@ module cdc_fifo #(
     write_word = wr_word;
     if (!dropping_q) begin
       take = !(marker_word && crowded_q);
-    end else if (frame_word && settled_q) begin
-      take = 1'b1;
+    end else begin
+      take = frame_word && settled_q;
+    end
+    if (frame_word && owed_q != 2'd0) begin
       write_word[WIDTH-1] = 1'b1;
     end
   end
@@ -105,12 +111,17 @@ module cdc_fifo #(
   assign write = wr_valid && take && !full_q;
   assign wr_bin_next = wr_bin_q + PTR_BITS'(1);
 
+  // A marker lost to a full FIFO is not owed: its sweep has lost words and is dropped anyway
+  assign marker_in = wr_valid && marker_word && !(take && full_q);
+  assign marker_out = write && write_word[WIDTH-1] && write_word[WIDTH-2];
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin_q <= '0;
       wr_gray_q <= '0;
       wr_onehot_q <= DEPTH'(1);
       dropping_q <= 1'b0;
+      owed_q <= '0;
       overflow_q <= 1'b0;
       full_q <= 1'b0;
       crowded_q <= 1'b0;
@@ -122,6 +133,13 @@ module cdc_fifo #(
       if (wr_valid) begin
         dropping_q <= !take;
       end
+
+      // count markers owed, held at 3
+      if (marker_in && !marker_out && owed_q != 2'd3) begin
+        owed_q <= owed_q + 2'd1;
+      end else if (marker_out && !marker_in) begin
+        owed_q <= owed_q - 2'd1;
+      end
       if (write) begin
         wr_bin_q <= wr_bin_next;
         wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
@@ -130,7 +148,7 @@ module cdc_fifo #(
       // Clear the overflow flag at a sweep's first word, so that sweep control sees a new rise
       // for each sweep that loses words. The read side has taken 16 words or more since the
       // loss by then, so the flag has been high for at least 16 read cycles.
-      if (write && write_word[WIDTH-1] && write_word[WIDTH-2]) begin
+      if (marker_out) begin
         overflow_q <= 1'b0;
       end
       if (wr_valid && take && full_q) begin

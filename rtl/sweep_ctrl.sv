@@ -148,9 +148,13 @@ module sweep_ctrl (
         fill_fifo_error_q <= fifo_event;
       end
 
-      // report sweeps lost to an overrun or a FIFO overflow
+      // Report sweeps lost to an overrun or a FIFO overflow. A sweep dropped by an overrun
+      // that also lost FIFO words reports both, as the hand-over path does.
       if (sweep_drop) begin
         overrun_pending_q <= 1'b1;
+        if (fill_fifo_error_q || fifo_event) begin
+          fifo_pending_q <= 1'b1;
+        end
       end
       sweep_dropped_q <= sweep_drop || discard_now;
       fifo_error_q <= fifo_event;

@@ -153,6 +153,13 @@ top = "repair_fit_tb"
 files = ["tests/repair/fit_tb.sv"]
 plusargs = ["+case=repair_fit"]
 
+# Triggers inside frames that the FIFO's drop rule removes, and a sweep dropped by an overrun
+# after it lost FIFO words
+[[extra_bench]]
+top = "repair_sweep_tb"
+files = ["tests/repair/sweep_tb.sv"]
+plusargs = ["+test=drop_marker", "+test=drop_flags"]
+
 # SPI frames that overlap a chip reset, and frames that begin as it ends
 [[extra_bench]]
 top = "repair_spi_tb"

@@ -25,6 +25,7 @@ module cdc_fifo_tb;
   longint      trig_at [$];
   longint      marker_due [$];
   longint      release_index = -1;
+  int          trig_width = 8;
   logic        wr_rst_seen = 1'b0;
   logic        trig_before = 1'b0;
 
@@ -36,6 +37,8 @@ module cdc_fifo_tb;
   int          frames_dropped = 0;
   int          markers_seen = 0;
   int          markers_expected = 0;
+  int          markers_owed = 0;
+  int          markers_late = 0;
   int          max_level = 0;
   int          overflow_rises = 0;
   logic        overflow_before = 1'b0;
@@ -105,7 +108,7 @@ module cdc_fifo_tb;
     trig_before = sweep_trig;
     sweep_trig = 1'b0;
     foreach (trig_at[i]) begin
-      if (next >= trig_at[i] && next < trig_at[i] + 8) begin
+      if (next >= trig_at[i] && next < trig_at[i] + trig_width) begin
         sweep_trig = 1'b1;
       end
     end
@@ -139,25 +142,34 @@ module cdc_fifo_tb;
     end
   end
 
-  // compare the read stream with the written one, allowing whole frames dropped at a marker
+  // Compare the read stream with the written one, allowing whole frames dropped at a marker.
+  // A marker dropped with its frame is owed, and every frame read while one is owed must
+  // carry it.
   always @(posedge rd_clk) begin
     logic [15:0] head;
+    bit          owed_mark;
     if (rd_valid && checking) begin
       if (rd_word[15]) begin
         markers_seen++;
       end
       head = (expected.size() > 0) ? expected[0] : 16'd0;
+      owed_mark = head[14] && markers_owed > 0;
       if (expected.size() == 0) begin
         errors++;
         run_errors++;
         $display("ERROR: read %04x that was never written", rd_word);
-      end else if (head == rd_word) begin
+      end else if (head[14:0] == rd_word[14:0] && rd_word[15] == (head[15] || owed_mark)) begin
+        if (rd_word[15] && !head[15]) begin
+          markers_owed--;
+          markers_late++;
+        end
         void'(expected.pop_front());
         words_checked++;
       end else if (head[15:14] == 2'b11 && rd_word[15:14] == 2'b11) begin
         int skipped;
         skipped = 0;
         while (expected.size() >= 8 && head[14] && head[13:0] != rd_word[13:0] && skipped < 64) begin
+          markers_owed += int'(head[15]);
           for (int k = 0; k < 8; k++) begin
             void'(expected.pop_front());
           end
@@ -165,6 +177,7 @@ module cdc_fifo_tb;
           skipped++;
         end
         if (expected.size() > 0 && head[14] && head[13:0] == rd_word[13:0]) begin
+          markers_owed += int'(head[15]) - 1;
           void'(expected.pop_front());
           frames_dropped += skipped;
           words_checked++;
@@ -173,6 +186,12 @@ module cdc_fifo_tb;
           run_errors++;
           $display("ERROR: read %04x after a marker, could not match by dropping whole frames", rd_word);
         end
+      end else if (owed_mark && head[14:0] == rd_word[14:0]) begin
+        errors++;
+        run_errors++;
+        $display("ERROR: read %04x without the marker owed since an earlier frame", rd_word);
+        markers_owed--;
+        void'(expected.pop_front());
       end else if (!overflow_run) begin
         errors++;
         run_errors++;
@@ -202,7 +221,7 @@ module cdc_fifo_tb;
   // One run: reset both sides, release at a random phase, play samples with triggers at
   // the given spacing, the first one the given number of samples after the release
   task automatic run(input string name, input real ppm, input int samples, input int first, input int spacing,
-                     input int spread, input bit expect_overflow);
+                     input int spread, input bit expect_overflow, input bit pairs = 1'b0);
     int dropped_before;
     rst_n_pad = 1'b0;
     checking = 1'b0;
@@ -220,16 +239,23 @@ module cdc_fifo_tb;
     dropped_before = frames_dropped;
     markers_seen = 0;
     markers_expected = 0;
+    markers_owed = 0;
+    markers_late = 0;
     max_level = 0;
     overflow_rises = 0;
     release_index = -1;
 
-    // schedule the triggers from the reset release at the pad, some may fall inside the reset
+    // Schedule the triggers from the reset release at the pad, some may fall inside the reset.
+    // A pair adds a trigger one frame after each, both four samples high.
+    trig_width = pairs ? 4 : 8;
     if (first >= 0) begin
       longint at;
       at = sample_index + 2 + first;
       while (at < sample_index + samples - 64) begin
         trig_at.push_back(at);
+        if (pairs) begin
+          trig_at.push_back(at + 8);
+        end
         at += spacing + $urandom_range(spread);
       end
     end
@@ -264,8 +290,14 @@ module cdc_fifo_tb;
       run_errors++;
       $display("ERROR: %s: %0d markers never written", name, marker_due.size());
     end
-    $display("%-22s %6.0f ppm: %7d words checked, %3d markers, %3d frames dropped, peak level %2d, overflow %0d, errors %0d",
-             name, ppm, words_checked, markers_seen, frames_dropped - dropped_before, max_level, overflow, run_errors);
+    if (!expect_overflow && markers_owed != 0) begin
+      errors++;
+      run_errors++;
+      $display("ERROR: %s: %0d markers still owed", name, markers_owed);
+    end
+    $display("%-22s %6.0f ppm: %7d words checked, %3d markers, %2d late, %3d frames dropped, peak level %2d, overflow %0d, errors %0d",
+             name, ppm, words_checked, markers_seen, markers_late, frames_dropped - dropped_before, max_level, overflow,
+             run_errors);
   endtask
 
   initial begin
@@ -283,6 +315,14 @@ module cdc_fifo_tb;
     run("+1%", 10000.0, 40000, 19, 1000, 16, 1'b0);
     run("-1%", -10000.0, 40000, 19, 1000, 16, 1'b0);
     run("+3% short sweeps", 30000.0, 20000, 5, 300, 64, 1'b0);
+
+    // Pairs of triggers one frame apart. The second marker of a pair comes while the drop rule
+    // still drops frames at the first, so it must go out late, on the frame after the first.
+    run("+2000 ppm pairs", 2000.0, 120000, 11, 5000, 16, 1'b0, 1'b1);
+    if (markers_late == 0) begin
+      errors++;
+      $display("ERROR: +2000 ppm pairs: no marker came while frames were dropped");
+    end
 
     // a fast ADC without sweep starts must overflow
     run("+5% no triggers", 50000.0, 4000, -1, 0, 0, 1'b1);

@@ -192,6 +192,37 @@ module sweep_ctrl_tb;
     check("sweep number", 32'(sweep_number), 2);
     step(5);
     pulse(frame_done);
+    fifo_overflow = 1'b0;
+    step(2);
+
+    // a clean sweep runs while the next one overflows the FIFO and ends
+    $display("sweep 4: runs while sweep 5 loses FIFO words and ends");
+    hand_off(1'b1, 7'd12, 5'd0, 10'd400);
+    step(2);
+    check("starts", 32'(starts), 4);
+    check("flags", 32'(sweep_flags), 8'h00);
+    fifo_overflow = 1'b1;
+    step(5);
+    sweep_drop = 1'b1;
+    sweep_start = 1'b1;
+    step();
+    sweep_drop = 1'b0;
+    sweep_start = 1'b0;
+    step(2);
+    check("dropped sweeps", 32'(dropped), 3);
+    fifo_overflow = 1'b0;
+    step(5);
+    pulse(frame_done);
+
+    // the sixth sweep reports the overrun and the FIFO error of the fifth
+    $display("sweep 6: reports the overrun and the FIFO error of sweep 5");
+    hand_off(1'b0, 7'd12, 5'd0, 10'd400);
+    step(2);
+    check("starts", 32'(starts), 5);
+    check("flags", 32'(sweep_flags), 8'h06);
+    check("dropped sweeps", 32'(dropped), 3);
+    step(5);
+    pulse(frame_done);
 
     if (errors == 0) begin
       $display("PASS sweep_ctrl_tb");
