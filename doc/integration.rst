@@ -254,16 +254,19 @@ records.
        Capture it with the next rising edge of ``res_clk``. In run clean-2 the window held with
        +0.153 ns of setup slack (``res_valid``) and +0.216 ns of hold slack (``res_data[3]``) at
        the slow corner.
-   * - ``spi_mosi``, ``spi_cs_n``
-     - ``spi_sclk`` rising
+   * - ``spi_mosi``
+     - ``spi_sclk`` falling
      - Input delay 40% of the SCLK period, 40 ns at 10 MHz, minimum and maximum
+   * - ``spi_cs_n``
+     - ``spi_sclk`` rising
+     - Input delay 40% of the SCLK period, minimum and maximum
    * - ``spi_miso``
      - ``spi_sclk`` falling
      - Output delay 40% of the SCLK period, launched on the falling edge
    * - ``rst_n``, ``sweep_trig``, ``irq``
      - none
      - Asynchronous. The constraints bound each to 10 ns with no hold check. Keep
-       ``sweep_trig`` high and low for at least 30 ns each.
+       ``sweep_trig`` high and low for at least 30 ns and at least two ``adc_dco`` periods each.
 
 ``adc_dco`` may run up to 200 ppm from ``clk`` with any phase. Tie ``test_mode`` and ``scan_en``
 low in operation.

@@ -178,9 +178,13 @@ All budgets are at the pads. The board load on every output is 8 pF.
      - Change within 1.0 ns of the forwarded edge that launches them, either side. The host
        captures each byte with the next rising edge of ``res_clk``.
      - operation, BIST
-   * - ``spi_mosi``, ``spi_cs_n``
-     - ``spi_sclk`` rising
+   * - ``spi_mosi``
+     - ``spi_sclk`` falling
      - Input delay 40% of the SCLK period (40 ns at 10 MHz), minimum and maximum
+     - operation, BIST
+   * - ``spi_cs_n``
+     - ``spi_sclk`` rising
+     - Input delay 40% of the SCLK period, minimum and maximum
      - operation, BIST
    * - ``spi_miso``
      - ``spi_sclk`` falling
@@ -188,7 +192,8 @@ All budgets are at the pads. The board load on every output is 8 pF.
      - operation, BIST
    * - ``irq``, ``rst_n``, ``sweep_trig``
      - none
-     - Asynchronous. ``sweep_trig`` must stay high and low for at least 30 ns each.
+     - Asynchronous. ``sweep_trig`` must stay high and low for at least 30 ns and at least two
+       ``adc_dco`` periods each.
      - operation, BIST, scan shift
    * - ``adc_data[7:0]``
      - ``clk`` rising
@@ -308,7 +313,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
    * - 0x03
      - ``IRQ_MASK``
      - RW
-     - Bits 8 to 2 enable the ``STATUS`` bits of the same position onto ``irq``. Reset 0.
+     - [11:0], read back as written. Bits 8 to 2 enable the ``STATUS`` bits of the same
+       position onto ``irq``, and the others act on nothing. Reset 0.
    * - 0x04
      - ``BIST_RESULT``
      - RO
@@ -339,12 +345,12 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
    * - 0x0A
      - ``NU_START``
      - RW
-     - [27:0] nominal optical frequency at the sweep's first etalon crossing, in MHz
+     - [27:0] nominal optical frequency at the sweep's first etalon crossing, in MHz. Reset 0.
    * - 0x0B
      - ``NU_STEP``
      - RW
      - [19:0] nominal optical frequency step between etalon crossings (half the etalon's free
-       spectral range), in MHz. The frequency falls along the sweep.
+       spectral range), in MHz. The frequency falls along the sweep. Reset 0.
    * - 0x0C
      - ``MATCH_WINDOW``
      - RW
@@ -448,8 +454,9 @@ Revisions
 ---------
 
 Release 1.1 and revision 1.2 differ only in ``ID`` and ``DROP_COUNT``. Revision 1.3 differs from
-revision 1.2 only in ``ID``. Read ``ID`` after reset to know which one you talk to: its last byte
-is the revision.
+revision 1.2 in ``ID`` and in the four cases of the second table, where revision 1.2 departs from
+this document. Read ``ID`` after reset to know which one you talk to: its last byte is the
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -480,11 +487,33 @@ revisions count one per event, keep the counts through ``dp_reset`` and ``adc_re
 configuration again after it. To keep an exact total, read ``DROP_COUNT`` before either field
 can gain 65,535 events and add up the differences.
 
-Revision 1.3 stops the clock of idle logic inside the chip. Nothing else changes at the pads or
-in the registers, and the cycle timing is revision 1.2's: a sweep gives the same frame, with
-every byte and ``res_valid`` edge in the same ``clk`` cycle, and register accesses, interrupts
-and BIST behave as in revision 1.2. The scan chains keep their pads, but their lengths come from
-the new layout, so take them from the integration guide (section Scan) of revision 1.3.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Release 1.1 and revision 1.2
+     - Revision 1.3
+   * - A Gaussian fit whose ``delta`` is limited
+     - Position at the limit, 3.5 samples from ``c``, with the fallback flag
+     - The centroid, with the fallback flag
+   * - A ``sweep_trig`` edge inside frames that the input FIFO's drop rule removes
+     - Lost with no count, flag or ``overrun``
+     - Ends a sweep like any other edge
+   * - A sweep that lost FIFO words and ends while the previous one is processed
+     - The next frame has flag bit 1 only
+     - The next frame has flag bits 1 and 2
+   * - An SPI frame that begins while ``rst_n`` is low and ends after it rises
+     - Can be taken, in part or whole
+     - Ignored whole
+
+Revision 1.3 also stops the clock of idle logic inside the chip. Apart from the four cases, nothing
+else changes at the pads or in the registers. The cycle timing is revision 1.2's but for a Gaussian
+fit that falls back to the centroid, which ends up to 19 cycles sooner: a sweep without one gives
+the same frame, with every byte and ``res_valid`` edge in the same ``clk`` cycle, and register
+accesses, interrupts and BIST behave as in revision 1.2. The scan chains keep their pads, but their
+lengths come from the new layout, so take them from the integration guide (section Scan) of revision
+1.3.
 
 Where requests meet
 -------------------
@@ -500,7 +529,7 @@ Where requests meet
    * - ``bist_start`` while the datapath is not idle, or while BIST runs
      - Refused. ``bist_refused`` is set and nothing starts. Idle means ``enable`` is 0, no sweep
        is in processing, the result FIFO is empty and the framer is idle.
-   * - ``bist_start`` and ``enable`` = 1 in one write
+   * - ``bist_start`` while ``enable`` is 1 before the write or in it
      - Refused, because ``enable`` is 1.
    * - ``sweep_trig`` while the previous sweep is still processed
      - The new sweep is dropped, ``overrun`` is set and ``DROP_COUNT`` counts it. The next sweep
@@ -534,9 +563,10 @@ sweeps send no frame.
    * - 2
      - Result count ``R`` (0 to 72), the number of fiber segments in the sweep
    * - 3
-     - Sweep flags: [0] unanchored, [1] overrun since the last frame, [2] FIFO overflow,
-       [3] segment dropped, [4] more than 512 crossings, [5] count mismatch on any fiber,
-       [6] no map (fewer than two crossings), [7] 0
+     - Sweep flags: [0] unanchored, [1] a sweep was dropped by an overrun since the previous
+       processed sweep, [2] a sweep was dropped by a FIFO overflow since the previous processed
+       sweep, [3] a segment of this sweep was dropped, [4] this sweep had more than 512 crossings,
+       [5] count mismatch on any fiber, [6] no map (fewer than two crossings), [7] 0
    * - 4 to 3+8R
      - ``R`` result words, eight bytes each, least significant byte first, in any order
    * - 4+8R
@@ -562,7 +592,7 @@ sweeps send no frame.
      - Unanchored: fewer than two gas lines matched, so the map uses ``NU_START`` and
        ``NU_STEP`` as written
    * - 54
-     - Outside the map: the peak lies before the first or after the last etalon crossing
+     - Outside the map: the peak lies before the first or at or after the last etalon crossing
        (the wavelength is extrapolated from the end interval), or the sweep has no map
        (the wavelength is 0)
    * - 55
@@ -571,8 +601,8 @@ sweeps send no frame.
    * - 56
      - The segment was clipped at 40 samples or cut by the sweep end
    * - 57
-     - Fit fallback: the Gaussian fit had too few samples or no peak curvature, and the centroid
-       was used
+     - Fit fallback: the Gaussian fit had too few samples, no peak curvature or a limited delta,
+       and the centroid was used
    * - 63:58
      - Sweep number modulo 64
 

@@ -106,14 +106,16 @@ with ``B = x * 1024``. Every later sample that is not inside an open segment upd
    b = B >> 10                                       (integer baseline)
 
 The baseline persists across sweeps. The level of a sample is ``d = x - b`` for fibers and
-``d = b - x`` for the gas cell.
+``d = b - x`` for the gas cell. The level ``d`` of a sample uses the baseline from before that
+sample's update.
 
 A segment opens on a sample of an idle slot with ``d > THRESH[s]``. It stores the slot's two
 previous samples as lead-in (fewer at the sweep start), then this sample, and records the
 starting sample number ``n0``, the baseline ``b`` used for the test and its index, the number of
 segments the slot has opened in this sweep. Each sample is then stored. The segment closes after
 the second consecutive sample with ``d <= THRESH[s]`` (both are stored), when it holds 40 samples
-(clipped), or at the sweep end (cut). The slot is then idle and can open again.
+(clipped), or at the sweep end (cut). A segment that closes by its second low sample is not
+clipped, even at 40 samples. The slot is then idle and can open again.
 
 A sweep holds at most 12 segments per fiber, 16 for the gas cell and 88 in all. A segment that
 finds no room is not opened, and ``DROP_COUNT`` and ``segment_drop`` count it. Segment ``j``
@@ -150,11 +152,11 @@ Fringe timestamper
 
 The etalon slot has its own baseline, by the same rule with ``BASE_SHIFT[7:4]``, updated on
 every etalon sample. With ``d = x - b``, the timestamper runs a hysteresis detector. In state low,
-a sign change from ``d < 0`` to ``d >= 0`` between samples ``m`` and ``m+1`` becomes the
-candidate. When ``d`` then exceeds ``ETALON_HYST`` with a candidate present, a rising crossing is
-recorded at the candidate and the state becomes high. State high works the same way for falling
-crossings with ``d < -ETALON_HYST``. State and candidate are cleared at every sweep start. The
-crossing time between the samples with levels ``d0`` and ``d1`` is
+a sign change from ``d < 0`` to ``d >= 0`` between samples ``m`` and ``m+1`` becomes the candidate.
+When ``d`` of sample ``m+1`` or a later sample exceeds ``ETALON_HYST`` with a candidate present, a
+rising crossing is recorded at the candidate and the state becomes high. State high works the same
+way for falling crossings with ``d < -ETALON_HYST``. State and candidate are cleared at every sweep
+start. The crossing time between the samples with levels ``d0`` and ``d1`` is
 
 .. code-block:: none
 
@@ -193,9 +195,9 @@ of the least-squares parabola lies at ``-3 T1 / (2 (T2 - 4 T0))`` samples from `
    delta = floor(-3 * T1 * 1024 / den),  limited to +-3584 (3.5 samples)
    position = (n0 + c) * 1024 + delta + s * 128
 
-A segment shorter than seven samples, or one with ``den >= 0`` (no peak curvature), takes the
-centroid instead and sets the fallback flag. So does a limited ``delta``. The centroid, also
-selected per slot by ``FIT_MODE``, is
+A position below 0 is held at 0. A segment shorter than seven samples, or one with ``den >= 0`` (no
+peak curvature), takes the centroid instead and sets the fallback flag. So does a limited ``delta``.
+The centroid, also selected per slot by ``FIT_MODE``, is
 
 .. code-block:: none
 
@@ -213,7 +215,8 @@ The builder works on the sweep's ``K`` crossing times ``t_0`` to ``t_(K-1)`` and
    ``C = k * 1024 + floor((g - t_k) * 1024 / (t_(k+1) - t_k))``. Dips outside the crossings have
    no count.
 3. Each valid line, in ascending order, takes the dip nearest to ``E_L`` within
-   ``MATCH_WINDOW`` (the smaller count on a tie). Unlisted dips and unmatched lines are ignored.
+   ``MATCH_WINDOW`` (the smaller count on a tie). A dip can be taken by more than one line.
+   Unlisted dips and unmatched lines are ignored.
    This makes an extra dip or a missing line harmless.
 4. With ``M >= 2`` matched lines, pairs ``x_j = C`` and ``y_j = NU_START - nu_L`` give the
    anchor as an exact least-squares line of the residual against the nominal registers:
@@ -286,8 +289,8 @@ largest interval with ``t_k <= tau``. It then computes
    h1     = (u * (c1 + h2)) >> 16
    lambda = c0 + h1,  limited to 0 .. 2^32 - 1
 
-A position before ``t_0`` uses interval 0 with ``u = 0``, one after the last crossing uses the
-last interval with ``u = 65535``. Both set the out-of-map flag. A sweep with fewer than two
+A position before ``t_0`` uses interval 0 with ``u = 0``, one at or after the last crossing uses
+the last interval with ``u = 65535``. Both set the out-of-map flag. A sweep with fewer than two
 crossings has no map: its results carry wavelength 0 and the flag.
 
 Dispatch and processing order
@@ -454,7 +457,9 @@ Clocks and crossings
 The input FIFO is 32 words of 16 bits (sample, frame bit and sweep marker) with Gray pointers,
 each pointer bit through a two-flop synchronizer. The read side takes a word whenever one is
 present. When the write side's occupancy is more than 16 words at the first frame of a new
-sweep, it drops whole frames there until it holds 8 or fewer. At 200 ppm the FIFO gains 10 words
+sweep, it drops whole frames there until it holds 8 or fewer. A marker that comes while it
+drops is kept and goes out on a later frame written, one marker a frame, so every trigger still
+ends a sweep. At 200 ppm the FIFO gains 10 words
 a sweep, and pointer synchronization adds about 4 words of apparent occupancy. The worst sweep
 starts just under the drop level, at 16 words, and ends at 26, so 32 words cover the offset with
 a margin of 6. A 16-word FIFO would overflow during the sweep. An overflow that still happens
@@ -480,14 +485,16 @@ The interface allows ``adc_dco`` to differ from ``clk`` by 200 ppm. Outside that
 still behaves in a defined way, which you can rely on when the board's ADC clock fails or is set
 wrongly.
 
-A slow ``adc_dco`` does no harm, however slow it runs. The read side takes each word as soon as
+A slow ``adc_dco`` does no harm, however slow it runs, as long as ``sweep_trig`` keeps the
+interface's pulse widths. The read side takes each word as soon as
 its synchronized copy of the write pointer shows it, and the front end handles each sample when
 its slot comes round, so the FIFO runs empty between words. Frames, flags and counters are those
 of the nominal clock, bit for bit. A sweep only lasts more ``clk`` cycles.
 
 A fast ``adc_dco`` raises the FIFO's occupancy by the offset times the words written, which is
 100 words in a sweep of 6,250 frames at +2,000 ppm and 500 words at +1%. The drop rule brings it
-back to 8 words at each sweep start. The time base then starts at the first frame written, so
+back to 8 words at each sweep start. The time base then starts at the first frame written (the
+frame after it where a trigger came inside the dropped frames), so
 peaks and etalon crossings move together and the wavelengths keep their accuracy, but a peak
 inside the dropped frames is lost. A sweep can gain about 24 words before the write side counts
 32 and the FIFO is full, so sweeps of 6,250 frames overflow above about +500 ppm. Without
@@ -506,7 +513,8 @@ sends no result from a sweep that lost a word. It reports every loss as the tabl
      - What you see
    * - In a sweep in capture, between its marker and the next
      - The sweep is dropped at its end and sends no frame. ``DROP_COUNT`` [31:16] counts it,
-       ``STATUS.fifo_overflow`` is set, and the next frame sent has flag bit 2.
+       ``STATUS.fifo_overflow`` is set, and the frame of the next processed sweep has flag
+       bit 2.
    * - With no sweep in capture, before the first marker after a reset, a rising
        ``CTRL.enable`` or BIST
      - ``STATUS.fifo_overflow`` is set. Nothing is dropped.
@@ -553,19 +561,25 @@ Resets
      - 100 ns between frames
 
 Each reset but the SPI frame reset asserts asynchronously and is released through a two-flop
-synchronizer in its own domain. Sixteen cycles cover the synchronizers (two cycles), the FIFO
-pointer synchronizers on the other side (three cycles) and the deepest pipeline that must empty.
+synchronizer in its own domain, with one exception. ``spi_sclk`` idles between frames, so the SPI
+hold flops and the frame enable take the chip reset as released on ``clk``, and the hold flops load
+only in a frame that the enable took at its first SCLK edge, after the release. Sixteen cycles cover
+the synchronizers (two cycles), the FIFO pointer synchronizers on the other side (three cycles) and
+the deepest pipeline that must empty.
 
 A reset of one domain alone has these effects. A chip reset returns everything to its reset
 values, so the host must write the configuration again. A datapath reset discards the sweep in
-capture and the sweep in processing, empties the result FIFO, stops a frame in progress (the
-host discards a frame without its trailer), primes the baselines again and restarts the sweep
-number. The registers and the SPI keep their state. An ADC-side reset empties the input FIFO and
-clears the trigger synchronizer. The datapath sees no samples meanwhile, and the next marker only
-starts a sweep. An SPI frame reset aborts the frame in progress.
+capture and the sweep in processing, empties the result FIFO, stops a frame in progress (the host
+discards a frame without its trailer), primes the baselines again, restarts the sweep number and
+clears the frame flags pending for sweeps dropped before it. The registers and the SPI keep their
+state. An ADC-side reset empties the input FIFO and clears the trigger synchronizer. The datapath
+sees no samples meanwhile, and the next marker only starts a sweep. A ``sweep_trig`` that is high
+when an ADC-side or chip reset ends makes no edge.
+An SPI frame reset aborts the frame in progress.
 
-No port accepts a transfer while the logic behind it is in reset. SPI frames during a chip reset
-are ignored. Samples during an ADC-side reset are discarded. No frame byte leaves during a
+No port accepts a transfer while the logic behind it is in reset. An SPI frame whose first SCLK
+edge comes during a chip reset, or during which the chip reset asserts, is ignored whole, and a
+read in it returns 0. Samples during an ADC-side reset are discarded. No frame byte leaves during a
 datapath reset. The first access after a reset ends, an SPI frame or a sample in the first cycle,
 is taken normally.
 
@@ -683,9 +697,14 @@ Revision 1.3
 ------------
 
 Revision 1.3 stops the clock of registers while they hold their value. Its ``ID`` reads
-0xA1C00F03. Everything else that you see at the pads and registers is revision 1.2's, the
-saturating ``DROP_COUNT`` fields included, and so is the cycle timing: every sweep gives the same
-frame in the same cycles. The chip is a new layout from the RTL on release 1.2's floorplan,
+0xA1C00F03. It mends four cases in which revision 1.2 departs from this specification: a limited
+Gaussian ``delta`` (Gas dips and peaks), a trigger inside frames that the drop rule removes
+(Sweep control), flag bit 2 of a sweep dropped by an overrun after it lost FIFO words (ADC clock
+far off frequency) and an SPI frame that overlaps a chip reset (Resets). Everything else that you
+see at the pads and registers is revision 1.2's, the saturating ``DROP_COUNT`` fields included.
+So is the cycle timing, but for a Gaussian fit that falls back to the centroid, which divides
+the centroid during its window and ends up to 19 cycles sooner: a sweep without one gives the
+same frame in the same cycles. The chip is a new layout from the RTL on release 1.2's floorplan,
 pads, macros, power grid and die.
 
 The gates are written in the RTL. Every gate is an instance of the ``clock_gate`` wrapper
@@ -729,6 +748,11 @@ flops against 8,171 in the RTL outside the capture registers.
    * - Added for the unit enables and their reset stretch, ungated
      - none
      - 10
+   * - Added in revision 1.3 to mend a limited ``delta``, a trigger inside dropped frames and an
+       SPI frame in a chip reset: 4 in the lanes behind their unit gates, 2 in the input FIFO
+       and 1 in the SPI slave, ungated
+     - none
+     - 7
 
 Unit gates
 ~~~~~~~~~~
