@@ -68,11 +68,15 @@ Revision 1.3
 ------------
 
 Revision 1.3 is a low-power respin from RTL: revision 1.2's function with clock gates written in
-the RTL, laid out anew on release 1.2's floorplan, pads, macros, power grid and die. ``ID`` reads
-0xA1C00F03. Everything at the pads and registers other than ``ID`` stays revision 1.2's, with
-the same cycle timing: the frozen testbench's ``workload`` run compares every result byte and
-``res_valid`` fall with the cycle at which the ungated RTL sent it, and it passes on the gated
-RTL and on the final netlist (runs bench-2 and clean-11). The specification, section Revision
+the RTL and four repairs, laid out anew on release 1.2's floorplan, pads, macros, power grid and
+die. ``ID`` reads 0xA1C00F03. The interface document (section Revisions) lists the four cases in
+which revision 1.3 answers otherwise than revision 1.2: a limited Gaussian ``delta``, a trigger
+inside frames that the input FIFO's drop rule removes, flag bit 2 of a sweep dropped by an
+overrun after it lost FIFO words, and an SPI frame that overlaps a chip reset. The ``spi_mosi``
+input delay now counts from the falling SCLK edge. Everything else at the pads and registers
+stays revision 1.2's, with the same cycle timing: the frozen testbench's ``workload`` run
+compares every result byte and ``res_valid`` fall with the cycle at which the ungated RTL sent
+it, and it passes on the repaired RTL (run repair-1). The specification, section Revision
 1.3, gives every gate with its sinks, enable, modes and resets, what stays ungated and why, and
 the map builder's registers that a closed gate freezes.
 

@@ -404,3 +404,12 @@ placement parasitics.
      - not run
      - as clean-11
      - power-2.rst
+   * - repair-1
+     - revision 1.3's repairs on the RTL: a limited Gaussian ``delta`` takes the centroid, a trigger inside frames that the drop rule removes ends a sweep, flag bit 2 after an overrun of a sweep that lost FIFO words, an SPI frame across a chip reset is ignored, ``spi_mosi`` timed from the falling edge; each extra bench and unit bench fails before and passes after, the own SPI edge check fails on the old constraint
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - RTL only
+     - repair-1.rst
