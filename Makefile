@@ -54,7 +54,8 @@ eco:
 # The router's result follows its thread count: run eco-3 used 6
 ECO_CORES ?= 6
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_clock_slew.tcl flow/clock_tree.tcl \
+  flow/clock_balance.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco_route ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef

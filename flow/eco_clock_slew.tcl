@@ -18,6 +18,10 @@
 # input (run gated-2). The new nets have no extracted parasitics, so they are judged on the final
 # layout by make clock-slew.
 #
+# A clock mux cannot be resized, and the ADC clock mux drove its two loads 66 to 140 um away at
+# 0.167 ns on the routed wires (run clean-12). Its loads move onto one sg13g2_buf_8 placed beside
+# it, so that the mux drives a single short net.
+#
 # The pins on a clock pad's core net are left to the pad cell: its core-side fall is at least
 # 208 ps at the slow corner, so no size of the buffer after it meets 150 ps there.
 #
@@ -32,6 +36,8 @@ proc ::eco_clock_slew {target} {
   set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set resized {}
   array unset far
+  array unset isolated
+  set isolated_count 0
   for {set round 1} {$round <= 4} {incr round} {
     ::clock_tree::walk
     # the pins on each clock pad's core net
@@ -80,6 +86,23 @@ proc ::eco_clock_slew {target} {
       set index [lsearch -exact $steps $master]
       if {[::clock_tree::kind $inst] eq "buffer" && $index == [llength $steps] - 1} {
         set far($name) 1
+        continue
+      }
+      # Give a clock mux one buffer beside it that takes over all its loads
+      if {[::clock_tree::kind $inst] eq "mux" && ![info exists isolated($name)]} {
+        set net [[::clock_tree::output $inst] getNet]
+        set loads [::clock_balance_loads $net]
+        set out [::clock_balance_buffer "eco_clock_isolate_$isolated_count" sg13g2_buf_8 \
+                   [::clock_balance_center $inst] $net]
+        foreach term $loads {
+          ::clock_balance_move $term $out
+        }
+        lappend resized [$block findInst "eco_clock_isolate_$isolated_count"]
+        puts [format "eco clock slew: %s (%s) drives its %d loads through sg13g2_buf_8 beside it, worst load pin %.3f ns" \
+          $name $master [llength $loads] $drivers($name)]
+        set isolated($name) 1
+        incr isolated_count
+        incr changed
         continue
       }
       if {[::clock_tree::kind $inst] ne "buffer" || $index < 0} {

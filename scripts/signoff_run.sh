@@ -35,8 +35,8 @@ make --no-print-directory orfs-elapsed FLOW_VARIANT=eco >> "$out.flow_elapsed" 2
 stage signoff_command signoff run "$config" -j "$jobs" --record --out "$out" \
   > "$out.log" 2>&1 &
 command_job=$!
-checks=(floorplan scan_shift scan_capture scan_chains reset_xcheck tm2_spacing macro_read_paths fill_timing drop_gates
-  drop_gates_final clock_slew)
+checks=(floorplan scan_shift scan_capture scan_chains reset_xcheck tm2_spacing macro_read_paths spi_input_edges
+  fill_timing drop_gates drop_gates_final clock_slew)
 stage own_checks env SIGNOFF_OUT="$out" FINAL_CHECKS_OUT="build/own/final" FINAL_RESULTS="$final" \
   HANDOFF_DIR="$handoff" bash scripts/final_checks.sh "${checks[@]}"
 own=$?
