@@ -1266,7 +1266,8 @@ buffer whose net has a pin over 140 ps at the slow corner, with the extracted pa
 routed wires, goes up one size (``sg13g2_buf_4`` to ``sg13g2_buf_8`` to ``sg13g2_buf_16``), and a
 ``sg13g2_buf_16`` whose far loads stay over drives each of them through a ``sg13g2_buf_8``
 halfway. The macro tree needs it: its trunk buffers drive four or five leaves up to 1,300 um away
-in a star, which the tree builder sized on placement estimates.
+in a star, which the tree builder sized on placement estimates. A clock multiplexer over the
+limit, which cannot be resized, gets one ``sg13g2_buf_8`` beside it that takes over its loads.
 
 The slew limit of 150 ps holds at every pin of the clock trees in every mode and at every
 corner, with one exception, which stays open. The pad cell's core-side output (``p2c`` of

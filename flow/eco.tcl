@@ -99,7 +99,7 @@ global_route -start_incremental
 source $::env(FLOW_DIR_PROJECT)/clock_tree.tcl
 source $::env(FLOW_DIR_PROJECT)/clock_balance.tcl
 source $::env(FLOW_DIR_PROJECT)/eco_clock_slew.tcl
-::eco_clock_slew 0.140
+::eco_clock_slew 0.140 0.105
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

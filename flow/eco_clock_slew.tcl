@@ -18,6 +18,12 @@
 # input (run gated-2). The new nets have no extracted parasitics, so they are judged on the final
 # layout by make clock-slew.
 #
+# The ECO reroutes the nets of every resized or repeated buffer, and the rerouted wires come
+# out with more capacitance than the tree's own: one trunk net went from 0.168 to 0.251 pF, and
+# its five leaves from 0.117 to 0.130 ns, judged on the old wires, to 0.155 to 0.192 ns (run
+# clean-12). Pins on those nets are therefore held to a lower target, rerouted_target, and the
+# far loads of a buffer at the largest size are chosen against it.
+#
 # A clock mux cannot be resized, and the ADC clock mux drove its two loads 66 to 140 um away at
 # 0.167 ns on the routed wires (run clean-12). Its loads move onto one sg13g2_buf_8 placed beside
 # it, so that the mux drives a single short net.
@@ -31,11 +37,12 @@
 # The longest wire that one repeater drives
 set ::eco_clock_segment 450.0
 
-proc ::eco_clock_slew {target} {
+proc ::eco_clock_slew {target rerouted_target} {
   set block [ord::get_db_block]
   set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set resized {}
   array unset far
+  array unset rerouted
   array unset isolated
   set isolated_count 0
   for {set round 1} {$round <= 4} {incr round} {
@@ -60,22 +67,26 @@ proc ::eco_clock_slew {target} {
         continue
       }
       set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew <= $target} {
+      if {$slew eq ""} {
+        continue
+      }
+      set inst [$block findInst [file dirname $name]]
+      set term [$inst findITerm [file tail $name]]
+      set driver_term [::clock_balance_driver [$term getNet]]
+      if {$driver_term eq "NULL"} {
+        continue
+      }
+      set driver [[$driver_term getInst] getName]
+      set limit [expr {[info exists rerouted($driver)] ? $rerouted_target : $target}]
+      if {$slew <= $limit} {
         continue
       }
       incr over
-      set inst [$block findInst [file dirname $name]]
-      set term [$inst findITerm [file tail $name]]
-      foreach driver_term [[$term getNet] getITerms] {
-        if {[$driver_term getIoType] eq "OUTPUT"} {
-          set driver [[$driver_term getInst] getName]
-          if {![info exists drivers($driver)] || $drivers($driver) < $slew} {
-            set drivers($driver) $slew
-          }
-        }
+      if {![info exists drivers($driver)] || $drivers($driver) < $slew} {
+        set drivers($driver) $slew
       }
     }
-    puts "eco clock slew: round $round, $over clock pins over $target ns, [array size drivers] drivers"
+    puts "eco clock slew: round $round, $over clock pins over $target ns ($rerouted_target ns on nets to be rerouted), [array size drivers] drivers"
     if {!$over} {
       break
     }
@@ -111,6 +122,7 @@ proc ::eco_clock_slew {target} {
       }
       set bigger [lindex $steps [expr {$index + 1}]]
       replace_cell [get_cells $name] $bigger
+      set rerouted($name) 1
       puts [format "eco clock slew: %s %s -> %s, worst pin %.3f ns" $name $master $bigger $drivers($name)]
       lappend resized $inst
       incr changed
@@ -127,7 +139,7 @@ proc ::eco_clock_slew {target} {
     set inst [$block findInst $name]
     foreach term [::clock_balance_loads [[$inst findITerm X] getNet]] {
       set pin [get_pins -quiet [::clock_tree::pin_name $term]]
-      if {$pin ne "" && [get_property $pin slew_max] > $target} {
+      if {$pin ne "" && [get_property $pin slew_max] > $rerouted_target} {
         lappend far_loads [list $name $term [get_property $pin slew_max]]
       }
     }
