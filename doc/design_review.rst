@@ -291,10 +291,10 @@ cover each item on the gated RTL and on revision 1.3's layout.
      - The ring and the record stages stay ungated (1,168 flops). Only the pending sample
        registers ``pend_x_q`` (8 by 14 bits) are gated, each by its slot's sample. The bank
        gates hold 1,471 flops, the input FIFO's 32 words of 16 bits included.
-     - The twelve bench runs on the gated RTL (run bench-2) and on the final gated netlist
-       (the sign-off command's gatesim check, run clean-11), the ``workload`` run cycle for
-       cycle against its trace; the preloaded drop counter runs on the synthesis and final
-       netlists (own checks ``drop_gates`` and ``drop_gates_final``, run clean-11); the gated
+     - The twelve bench runs on the gated RTL (run bench-2) and on the final gated netlist (the
+       sign-off command's gatesim check, runs clean-11 and clean-12), the ``workload`` run cycle for
+       cycle against its trace; the preloaded drop counter runs on the synthesis and final netlists
+       (own checks ``drop_gates`` and ``drop_gates_final``, runs clean-11 and clean-12); the gated
        and ungated flops per unit in run power-2.
    * - L2
      - Gated on the ``CTRL`` write select, the ``dp_reset`` countdown is set to 15 in the cycle
@@ -347,8 +347,8 @@ cover each item on the gated RTL and on revision 1.3's layout.
        10 fF for wire.
      - The sign-off clocks and electrical checks at every corner with the constraints' 150 ps
        clock-path limit, and ``make clock-slew`` on the final layout in every mode and at every
-       corner (run clean-11). ``make clock-slew-bad`` fails on a leaf buffer downsized to
-       ``sg13g2_buf_1``. The clock pads' core nets are waived and stay open: the pad cell's own
+       corner (runs clean-11 and clean-12). ``make clock-slew-bad`` fails on a leaf buffer downsized
+       to ``sg13g2_buf_1``. The clock pads' core nets are waived and stay open: the pad cell's own
        fall is over 150 ps.
    * - L5
      - The flops of the reset stretch and the one-cycle hold of the unit enables take the
@@ -357,7 +357,7 @@ cover each item on the gated RTL and on revision 1.3's layout.
      - The target is eight chains balanced within one flop, with no fixed length.
      - The own chain checks (``scan/chains`` of ``scripts/check_floorplan.py`` and
        ``chains/balance`` of ``scripts/scan_chains.py``) and the scan shift simulation on
-       revision 1.3's layout (run clean-11).
+       revision 1.3's layouts (runs clean-11 and clean-12).
 
    * - G1
      - An enable stuck at 1 (the OR of ``active``, ``active_q`` and the reset stretch, an
@@ -371,7 +371,13 @@ cover each item on the gated RTL and on revision 1.3's layout.
        the layout and is recorded; an enable survivor is listed with its reason.
      - Run bench-2: the default draw on the gated RTL caught 27 of 30 and 19 of 20 control
        mutants; it drew one enable mutant (``output_active`` stuck at 0), which was caught, and
-       none of the three survivors is in the gating. The same check in run clean-11.
+       none of the three survivors is in the gating. The same check in run clean-11. In run
+       clean-12, on the repaired RTL, the draw changed: one of its three survivors inverts the
+       ``test_enable`` of ``u_map_lo``'s capture gate, which then stays open in function mode.
+       The macro's output changes only at a read (the kit's model), so the capture register
+       then differs only between a reset and the first read, when nothing reads it; no port
+       changes, by reading the RTL, and its proof did not finish. No bench test can catch it,
+       and it stays open.
    * - G2
      - The map builder's exception had a false reason: a divider loads only in
        ``SEARCH_DIVIDE`` or when ``issue`` reaches its slot, so in the ``edges`` case a sweep
@@ -384,7 +390,7 @@ cover each item on the gated RTL and on revision 1.3's layout.
        ``count_read_valid``, ``clear_empties_store``, ``full_after_load`` and
        ``quotient_after_load``. No reload after a wake is asserted.
      - The four assertions in every bench run, and the ``workload`` run cycle for cycle against
-       its trace (runs bench-2 and clean-11).
+       its trace (runs bench-2, clean-11 and clean-12).
    * - G3
      - Balancing the ``adc_dco`` tree to the 32 FIFO word gates can delay
        ``u_adc_capture.data_q`` by about 0.1 ns at the fast corner, where it already loses
@@ -393,7 +399,8 @@ cover each item on the gated RTL and on revision 1.3's layout.
      - Read that register's hold at the fast corner with the fill grounded after CTS.
      - ``make cts-report`` after CTS (hold of ``data_q`` 0.585 ns at the fast corner, 0.377 ns
        at the slow corner, placement parasitics and no fill, balanced trial tree, run gated-2), the sign-off slack check
-       at the fast corner and the own ``fill_timing`` check on the final layout (run clean-11).
+       at the fast corner and the own ``fill_timing`` check on the final layout (runs clean-11 and
+       clean-12).
    * - G4
      - The result window has about 0.15 ns on each side, and the ``res_clk`` branch drives the
        pad's 37 fF input, so a buffer list that changes the branch or the leaves of ``res_data``
@@ -404,4 +411,4 @@ cover each item on the gated RTL and on revision 1.3's layout.
        parent. The window is read after CTS.
      - ``make cts-report`` after CTS (window setup 0.052 ns and hold 0.193 ns in the balanced
        trial tree, run gated-2) and the sign-off slack check of ``res_data`` and ``res_valid``
-       against ``res_clk`` (run clean-11).
+       against ``res_clk`` (runs clean-11 and clean-12).

@@ -9,8 +9,9 @@ registers and the spare flops. This guide is for you if you place the chip on a 
 registers and frames are specified in the interface document, and the inner workings in the
 specification.
 
-Every figure below names the run that made it. Figures of revision 1.3 come from run clean-11,
-its layout built from a clean checkout by one ``make signoff`` (section Revision 1.3). The
+Every figure below names the run that made it. Figures of revision 1.3 come from run clean-12,
+the layout of the repaired RTL built from a clean checkout by ``make signoff`` (section Revision
+1.3), and the clock gates' open fractions from run clean-11, the layout before the repairs. The
 others are those of release 1.2. Run clean-10 is the final layout of release 1.2
 (commit b691795), rebuilt from a clean checkout by one ``make signoff``; its release 1.1
 database and revision 1.2's DEF and netlist equal run eco1-1's byte for byte, so a revision 1.2
@@ -86,7 +87,8 @@ the map builder's registers that a closed gate freezes.
 
    * - Gates
      - Count
-     - Open in the workload run (gated clock toggles over clock input toggles, run clean-11)
+     - Open in the workload run (gated clock toggles over clock input toggles, run clean-11,
+       before the repairs)
    * - Unit gates: dispatcher, two fit lanes, map builder, output, BIST
      - 6
      - 10.4% and 10.2% (lanes 0 and 1), 11.3% (dispatcher), 11.3% (output), 7.4% (map
@@ -102,13 +104,14 @@ the map builder's registers that a closed gate freezes.
 
 For test, nothing changes in how you drive the chip: ``scan_en`` opens every gate in shift, and
 in capture every gate follows its functional enable, which the shifted flops form. The eight
-chains hold 8,003 flops (section Scan). The gates' own latches are not in the chains.
+chains hold 8,010 flops (section Scan). The gates' own latches are not in the chains.
 
 Power on the sustained workload (the bench's ``workload`` run, typical corner, ``func`` mode) is
-35.916 mW (run clean-11) against release 1.2's 87.3 mW, run power-2 gives it by class, by unit and by gate,
-and the goal is at most 50 mW. The clock tree is built from ``sg13g2_buf_4`` leaves and
-``sg13g2_buf_8`` trunks, where release 1.2's had 1,961 ``sg13g2_buf_16``. The ``res_clk`` pad
-driving the board's 8 pF takes about 10 mW of it, as in release 1.2.
+35.836 mW (run clean-12) against release 1.2's 87.3 mW, and the goal is at most 50 mW. Run power-2
+gives clean-11's 35.916 mW by class, by unit and by gate. The clock tree is built from
+``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` trunks, where release 1.2's had 1,961
+``sg13g2_buf_16``. The ``res_clk`` pad driving the board's 8 pF takes about 10 mW of it, as in
+release 1.2.
 
 Hand-off views
 --------------
@@ -468,7 +471,7 @@ so a fail bit covers the macro and that register together.
 Scan
 ----
 
-Scan reaches the 8,003 scan flops of revision 1.3 (run clean-11; 7,993 in release 1.1 and 1.2,
+Scan reaches the 8,010 scan flops of revision 1.3 (run clean-12; 7,993 in release 1.1 and 1.2,
 runs clean-7 and clean-8) in eight chains, the 62 observe-only test points described below among
 them. Chain ``i`` enters on ``adc_data[i]`` and leaves on
 ``res_data[i]``. Shift and capture at up to 25 MHz on ``clk``, which is the only clock in test
@@ -512,7 +515,7 @@ To enter test mode and run the patterns:
    edge, and shift the result out while the next pattern shifts in.
 
 The rising-edge flops capture on the rising edge of the capture pulse, and the 32 falling-edge
-flops of the SPI output stage on its falling edge. In revision 1.3 (run clean-11) all 32 stand
+flops of the SPI output stage on its falling edge. In revision 1.3 (run clean-12) all 32 stand
 at the head of chain 3; in release 1.2 (run clean-8) at the heads of chains 2 (3 flops) and 3
 (29 flops). ``scan_en`` must stay still across both
 edges, which is why it changes only while ``clk`` is low. Changed after a rising edge like the
@@ -538,7 +541,7 @@ clocks are stopped. A ``rst_n`` pulse in test mode clears every register but the
 flops, which ``spi_cs_n`` resets. The register file's datapath and ADC resets are blocked in
 test mode, so shifting through them resets nothing.
 
-.. list-table:: Chains of revision 1.3, run clean-11
+.. list-table:: Chains of revision 1.3, run clean-12
    :header-rows: 1
    :widths: 10 18 18 14 40
 
@@ -547,20 +550,25 @@ test mode, so shifting through them resets nothing.
      - Scan-out
      - Flops
      - Falling-edge flops at the head
-   * - 0 to 2
-     - ``adc_data[0]`` to ``adc_data[2]``
-     - ``res_data[0]`` to ``res_data[2]``
-     - 1,001 each
+   * - 0 and 1
+     - ``adc_data[0]`` and ``adc_data[1]``
+     - ``res_data[0]`` and ``res_data[1]``
+     - 1,002 each
+     - 0
+   * - 2
+     - ``adc_data[2]``
+     - ``res_data[2]``
+     - 1,001
      - 0
    * - 3
      - ``adc_data[3]``
      - ``res_data[3]``
-     - 1,000
+     - 1,001
      - 32
    * - 4 to 7
      - ``adc_data[4]`` to ``adc_data[7]``
      - ``res_data[4]`` to ``res_data[7]``
-     - 1,000 each
+     - 1,001 each
      - 0
 
 .. list-table:: Chains of releases 1.1 and 1.2, runs clean-7 and clean-8
@@ -792,10 +800,12 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
        every register file input from the SPI hold flops.
      - 43 pins. The first attempt of clean-2 missed hold there by 0.020 ns (shift, fast)
      - clean-2
-   * - Two clock-domain crossings are listed with a reason and not verified by sign-off: the
-       read-hold register into ``spi_sclk`` and the chip reset of the SPI hold flops.
-     - 658 crossings, 12 of 12 items pass
-     - clean-2
+   * - Four clock-domain crossings are listed with a reason and not verified by sign-off:
+       ``rst_n`` and ``spi_cs_n`` in the ``capture`` mode, the read-hold register into
+       ``spi_sclk``, and the chip reset of the SPI hold flops and of the SPI frame enable. The
+       extra bench ``repair_spi_tb`` runs frames across the reset's release on the RTL.
+     - 9,053 crossings, 16 of 16 items pass (clean-2: 658 crossings, 12 of 12)
+     - clean-12
    * - The inputs of ``sg13g2_IOPadOut16mA`` are not checked for antennas, since the LEF gives
        them no gate area.
      - no other antenna violation
@@ -860,15 +870,15 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
    * - The power estimate of run power-1 for revision 1.3 (53.2 to 60.7 mW) rested on the RTL's
        register activity and release 1.2's clock tree; the gated layout takes less (run power-2
        says why).
-     - 35.916 mW (run clean-11) against the estimate's 53.2 to 60.7 mW
+     - 35.836 mW (run clean-12; 35.916 mW in clean-11) against the estimate's 53.2 to 60.7 mW
      - power-1, power-2
    * - The clock-pin slew limit of 150 ps is not met on the three clock pads' core nets: the pad
        cell's core-side fall alone is over 208 ps at the slow corner, and the floorplan puts the
        first row 330 um from the north pads. ``make clock-slew`` reports these pins and does not
        fail on them.
-     - 0.436 ns at ``u_pad_spi_sclk/p2c``, 0.257 ns at ``u_pad_clk/p2c``, 0.216 ns at
-       ``u_pad_adc_dco/p2c``, slow corner; every other clock tree pin at most 0.137 ns
-     - clean-11
+     - 0.438 ns at ``u_pad_spi_sclk/p2c``, 0.258 ns at ``u_pad_clk/p2c``, 0.218 ns at
+       ``u_pad_adc_dco/p2c``, slow corner; every other clock tree pin at most 0.136 ns
+     - clean-12
 
 The cell counts per unit come from flat synthesis with the slow Liberty, macros and pads as
 black boxes and two fit lanes. The flow's own synthesis maps for area with ABC and gives 46,586

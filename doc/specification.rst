@@ -970,7 +970,9 @@ every clock pin to 150 ps in every mode and at every corner.
 Each unit gate is placed at the centre of its sinks, and each bank gate beside its bank. The
 clock tree is built below each gate and balanced above the gates together with the ungated
 sinks, so that paths between a gated and an ungated register see no added skew. The macros'
-clocks stay about 0.3 ns early, and the spare cells stay in the layout.
+clocks are planned about 0.3 ns early; in run clean-12's tree they come 0.04 to 0.20 ns early at
+six macros and 0.02 ns late at ``u_sweep1``, and the read paths keep over 2.1 ns of setup at the
+slow corner. The spare cells stay in the layout.
 
 Modes and resets
 ~~~~~~~~~~~~~~~~
@@ -1242,9 +1244,11 @@ the 150 ps limit binds.
      - It drives 700 to 1,100 um of wire to the tree root or the clock multiplexer.
 
 The tree builder puts no ``sg13g2_buf_16`` at a leaf. The cluster size is 8, the Liberty's
-fanout limit. The timing ECO's slew repair (below) sets four leaves of the macro tree to
-``sg13g2_buf_16`` (``clkbuf_leaf_0``, ``_10``, ``_13`` and ``_16_core_clk`` in run clean-11),
-each for a load pin that it measured at 155 to 235 ps on the routed wires.
+fanout limit. The timing ECO's slew repair (below) resizes the buffers whose routed wires are
+too long for them: in run clean-12 eight buffers went to ``sg13g2_buf_16`` (three trunks and
+three leaves of the macro tree, one trunk and one leaf of the register tree) and nine leaves to
+``sg13g2_buf_8``, for load pins that it measured at 141 to 268 ps, and it added 18
+``sg13g2_buf_8`` repeaters and the clock multiplexer's buffer.
 
 After the builder, the flow makes four edits, each found by query:
 
@@ -1263,11 +1267,13 @@ After the builder, the flow makes four edits, each found by query:
 
 The timing ECO repairs the slew on the routed wires before its other repairs. Every clock
 buffer whose net has a pin over 140 ps at the slow corner, with the extracted parasitics of the
-routed wires, goes up one size (``sg13g2_buf_4`` to ``sg13g2_buf_8`` to ``sg13g2_buf_16``), and a
-``sg13g2_buf_16`` whose far loads stay over drives each of them through a ``sg13g2_buf_8``
+routed wires, goes up one size (``sg13g2_buf_4`` to ``sg13g2_buf_8`` to ``sg13g2_buf_16``), and
+a ``sg13g2_buf_16`` whose far loads stay over drives each of them through a ``sg13g2_buf_8``
 halfway. The macro tree needs it: its trunk buffers drive four or five leaves up to 1,300 um away
 in a star, which the tree builder sized on placement estimates. A clock multiplexer over the
 limit, which cannot be resized, gets one ``sg13g2_buf_8`` beside it that takes over its loads.
+The ECO reroutes every net whose pins change, and the new wires can come out longer, so the
+repair holds the pins of such nets to 105 ps.
 
 The slew limit of 150 ps holds at every pin of the clock trees in every mode and at every
 corner, with one exception, which stays open. The pad cell's core-side output (``p2c`` of

@@ -5,60 +5,72 @@ standalone IHP SG13G2 chip at 100 MHz. It takes the board's time-multiplexed ADC
 (six fibers, an etalon and a gas cell), finds every grating peak of each laser sweep, converts
 its position to a wavelength with a map anchored on the etalon's fringes and the gas cell's
 lines, and streams one result per grating to the host over an 8-bit source-synchronous bus.
-The host configures it over SPI. The chip has about 38,000 standard cells, seven SRAM macros
-with memory BIST, eight scan chains and a 64-pad ring.
+The host configures it over SPI. The chip has 47,449 logic cells in synthesis (run clean-12),
+seven SRAM macros with memory BIST, eight scan chains and a 64-pad ring.
 
-Release 1.3 is not made yet. Main holds revision 1.3, a low-power respin from RTL: revision
-1.2's function, cycle for cycle, with 85 clock gates written in the RTL (6 unit gates and 79
-bank gates, beside the SRAM wrappers' 14), a clock tree built from a buffer list designed for
-it, and a new layout on release 1.2's floorplan, pads, macros, power grid and die. Run clean-11
-signed its layout off from a clean checkout: at commit 5728c5f the sign-off command passed every
-check but `slack`, which failed on hold at four endpoints (worst -0.119 ns), and power is
-35.916 mW against the goal of 50 mW (87.3 mW in release 1.2). Commit 20c0879 adds the hold
-repair that closes them: on that layout it placed 18 delay cells and rerouted 36 nets, and the
-sign-off command's slack, routing, parasitics and electrical checks then passed (worst setup
-+0.168 ns, worst hold +0.029 ns; run clean-11, third attempt, those four checks only). No whole `make signoff` has run at that commit, so
-revision 1.3 is not signed off and `make release` was not run. Release 1.2 (commit b691795)
-stays the signed-off release.
+Main holds revision 1.3, a low-power respin from RTL: revision 1.2's function with 85 clock
+gates written in the RTL (6 unit gates and 79 bank gates, beside the SRAM wrappers' 14), a clock
+tree built from a buffer list designed for it, and five repairs, laid out anew on release 1.2's
+floorplan, pads, macros, power grid and die. The repairs make a Gaussian fit whose `delta` is
+limited take the centroid, end a sweep at a trigger inside frames that the input FIFO's drop
+rule removes, set flag bit 2 after an overrun of a sweep that lost FIFO words, ignore an SPI
+frame that overlaps a chip reset, and time `spi_mosi` from the falling SCLK edge. The interface
+document, section Revisions, lists the four cases in which the chip now answers otherwise than
+revision 1.2.
+
+Run clean-12 signed revision 1.3 off at commit 4e359f8: `make signoff` in a fresh clone gave
+SIGNOFF PASS with 29 checks in the `func`, `shift`, `bist` and `capture` modes, and the 12 own
+checks and the current density check passed in the same make. Power on the sustained workload
+is 35.836 mW against the goal of 50 mW (87.3 mW in release 1.2). The run took three attempts on
+one build folder, and its flow stage (synthesis to the routed database) is the first
+attempt's, at commit ade784d; the later commits changed only the timing ECO's clock slew repair and its make rule, the
+sign-off script's list of own checks and documents, none of them an input of that stage.
+`make release` on that build, at commit 856b93f, which records the run's figures, was still
+running when this README was written.
 
 ![Revision 1.3 layout](runs/img/alcove_fpe_13.png)
 
-The picture is run clean-11's layout of revision 1.3 (TopMetal1, TopMetal2, Metal4, Metal3 and
-the cell outlines), with the pad ring, the macro rows on the north and south core edges, the 6
-unit clock gates as red squares and the 79 bank gates as amber squares. The bank gates gather
-west of centre, beside the register file, the input FIFO and the front end.
+The picture is run clean-12's final layout of revision 1.3 (TopMetal1, TopMetal2, Metal4 and
+Metal3), with the pad ring, the macro rows on the north and south core edges, the 6 unit clock
+gates as red squares and the 79 bank gates as amber squares. The bank gates gather west of
+centre, beside the register file, the input FIFO and the front end.
 runs/img/alcove_fpe_eco1.png is release 1.2's layout (run eco1-1, rebuilt by clean-10).
 
 ## Targets and results
 
-### Revision 1.3 (main, not signed off)
+### Revision 1.3 (main, run clean-12)
 
-The figures are run clean-11's second attempt: `make signoff` in a fresh clone of commit 5728c5f,
-on the build folder of its first attempt, whose flow stage (synthesis to routing) came from an
-empty build folder; the timing ECO, hand-off set, own checks and sign-off command ran at
-5728c5f. The run record clean-11 gives all three attempts.
+The figures are run clean-12's third attempt: `make signoff` in a fresh clone, at commit
+4e359f8 for the timing ECO, the hand-off set, the own checks and the sign-off command, on the
+flow stage that its first attempt built from an empty build folder at ade784d. The run record
+clean-12 gives all three attempts, and repair-1 the tests of the five repairs.
 
 | Target | Required | Revision 1.3 | Run, commit | Release 1.2 (clean-10) |
 |---|---|---|---|---|
-| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-11 at 5728c5f | 6,847 |
-| Results per sweep | at least 72 | 72 | signoff bench, clean-11 at 5728c5f | 72 |
-| BIST cycles | at most 24,000 | 20,496 | signoff bench, clean-11 at 5728c5f | 20,496 |
-| Bench runs | all pass | 17 of 17 on the RTL, 24 of 24 on the netlists; drop counter runs on both netlists | signoff bench and gatesim, own checks, clean-11 at 5728c5f | same |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, clean-11 at 5728c5f (and bench-2) | 27 of 30, 19 of 20 |
-| Coverage | 90% each | 98.7% lines, 95.1% branches | signoff coverage, clean-11 at 5728c5f | 98.7%, 96.8% |
-| Power, sustained workload | at most 50 mW | 35.916 mW (clock 8.602, sequential 14.574, pads 10.486) | signoff power, clean-11 at 5728c5f; power-2 | 87.305 mW |
-| Setup slack | not negative | +0.168 ns | signoff slack, clean-11 at 5728c5f | +0.150 ns |
-| Hold slack | not negative | -0.119 ns, 4 endpoints (fails); +0.029 ns after the hold repair of 20c0879 (slack check only) | signoff slack, clean-11 at 5728c5f and third attempt | +0.004 ns |
-| Clock-pin slew | 150 ps | at most 0.137 ns in the trees; the three clock pads' core nets 0.16 to 0.44 ns, waived | own clock slew, clean-11 at 5728c5f | not limited |
-| Electrical, clocks, crossings | pass | 37 of 37, 32 of 32, 15 of 15 | signoff, clean-11 at 5728c5f | pass |
-| Static IR drop | at most 3% | passed (2 of 2) | signoff ir, clean-11 at 5728c5f | 0.77% |
-| DRC, LVS | clean | 3 of 3, 27 of 27 | signoff drc and lvs, clean-11 at 5728c5f | clean |
-| Routing, antennas | clean | 6 of 6, 1 of 1 | signoff, clean-11 at 5728c5f | clean |
-| Equivalence, RTL match | proved | 6 of 6, 6 of 6 | signoff equiv and rtl, clean-11 at 5728c5f | proved |
-| Die area | at most 7,751,000 um2 | 7,751,000 um2 | signoff goals, clean-11 at 5728c5f | same |
-| Utilization | 52% placed | 52.9% placed | own floorplan check, clean-11 at 5728c5f | 52.7% |
-| Scan chains | 8, within one flop | 8 chains of 1,000 to 1,001 flops, 8,003 in all | own checks, clean-11 at 5728c5f | 999 to 1,000 |
-| Bare capture register per macro | all seven | 7 of 7, worst read slack +2.122 ns | own checks, clean-11 at 5728c5f | 7 of 7 |
+| Result latency, worst sweep | at most 8,000 cycles | 6,847 cycles | signoff bench, clean-12 at 4e359f8 | 6,847 |
+| Results per sweep | at least 72 | 72 | signoff bench, clean-12 at 4e359f8 | 72 |
+| BIST cycles | at most 24,000 | 20,496 | signoff bench, clean-12 at 4e359f8 | 20,496 |
+| Bench runs | all pass | 17 of 17 on the RTL, 24 of 24 on the netlists; drop counter runs 6 of 6 on each netlist | signoff bench and gatesim, own checks, clean-12 at 4e359f8 | same |
+| Repairs | each test fails before and passes after | extra benches `repair_fit_tb`, `repair_sweep_tb` and `repair_spi_tb`, unit benches, model and own SPI edge check (repair-1); the extra benches pass in the coverage and mutant checks | repair-1; signoff coverage and mutants, clean-12 at 4e359f8 | not in release 1.2 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, clean-12 at 4e359f8 | 27 of 30, 19 of 20 |
+| Coverage | 90% each | 98.7% lines, 95.1% branches by the main bench | signoff coverage, clean-12 at 4e359f8 | 98.7%, 96.8% |
+| Power, sustained workload | at most 50 mW | 35.836 mW (clock 8.572, sequential 14.588, pads 10.485) | signoff power, clean-12 at 4e359f8 | 87.305 mW |
+| Setup slack | not negative | +0.137 ns (`res_valid` against `res_clk`, slow); +1.563 ns register to register | signoff slack, clean-12 at 4e359f8 | +0.150 ns |
+| Hold slack | not negative | +0.034 ns (shift, fast, a map builder scan input) | signoff slack, clean-12 at 4e359f8 | +0.004 ns |
+| Slack with the fill as grounded metal | not negative | setup +0.093 ns, hold +0.038 ns | own fill timing, clean-12 at 4e359f8 | setup +0.110 ns, hold +0.005 ns |
+| SPI input delays | 40% of SCLK, from the host's launching edge | `spi_mosi` from the falling edge, `spi_cs_n` from the rising edge, 40 ns each | own SPI input edges, clean-12 at 4e359f8 | `spi_mosi` from the rising edge |
+| Clock-pin slew | 150 ps | at most 0.136 ns in the trees; the three clock pads' core nets 0.16 to 0.44 ns, waived | own clock slew, clean-12 at 4e359f8 | not limited |
+| Electrical, clocks, crossings | pass | 37 of 37, 32 of 32, 16 of 16 | signoff, clean-12 at 4e359f8 | pass |
+| Static IR drop | at most 3% | 0.287% (3.4 mV) | signoff ir, clean-12 at 4e359f8 | 0.77% |
+| Current density | technology LEF limits | every layer within its limit | own check, clean-12 at 4e359f8 | same |
+| DRC, LVS | clean | 3 of 3 with the extra rules and density, 27 of 27 | signoff drc and lvs, clean-12 at 4e359f8 | clean |
+| Routing, antennas | clean | 6 of 6, 1 of 1 | signoff, clean-12 at 4e359f8 | clean |
+| Equivalence, RTL match | proved | 6 of 6, 6 of 6 | signoff equiv and rtl, clean-12 at 4e359f8 | proved |
+| Die area | at most 7,751,000 um2 | 7,751,000 um2 | signoff goals, clean-12 at 4e359f8 | same |
+| Utilization | 52% placed | 53.0% placed | own floorplan check, clean-12 at 4e359f8 | 52.7% |
+| Scan chains | 8, within one flop | 8 chains of 1,001 to 1,002 flops, 8,010 in all | own checks, clean-12 at 4e359f8 | 999 to 1,000 |
+| Bare capture register per macro | all seven | 7 of 7, worst read slack +2.118 ns | own checks, clean-12 at 4e359f8 | 7 of 7 |
+| Standard cells | about 31,000 | 47,449 logic cells in synthesis | signoff size, clean-12 at 4e359f8 | 47,216 |
 
 ### Release 1.2
 
@@ -125,42 +137,44 @@ already held the stamp hid it); commit b691795 mends it. Earlier, in run eco1-1,
 simulation and the fill timing check had failed on faults of their own scripts under revision
 1.2 (the ID at reset and a relative path), which commits c0c73ac and 8ec6c0e mend.
 
-Revision 1.3 on main is open: not signed off, no release.
-- Closed on revision 1.3's RTL (run bench-2): the frozen testbench's twelve runs with every
-  result byte and `res_valid` edge in the cycle of the ungated RTL's trace; the sign-off
-  command's lock, design, bench, coverage (98.7% lines, 95.1% branches) and mutant checks (27 of
-  30 and 19 of 20, default draw, no clock enable among the survivors); every gate assertion seen
-  failing on a mutant of its enable; the drop counter runs on the RTL and both netlists.
-- Closed on revision 1.3's layout (run clean-11, second attempt, commit 5728c5f): every check of
-  the sign-off command but `slack`, among them equivalence, gate-level bench (24 of 24),
-  crossings, electrical, clocks, routing, LVS, IR drop and power 35.916 mW against the goal
-  of 50 mW; the own checks passed 10 of 11 (floorplan, scan shift and capture simulations, scan chains, reset X-check,
-  TopMetal2 spacing, macro read paths, clock slew and the drop counter runs on both netlists),
-  and `fill_timing` failed on the same hold misses (-0.050 ns without the fill, -0.041 ns with
-  it, fast corner).
-- Open: the sign-off `slack` check failed on hold at four endpoints, worst -0.119 ns (scan
-  inputs in the map builder from register file flops, chain 7's first scan input and one BIST
-  address pin). Commit 20c0879 adds `flow/eco_hold.tcl`, a hold repair on the ECO's result with
-  its extracted parasitics; on clean-11's layout it placed 18 delay cells and rerouted 36 nets
-  to 0 violations, and the sign-off command's slack check then passed 78 of 78 items (worst
-  hold +0.029 ns), with its routing, parasitics and electrical checks; its other checks, the own
-  checks and the hand-off set were not run on that layout. A whole `make signoff` at 20c0879 or later, then `make
-  release`, has not run.
+Revision 1.3 at commit 4e359f8 is signed off (run clean-12). `make release` on its build had
+not finished when this was written.
+- Closed on revision 1.3's RTL (runs bench-2 and repair-1): the frozen testbench's twelve runs
+  with every result byte and `res_valid` edge in the cycle of the ungated RTL's trace; every
+  gate assertion seen failing on a mutant of its enable; the five repairs, each with a test that
+  fails before and passes after (extra benches `repair_fit_tb`, `repair_sweep_tb` and
+  `repair_spi_tb` with their cases in tests/cases/, unit benches, the model and the own SPI
+  input edge check), and the locked `edges` and `limits` cases, which now hold the centroid.
+- Closed on revision 1.3's layout (run clean-12, commit 4e359f8): `make signoff` gave SIGNOFF
+  PASS with 29 checks, among them equivalence, gate-level bench (24 of 24), crossings (16 of
+  16), electrical, clocks, slack (78 of 78), routing, DRC with the extra rules, LVS, IR drop and
+  power 35.836 mW against the goal of 50 mW; the 12 own checks and the current density check
+  passed. The run's second attempt had failed the own clock slew check at five leaf inputs (0.155
+  to 0.192 ns) whose trunk net the ECO had rerouted longer; commit 4e359f8 holds the pins of
+  rerouted nets to 0.105 ns, and the third attempt met 0.150 ns at every tree pin.
 - Open, waived in the own check: the clock-pin slew limit of 150 ps cannot hold on the three
   clock pads' core nets (the pad cell's core-side fall is at least 208 ps at the slow corner,
   and the first row lies 330 um from the north pads). `make clock-slew` reports these pins and
-  does not fail on them: 0.436 ns at
-  `u_pad_spi_sclk/p2c`, 0.342 ns at the buffer input on that net, 0.257 ns at `u_pad_clk/p2c`
-  and 0.216 ns at `u_pad_adc_dco/p2c`, slow corner (run clean-11). Every other clock tree pin
-  is within 150 ps in every mode and at every corner, worst 0.137 ns.
-- Open: the macros' clocks come after the ungated registers' mean at four of the seven SRAMs in
-  the clock tree report after CTS (0.21 to 0.29 ns, placement parasitics), not 0.3 ns before it
-  as the plan asks; the own macro read path check passed on the layout.
+  does not fail on them: 0.438 ns at `u_pad_spi_sclk/p2c`, 0.342 ns at the buffer input on that
+  net, 0.258 ns at `u_pad_clk/p2c` and 0.218 ns at `u_pad_adc_dco/p2c`, slow corner (run
+  clean-12). Every other clock tree pin is within 150 ps in every mode and at every corner,
+  worst 0.136 ns.
+- Open: the macros' clocks come 0.04 to 0.20 ns before the ungated registers' mean at six of
+  the seven SRAMs and 0.02 ns after it at `u_sweep1` (`make cts-report` on run clean-12's tree
+  after CTS, placement parasitics, slow corner), not 0.3 ns before it as the plan asks; the own
+  macro read path check passed on the final layout (worst +2.118 ns, run clean-12).
 - Open: ten hand-written enable mutants survive (run bench-2), each with its reason, none with a
   proof of equivalence.
+- Open: in the default draw on the repaired RTL one survivor (31) inverts the test enable of
+  `u_map_lo`'s capture gate, which then stays open in function mode. The macro's output changes
+  only at a read, so by reading the RTL no port changes; the sign-off command's proof did not
+  finish and no bench test catches it (run clean-12).
+- Not run: one `make signoff` from an empty build folder at 4e359f8; clean-12's flow stage
+  comes from its first attempt at ade784d, as above.
 
 Open, with no failing sign-off check:
-- The design is 38,413 cells against the estimate of 31,000.
+- The design is 47,449 logic cells in revision 1.3's synthesis (run clean-12) against the
+  estimate of 31,000 (38,413 in release 1.0's flat synthesis).
 - The mutant draw of `--seed 3` misses its bar. The record of run mutants-1 examines every
   survivor.
 - No test patterns come with the hand-off.
@@ -195,8 +209,9 @@ own layout. At e7f247c and 0240621 `make release` runs `signoff run signoff/alco
 to `build/signoff-release`. Over 10,000 cells the release run leaves out the kit's extra DRC
 rules, which `make signoff` runs. Run one sign-off command at a time on a 47 GB machine: each
 holds about 15 GB, and with two side by side the out-of-memory killer stopped one (run clean-9).
-runs/signoff.csv holds the figures that clean-8 recorded for `alcove_fpe` and eco1-1 for
-`alcove_fpe_eco1`, which clean-9 and clean-10 measured again; release 1.0's are in its commit.
+runs/signoff.csv holds the figures that clean-12 recorded for `alcove_fpe` (revision 1.3) and
+eco1-1 for `alcove_fpe_eco1` (revision 1.2, measured again by clean-9 and clean-10); release
+1.1's and 1.0's are in their commits.
 
 ### Revision 1.2
 
@@ -258,17 +273,17 @@ fill-3 chose.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs its steps side by side within 15
-threads, each with a pinned thread count: the model check, the sign-off command's lock, design,
-bench, coverage and mutant checks, the bench from random starts, the extra bench runs, the
-preloaded drop counter runs on the RTL, the workload run on a trace with one byte moved (which
-must fail), the own checks and scan tests on their bad inputs, the flow through placement with
-its checks, the early sign-off run and the gate-level capture simulation of the placed netlist.
-It prints each step's times and ends with a count of passed and failed steps. On a fresh clone
-of commit 9019c04 (revision 1.3's gated RTL) with an empty HOME and an empty build folder it
-passed 20 of 20 steps in 22 minutes 29 seconds at 15 threads, niced beside a flow run; on
-c4967c2 it passed 20 of 20 in 32 minutes 29 seconds beside the sign-off run's ECO and hand-off.
-The commits after c4967c2 change the timing ECO's hold stage and documents, which CI does not
-run.
+threads, each with a pinned thread count: the model check, the check that the repair cases equal their generator's
+output, the sign-off command's lock, design, bench, coverage and mutant checks (with the extra
+benches), the bench from random starts, the extra bench runs, the preloaded drop counter runs on
+the RTL, the workload run on a trace with one byte moved (which must fail), the own checks and
+scan tests on their bad inputs (the SPI input edge check among them), the flow through
+placement with its checks, the early sign-off run and the gate-level capture simulation of the
+placed netlist. It prints each step's times and ends with a count of passed and failed steps.
+On a fresh clone of commit 3660426 (the repaired RTL) with an empty HOME and an empty build
+folder it passed 21 of 21 steps in 29 minutes 30 seconds at 15 threads, niced beside run
+clean-12's ECO. The commits after 3660426 change the timing ECO's clock slew repair, the recorded figures
+and documents; CI runs none of them.
 
 `make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database
 with its clock slew repair and its hold repair on the extracted parasitics, and the hand-off set), runs `signoff run signoff/alcove_fpe.toml` with every check beside the own
