@@ -414,7 +414,7 @@ placement parasitics.
      - RTL only
      - repair-1.rst
    * - clean-12
-     - revision 1.3 with the repairs: ``make signoff`` from a fresh clone, three attempts on one build folder (flow stage at ade784d, ECO and sign-off at 4e359f8); SIGNOFF PASS for ``alcove_fpe`` with 29 checks, 12 own checks and the current density check, power 35.836 mW; attempt 2 failed the own clock slew check at five leaves on a rerouted trunk net, which 4e359f8 mends
+     - revision 1.3 with the repairs: ``make signoff`` from a fresh clone, three attempts on one build folder (flow stage at ade784d, ECO and sign-off at 4e359f8); SIGNOFF PASS for ``alcove_fpe`` with 29 checks, 12 own checks and the current density check, power 35.836 mW; attempt 2 failed the own clock slew check at five leaves on a rerouted trunk net, which 4e359f8 mends; release 1.3: ``make release`` of 856b93f on its build, SIGNOFF PASS with 30 checks, nothing open, in 37 min
      - +0.137 ns
      - 0
      - +0.034 ns (fast, ``shift``)

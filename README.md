@@ -25,8 +25,9 @@ is 35.836 mW against the goal of 50 mW (87.3 mW in release 1.2). The run took th
 one build folder, and its flow stage (synthesis to the routed database) is the first
 attempt's, at commit ade784d; the later commits changed only the timing ECO's clock slew repair and its make rule, the
 sign-off script's list of own checks and documents, none of them an input of that stage.
-`make release` on that build, at commit 856b93f, which records the run's figures, was still
-running when this README was written.
+Release 1.3 is commit 856b93f, which adds the run's recorded figures: `make release` on
+clean-12's build gave SIGNOFF PASS with 30 checks and nothing open in 37 minutes, its 19
+recorded figures equal to runs/signoff.csv.
 
 ![Revision 1.3 layout](runs/img/alcove_fpe_13.png)
 
@@ -137,8 +138,10 @@ already held the stamp hid it); commit b691795 mends it. Earlier, in run eco1-1,
 simulation and the fill timing check had failed on faults of their own scripts under revision
 1.2 (the ID at reset and a relative path), which commits c0c73ac and 8ec6c0e mend.
 
-Revision 1.3 at commit 4e359f8 is signed off (run clean-12). `make release` on its build had
-not finished when this was written.
+Release 1.3, revision 1.3 at commit 856b93f (the sources of 4e359f8 and the run's recorded
+figures), is closed: run clean-12 signed it off, and `make release` on its build gave SIGNOFF
+PASS with 30 checks and nothing open, the record check among them. The items below stay open
+beside the release bars, none of them a failing sign-off check.
 - Closed on revision 1.3's RTL (runs bench-2 and repair-1): the frozen testbench's twelve runs
   with every result byte and `res_valid` edge in the cycle of the ungated RTL's trace; every
   gate assertion seen failing on a mutant of its enable; the five repairs, each with a test that
@@ -197,7 +200,7 @@ folder and run the sign-off, then the release bars in a checkout that has the lo
 beside it:
 
 ```
-git checkout b691795     # release 1.2; release 1.1 is e7f247c, release 1.0 is 0240621
+git checkout 856b93f     # release 1.3; 1.2 is b691795, 1.1 is e7f247c, 1.0 is 0240621
 make signoff
 make release
 ```
@@ -205,7 +208,8 @@ make release
 At b691795 `make signoff` and `make release` sign off revision 1.2
 (`signoff/alcove_fpe_eco1.toml`), and `make signoff-base` and `make release-base` release 1.1's
 own layout. At e7f247c and 0240621 `make release` runs `signoff run signoff/alcove_fpe.toml
---release`. On main both build revision 1.3 from `rtl/` and sign off `alcove_fpe`. Each writes
+--release`. At 856b93f and on main both build revision 1.3 from `rtl/` and sign off
+`alcove_fpe`. Each writes
 to `build/signoff-release`. Over 10,000 cells the release run leaves out the kit's extra DRC
 rules, which `make signoff` runs. Run one sign-off command at a time on a 47 GB machine: each
 holds about 15 GB, and with two side by side the out-of-memory killer stopped one (run clean-9).
