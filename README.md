@@ -18,16 +18,16 @@ frame that overlaps a chip reset, and time `spi_mosi` from the falling SCLK edge
 document, section Revisions, lists the four cases in which the chip now answers otherwise than
 revision 1.2.
 
-Run clean-12 signed revision 1.3 off at commit 4e359f8: `make signoff` in a fresh clone gave
-SIGNOFF PASS with 29 checks in the `func`, `shift`, `bist` and `capture` modes, and the 12 own
-checks and the current density check passed in the same make. Power on the sustained workload
-is 35.836 mW against the goal of 50 mW (87.3 mW in release 1.2). The run took three attempts on
-one build folder, and its flow stage (synthesis to the routed database) is the first
-attempt's, at commit ade784d; the later commits changed only the timing ECO's clock slew repair and its make rule, the
-sign-off script's list of own checks and documents, none of them an input of that stage.
-Release 1.3 is commit 856b93f, which adds the run's recorded figures: `make release` on
-clean-12's build gave SIGNOFF PASS with 30 checks and nothing open in 37 minutes, its 19
-recorded figures equal to runs/signoff.csv.
+Run clean-12 signed revision 1.3 off at commit 4e359f8: `make signoff` in a fresh clone gave SIGNOFF
+PASS with 29 checks in the `func`, `shift`, `bist` and `capture` modes, and the 12 own checks and
+the current density check passed in the same make. Power on the sustained workload is 35.836 mW
+against the goal of 50 mW (87.3 mW in release 1.2). The run took three attempts on one build folder,
+and its flow stage (synthesis to the routed database) is the first attempt's, at commit ade784d; the
+later commits changed only the timing ECO's clock slew repair and its make rule, the sign-off
+script's list of own checks and documents, none of them an input of that stage. Release 1.3 is
+commit 856b93f, which adds the run's recorded figures: `make release` on clean-12's build gave
+SIGNOFF PASS with 30 checks and nothing open in 37 minutes, its 19 recorded figures equal to
+runs/signoff.csv.
 
 ![Revision 1.3 layout](runs/img/alcove_fpe_13.png)
 
@@ -277,23 +277,23 @@ fill-3 chose.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs its steps side by side within 15
-threads, each with a pinned thread count: the model check, the check that the repair cases equal their generator's
-output, the sign-off command's lock, design, bench, coverage and mutant checks (with the extra
-benches), the bench from random starts, the extra bench runs, the preloaded drop counter runs on
-the RTL, the workload run on a trace with one byte moved (which must fail), the own checks and
-scan tests on their bad inputs (the SPI input edge check among them), the flow through
+threads, each with a pinned thread count: the model check, the check that the repair cases equal
+their generator's output, the sign-off command's lock, design, bench, coverage and mutant checks
+(with the extra benches), the bench from random starts, the extra bench runs, the preloaded drop
+counter runs on the RTL, the workload run on a trace with one byte moved (which must fail), the own
+checks and scan tests on their bad inputs (the SPI input edge check among them), the flow through
 placement with its checks, the early sign-off run and the gate-level capture simulation of the
-placed netlist. It prints each step's times and ends with a count of passed and failed steps.
-On a fresh clone of commit 3660426 (the repaired RTL) with an empty HOME and an empty build
-folder it passed 21 of 21 steps in 29 minutes 30 seconds at 15 threads, niced beside run
-clean-12's ECO. The commits after 3660426 change the timing ECO's clock slew repair, the recorded figures
-and documents; CI runs none of them.
+placed netlist. It prints each step's times and ends with a count of passed and failed steps. On a
+fresh clone of commit 3660426 (the repaired RTL) with an empty HOME and an empty build folder it
+passed 21 of 21 steps in 29 minutes 30 seconds at 15 threads, niced beside run clean-12's ECO. The
+commits after 3660426 change the timing ECO's clock slew repair, the recorded figures and documents;
+CI runs none of them.
 
-`make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database
-with its clock slew repair and its hold repair on the extracted parasitics, and the hand-off set), runs `signoff run signoff/alcove_fpe.toml` with every check beside the own
-checks (`scripts/final_checks.sh`), and writes each stage's time to
-`build/signoff/alcove_fpe.times`. `make release` then checks that layout against the release
-bars.
+`make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database with
+its clock slew repair and its hold repair on the extracted parasitics, and the hand-off set), runs
+`signoff run signoff/alcove_fpe.toml` with every check beside the own checks
+(`scripts/final_checks.sh`), and writes each stage's time to `build/signoff/alcove_fpe.times`.
+`make release` then checks that layout against the release bars.
 
 | Command | What it does |
 |---|---|
@@ -310,6 +310,8 @@ bars.
 | `make clock-slew`, `make clock-slew-bad` | the slew at every clock tree pin of the final layout in each mode and corner, failing over 150 ps (the clock pads' core nets reported and waived); and the same on a copy with one leaf buffer downsized, which must fail |
 | `make layout-image-final` | a small picture of the final layout with the unit and bank clock gates marked |
 | `signoff run signoff/alcove_fpe.toml --only design,bench` | the testbench on the RTL |
+| `signoff run signoff/alcove_fpe.toml --only design,coverage` | the testbench and the extra benches on the RTL, the repair benches `repair_fit_tb`, `repair_sweep_tb` and `repair_spi_tb` among them, with coverage |
+| `python3 scripts/spi_input_edges.py --odb DATABASE` | the edge and delay from which every mode's constraints time `spi_mosi` and `spi_cs_n`, against a mode-0 host; in `make final-checks` and, on its bad input, in CI |
 
 ## Tools
 
