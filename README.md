@@ -284,10 +284,9 @@ counter runs on the RTL, the workload run on a trace with one byte moved (which 
 checks and scan tests on their bad inputs (the SPI input edge check among them), the flow through
 placement with its checks, the early sign-off run and the gate-level capture simulation of the
 placed netlist. It prints each step's times and ends with a count of passed and failed steps. On a
-fresh clone of commit 3660426 (the repaired RTL) with an empty HOME and an empty build folder it
-passed 21 of 21 steps in 29 minutes 30 seconds at 15 threads, niced beside run clean-12's ECO. The
-commits after 3660426 change the timing ECO's clock slew repair, the recorded figures and documents;
-CI runs none of them.
+fresh clone of commit 0559bd5 (release 1.3's sources with its documents) with an empty HOME and an
+empty build folder it passed 21 of 21 steps in 25 minutes 54 seconds at 15 threads, niced beside
+the flow of run clean-13; the commits after 0559bd5 change the README alone.
 
 `make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database with
 its clock slew repair and its hold repair on the extracted parasitics, and the hand-off set), runs
