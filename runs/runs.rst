@@ -422,3 +422,12 @@ placement parasitics.
      - clean (3 of 3, extra rules and density), LVS 27 of 27
      - 53.0% placed
      - clean-12.rst
+   * - clean-13
+     - ``make signoff`` of commit 0559bd5 (release 1.3) from a fresh clone with an empty build folder, in one make; not finished when recorded
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - clean-13.rst

@@ -172,8 +172,9 @@ beside the release bars, none of them a failing sign-off check.
   `u_map_lo`'s capture gate, which then stays open in function mode. The macro's output changes
   only at a read, so by reading the RTL no port changes; the sign-off command's proof did not
   finish and no bench test catches it (run clean-12).
-- Not run: one `make signoff` from an empty build folder at 4e359f8; clean-12's flow stage
-  comes from its first attempt at ade784d, as above.
+- Not finished: one `make signoff` from an empty build folder (run clean-13, commit 0559bd5,
+  started at 16:05 UTC); clean-12's flow stage comes from its first attempt at ade784d, as
+  above.
 
 Open, with no failing sign-off check:
 - The design is 47,449 logic cells in revision 1.3's synthesis (run clean-12) against the
