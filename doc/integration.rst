@@ -11,7 +11,7 @@ specification.
 
 Every figure below names the run that made it. Figures of revision 1.3 come from run clean-12,
 the layout of the repaired RTL built from a clean checkout by ``make signoff`` (section Revision
-1.3), and the clock gates' open fractions from run clean-11, the layout before the repairs. The
+1.3) and repeated byte for byte in one make from an empty build folder by run clean-13, and the clock gates' open fractions from run clean-11, the layout before the repairs. The
 others are those of release 1.2. Run clean-10 is the final layout of release 1.2
 (commit b691795), rebuilt from a clean checkout by one ``make signoff``; its release 1.1
 database and revision 1.2's DEF and netlist equal run eco1-1's byte for byte, so a revision 1.2

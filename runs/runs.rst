@@ -423,11 +423,11 @@ placement parasitics.
      - 53.0% placed
      - clean-12.rst
    * - clean-13
-     - ``make signoff`` of commit 0559bd5 (release 1.3) from a fresh clone with an empty build folder, in one make; not finished when recorded
-     - not judged
-     - not judged
-     - not judged
-     - not judged
-     - not run
-     - not judged
+     - ``make signoff`` of commit 0559bd5 (release 1.3) from a fresh clone with an empty build folder, in one make of 3 h 17 min: SIGNOFF PASS with 29 checks, 12 own checks and the current density check; databases, final DEF and netlist equal to clean-12's byte for byte
+     - +0.137 ns
+     - 0
+     - +0.034 ns (fast, ``shift``)
+     - 0 router violations
+     - clean (3 of 3, extra rules and density), LVS 27 of 27
+     - 53.0% placed
      - clean-13.rst

@@ -2,8 +2,8 @@ name,figure,value
 alcove_fpe,bench_bist_cycles,20496
 alcove_fpe,bench_result_latency_cycles,6847
 alcove_fpe,bench_results_per_sweep,72
-alcove_fpe,cell_area_um2,1.0247e+06
-alcove_fpe,core_area_um2,3.8266e+06
+alcove_fpe,cell_area_um2,1.02468e+06
+alcove_fpe,core_area_um2,3.82661e+06
 alcove_fpe,die_area_um2,7.751e+06
 alcove_fpe,excepted_endpoints,34998
 alcove_fpe,exceptions,34
@@ -11,11 +11,11 @@ alcove_fpe,hold_slack_ns,0.033931
 alcove_fpe,max_delays_ns,10
 alcove_fpe,multicycles,-1
 alcove_fpe,period_ns,10
-alcove_fpe,power_mw,35.836
-alcove_fpe,setup_slack_ns,0.13679
+alcove_fpe,power_mw,35.8363
+alcove_fpe,setup_slack_ns,0.136793
 alcove_fpe,synth_cells,99061
-alcove_fpe,timed_endpoints,1.1085e+05
-alcove_fpe,wire_length_um,3.5054e+06
+alcove_fpe,timed_endpoints,110847
+alcove_fpe,wire_length_um,3.50539e+06
 alcove_fpe_eco1,bench_bist_cycles,20496
 alcove_fpe_eco1,bench_result_latency_cycles,6847
 alcove_fpe_eco1,bench_results_per_sweep,72

@@ -27,7 +27,8 @@ later commits changed only the timing ECO's clock slew repair and its make rule,
 script's list of own checks and documents, none of them an input of that stage. Release 1.3 is
 commit 856b93f, which adds the run's recorded figures: `make release` on clean-12's build gave
 SIGNOFF PASS with 30 checks and nothing open in 37 minutes, its 19 recorded figures equal to
-runs/signoff.csv.
+runs/signoff.csv. Run clean-13 then repeated `make signoff` in one make from an empty build
+folder at commit 0559bd5: SIGNOFF PASS with the same figures, and the same layout byte for byte.
 
 ![Revision 1.3 layout](runs/img/alcove_fpe_13.png)
 
@@ -155,6 +156,10 @@ beside the release bars, none of them a failing sign-off check.
   passed. The run's second attempt had failed the own clock slew check at five leaf inputs (0.155
   to 0.192 ns) whose trunk net the ECO had rerouted longer; commit 4e359f8 holds the pins of
   rerouted nets to 0.105 ns, and the third attempt met 0.150 ns at every tree pin.
+- Closed from an empty build folder (run clean-13): one `make signoff` of commit 0559bd5 in a
+  fresh clone gave SIGNOFF PASS with 29 checks and the same figures in 3 hours 17 minutes, the
+  12 own checks and the current density check passing; its databases, final DEF and netlist
+  equal clean-12's byte for byte.
 - Open, waived in the own check: the clock-pin slew limit of 150 ps cannot hold on the three
   clock pads' core nets (the pad cell's core-side fall is at least 208 ps at the slow corner,
   and the first row lies 330 um from the north pads). `make clock-slew` reports these pins and
@@ -172,9 +177,6 @@ beside the release bars, none of them a failing sign-off check.
   `u_map_lo`'s capture gate, which then stays open in function mode. The macro's output changes
   only at a read, so by reading the RTL no port changes; the sign-off command's proof did not
   finish and no bench test catches it (run clean-12).
-- Not finished: one `make signoff` from an empty build folder (run clean-13, commit 0559bd5,
-  started at 16:05 UTC); clean-12's flow stage comes from its first attempt at ade784d, as
-  above.
 
 Open, with no failing sign-off check:
 - The design is 47,449 logic cells in revision 1.3's synthesis (run clean-12) against the
@@ -214,9 +216,9 @@ own layout. At e7f247c and 0240621 `make release` runs `signoff run signoff/alco
 to `build/signoff-release`. Over 10,000 cells the release run leaves out the kit's extra DRC
 rules, which `make signoff` runs. Run one sign-off command at a time on a 47 GB machine: each
 holds about 15 GB, and with two side by side the out-of-memory killer stopped one (run clean-9).
-runs/signoff.csv holds the figures that clean-12 recorded for `alcove_fpe` (revision 1.3) and
-eco1-1 for `alcove_fpe_eco1` (revision 1.2, measured again by clean-9 and clean-10); release
-1.1's and 1.0's are in their commits.
+runs/signoff.csv holds the figures that clean-13 recorded for `alcove_fpe` (revision 1.3, equal to
+clean-12's, which release 1.3 holds to five digits) and eco1-1 for `alcove_fpe_eco1` (revision 1.2,
+measured again by clean-9 and clean-10); release 1.1's and 1.0's are in their commits.
 
 ### Revision 1.2
 
