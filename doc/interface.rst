@@ -283,7 +283,8 @@ chip holds a completed write until the core has taken it, so ``spi_cs_n`` may ri
 the last SCLK edge. The next write frame must start at least 100 ns later. A read has no side
 effect.
 
-While ``rst_n`` is low, frames are ignored and reads return 0.
+While ``rst_n`` is low, frames are ignored and reads return 0. A read during which ``rst_n`` falls
+still delivers the bits launched on falling SCLK edges before it fell.
 
 Registers
 ---------

@@ -577,11 +577,11 @@ sees no samples meanwhile, and the next marker only starts a sweep. A ``sweep_tr
 when an ADC-side or chip reset ends makes no edge.
 An SPI frame reset aborts the frame in progress.
 
-No port accepts a transfer while the logic behind it is in reset. An SPI frame whose first SCLK
-edge comes during a chip reset, or during which the chip reset asserts, is ignored whole, and a
-read in it returns 0. Samples during an ADC-side reset are discarded. No frame byte leaves during a
-datapath reset. The first access after a reset ends, an SPI frame or a sample in the first cycle,
-is taken normally.
+No port accepts a transfer while the logic behind it is in reset. An SPI frame whose first SCLK edge
+comes during a chip reset, or during which the chip reset asserts, is ignored whole; a read in it
+sends 0 from the first falling SCLK edge after the reset asserts. Samples during an ADC-side reset
+are discarded. No frame byte leaves during a datapath reset. The first access after a reset ends, an
+SPI frame or a sample in the first cycle, is taken normally.
 
 Modes, BIST and scan
 --------------------
