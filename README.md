@@ -287,10 +287,9 @@ counter runs on the RTL, the workload run on a trace with one byte moved (which 
 checks and scan tests on their bad inputs (the SPI input edge check among them), the flow through
 placement with its checks, the early sign-off run and the gate-level capture simulation of the
 placed netlist. It prints each step's times and ends with a count of passed and failed steps. On a
-fresh clone of commit 0559bd5 (release 1.3's sources with its documents) with an empty HOME and an
-empty build folder it passed 21 of 21 steps in 25 minutes 54 seconds at 15 threads, niced beside
-the flow of run clean-13; the commits after 0559bd5 change documents,
-run records and the recorded figures, none of which CI reads.
+fresh clone of commit 65fc355 (release 1.3's sources with the interface and specification as they
+now read) with an empty HOME and an empty build folder it passed 21 of 21 steps in 26 minutes 7
+seconds at 15 threads; the commits after 65fc355 change this README only.
 
 `make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database with
 its clock slew repair and its hold repair on the extracted parasitics, and the hand-off set), runs
