@@ -28,9 +28,9 @@ if {$pin_count == 0 || ![llength $names]} {
 }
 
 # The pins on each clock pad's core net: the pad's core pin and the buffer input beside it
-# The pad cell's core-side fall transition is at least 0.208 ns at the slow corner at its
-# smallest load (its Liberty table), so these pins take the pad limit, SLEW_PAD_LIMIT.
-set pad_limit $::env(SLEW_PAD_LIMIT)
+# These are judged against the same limit as every other pin and printed apart, since the pad
+# cell's core-side fall transition alone is 0.208 ns at the slow corner at 24 fF, its Liberty's
+# smallest load, so they stay over 150 ps there on any layout.
 set block [ord::get_db_block]
 array set pad_pin {}
 foreach {clock pad_name} $::clock_tree::roots {
@@ -86,7 +86,7 @@ foreach item [lrange $tree 0 [expr {max($over, 10) - 1}]] {
   lassign $item name slew
   puts [format "clock slew: pin %s %.4f" $name $slew]
 }
-set pad_over [llength [lmap item $pads {expr {[lindex $item 1] > $pad_limit ? 1 : [continue]}}]]
+set pad_over [llength [lmap item $pads {expr {[lindex $item 1] > $limit ? 1 : [continue]}}]]
 foreach item $pads {
   lassign $item name slew
   puts [format "clock slew: pad pin %s %.4f" $name $slew]

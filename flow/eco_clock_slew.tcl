@@ -28,8 +28,9 @@
 # 0.167 ns on the routed wires (run clean-12). Its loads move onto one sg13g2_buf_8 placed beside
 # it, so that the mux drives a single short net.
 #
-# The pins on a clock pad's core net are left to the pad cell: its core-side fall is at least
-# 208 ps at the slow corner, so no size of the buffer after it meets 150 ps there.
+# The pins on a clock pad's core net are left alone: the pad cell drives the net, and its
+# core-side fall is at least 208 ps at the slow corner, so no buffer meets 150 ps there; a larger
+# buffer on the net would only load the pad more.
 #
 # Needs ::clock_tree (flow/clock_tree.tcl), the helpers of flow/clock_balance.tcl, a propagated
 # clock and parasitics of the slow corner.

@@ -8,13 +8,9 @@ spef_dir=${2:-$(dirname "$odb")}
 out=${CLOCK_SLEW_OUT:-build/own/clock_slew}
 jobs=${CLOCK_SLEW_JOBS:-4}
 limit=${CLOCK_SLEW_LIMIT:-0.150}
-# The clock pads' core pins and the buffer inputs on the same nets: the pad cell's own core-side
-# fall transition is at least 0.208 ns at the slow corner (its Liberty table, at 24 fF).
-# These pins are waived: they are reported against the tree's limit and do not fail the check,
-# since the pad cell's own fall alone is over it and the locked floorplan puts the first row
-# 330 um from the clock pads on the north side (below the map SRAMs).
-pad_limit=${CLOCK_SLEW_PAD_LIMIT:-$limit}
-waived=0
+# The clock pads' core pins and the buffer inputs on the same nets are judged against the same
+# limit and listed apart: the pad cell's own core-side fall transition is at least 0.208 ns at
+# the slow corner (its Liberty table, at 24 fF), so they fail there on any layout.
 timeout=${CLOCK_SLEW_TIMEOUT:-900}
 modes=${CLOCK_SLEW_MODES:-func shift bist capture}
 corners=${CLOCK_SLEW_CORNERS:-slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
@@ -72,14 +68,14 @@ done
 # Run one session for each mode and corner
 run_one() {
   local mode=$1 corner=$2
-  SLEW_MODE=$mode SLEW_CORNER=$corner SLEW_LIMIT=$limit SLEW_PAD_LIMIT=$pad_limit SLEW_ODB=$odb SLEW_SPEF=$(spef_of "$corner") \
+  SLEW_MODE=$mode SLEW_CORNER=$corner SLEW_LIMIT=$limit SLEW_ODB=$odb SLEW_SPEF=$(spef_of "$corner") \
     SLEW_SDC=constraints/alcove_fpe_$mode.sdc SLEW_LIBS="${libs[$corner]}" SLEW_TREE_TCL=flow/clock_tree.tcl \
     timeout "$timeout" openroad -no_splash -no_init -threads 1 -exit flow/clock_slew.tcl \
     > "$out/${mode}_$corner.log" 2>&1
   echo $? > "$out/${mode}_$corner.rc"
 }
 
-echo "clock slew: $odb, limit $limit ns, $pad_limit ns on the clock pads' core nets, $jobs sessions at a time"
+echo "clock slew: $odb, limit $limit ns at every pin, the clock pads' core nets included, $jobs sessions at a time"
 running=0
 for mode in $modes; do
   for corner in $corners; do
@@ -125,9 +121,9 @@ for mode in $modes; do
     pad_pins=${BASH_REMATCH[3]} pad_over=${BASH_REMATCH[4]} pad_worst=${BASH_REMATCH[5]} pad_pin=${BASH_REMATCH[6]}
     printf '%-8s %-18s %6d %6d %6.3f  %s (pad nets)\n' "$mode" "$corner" "$pad_pins" "$pad_over" "$pad_worst" "$pad_pin"
     if [ "$pad_over" -ne 0 ]; then
-      echo "clock slew: WAIVED $mode $corner: $pad_over pad net pins over $pad_limit ns, not judged:"
-      grep '^clock slew: pad pin ' "$log" | awk -v limit="$pad_limit" '$6 > limit { print "  " $5, $6 }'
-      waived=$((waived + pad_over))
+      echo "clock slew: FAIL $mode $corner: $pad_over pins on the clock pads' core nets over $limit ns:"
+      grep '^clock slew: pad pin ' "$log" | awk -v limit="$limit" '$6 > limit { print "  " $5, $6 }'
+      status=1
     fi
     if [ "$pins" -eq 0 ]; then
       echo "clock slew: FAIL $mode $corner: no pins measured"
@@ -140,7 +136,7 @@ for mode in $modes; do
   done
 done
 if [ "$status" -eq 0 ]; then
-  echo "clock slew: PASS every clock tree pin at most $limit ns in every mode and corner; waived: $waived pad net pin readings over $pad_limit ns (the three clock pads' core nets)"
+  echo "clock slew: PASS every clock tree pin at most $limit ns in every mode and corner, the clock pads' core nets included"
 else
   echo "clock slew: FAIL"
 fi
