@@ -15,7 +15,22 @@ set ::test_point_prefix grt_test_point
 source $::env(FLOW_DIR_PROJECT)/test_point_taps.tcl
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+# The incremental route has no rounds of its own to clear overflow. Where it ends congested (7
+# gcells over by 1 or 2 tracks after 19 repair buffers and 45 macro pin buffers, run clean-14's
+# first attempt), every net is routed again with the stage's congestion rounds, and the antennas
+# are repaired again, as the jumpers of the stage's repair go with the old routes. A reroute
+# that still ends congested stops the stage.
+if {[catch {global_route -end_incremental} message]} {
+  if {![string match "*GRT-0116*" $message]} {
+    error $message
+  }
+  puts "post global route: the incremental route ended congested; routing every net again"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_hook.log
+}
 source $::env(FLOW_DIR_PROJECT)/connect.tcl
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
