@@ -102,7 +102,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
 # Routing, fill and antennas
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_antenna.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Fill without decap cells, which break the Metal1 spacing rule M1.b beside some cells
 # Each filler carries three Activ ties whatever its width, and 440,000 one- and two-site fillers
