@@ -1239,9 +1239,14 @@ the 150 ps limit binds.
    * - ``res_clk`` leaves
      - ``sg13g2_buf_8``
      - Each runs along four or five pads to its registers and the ``res_clk`` buffer.
-   * - Beside each clock pad
+   * - At the ``clk`` and ``spi_sclk`` pads
+     - ``sg13g2_buf_2``, then ``sg13g2_buf_16``
+     - The pad's core net runs 330 um over a map SRAM to the nearest row, where the
+       ``sg13g2_buf_2`` (2.6 fF of input) takes it; the ``sg13g2_buf_16`` beside it drives 560 to
+       710 um of wire to the tree root or the clock multiplexer.
+   * - Beside the ``adc_dco`` pad
      - ``sg13g2_buf_16``
-     - It drives 700 to 1,100 um of wire to the tree root or the clock multiplexer.
+     - It drives 1,130 um of wire to the clock multiplexer; the pad's core net is about 150 um.
 
 The tree builder puts no ``sg13g2_buf_16`` at a leaf. The cluster size is 8, the Liberty's
 fanout limit. The timing ECO's slew repair (below) resizes the buffers whose routed wires are
@@ -1252,8 +1257,16 @@ three leaves of the macro tree, one trunk and one leaf of the register tree) and
 
 After the builder, the flow makes four edits, each found by query:
 
-- A ``sg13g2_buf_16`` beside each clock pad's core pin drives the pad's net, which the pad cell
-  drove alone over 700 to 1,100 um (0.55 to 0.71 ns of slew at the slow corner).
+- Each clock pad's core net ends on a buffer as near the pad as a row allows, since the pad cell
+  drove it alone over 700 to 1,100 um (0.55 to 0.71 ns of slew at the slow corner). The
+  ``clk`` and ``spi_sclk`` pads stand above the map SRAMs, 330 um from the nearest row: there a
+  ``sg13g2_buf_2`` on the row point nearest the pad's core pin takes the net and drives a
+  ``sg13g2_buf_16`` beside it. The ``adc_dco`` pad, beside ``u_map_lo``, has one
+  ``sg13g2_buf_16`` about 150 um from it, since a second stage would add its delay to the
+  ``adc_dco`` tree, which the ADC window's hold side pays for. The global router takes
+  TopMetal1 at its full capacity, so that both north pad nets cross their SRAM straight on
+  TopMetal1; at the capacity of the layers below it, it took the ``spi_sclk`` net about 800 um
+  round ``u_map_hi``.
 - Each unit gate's clock pin is fed from early in the tree through a chain of ``sg13g2_buf_8``
   cells at most 300 um apart, so that the mean clock arrival of the registers below the gate
   equals that of the ungated ``clk`` registers. The builder hangs the gates on leaves of the
@@ -1276,9 +1289,10 @@ The ECO reroutes every net whose pins change, and the new wires can come out lon
 repair holds the pins of such nets to 105 ps.
 
 The slew limit of 150 ps holds at every pin of the clock trees in every mode and at every
-corner, with one exception, which stays open. The pad cell's core-side output (``p2c`` of
-``sg13g2_IOPadIn``) falls in at least 208 ps at the slow corner at its smallest load in the
-Liberty, so no layout meets 150 ps on a clock pad's core net: at the pad's core pin and at the
-buffer input on the same net. Release 1.2's floorplan, which revision 1.3 keeps, puts the first
-row 330 um from the ``clk`` and ``spi_sclk`` pads, below the map SRAMs. ``make clock-slew``
-reports these pins apart and does not fail on them.
+corner, except on the clock pads' core nets, which stay open. The pad cell's core-side output
+(``p2c`` of ``sg13g2_IOPadIn``) falls in at least 208 ps at the slow corner at its smallest load
+in the Liberty, and in 132 ps at the typical corner, rising by about 1.1 ps for each fF of load.
+So no layout meets 150 ps at the slow corner on a clock pad's core net, at the pad's core pin or
+at the buffer input on the same net, and at the typical corner the net must stay under about
+41 fF with its input pins. ``make clock-slew`` judges these pins against 150 ps like every
+other pin, lists them apart, and fails on them.

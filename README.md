@@ -309,7 +309,7 @@ its clock slew repair and its hold repair on the extracted parasitics, and the h
 | `make drop-mutants`, `make drop-mutants-bad`, `make drop-full-count` | 14 mutants of the saturation and the ID against the preloaded runs, the check on a rewrite that changes nothing, and one full count of both fields past 0xFFFF |
 | `make power-record` | power by unit and clock gating group on a sign-off output (`POWER_SIGNOFF`, `POWER_NETLIST`), with the RTL workload's activity, and each clock gate's open fraction from the sign-off power check's gate-level activity |
 | `make cts-report` | the clock tree after CTS: levels, cells by size, insertion below each gate, gated against ungated arrival, macro clocks, the result window and the ADC capture hold |
-| `make clock-slew`, `make clock-slew-bad` | the slew at every clock tree pin of the final layout in each mode and corner, failing over 150 ps (the clock pads' core nets reported and waived); and the same on a copy with one leaf buffer downsized, which must fail |
+| `make clock-slew`, `make clock-slew-bad` | the slew at every clock tree pin of the final layout in each mode and corner, failing over 150 ps, the clock pads' core nets included and listed apart; and the same on a copy with one leaf buffer downsized, which must fail |
 | `make layout-image-final` | a small picture of the final layout with the unit and bank clock gates marked |
 | `signoff run signoff/alcove_fpe.toml --only design,bench` | the testbench on the RTL |
 | `signoff run signoff/alcove_fpe.toml --only design,coverage` | the testbench and the extra benches on the RTL, the repair benches `repair_fit_tb`, `repair_sweep_tb` and `repair_spi_tb` among them, with coverage |
