@@ -347,9 +347,10 @@ cover each item on the gated RTL and on revision 1.3's layout.
        10 fF for wire.
      - The sign-off clocks and electrical checks at every corner with the constraints' 150 ps
        clock-path limit, and ``make clock-slew`` on the final layout in every mode and at every
-       corner (runs clean-11 and clean-12). ``make clock-slew-bad`` fails on a leaf buffer downsized
-       to ``sg13g2_buf_1``. The clock pads' core nets are waived and stay open: the pad cell's own
-       fall is over 150 ps.
+       corner (runs clean-11, clean-12 and clean-14). ``make clock-slew-bad`` fails on a leaf
+       buffer downsized to ``sg13g2_buf_1``. The clock pads' core nets are judged too and stay
+       open, as known issues: the pad cell's own fall is over 150 ps at the slow corner, and
+       ``u_pad_spi_sclk/p2c`` reads 0.1555 ns at the typical corner (run clean-14).
    * - L5
      - The flops of the reset stretch and the one-cycle hold of the unit enables take the
        chains past the 999 to 1,000 flops that release 1.2 reached.

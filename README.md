@@ -30,6 +30,15 @@ SIGNOFF PASS with 30 checks and nothing open in 37 minutes, its 19 recorded figu
 runs/signoff.csv. Run clean-13 then repeated `make signoff` in one make from an empty build
 folder at commit 0559bd5: SIGNOFF PASS with the same figures, and the same layout byte for byte.
 
+Main after release 1.3 changes the clock pads' core nets and no longer waives them (run clean-14,
+commit 05afc4e): the `clk` and `spi_sclk` pad nets end on an `sg13g2_buf_2` on the row nearest the
+pad, 331 um below it past a map SRAM, which the net crosses on TopMetal1, and the own clock slew
+check judges these nets against 150 ps like every other clock tree pin. They now meet it at the
+fast corner in every mode and at the typical corner but for `u_pad_spi_sclk/p2c` (0.155 ns);
+no layout meets it at the slow corner, where the pad cell's own fall is at least 0.208 ns.
+`make signoff` therefore fails on the own clock slew check, and these misses stand as known
+issues below. The sign-off command itself gave SIGNOFF PASS with 29 checks on that layout; its electrical check does not flag these pins.
+
 ![Revision 1.3 layout](runs/img/alcove_fpe_13.png)
 
 The picture is run clean-12's final layout of revision 1.3 (TopMetal1, TopMetal2, Metal4 and
@@ -40,9 +49,15 @@ runs/img/alcove_fpe_eco1.png is release 1.2's layout (run eco1-1, rebuilt by cle
 
 ## Targets and results
 
-### Revision 1.3 (main, run clean-12)
+### Revision 1.3 (release 1.3, run clean-12; clock-pin slew from run clean-14 on main)
 
-The figures are run clean-12's third attempt: `make signoff` in a fresh clone, at commit
+Run clean-14 is `make signoff` of main at commit 05afc4e, from an empty build folder on a new
+machine: The sign-off command gave SIGNOFF PASS with 29 checks (setup +0.136 ns, hold +0.032 ns, power 35.832 mW). The own checks passed but for the clock slew check, which failed on the clock
+pads' core nets alone (known issues below); every other clock tree pin was within 150 ps, worst
+0.137 ns. The own fill timing check read setup +0.136 ns and hold +0.032 ns without the fill. The
+run record clean-14 gives its three attempts.
+
+The figures are run clean-12's third attempt, but for the clock-pin slew row: `make signoff` in a fresh clone, at commit
 4e359f8 for the timing ECO, the hand-off set, the own checks and the sign-off command, on the
 flow stage that its first attempt built from an empty build folder at ade784d. The run record
 clean-12 gives all three attempts, and repair-1 the tests of the five repairs.
@@ -61,7 +76,7 @@ clean-12 gives all three attempts, and repair-1 the tests of the five repairs.
 | Hold slack | not negative | +0.034 ns (shift, fast, a map builder scan input) | signoff slack, clean-12 at 4e359f8 | +0.004 ns |
 | Slack with the fill as grounded metal | not negative | setup +0.093 ns, hold +0.038 ns | own fill timing, clean-12 at 4e359f8 | setup +0.110 ns, hold +0.005 ns |
 | SPI input delays | 40% of SCLK, from the host's launching edge | `spi_mosi` from the falling edge, `spi_cs_n` from the rising edge, 40 ns each | own SPI input edges, clean-12 at 4e359f8 | `spi_mosi` from the rising edge |
-| Clock-pin slew | 150 ps | at most 0.136 ns in the trees; the three clock pads' core nets 0.16 to 0.44 ns, waived | own clock slew, clean-12 at 4e359f8 | not limited |
+| Clock-pin slew | 150 ps | unmet on the clock pads' core nets: 0.163 to 0.246 ns at the slow corner, 0.155 ns at `u_pad_spi_sclk/p2c` at the typical corner (known issues); at most 0.137 ns at every other clock tree pin | own clock slew, clean-14 at 05afc4e | not limited |
 | Electrical, clocks, crossings | pass | 37 of 37, 32 of 32, 16 of 16 | signoff, clean-12 at 4e359f8 | pass |
 | Static IR drop | at most 3% | 0.287% (3.4 mV) | signoff ir, clean-12 at 4e359f8 | 0.77% |
 | Current density | technology LEF limits | every layer within its limit | own check, clean-12 at 4e359f8 | same |
@@ -142,7 +157,8 @@ simulation and the fill timing check had failed on faults of their own scripts u
 Release 1.3, revision 1.3 at commit 856b93f (the sources of 4e359f8 and the run's recorded
 figures), is closed: run clean-12 signed it off, and `make release` on its build gave SIGNOFF
 PASS with 30 checks and nothing open, the record check among them. The items below stay open
-beside the release bars, none of them a failing sign-off check.
+beside the release bars, none of them a failing check of the sign-off command; on main the known
+issues of the clock pads' core nets fail the own clock slew check of `make signoff`.
 - Closed on revision 1.3's RTL (runs bench-2 and repair-1): the frozen testbench's twelve runs
   with every result byte and `res_valid` edge in the cycle of the ungated RTL's trace; every
   gate assertion seen failing on a mutant of its enable; the five repairs, each with a test that
@@ -160,13 +176,27 @@ beside the release bars, none of them a failing sign-off check.
   fresh clone gave SIGNOFF PASS with 29 checks and the same figures in 3 hours 17 minutes, the
   12 own checks and the current density check passing; its databases, final DEF and netlist
   equal clean-12's byte for byte.
-- Open, waived in the own check: the clock-pin slew limit of 150 ps cannot hold on the three
-  clock pads' core nets (the pad cell's core-side fall is at least 208 ps at the slow corner,
-  and the first row lies 330 um from the north pads). `make clock-slew` reports these pins and
-  does not fail on them: 0.438 ns at `u_pad_spi_sclk/p2c`, 0.342 ns at the buffer input on that
-  net, 0.258 ns at `u_pad_clk/p2c` and 0.218 ns at `u_pad_adc_dco/p2c`, slow corner (run
-  clean-12). Every other clock tree pin is within 150 ps in every mode and at every corner,
-  worst 0.136 ns.
+- Open, known issues (run clean-14, commit 05afc4e, `make clock-slew` on the final layout): the
+  clock-pin slew limit of 150 ps is not met on the clock pads' core nets, each pad's core pin
+  and the inputs on the same net (the first buffer and its antenna diode). At the slow corner
+  the pad cell's core-side fall is at least 0.208 ns at its Liberty's smallest load, so no
+  layout meets it there; at the typical corner the `spi_sclk` pad net's 40.6 fF of wire (the
+  Metal4 run under the core ring and 230 um of TopMetal1 over `u_map_hi`) leaves 5.5 ps over.
+  Every other clock tree pin is within 150 ps in every mode and at every corner, worst 0.137 ns.
+  - `alcove_fpe:electrical:slew/func/slow_1p08V_125C`: 8 pins over, at most 0.15 ns:
+    `u_pad_spi_sclk/p2c` 0.2464 ns, `u_pad_clk/p2c` 0.2404, `u_pad_adc_dco/p2c` 0.2174,
+    `clock_pad_spi_sclk_in/A` and `ANTENNA_15/A` 0.1850, `clock_pad_clk_in/A` and `ANTENNA_7/A`
+    0.1803, `clock_pad_adc_dco_0/A` 0.1632.
+  - `alcove_fpe:electrical:slew/bist/slow_1p08V_125C`: the same 8 pins and figures.
+  - `alcove_fpe:electrical:slew/func/typ_1p20V_25C`: 1 pin over, `u_pad_spi_sclk/p2c` 0.1555 ns.
+  - `alcove_fpe:electrical:slew/bist/typ_1p20V_25C`: the same pin, 0.1555 ns.
+  - `alcove_fpe:electrical:slew/shift/slow_1p08V_125C`: 3 pins over, `u_pad_clk/p2c` 0.2404 ns,
+    `clock_pad_clk_in/A` and `ANTENNA_7/A` 0.1803.
+  - `alcove_fpe:electrical:slew/capture/slow_1p08V_125C`: the same 3 pins and figures.
+  - Met in clean-14, with the worst pad net pin: func and bist at the fast corner (0.098 ns at
+    `u_pad_spi_sclk/p2c`), shift and capture at the typical corner (0.147 ns at `u_pad_clk/p2c`)
+    and at the fast corner (0.092 ns). Release 1.3's layout (run clean-12) had the pad nets at up
+    to 0.438 ns at the slow corner.
 - Open: the macros' clocks come 0.04 to 0.20 ns before the ungated registers' mean at six of
   the seven SRAMs and 0.02 ns after it at `u_sweep1` (`make cts-report` on run clean-12's tree
   after CTS, placement parasitics, slow corner), not 0.3 ns before it as the plan asks; the own
@@ -216,8 +246,8 @@ own layout. At e7f247c and 0240621 `make release` runs `signoff run signoff/alco
 to `build/signoff-release`. Over 10,000 cells the release run leaves out the kit's extra DRC
 rules, which `make signoff` runs. Run one sign-off command at a time on a 47 GB machine: each
 holds about 15 GB, and with two side by side the out-of-memory killer stopped one (run clean-9).
-runs/signoff.csv holds the figures that clean-13 recorded for `alcove_fpe` (revision 1.3, equal to
-clean-12's, which release 1.3 holds to five digits) and eco1-1 for `alcove_fpe_eco1` (revision 1.2,
+runs/signoff.csv holds the figures that clean-14 recorded for `alcove_fpe` on main (release 1.3's
+figures, of runs clean-12 and clean-13, are in its commit 856b93f) and eco1-1 for `alcove_fpe_eco1` (revision 1.2,
 measured again by clean-9 and clean-10); release 1.1's and 1.0's are in their commits.
 
 ### Revision 1.2
@@ -287,9 +317,10 @@ counter runs on the RTL, the workload run on a trace with one byte moved (which 
 checks and scan tests on their bad inputs (the SPI input edge check among them), the flow through
 placement with its checks, the early sign-off run and the gate-level capture simulation of the
 placed netlist. It prints each step's times and ends with a count of passed and failed steps. On a
-fresh clone of commit 65fc355 (release 1.3's sources with the interface and specification as they
-now read) with an empty HOME and an empty build folder it passed 21 of 21 steps in 26 minutes 7
-seconds at 15 threads; the commits after 65fc355 change this README only.
+fresh clone of commit 1a60cf9 (the clock pad change of run clean-14 with its specification) with
+an empty HOME and an empty build folder it passed 21 of 21 steps in 39 minutes 41 seconds at 15
+threads, niced beside run clean-14's timing ECO; the commits after 1a60cf9 change documents, run
+records and recorded figures only.
 
 `make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database with
 its clock slew repair and its hold repair on the extracted parasitics, and the hand-off set), runs
