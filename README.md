@@ -52,7 +52,7 @@ runs/img/alcove_fpe_eco1.png is release 1.2's layout (run eco1-1, rebuilt by cle
 ### Revision 1.3 (release 1.3, run clean-12; clock-pin slew from run clean-14 on main)
 
 Run clean-14 is `make signoff` of main at commit 05afc4e, from an empty build folder on a new
-machine: The sign-off command gave SIGNOFF PASS with 29 checks (setup +0.136 ns, hold +0.032 ns, power 35.832 mW). The own checks passed but for the clock slew check, which failed on the clock
+machine: the sign-off command gave SIGNOFF PASS with 29 checks (setup +0.136 ns, hold +0.032 ns, power 35.832 mW). The own checks passed but for the clock slew check, which failed on the clock
 pads' core nets alone (known issues below); every other clock tree pin was within 150 ps, worst
 0.137 ns. The own fill timing check read setup +0.136 ns and hold +0.032 ns without the fill. The
 run record clean-14 gives its three attempts.
