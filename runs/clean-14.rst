@@ -55,6 +55,7 @@ Started at 04:40 UTC from the clock tree database.
    handoff              1135 s  exit 0
    own_checks           2788 s  exit 1
    signoff_command      9614 s  exit 0
+   own_current           255 s  exit 0
 
 - Global route: TopMetal1 carried 0.29% of the demand (0.12% in attempt 1), with no overflow,
   and the hook's incremental route ended with none, so the full route was not needed; detailed
@@ -106,5 +107,5 @@ Started at 04:40 UTC from the clock tree database.
   37 of 37, clocks 32 of 32, slack 78 of 78, DRC 3 of 3 with the extra rules and density (9,594 s),
   LVS 27 of 27, IR 2 of 2. Its electrical check does not flag the pad net pins that the own
   check fails. runs/signoff.csv holds the 17 figures that it recorded.
-- ``make signoff`` exits non-zero, on the own clock slew check alone. The current density check
-  that follows the sign-off command had not finished when this record was written.
+- The current density check on the sign-off command's IR results passed on every layer.
+- ``make signoff`` exits non-zero, on the own clock slew check alone.
