@@ -37,3 +37,28 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Write the guides again, since the stage wrote them before this hook
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# Report the routes of the clock pads' core nets: guide length on each layer from the pad
+proc ::clock_pad_guides {pad_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[[$block findInst $pad_name] findITerm p2c] getNet]
+  set lengths [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+    if {![dict exists $lengths $layer]} {
+      dict set lengths $layer 0.0
+    }
+    dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+  }
+  set parts {}
+  dict for {layer length} $lengths {
+    lappend parts [format "%s %.0f" $layer $length]
+  }
+  puts "clock pad guides: $pad_name [$net getName]: [join $parts {, }] um"
+}
+foreach pad_name {u_pad_clk u_pad_spi_sclk u_pad_adc_dco} {
+  ::clock_pad_guides $pad_name
+}
