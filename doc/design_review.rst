@@ -350,7 +350,9 @@ cover each item on the gated RTL and on revision 1.3's layout.
        corner (runs clean-11, clean-12 and clean-14). ``make clock-slew-bad`` fails on a leaf
        buffer downsized to ``sg13g2_buf_1``. The clock pads' core nets are judged too and stay
        open, as known issues: the pad cell's own fall is over 150 ps at the slow corner, and
-       ``u_pad_spi_sclk/p2c`` reads 0.1555 ns at the typical corner (run clean-14).
+       ``u_pad_spi_sclk/p2c`` reads 0.1555 ns at the typical corner (run clean-14). Run
+       padnet-1 met the typical corner (0.1183 ns) in a trial with rows above the map SRAMs,
+       which is not on main.
    * - L5
      - The flops of the reset stretch and the one-cycle hold of the unit enables take the
        chains past the 999 to 1,000 flops that release 1.2 reached.

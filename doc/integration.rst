@@ -873,17 +873,19 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
      - 35.836 mW (run clean-12; 35.916 mW in clean-11) against the estimate's 53.2 to 60.7 mW
      - power-1, power-2
    * - The clock-pin slew limit of 150 ps is not met on the clock pads' core nets: the pad
-       cell's core-side fall alone is over 208 ps at the slow corner, and the ``spi_sclk`` pad
+       cell's core-side fall alone is 208 ps at the slow corner at 24 fF, its Liberty's smallest
+       load, and 168 ps at none by the table's slope, and the ``spi_sclk`` pad
        net's wire (40.6 fF, 330 um from the pad past ``u_map_hi`` to the nearest row) leaves it
        over at the typical corner. ``make clock-slew`` judges these pins against 150 ps and fails
-       on them; the misses are listed as known issues.
+       on them; the misses are listed as known issues. Run padnet-1 records two layout trials
+       for the typical corner, neither of them on this layout.
      - slow corner, ``func`` and ``bist``: 0.2464 ns at ``u_pad_spi_sclk/p2c``, 0.2404 ns at
        ``u_pad_clk/p2c`` (also in ``shift`` and ``capture``), 0.2174 ns at
        ``u_pad_adc_dco/p2c``, 0.1632 to 0.1850 ns at the first buffers' inputs and antenna
        diodes; typical corner, ``func`` and ``bist``: 0.1555 ns at
        ``u_pad_spi_sclk/p2c``; fast corner within the limit; every other clock tree pin at most
        0.137 ns
-     - clean-14
+     - clean-14, padnet-1
 
 The cell counts per unit come from flat synthesis with the slow Liberty, macros and pads as
 black boxes and two fit lanes. The flow's own synthesis maps for area with ABC and gives 46,586

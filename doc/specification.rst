@@ -1290,9 +1290,12 @@ repair holds the pins of such nets to 105 ps.
 
 The slew limit of 150 ps holds at every pin of the clock trees in every mode and at every
 corner, except on the clock pads' core nets, which stay open. The pad cell's core-side output
-(``p2c`` of ``sg13g2_IOPadIn``) falls in at least 208 ps at the slow corner at its smallest load
-in the Liberty, and in 132 ps at the typical corner, rising by about 1.1 ps for each fF of load.
-So no layout meets 150 ps at the slow corner on a clock pad's core net, at the pad's core pin or
-at the buffer input on the same net, and at the typical corner the net must stay under about
-41 fF with its input pins. ``make clock-slew`` judges these pins against 150 ps like every
+(``p2c`` of ``sg13g2_IOPadIn``) falls in 208 ps at the slow corner at its smallest load in the
+Liberty (24 fF) and in 168 ps at none by the table's slope, and in 132 ps at the typical corner
+at 24 fF, rising by about 1.1 ps for each fF of load; the kit's bidirectional pads have the same
+table. So no layout meets 150 ps at the slow corner at a clock pad's core pin, and at the typical
+corner the net must stay under about 41 fF with its input pins. The buffer input on the net
+follows the pad's edge and the net's wire: 0.180 to 0.185 ns at the slow corner at 331 um from
+the pad (run clean-14), 0.141 ns at 120 um in a trial with rows above the map SRAMs (run
+padnet-1), which is not this floorplan. ``make clock-slew`` judges these pins against 150 ps like every
 other pin, lists them apart, and fails on them.

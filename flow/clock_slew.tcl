@@ -30,7 +30,9 @@ if {$pin_count == 0 || ![llength $names]} {
 # The pins on each clock pad's core net: the pad's core pin and the buffer input beside it
 # These are judged against the same limit as every other pin and printed apart, since the pad
 # cell's core-side fall transition alone is 0.208 ns at the slow corner at 24 fF, its Liberty's
-# smallest load, so they stay over 150 ps there on any layout.
+# smallest load, and 0.168 ns at none by the table's slope, so the pad's core pin stays over
+# 150 ps there on any layout. The buffer input beside it follows the pad's edge and the net's
+# wire.
 set block [ord::get_db_block]
 array set pad_pin {}
 foreach {clock pad_name} $::clock_tree::roots {

@@ -29,8 +29,9 @@
 # it, so that the mux drives a single short net.
 #
 # The pins on a clock pad's core net are left alone: the pad cell drives the net, and its
-# core-side fall is at least 208 ps at the slow corner, so no buffer meets 150 ps there; a larger
-# buffer on the net would only load the pad more.
+# core-side fall at the slow corner is 208 ps at 24 fF, its Liberty's smallest load, and 168 ps at
+# none by the table's slope, so the pad's own pin stays over 150 ps there whatever the net's
+# buffers; a larger buffer on the net would only load the pad more.
 #
 # Needs ::clock_tree (flow/clock_tree.tcl), the helpers of flow/clock_balance.tcl, a propagated
 # clock and parasitics of the slow corner.

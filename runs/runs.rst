@@ -431,3 +431,12 @@ placement parasitics.
      - clean (3 of 3, extra rules and density), LVS 27 of 27
      - 53.0% placed
      - clean-13.rst
+   * - padnet-1
+     - two layout trials for the clock pads' core nets to the flow's final database, own clock slew check before any ECO: TopMetal1 from the pad's core pin (commit 4ccd777, 45.7 fF on the ``spi_sclk`` pad net against 40.6, taken back) and the map SRAMs 40 um lower with rows above them (9.2 fF, 0.1183 ns at the typical corner, 0.141 ns at the first buffers' inputs at the slow corner; not on main)
+     - 0.00 ns at global route (trial B)
+     - not judged
+     - not judged
+     - 0 (both trials), 0 router violations
+     - not run
+     - not judged
+     - padnet-1.rst

@@ -9,8 +9,9 @@ out=${CLOCK_SLEW_OUT:-build/own/clock_slew}
 jobs=${CLOCK_SLEW_JOBS:-4}
 limit=${CLOCK_SLEW_LIMIT:-0.150}
 # The clock pads' core pins and the buffer inputs on the same nets are judged against the same
-# limit and listed apart: the pad cell's own core-side fall transition is at least 0.208 ns at
-# the slow corner (its Liberty table, at 24 fF), so they fail there on any layout.
+# limit and listed apart: the pad cell's own core-side fall transition at the slow corner is
+# 0.208 ns at 24 fF, its Liberty's smallest load, and 0.168 ns at none by the table's slope, so
+# the pad's core pin fails there on any layout.
 timeout=${CLOCK_SLEW_TIMEOUT:-900}
 modes=${CLOCK_SLEW_MODES:-func shift bist capture}
 corners=${CLOCK_SLEW_CORNERS:-slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}

@@ -35,9 +35,13 @@ commit 05afc4e): the `clk` and `spi_sclk` pad nets end on an `sg13g2_buf_2` on t
 pad, 331 um below it past a map SRAM, which the net crosses on TopMetal1, and the own clock slew
 check judges these nets against 150 ps like every other clock tree pin. They now meet it at the
 fast corner in every mode and at the typical corner but for `u_pad_spi_sclk/p2c` (0.155 ns);
-no layout meets it at the slow corner, where the pad cell's own fall is at least 0.208 ns.
+no layout meets it at the slow corner at the pads' own core pins, where the pad cell's fall is
+0.208 ns at 24 fF, its Liberty's smallest load, and 0.168 ns at none by the table's slope.
 `make signoff` therefore fails on the own clock slew check, and these misses stand as known
-issues below. The sign-off command itself gave SIGNOFF PASS with 29 checks on that layout; its electrical check does not flag these pins.
+issues below. The sign-off command itself gave SIGNOFF PASS with 29 checks on that layout; its
+electrical check does not flag these pins. Since commit 05afc4e main's flow adds only a report
+of the clock pad nets' global routes, which writes no database, so its figures stand for main;
+two layout trials for the typical corner (run padnet-1) are recorded, and neither is on main.
 
 ![Revision 1.3 layout](runs/img/alcove_fpe_13.png)
 
@@ -177,26 +181,44 @@ issues of the clock pads' core nets fail the own clock slew check of `make signo
   12 own checks and the current density check passing; its databases, final DEF and netlist
   equal clean-12's byte for byte.
 - Open, known issues (run clean-14, commit 05afc4e, `make clock-slew` on the final layout): the
-  clock-pin slew limit of 150 ps is not met on the clock pads' core nets, each pad's core pin
-  and the inputs on the same net (the first buffer and its antenna diode). At the slow corner
-  the pad cell's core-side fall is at least 0.208 ns at its Liberty's smallest load, so no
-  layout meets it there; at the typical corner the `spi_sclk` pad net's 40.6 fF of wire (the
-  Metal4 run under the core ring and 230 um of TopMetal1 over `u_map_hi`) leaves 5.5 ps over.
-  Every other clock tree pin is within 150 ps in every mode and at every corner, worst 0.137 ns.
-  - `alcove_fpe:electrical:slew/func/slow_1p08V_125C`: 8 pins over, at most 0.15 ns:
+  clock-pin slew limit of 150 ps is not met on the clock pads' core nets, at each pad's core pin
+  and at the first buffer's input on the same net. Each item below is a miss, with its figure;
+  the own check also lists the antenna diode inputs `ANTENNA_15/A` and `ANTENNA_7/A` on the
+  `spi_sclk` and `clk` pad nets, at the same slew as the buffer input beside them, and counts 8
+  pins in `func` and `bist` and 3 in `shift` and `capture` at the slow corner.
+  - `alcove_fpe:electrical:slew/func/slow_1p08V_125C`: 6 pins over, at most 0.15 ns:
     `u_pad_spi_sclk/p2c` 0.2464 ns, `u_pad_clk/p2c` 0.2404, `u_pad_adc_dco/p2c` 0.2174,
-    `clock_pad_spi_sclk_in/A` and `ANTENNA_15/A` 0.1850, `clock_pad_clk_in/A` and `ANTENNA_7/A`
-    0.1803, `clock_pad_adc_dco_0/A` 0.1632.
-  - `alcove_fpe:electrical:slew/bist/slow_1p08V_125C`: the same 8 pins and figures.
+    `clock_pad_spi_sclk_in/A` 0.1850, `clock_pad_clk_in/A` 0.1803, `clock_pad_adc_dco_0/A`
+    0.1632; all 6 on clock paths.
+  - `alcove_fpe:electrical:slew/bist/slow_1p08V_125C`: the same 6 pins and figures.
+  - `alcove_fpe:electrical:slew/shift/slow_1p08V_125C`: 2 pins over, `u_pad_clk/p2c` 0.2404 ns,
+    `clock_pad_clk_in/A` 0.1803.
+  - `alcove_fpe:electrical:slew/capture/slow_1p08V_125C`: the same 2 pins and figures.
   - `alcove_fpe:electrical:slew/func/typ_1p20V_25C`: 1 pin over, `u_pad_spi_sclk/p2c` 0.1555 ns.
   - `alcove_fpe:electrical:slew/bist/typ_1p20V_25C`: the same pin, 0.1555 ns.
-  - `alcove_fpe:electrical:slew/shift/slow_1p08V_125C`: 3 pins over, `u_pad_clk/p2c` 0.2404 ns,
-    `clock_pad_clk_in/A` and `ANTENNA_7/A` 0.1803.
-  - `alcove_fpe:electrical:slew/capture/slow_1p08V_125C`: the same 3 pins and figures.
   - Met in clean-14, with the worst pad net pin: func and bist at the fast corner (0.098 ns at
     `u_pad_spi_sclk/p2c`), shift and capture at the typical corner (0.147 ns at `u_pad_clk/p2c`)
-    and at the fast corner (0.092 ns). Release 1.3's layout (run clean-12) had the pad nets at up
-    to 0.438 ns at the slow corner.
+    and at the fast corner (0.092 ns).
+  - Why the slow corner cannot be met: the pad cell's core-side output `p2c` falls in 0.2078 ns
+    at 24 fF, the smallest load in its slow Liberty, and in 0.168 ns at no load by the table's
+    slope; the kit's three bidirectional pads (`sg13g2_IOPadInOut4mA`, `16mA`, `30mA`) have the
+    same table, so no layout and no other pad cell of the kit meets 150 ps there.
+  - Why the typical corner is missed: the fall there is 0.132 ns at 24 fF and rises by about
+    1.07 ps a fF, so the net must stay under about 41 fF, wire and pins together. The
+    `spi_sclk` and `clk` pads stand above the map SRAMs, whose rows begin 331 um below the pads'
+    core pins; `spi_sclk`'s 331 um carry 40.6 fF of wire and 3.7 fF of pins, `clk`'s 36.4 fF.
+  - Tried and not on main (run padnet-1, neither through the timing ECO nor the sign-off
+    command): TopMetal1 from the pad's core pin (commit 4ccd777, taken back by fd05367) did not
+    lower the wire, 36.4 fF on `clk`'s net either way and 45.7 fF on `spi_sclk`'s, whose
+    TopMetal1 run lay 3.4 um from a supply stripe (0.157 ns at the typical corner).
+    With `u_map_lo` and `u_map_hi` placed 40 um below the core's top edge and rows above them
+    (a scratch trial to the routed database), the first buffers stood 120 um from the pads'
+    core pins, the pad nets carried 9.2 fF of wire, and both north pads' core pins read
+    0.1183 ns at the typical corner; at the slow corner the buffer inputs met the limit
+    (0.141 ns) and the pads' core pins stayed over (0.188 ns). That change would close the two
+    typical-corner items and leave `func` and `bist` with 4 pins over at the slow corner and
+    `shift` and `capture` with 1. It moves the `clk` registers' clock 0.135 ns later and has not
+    been through the timing ECO or the sign-off command, so it is not on main.
 - Open: the macros' clocks come 0.04 to 0.20 ns before the ungated registers' mean at six of
   the seven SRAMs and 0.02 ns after it at `u_sweep1` (`make cts-report` on run clean-12's tree
   after CTS, placement parasitics, slow corner), not 0.3 ns before it as the plan asks; the own
