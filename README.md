@@ -339,10 +339,10 @@ counter runs on the RTL, the workload run on a trace with one byte moved (which 
 checks and scan tests on their bad inputs (the SPI input edge check among them), the flow through
 placement with its checks, the early sign-off run and the gate-level capture simulation of the
 placed netlist. It prints each step's times and ends with a count of passed and failed steps. On a
-fresh clone of commit 1a60cf9 (the clock pad change of run clean-14 with its specification) with
-an empty HOME and an empty build folder it passed 21 of 21 steps in 39 minutes 41 seconds at 15
-threads, niced beside run clean-14's timing ECO; the commits after 1a60cf9 change documents, run
-records and recorded figures only.
+fresh clone of commit f9410b3 (run padnet-1's record and the known issues under their names)
+with an empty HOME and an empty build folder it passed 21 of 21 steps in 36 minutes 16 seconds
+at 15 threads, with nothing else running; the commit after f9410b3 changes this paragraph
+only.
 
 `make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database with
 its clock slew repair and its hold repair on the extracted parasitics, and the hand-off set), runs
