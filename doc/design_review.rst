@@ -415,3 +415,52 @@ cover each item on the gated RTL and on revision 1.3's layout.
      - ``make cts-report`` after CTS (window setup 0.052 ns and hold 0.193 ns in the balanced
        trial tree, run gated-2) and the sign-off slack check of ``res_data`` and ``res_valid``
        against ``res_clk`` (runs clean-11 and clean-12).
+Clock pad rows review
+---------------------
+
+The map SRAMs moved 40 um below the core's north edge, so that rows run above them for the clock
+pads' first buffers, and the ``adc_dco`` pad net got the same ``sg13g2_buf_2`` as the other two
+(specification, sections Floorplan and Clock structure). The change was reviewed by the same
+method before its first full run, on the specification's text, the scripts and the routed
+database of a trial with the SRAMs moved (run padnet-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The specification's clock tree table, its list of edits and its slew paragraph still
+       gave the 330 um pad nets and the single ``sg13g2_buf_16`` on ``adc_dco``, against the
+       new floorplan paragraph and the flow.
+     - Moderate
+     - The specification's sections Floorplan and Clock structure describe the rows above the
+       map SRAMs and the buffers on all three pad nets.
+     - The clock balance lines of the clock tree stage (run clean-15).
+   * - P2
+     - The pads' core pins cannot meet 150 ps at the slow corner on any layout: the trial read
+       0.188 ns at ``u_pad_clk/p2c`` and 0.214 ns at ``u_pad_adc_dco/p2c`` (run padnet-1). The
+       pad's Liberty measures slew from 10% to 90% and the standard cells' from 20% to 80%, so
+       the same edge read 0.141 ns at the buffer input beside the ``clk`` pad.
+     - Moderate
+     - None in the layout: the pins stay misses with their figures, and the known issues give
+       both thresholds. No limit is eased.
+     - ``make clock-slew`` on the final layout (run clean-15).
+   * - P3
+     - The spare grid keeps 30 um from the macros, so its row at y = 1,630.44 um falls inside
+       the keep-out of the moved SRAMs: 76 groups, where the documents said 84.
+     - Minor
+     - The documents give 76 groups and 456 cells.
+     - The spare cell line of the placement log (run clean-15).
+   * - P4
+     - The drop was stated as 39.90 um; the flush position is already 0.18 um below the edge,
+       so the SRAMs' top edges stand 40.08 um below it.
+     - Minor
+     - The specification gives 40.08 um, and the own floorplan check holds the map SRAMs 40 to
+       43.78 um below the edge.
+     - ``macros/u_map_lo`` and ``macros/u_map_hi`` of the own floorplan check, which fails on a
+       map SRAM moved back to the edge (``make check-floorplan-bad``).

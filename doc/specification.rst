@@ -1125,7 +1125,17 @@ The macros lie along the core's north and south edges with their pin edges facin
 logic channel, so the channel runs with the data flow. The south row holds ``u_fringe0``,
 ``u_fringe1``, ``u_sweep0`` and ``u_sweep1``, mirrored (MX) so that their pins face north. The
 north row holds ``u_map_lo`` and ``u_map_hi``, a gap where the north pads' signals and the clock
-trunk enter, and ``u_result_ram``, unrotated (R0) with their pins facing south.
+trunk enter, and ``u_result_ram``, unrotated (R0) with their pins facing south. The south row
+and ``u_result_ram`` are flush with the core's edges. ``u_map_lo`` and ``u_map_hi`` stand
+40.08 um below the core's north edge (95 tracks of 0.42 um below the flush position), so that
+five rows of cells, clear of
+the macros' 20 um keep-outs, run above them under the ``clk`` and ``spi_sclk`` pads and reach the
+``adc_dco`` pad's corner of the core. Each clock pad's core net ends on a buffer in those rows
+(Clock structure). Flush with the edge, as in release 1.2, the map SRAMs left the nearest row
+330 um from the two north pads' core pins, below the SRAMs, and the pads' core nets carried 36 and
+41 fF of wire (run clean-14); the ``spi_sclk`` pad's core pin was then over the clock-pin slew
+limit at the typical corner. The spare cell grid keeps 30 um from the macros, so the grid row
+just below the map SRAMs falls out (76 groups, Spare cells below).
 
 The south row is 416.64 + 416.64 + 784.48 + 784.48 = 2,402 um of macros plus three 40 um gaps,
 2,522 um. The channel is set by the cells: about 31,000 cells of about 12 um2 on average are
@@ -1154,10 +1164,10 @@ repair grew the cells by 12,000 um2. The pad ring then sets the die.
      - 3,370 by 2,300 um
      - 7,751,000 um2
 
-Spare cells are placed for a later metal-only change. The flow spreads 84 groups over a grid of
+Spare cells are placed for a later metal-only change. The flow spreads 76 groups over a grid of
 13 columns and 9 rows on the core, leaving out every point within 30 um of a macro. Each group
 holds one ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
-``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, 504 cells in all or about 1% of the logic cells, with
+``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, 456 cells in all or about 1% of the logic cells, with
 their inputs on two ``sg13g2_tielo`` cells of the group. The flop is clocked by ``core_clk`` so
 that the clock tree already reaches it, and is held in reset. The cells are named
 ``spare_<group>_<kind>`` and are fixed once legalized, so that no later step moves them.
@@ -1239,14 +1249,13 @@ the 150 ps limit binds.
    * - ``res_clk`` leaves
      - ``sg13g2_buf_8``
      - Each runs along four or five pads to its registers and the ``res_clk`` buffer.
-   * - At the ``clk`` and ``spi_sclk`` pads
+   * - At the ``clk``, ``spi_sclk`` and ``adc_dco`` pads
      - ``sg13g2_buf_2``, then ``sg13g2_buf_16``
-     - The pad's core net runs 330 um over a map SRAM to the nearest row, where the
-       ``sg13g2_buf_2`` (2.6 fF of input) takes it; the ``sg13g2_buf_16`` beside it drives 560 to
-       710 um of wire to the tree root or the clock multiplexer.
-   * - Beside the ``adc_dco`` pad
-     - ``sg13g2_buf_16``
-     - It drives 1,130 um of wire to the clock multiplexer; the pad's core net is about 150 um.
+     - The pad's core net runs to the nearest row point in the rows above the map SRAMs, 120 um
+       from the north pads' core pins and 142 um from the ``adc_dco`` pad's, where the
+       ``sg13g2_buf_2`` (2.6 fF of input) takes it; the ``sg13g2_buf_16`` beside it drives 760
+       to 950 um of wire to the tree root or the clock multiplexer, and on ``adc_dco`` 1,240 um
+       through one ``sg13g2_buf_8`` repeater halfway.
 
 The tree builder puts no ``sg13g2_buf_16`` at a leaf. The cluster size is 8, the Liberty's
 fanout limit. The timing ECO's slew repair (below) resizes the buffers whose routed wires are
@@ -1258,15 +1267,13 @@ three leaves of the macro tree, one trunk and one leaf of the register tree) and
 After the builder, the flow makes four edits, each found by query:
 
 - Each clock pad's core net ends on a buffer as near the pad as a row allows, since the pad cell
-  drove it alone over 700 to 1,100 um (0.55 to 0.71 ns of slew at the slow corner). The
-  ``clk`` and ``spi_sclk`` pads stand above the map SRAMs, 330 um from the nearest row: there a
-  ``sg13g2_buf_2`` on the row point nearest the pad's core pin takes the net and drives a
-  ``sg13g2_buf_16`` beside it. The ``adc_dco`` pad, beside ``u_map_lo``, has one
-  ``sg13g2_buf_16`` about 150 um from it, since a second stage would add its delay to the
-  ``adc_dco`` tree, which the ADC window's hold side pays for. The global router takes
-  TopMetal1 at its full capacity, so that both north pad nets cross their SRAM straight on
-  TopMetal1; at the capacity of the layers below it, it took the ``spi_sclk`` net about 800 um
-  round ``u_map_hi``.
+  drove it alone over 700 to 1,100 um (0.55 to 0.71 ns of slew at the slow corner). An
+  ``sg13g2_buf_2`` on the row point nearest the pad's core pin, in the rows above the map
+  SRAMs, takes the net and drives an ``sg13g2_buf_16`` beside it; the buffer lies 120 um from
+  the ``clk`` and ``spi_sclk`` pads' core pins and 142 um from the ``adc_dco`` pad's, beside
+  ``u_map_lo``. On ``adc_dco`` the ``sg13g2_buf_2`` and the repeater add their delay to the
+  tree, which the ADC window's hold side pays for, and the timing ECO's hold repair on the ADC
+  data inputs takes up what it needs. The global router takes TopMetal1 at its full capacity.
 - Each unit gate's clock pin is fed from early in the tree through a chain of ``sg13g2_buf_8``
   cells at most 300 um apart, so that the mean clock arrival of the registers below the gate
   equals that of the ungated ``clk`` registers. The builder hangs the gates on leaves of the

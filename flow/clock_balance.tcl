@@ -3,8 +3,8 @@
 # Sourced by flow/cts.tcl. Four edits, each found by query:
 # - clock_pad_buffers: a buffer beside each clock pad's core pin. The pads' core pins drove 700 to 930 um of wire to the tree root and the clock muxes
 #   (0.55 to 0.71 ns of slew at the slow corner with placement parasitics on the gated design).
-#   The clk and spi_sclk pads stand above the map SRAMs, so their pad nets first reach a small
-#   buffer on the row nearest the pad's core pin (clock_pad_row_point gives the reason).
+#   Each pad net first reaches a small buffer on the row nearest the pad's core pin
+#   (clock_pad_row_point gives the reason).
 # - clock_spare_flops: each spare flop's clock pin moves to the nearest buffer of the register
 #   tree that has room under the fanout limit. The tree builder hung 40 spare flops on trunk buffers
 #   150 to 600 um away (up to 0.40 ns of slew), since each stands alone on the spare grid.
@@ -153,14 +153,13 @@ proc ::clock_pad_row_point {pin_point master} {
 
 # Buffer each clock pad's core pin beside the pad
 #
-# The clk and spi_sclk pads stand above the map SRAMs, whose rows begin 326 um below the pads'
-# core pins. Their pad nets run straight down to an sg13g2_buf_2 (2.6 fF of input, against
-# 17 fF for sg13g2_buf_16) on the row point nearest the core pin, and the buf_2 drives the
-# sg13g2_buf_16 beside it, which drives the loads as before. The buf_2's own load is that
-# buf_16 and a few um of wire, in about 0.09 ns at the slow corner. The adc_dco pad stands
-# beside u_map_lo on the west side, about 150 um from its rows, and keeps its buf_16 alone:
-# a second stage would add its delay to the adc_dco tree, whose delay the ADC window's hold side
-# pays for.
+# The clk and spi_sclk pads stand above the map SRAMs, and the adc_dco pad beside u_map_lo on the
+# west side; the rows above the map SRAMs are the nearest to all three core pins. Each pad net
+# runs to an sg13g2_buf_2 (2.6 fF of input, against 17 fF for sg13g2_buf_16) on the row point
+# nearest the core pin, and the buf_2 drives the sg13g2_buf_16 beside it, which drives the loads
+# as before. The buf_2's own load is that buf_16 and a few um of wire, in about 0.09 ns at the
+# slow corner. On adc_dco that stage adds its delay to the tree, whose delay the ADC window's
+# hold side pays for, and the hold repair on the ADC data inputs takes it up.
 proc ::clock_pad_buffers {} {
   set block [ord::get_db_block]
   set small [[ord::get_db] findMaster sg13g2_buf_2]
@@ -188,30 +187,24 @@ proc ::clock_pad_buffers {} {
     foreach term $loads {
       ::clock_balance_move $term $tail
     }
-    if {$pad_name eq "u_pad_adc_dco"} {
-      set start [::clock_balance_clamp [::clock_balance_center $pad] [::clock_balance_um 8]]
-      set in_net $net
-      set first_note ""
-    } else {
-      # buf_2 on the row point nearest the pad's core pin, the buf_16 beside it
-      lassign [[$pad findITerm p2c] getAvgXY] found pin_x pin_y
-      if {!$found} {
-        error "clock pad buffers: no location for $pad_name/p2c"
-      }
-      set point [::clock_pad_row_point [list $pin_x $pin_y] $small]
-      set first_in [odb::dbInst_create $block $small "clock_pad_${clock}_in"]
-      set in_net [odb::dbNet_create $block "clock_pad_${clock}_in_net"]
-      $in_net setSigType CLOCK
-      $first_in setLocation {*}$point
-      $first_in setPlacementStatus PLACED
-      [$first_in findITerm A] connect $net
-      [$first_in findITerm X] connect $in_net
-      set start [list [expr {[lindex $point 0] + [$small getWidth]}] [lindex $point 1]]
-      set first_note [format ", sg13g2_buf_2 at (%.1f, %.1f) um, %.0f um from the pad's core pin" \
-        [expr {[lindex $point 0] / double($::clock_balance_dbu)}] \
-        [expr {[lindex $point 1] / double($::clock_balance_dbu)}] \
-        [expr {[::clock_balance_distance [list $pin_x $pin_y] $point] / double($::clock_balance_dbu)}]]
+    # buf_2 on the row point nearest the pad's core pin, the buf_16 beside it
+    lassign [[$pad findITerm p2c] getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "clock pad buffers: no location for $pad_name/p2c"
     }
+    set point [::clock_pad_row_point [list $pin_x $pin_y] $small]
+    set first_in [odb::dbInst_create $block $small "clock_pad_${clock}_in"]
+    set in_net [odb::dbNet_create $block "clock_pad_${clock}_in_net"]
+    $in_net setSigType CLOCK
+    $first_in setLocation {*}$point
+    $first_in setPlacementStatus PLACED
+    [$first_in findITerm A] connect $net
+    [$first_in findITerm X] connect $in_net
+    set start [list [expr {[lindex $point 0] + [$small getWidth]}] [lindex $point 1]]
+    set first_note [format ", sg13g2_buf_2 at (%.1f, %.1f) um, %.0f um from the pad's core pin" \
+      [expr {[lindex $point 0] / double($::clock_balance_dbu)}] \
+      [expr {[lindex $point 1] / double($::clock_balance_dbu)}] \
+      [expr {[::clock_balance_distance [list $pin_x $pin_y] $point] / double($::clock_balance_dbu)}]]
     # buf_16, then buf_8 repeaters at most 1,200 um apart towards the loads. A repeater costs
     # about 0.13 ns at the slow corner, and the adc_dco tree's delay counts against the ADC
     # window's hold side, so the pads' runs of 700 to 1,100 um get none.

@@ -61,6 +61,13 @@ foreach inst [list $map_lo $map_hi $result_ram] {
   set height($inst) [[$inst getMaster] getHeight]
   set top($inst) [expr {([$core yMax] - $height($inst)) / $track_pitch * $track_pitch}]
 }
+# The map SRAMs stand 40 um below the core's north edge, so that rows run above them under the
+# clk and spi_sclk pads: a pad's core net then reaches its first buffer in about 120 um, where
+# flush with the edge it crossed the SRAM to the first row below it, 330 um (run padnet-1)
+set drop [expr {round(40.0 * $dbu) / $track_pitch * $track_pitch}]
+foreach inst [list $map_lo $map_hi] {
+  set top($inst) [expr {$top($inst) - $drop}]
+}
 place_at $map_lo [$core xMin] $top($map_lo) R0
 place_at $map_hi [expr {[$core xMin] + [macro_width $map_lo] + $channel}] $top($map_hi) R0
 set x [expr {([$core xMax] - [macro_width $result_ram]) / $site_width * $site_width}]

@@ -20,6 +20,9 @@ PAD_ORDER = {
     "south": ["vdd_s0", "vss_s0", "vdd_s1", "vss_s1", "vdd_s2", "vss_s2", "vdd_s3", "vss_s3"],
 }
 NORTH_MACROS = ["u_map_lo", "u_map_hi", "u_result_ram"]
+# Distance from the core's edge to each macro's outer edge in um, within one row: the map SRAMs
+# stand 40 um below the north edge, with rows above them for the clock pads' first buffers
+EDGE_DISTANCE = {"u_map_lo": 40.0, "u_map_hi": 40.0}
 SOUTH_MACROS = ["u_fringe0", "u_fringe1", "u_sweep0", "u_sweep1"]
 SCAN_CHAINS = 8
 TOP_SIGNAL_LAYER = "TopMetal1"
@@ -186,16 +189,18 @@ for short, (side, orientation) in expected.items():
     lowest, highest = min(low for low, _ in pins), max(high for _, high in pins)
     if side == "north":
         facing = highest - box[1] <= dbu
-        flush = um(core_box[3] - box[3]) < row_height
+        distance = um(core_box[3] - box[3])
         edge = "south"
     else:
         facing = box[3] - lowest <= dbu
-        flush = um(box[1] - core_box[1]) < row_height
+        distance = um(box[1] - core_box[1])
         edge = "north"
+    want = EDGE_DISTANCE.get(short, 0.0)
+    placed = 0 <= distance - want < row_height
     actual = macro.getOrient()
-    report(f"macros/{short}", actual == orientation and facing and flush,
+    report(f"macros/{short}", actual == orientation and facing and placed,
            f"{actual} (want {orientation}), pins {'on' if facing else 'not on'} the {edge} edge, "
-           f"{'flush with' if flush else 'away from'} the core's {side} edge")
+           f"{distance:.2f} um from the core's {side} edge (want {want:g} to {want + row_height:g})")
 
 # Bare capture registers
 for short in NORTH_MACROS + SOUTH_MACROS:

@@ -25,4 +25,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move a map SRAM up to the core's north edge, above the rows for the clock pads' buffers
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[string match *u_map_hi*u_macro [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [[$inst getBBox] xMin] [expr {[$core yMax] - [[$inst getMaster] getHeight]}]
+    $inst setPlacementStatus FIRM
+  }
+}
+
 write_db $::env(CASE_OUT)
