@@ -347,12 +347,12 @@ cover each item on the gated RTL and on revision 1.3's layout.
        10 fF for wire.
      - The sign-off clocks and electrical checks at every corner with the constraints' 150 ps
        clock-path limit, and ``make clock-slew`` on the final layout in every mode and at every
-       corner (runs clean-11, clean-12 and clean-14). ``make clock-slew-bad`` fails on a leaf
-       buffer downsized to ``sg13g2_buf_1``. The clock pads' core nets are judged too and stay
-       open, as known issues: the pad cell's own fall is over 150 ps at the slow corner, and
-       ``u_pad_spi_sclk/p2c`` reads 0.1555 ns at the typical corner (run clean-14). Run
-       padnet-1 met the typical corner (0.1183 ns) in a trial with rows above the map SRAMs,
-       which is not on main.
+       corner (runs clean-11, clean-12, clean-14 and clean-15). ``make clock-slew-bad`` fails
+       on a leaf buffer downsized to ``sg13g2_buf_1``. The clock pads' core nets are judged
+       too: with rows above the map SRAMs (item P1) they meet the limit at the typical and fast
+       corners and at the first buffers' inputs, and the three pads' own core pins stay open at
+       the slow corner, as known issues, since the pad cell's own fall is over 150 ps there
+       (0.188 to 0.192 ns, run clean-15).
    * - L5
      - The flops of the reset stretch and the one-cycle hold of the unit enables take the
        chains past the 999 to 1,000 flops that release 1.2 reached.
@@ -415,6 +415,7 @@ cover each item on the gated RTL and on revision 1.3's layout.
      - ``make cts-report`` after CTS (window setup 0.052 ns and hold 0.193 ns in the balanced
        trial tree, run gated-2) and the sign-off slack check of ``res_data`` and ``res_valid``
        against ``res_clk`` (runs clean-11 and clean-12).
+
 Clock pad rows review
 ---------------------
 

@@ -619,7 +619,7 @@ stood at the head of chain 3.
 The 384 flops of the macros' capture registers (the ``rdata`` registers of the seven macro
 wrappers) are left out of the chains. A macro's read data must go straight into a bare register
 with nothing in front, which keeps the read path short (worst read slack +2.086 ns on
-``u_sweep1``, run clean-8), and BIST covers these registers. The 84 spare flops
+``u_sweep1``, run clean-8), and BIST covers these registers. The 76 spare flops
 (``spare_<group>_flop``) are out of the chains too: they are held in reset with their inputs
 tied until a metal-only change uses them. Synchronizer first stages are in the chains, each
 followed by its second stage, and no chain ends on one.
@@ -685,7 +685,7 @@ When you generate capture patterns, treat the following as unknown.
      - 384 flops (run clean-2)
      - Outside the chains, loaded from the macro outputs
    * - Spare flops (``spare_<group>_flop``)
-     - 84 flops (run clean-2)
+     - 76 flops (run clean-15)
      - Outside the chains, held in reset and driving nothing
    * - Macro outputs (``A_DOUT``)
      - 384 bits, five macros of 64 and two of 32 (RTL)
@@ -839,8 +839,8 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
    * - The structure check finds nothing to list for the spare cells, and an ``[[allow]]``
        entry for them fails as matching no finding, so the spare cells stand in the
        specification's floorplan section and not in the sign-off configuration.
-     - 504 cells in 84 groups
-     - clean-3
+     - 456 cells in 76 groups
+     - clean-3, clean-15
    * - The worst result latency keeps its margin although lane evaluation is slower than
        planned.
      - 6,847 cycles against 8,000 (about 1,150 cycles of margin), lane evaluation 61 cycles
@@ -872,20 +872,27 @@ electrical check on three SRAM input slews and one ``scan_en`` buffer's load, wh
        says why).
      - 35.836 mW (run clean-12; 35.916 mW in clean-11) against the estimate's 53.2 to 60.7 mW
      - power-1, power-2
-   * - The clock-pin slew limit of 150 ps is not met on the clock pads' core nets: the pad
-       cell's core-side fall alone is 208 ps at the slow corner at 24 fF, its Liberty's smallest
-       load, and 168 ps at none by the table's slope, and the ``spi_sclk`` pad
-       net's wire (40.6 fF, 330 um from the pad past ``u_map_hi`` to the nearest row) leaves it
-       over at the typical corner. ``make clock-slew`` judges these pins against 150 ps and fails
-       on them; the misses are listed as known issues. Run padnet-1 records two layout trials
-       for the typical corner, neither of them on this layout.
-     - slow corner, ``func`` and ``bist``: 0.2464 ns at ``u_pad_spi_sclk/p2c``, 0.2404 ns at
-       ``u_pad_clk/p2c`` (also in ``shift`` and ``capture``), 0.2174 ns at
-       ``u_pad_adc_dco/p2c``, 0.1632 to 0.1850 ns at the first buffers' inputs and antenna
-       diodes; typical corner, ``func`` and ``bist``: 0.1555 ns at
-       ``u_pad_spi_sclk/p2c``; fast corner within the limit; every other clock tree pin at most
-       0.137 ns
-     - clean-14, padnet-1
+   * - The clock-pin slew limit of 150 ps is not met at the clock pads' own core pins at the
+       slow corner: the pad cell's core-side fall alone is 208 ps there at 24 fF, its Liberty's
+       smallest load, and 168 ps at none by the table's slope, measured from 10% to 90% where
+       the standard cells measure from 20% to 80%. The map SRAMs stand 40 um below the core's
+       north edge, so each pad net reaches its first buffer in 120 to 142 um (9.2 to 11.6 fF of
+       wire). ``make clock-slew`` judges these pins against 150 ps and fails on them; the misses
+       are listed as known issues.
+     - slow corner, ``func`` and ``bist``: 0.1915 ns at ``u_pad_adc_dco/p2c``, 0.1879 ns at
+       ``u_pad_clk/p2c`` (also in ``shift`` and ``capture``), 0.1878 ns at
+       ``u_pad_spi_sclk/p2c``; the first buffers' inputs 0.141 to 0.144 ns; typical corner at
+       most 0.120 ns and fast corner at most 0.076 ns on the pad nets; every other clock tree
+       pin at most 0.141 ns
+     - clean-15
+   * - The sign-off command's electrical check fails on one SRAM address input at the slow
+       corner in every mode. The pin's driver, an ``sg13g2_buf_2`` from the placement repair,
+       stands 400 um from it; before the timing ECO the pin read 0.447 ns, under the ECO's
+       0.55 ns bar for buffering a macro input, and the ECO's detailed route then rerouted the
+       net (81.5 to 114.4 fF). The ECO judges macro inputs only on the wires from before its
+       own route.
+     - ``u_core.u_fringe0.u_macro/A_ADDR[1]`` 0.6031 ns against the SRAM's 0.5952 ns
+     - clean-15
 
 The cell counts per unit come from flat synthesis with the slow Liberty, macros and pads as
 black boxes and two fit lanes. The flow's own synthesis maps for area with ABC and gives 46,586

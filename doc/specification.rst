@@ -1296,13 +1296,15 @@ The ECO reroutes every net whose pins change, and the new wires can come out lon
 repair holds the pins of such nets to 105 ps.
 
 The slew limit of 150 ps holds at every pin of the clock trees in every mode and at every
-corner, except on the clock pads' core nets, which stay open. The pad cell's core-side output
-(``p2c`` of ``sg13g2_IOPadIn``) falls in 208 ps at the slow corner at its smallest load in the
-Liberty (24 fF) and in 168 ps at none by the table's slope, and in 132 ps at the typical corner
-at 24 fF, rising by about 1.1 ps for each fF of load; the kit's bidirectional pads have the same
-table. So no layout meets 150 ps at the slow corner at a clock pad's core pin, and at the typical
-corner the net must stay under about 41 fF with its input pins. The buffer input on the net
-follows the pad's edge and the net's wire: 0.180 to 0.185 ns at the slow corner at 331 um from
-the pad (run clean-14), 0.141 ns at 120 um in a trial with rows above the map SRAMs (run
-padnet-1), which is not this floorplan. ``make clock-slew`` judges these pins against 150 ps like every
-other pin, lists them apart, and fails on them.
+corner, the buffer inputs on the clock pads' core nets included, but not at the pads' own core
+pins at the slow corner. The pad cell's core-side output (``p2c`` of ``sg13g2_IOPadIn``) falls
+in 208 ps at the slow corner at its smallest load in the Liberty (24 fF) and in 168 ps at none
+by the table's slope, and in 132 ps at the typical corner at 24 fF, rising by about 1.1 ps for
+each fF of load; the kit's bidirectional pads have the same table. So no layout meets 150 ps at
+the slow corner at a clock pad's core pin. The pad's Liberty measures slew from 10% to 90% of
+the swing and the standard cells' from 20% to 80%, so the same edge reads about three quarters
+as long at the buffer input beside the pad. In run clean-15 the pad nets carry 9.2 fF
+(``clk``, ``spi_sclk``) and 11.6 fF (``adc_dco``) of wire; at the slow corner the pads' core
+pins read 0.188 to 0.192 ns and the buffer inputs 0.141 to 0.144 ns, and at the typical corner
+the pads' core pins 0.118 to 0.120 ns. ``make clock-slew`` judges these pins against 150 ps
+like every other pin, lists them apart, and fails on the three core pins at the slow corner.

@@ -2,8 +2,8 @@ Clock pad nets: two layout trials for the typical corner
 ========================================================
 
 Run padnet-1 tries two layouts of the ``clk`` and ``spi_sclk`` pad nets, whose core pins run
-over the clock-pin slew limit of 150 ps in run clean-14 (known issues in the README). Neither
-change is on main, and neither trial ran the timing ECO or the sign-off command.
+over the clock-pin slew limit of 150 ps in run clean-14. Neither trial ran the timing ECO or the
+sign-off command. Trial B's floorplan is on main since commit 8242b23 (run clean-15).
 
 The limit cannot be met at the slow corner on any layout. The core-side output ``p2c`` of
 ``sg13g2_IOPadIn`` falls in 0.2078 ns at 24 fF, the smallest load in its slow Liberty

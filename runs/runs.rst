@@ -431,8 +431,17 @@ placement parasitics.
      - clean (3 of 3, extra rules and density), LVS 27 of 27
      - 53.0% placed
      - clean-13.rst
+   * - clean-14
+     - ``make signoff`` of commit 05afc4e, with the clock pads' core nets judged at 150 ps: SIGNOFF PASS with 29 checks; the own clock slew check failed on the pad nets (0.163 to 0.246 ns at the slow corner, 0.1555 ns at ``u_pad_spi_sclk/p2c`` at the typical corner)
+     - +0.136 ns
+     - 0
+     - +0.032 ns (fast)
+     - 0 router violations
+     - clean (3 of 3, extra rules and density), LVS 27 of 27
+     - 53.0% placed
+     - clean-14.rst
    * - padnet-1
-     - two layout trials for the clock pads' core nets to the flow's final database, own clock slew check before any ECO: TopMetal1 from the pad's core pin (commit 4ccd777, 45.7 fF on the ``spi_sclk`` pad net against 40.6, taken back) and the map SRAMs 40 um lower with rows above them (9.2 fF, 0.1183 ns at the typical corner, 0.141 ns at the first buffers' inputs at the slow corner; not on main)
+     - two layout trials for the clock pads' core nets to the flow's final database, own clock slew check before any ECO: TopMetal1 from the pad's core pin (commit 4ccd777, 45.7 fF on the ``spi_sclk`` pad net against 40.6, taken back) and the map SRAMs 40 um lower with rows above them (9.2 fF, 0.1183 ns at the typical corner, 0.141 ns at the first buffers' inputs at the slow corner; on main since run clean-15)
      - 0.00 ns at global route (trial B)
      - not judged
      - not judged
@@ -440,3 +449,12 @@ placement parasitics.
      - not run
      - not judged
      - padnet-1.rst
+   * - clean-15
+     - ``make signoff`` of commit 8242b23 from an empty build folder, with the map SRAMs 40 um below the core's north edge and an ``sg13g2_buf_2`` first on each clock pad net: the own clock slew check failed on the three pads' own core pins at the slow corner alone (0.188 to 0.192 ns); the sign-off command failed its electrical check on ``u_fringe0`` ``A_ADDR[1]`` (0.6031 ns against 0.5952) and passed the rest
+     - +0.151 ns (own fill timing check, without the fill)
+     - 0
+     - +0.029 ns (fast, own fill timing check)
+     - 0 overflow, 0 router violations
+     - not finished when recorded, LVS 27 of 27
+     - 52.9% placed
+     - clean-15.rst

@@ -30,38 +30,45 @@ SIGNOFF PASS with 30 checks and nothing open in 37 minutes, its 19 recorded figu
 runs/signoff.csv. Run clean-13 then repeated `make signoff` in one make from an empty build
 folder at commit 0559bd5: SIGNOFF PASS with the same figures, and the same layout byte for byte.
 
-Main after release 1.3 changes the clock pads' core nets and no longer waives them (run clean-14,
-commit 05afc4e): the `clk` and `spi_sclk` pad nets end on an `sg13g2_buf_2` on the row nearest the
-pad, 331 um below it past a map SRAM, which the net crosses on TopMetal1, and the own clock slew
-check judges these nets against 150 ps like every other clock tree pin. They now meet it at the
-fast corner in every mode and at the typical corner but for `u_pad_spi_sclk/p2c` (0.155 ns);
-no layout meets it at the slow corner at the pads' own core pins, where the pad cell's fall is
-0.208 ns at 24 fF, its Liberty's smallest load, and 0.168 ns at none by the table's slope.
-`make signoff` therefore fails on the own clock slew check, and these misses stand as known
-issues below. The sign-off command itself gave SIGNOFF PASS with 29 checks on that layout; its
-electrical check does not flag these pins. Since commit 05afc4e main's flow adds only a report
-of the clock pad nets' global routes, which writes no database, so its figures stand for main;
-two layout trials for the typical corner (run padnet-1) are recorded, and neither is on main.
+Main after release 1.3 changes the floorplan for the clock pads' core nets and no longer waives
+them (run clean-15, commit 8242b23): `u_map_lo` and `u_map_hi` stand 40 um below the core's
+north edge, so that rows run above them, and each clock pad's core net ends on an
+`sg13g2_buf_2` in those rows, 120 um from the `clk` and `spi_sclk` pads' core pins and 142 um
+from the `adc_dco` pad's. The own clock slew check judges these nets against 150 ps like every
+other clock tree pin. They meet it at the typical and fast corners in every mode and at the
+first buffers' inputs at the slow corner (0.141 to 0.144 ns); no layout meets it at the slow
+corner at the pads' own core pins (0.188 to 0.192 ns), where the pad cell's fall is 0.208 ns at
+24 fF, its Liberty's smallest load, and 0.168 ns at none by the table's slope. `make signoff`
+therefore fails on the own clock slew check, and these misses stand as known issues below.
+On that layout the sign-off command failed its electrical check on one SRAM address input at the
+slow corner (`u_fringe0` `A_ADDR[1]`, 0.6031 ns against 0.5952 ns), which the timing ECO's
+route lengthened (known issues below). Its other checks passed but DRC, which had not finished
+when this was written (lock to LVS and mutants: 26 checks passed, 2 not applicable).
+The layout of release 1.3 (run clean-12) had passed all of them.
 
 ![Revision 1.3 layout](runs/img/alcove_fpe_13.png)
 
-The picture is run clean-12's final layout of revision 1.3 (TopMetal1, TopMetal2, Metal4 and
-Metal3), with the pad ring, the macro rows on the north and south core edges, the 6 unit clock
-gates as red squares and the 79 bank gates as amber squares. The bank gates gather west of
-centre, beside the register file, the input FIFO and the front end.
+The picture is run clean-15's final layout of revision 1.3 on main (TopMetal1, TopMetal2, Metal4
+and Metal3), with the pad ring, the macro rows on the north and south core edges (the two map
+SRAMs at the north-west 40 um below the edge), the 6 unit clock gates as red squares and the 79
+bank gates as amber squares. The bank gates gather west of centre, beside the register file,
+the input FIFO and the front end.
 runs/img/alcove_fpe_eco1.png is release 1.2's layout (run eco1-1, rebuilt by clean-10).
 
 ## Targets and results
 
-### Revision 1.3 (release 1.3, run clean-12; clock-pin slew from run clean-14 on main)
+### Revision 1.3 (release 1.3, run clean-12; clock-pin slew from run clean-15 on main)
 
-Run clean-14 is `make signoff` of main at commit 05afc4e, from an empty build folder on a new
-machine: the sign-off command gave SIGNOFF PASS with 29 checks (setup +0.136 ns, hold +0.032 ns, power 35.832 mW). The own checks passed but for the clock slew check, which failed on the clock
-pads' core nets alone (known issues below); every other clock tree pin was within 150 ps, worst
-0.137 ns. The own fill timing check read setup +0.136 ns and hold +0.032 ns without the fill. The
-run record clean-14 gives its three attempts.
+Run clean-15 is `make signoff` of main at commit 8242b23, from an empty build folder in one
+make: the own checks passed but for the clock slew check, which failed on the three clock pads'
+own core pins at the slow corner alone (known issues below), and every other clock tree pin was
+within 150 ps, worst 0.141 ns. The own fill timing check read setup +0.151 ns and hold
++0.029 ns without the fill (+0.113 and +0.037 ns with it). The sign-off command failed on the
+electrical check (33 of 37 items, one SRAM address input), and its DRC check had not finished
+when this was written. The run record
+clean-15 gives the details.
 
-The figures are run clean-12's third attempt, but for the clock-pin slew row: `make signoff` in a fresh clone, at commit
+The figures are run clean-12's third attempt, but for the clock-pin slew row (run clean-15): `make signoff` in a fresh clone, at commit
 4e359f8 for the timing ECO, the hand-off set, the own checks and the sign-off command, on the
 flow stage that its first attempt built from an empty build folder at ade784d. The run record
 clean-12 gives all three attempts, and repair-1 the tests of the five repairs.
@@ -80,8 +87,8 @@ clean-12 gives all three attempts, and repair-1 the tests of the five repairs.
 | Hold slack | not negative | +0.034 ns (shift, fast, a map builder scan input) | signoff slack, clean-12 at 4e359f8 | +0.004 ns |
 | Slack with the fill as grounded metal | not negative | setup +0.093 ns, hold +0.038 ns | own fill timing, clean-12 at 4e359f8 | setup +0.110 ns, hold +0.005 ns |
 | SPI input delays | 40% of SCLK, from the host's launching edge | `spi_mosi` from the falling edge, `spi_cs_n` from the rising edge, 40 ns each | own SPI input edges, clean-12 at 4e359f8 | `spi_mosi` from the rising edge |
-| Clock-pin slew | 150 ps | unmet on the clock pads' core nets: 0.163 to 0.246 ns at the slow corner, 0.155 ns at `u_pad_spi_sclk/p2c` at the typical corner (known issues); at most 0.137 ns at every other clock tree pin | own clock slew, clean-14 at 05afc4e | not limited |
-| Electrical, clocks, crossings | pass | 37 of 37, 32 of 32, 16 of 16 | signoff, clean-12 at 4e359f8 | pass |
+| Clock-pin slew | 150 ps | unmet at the three clock pads' own core pins at the slow corner, 0.188 to 0.192 ns (known issues); at most 0.144 ns at the buffer inputs on the pad nets and 0.141 ns at every other clock tree pin; the pad nets at most 0.120 ns at the typical corner | own clock slew, clean-15 at 8242b23 | not limited |
+| Electrical, clocks, crossings | pass | 37 of 37, 32 of 32, 16 of 16; on main (clean-15 at 8242b23) electrical 33 of 37, `u_fringe0` `A_ADDR[1]` 0.6031 ns against 0.5952 at the slow corner (known issues) | signoff, clean-12 at 4e359f8 | pass |
 | Static IR drop | at most 3% | 0.287% (3.4 mV) | signoff ir, clean-12 at 4e359f8 | 0.77% |
 | Current density | technology LEF limits | every layer within its limit | own check, clean-12 at 4e359f8 | same |
 | DRC, LVS | clean | 3 of 3 with the extra rules and density, 27 of 27 | signoff drc and lvs, clean-12 at 4e359f8 | clean |
@@ -180,45 +187,41 @@ issues of the clock pads' core nets fail the own clock slew check of `make signo
   fresh clone gave SIGNOFF PASS with 29 checks and the same figures in 3 hours 17 minutes, the
   12 own checks and the current density check passing; its databases, final DEF and netlist
   equal clean-12's byte for byte.
-- Open, known issues (run clean-14, commit 05afc4e, `make clock-slew` on the final layout): the
-  clock-pin slew limit of 150 ps is not met on the clock pads' core nets, at each pad's core pin
-  and at the first buffer's input on the same net. Each item below is a miss, with its figure;
-  the own check also lists the antenna diode inputs `ANTENNA_15/A` and `ANTENNA_7/A` on the
-  `spi_sclk` and `clk` pad nets, at the same slew as the buffer input beside them, and counts 8
-  pins in `func` and `bist` and 3 in `shift` and `capture` at the slow corner.
-  - `alcove_fpe:electrical:slew/func/slow_1p08V_125C`: 6 pins over, at most 0.15 ns:
-    `u_pad_spi_sclk/p2c` 0.2464 ns, `u_pad_clk/p2c` 0.2404, `u_pad_adc_dco/p2c` 0.2174,
-    `clock_pad_spi_sclk_in/A` 0.1850, `clock_pad_clk_in/A` 0.1803, `clock_pad_adc_dco_0/A`
-    0.1632; all 6 on clock paths.
-  - `alcove_fpe:electrical:slew/bist/slow_1p08V_125C`: the same 6 pins and figures.
-  - `alcove_fpe:electrical:slew/shift/slow_1p08V_125C`: 2 pins over, `u_pad_clk/p2c` 0.2404 ns,
-    `clock_pad_clk_in/A` 0.1803.
-  - `alcove_fpe:electrical:slew/capture/slow_1p08V_125C`: the same 2 pins and figures.
-  - `alcove_fpe:electrical:slew/func/typ_1p20V_25C`: 1 pin over, `u_pad_spi_sclk/p2c` 0.1555 ns.
-  - `alcove_fpe:electrical:slew/bist/typ_1p20V_25C`: the same pin, 0.1555 ns.
-  - Met in clean-14, with the worst pad net pin: func and bist at the fast corner (0.098 ns at
-    `u_pad_spi_sclk/p2c`), shift and capture at the typical corner (0.147 ns at `u_pad_clk/p2c`)
-    and at the fast corner (0.092 ns).
-  - Why the slow corner cannot be met: the pad cell's core-side output `p2c` falls in 0.2078 ns
-    at 24 fF, the smallest load in its slow Liberty, and in 0.168 ns at no load by the table's
-    slope; the kit's three bidirectional pads (`sg13g2_IOPadInOut4mA`, `16mA`, `30mA`) have the
-    same table, so no layout and no other pad cell of the kit meets 150 ps there.
-  - Why the typical corner is missed: the fall there is 0.132 ns at 24 fF and rises by about
-    1.07 ps a fF, so the net must stay under about 41 fF, wire and pins together. The
-    `spi_sclk` and `clk` pads stand above the map SRAMs, whose rows begin 331 um below the pads'
-    core pins; `spi_sclk`'s 331 um carry 40.6 fF of wire and 3.7 fF of pins, `clk`'s 36.4 fF.
-  - Tried and not on main (run padnet-1, neither through the timing ECO nor the sign-off
-    command): TopMetal1 from the pad's core pin (commit 4ccd777, taken back by fd05367) did not
-    lower the wire, 36.4 fF on `clk`'s net either way and 45.7 fF on `spi_sclk`'s, whose
-    TopMetal1 run lay 3.4 um from a supply stripe (0.157 ns at the typical corner).
-    With `u_map_lo` and `u_map_hi` placed 40 um below the core's top edge and rows above them
-    (a scratch trial to the routed database), the first buffers stood 120 um from the pads'
-    core pins, the pad nets carried 9.2 fF of wire, and both north pads' core pins read
-    0.1183 ns at the typical corner; at the slow corner the buffer inputs met the limit
-    (0.141 ns) and the pads' core pins stayed over (0.188 ns). That change would close the two
-    typical-corner items and leave `func` and `bist` with 4 pins over at the slow corner and
-    `shift` and `capture` with 1. It moves the `clk` registers' clock 0.135 ns later and has not
-    been through the timing ECO or the sign-off command, so it is not on main.
+- Open, known issues (run clean-15, commit 8242b23, `make clock-slew` on the final layout): the
+  clock-pin slew limit of 150 ps is not met at the three clock pads' own core pins at the slow
+  corner. Each item below is a miss, with its figure; no limit is eased and no check removed.
+  - `alcove_fpe:electrical:slew/func/slow_1p08V_125C`: 3 pins over, at most 0.15 ns:
+    `u_pad_adc_dco/p2c` 0.1915 ns, `u_pad_clk/p2c` 0.1879, `u_pad_spi_sclk/p2c` 0.1878; all 3
+    on clock paths.
+  - `alcove_fpe:electrical:slew/bist/slow_1p08V_125C`: the same 3 pins and figures.
+  - `alcove_fpe:electrical:slew/shift/slow_1p08V_125C`: 1 pin over, `u_pad_clk/p2c` 0.1879 ns.
+  - `alcove_fpe:electrical:slew/capture/slow_1p08V_125C`: the same pin, 0.1879 ns.
+  - Met in clean-15: `alcove_fpe:electrical:slew/func/typ_1p20V_25C` and
+    `alcove_fpe:electrical:slew/bist/typ_1p20V_25C`, at most 0.1204 ns on the pad nets
+    (`u_pad_adc_dco/p2c`); the first buffers' inputs at the slow corner, 0.1408 to 0.1436 ns;
+    the fast corner in every mode, at most 0.076 ns on the pad nets. Every other clock tree
+    pin is at most 0.141 ns in every mode and at every corner.
+  - Why the slow corner cannot be met at the pads' core pins: the pad cell's core-side output
+    `p2c` falls in 0.2078 ns at 24 fF, the smallest load in its slow Liberty, and in 0.168 ns at
+    no load by the table's slope; the kit's three bidirectional pads (`sg13g2_IOPadInOut4mA`,
+    `16mA`, `30mA`) have the same table, so no layout and no other pad cell of the kit meets
+    150 ps there. The pad's Liberty measures slew from 10% to 90% of the swing and the standard
+    cells' from 20% to 80%, and the same edge reads 0.141 ns at the `sg13g2_buf_2` input beside
+    the `clk` pad.
+  - What the layout does: the map SRAMs stand 40 um below the core's north edge, so the pad
+    nets reach their first buffer in 120 um (`clk`, `spi_sclk`, 9.2 fF of wire) and 142 um
+    (`adc_dco`, 11.6 fF), each to an `sg13g2_buf_2` that drives the tree's first
+    `sg13g2_buf_16`.
+- Open, failing sign-off check (run clean-15, commit 8242b23): the sign-off command's electrical
+  check fails on one SRAM input in every mode at the slow corner, 33 of 37 items:
+  `alcove_fpe:electrical:slew/func/slow_1p08V_125C`, and the same in `shift`, `bist` and
+  `capture`, 1 pin over, `u_core.u_fringe0.u_macro/A_ADDR[1]` 0.6031 ns against the SRAM's
+  0.5952 ns. Its driver is an `sg13g2_buf_2` from the placement repair, 400 um east of the pin.
+  On the flow's routed database, before the timing ECO, the pin read 0.447 ns (OpenSTA on the
+  flow's extraction, slow corner), under the ECO's 0.55 ns bar for buffering a macro input; the
+  ECO's detailed route then rerouted the net, whose capacitance went from 81.5 to 114.4 fF in
+  the flow's extractions. The ECO judges macro inputs only on the wires from before
+  its own route, so a net that its route lengthens is not judged again.
 - Open: the macros' clocks come 0.04 to 0.20 ns before the ungated registers' mean at six of
   the seven SRAMs and 0.02 ns after it at `u_sweep1` (`make cts-report` on run clean-12's tree
   after CTS, placement parasitics, slow corner), not 0.3 ns before it as the plan asks; the own
@@ -339,10 +342,10 @@ counter runs on the RTL, the workload run on a trace with one byte moved (which 
 checks and scan tests on their bad inputs (the SPI input edge check among them), the flow through
 placement with its checks, the early sign-off run and the gate-level capture simulation of the
 placed netlist. It prints each step's times and ends with a count of passed and failed steps. On a
-fresh clone of commit f9410b3 (run padnet-1's record and the known issues under their names)
-with an empty HOME and an empty build folder it passed 21 of 21 steps in 36 minutes 16 seconds
-at 15 threads, with nothing else running; the commit after f9410b3 changes this paragraph
-only.
+fresh clone of commit 8242b23 (the map SRAMs below the core's north edge) with an empty HOME and
+an empty build folder it passed 21 of 21 steps in 38 minutes 59 seconds at 15 threads, with run
+clean-15's timing ECO (6 threads) running beside it; the commit after 8242b23 changes documents
+and run records only.
 
 `make signoff` builds the layout from `rtl/` (the flow, the timing ECO on the routed database with
 its clock slew repair and its hold repair on the extracted parasitics, and the hand-off set), runs
